@@ -1,0 +1,295 @@
+Interface specification
+=======================
+
+This chapter gives everything that is seen at the ports of ``roa``: the ports,
+the link, register and AXI4-Stream protocols, the registers, and the outcome of
+every pair of requests that can meet on one address or resource. The function
+behind them is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 75 MHz (13.333 ns)
+   * - ``link_clk``
+     - in
+     - 1
+     -
+     - link word clock, 30 MHz (33.333 ns), one word per link per cycle
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 25 MHz (40 ns)
+   * - ``core_rst_n``, ``link_rst_n``, ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - active-low reset of each clock domain
+   * - ``link_data``
+     - in
+     - 256
+     - ``link_clk``
+     - link i on bits 16i+15:16i; bit 15 of a word is the earliest bit on the wire
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``core_clk``
+     - four pixels, ``[15:0]`` the lowest column
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - beat accepted
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - last beat (1,023) of a line
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``core_clk``
+     - first beat of a frame (beat 0 of an SOF line)
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - request, four-phase
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - acknowledge, four-phase
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional mode; 1 bypasses the reset synchronizers and deselects the SRAMs
+   * - ``scan_en``
+     - in
+     - 1
+     - static in functional mode
+     - 1 shifts the scan chains and enables every clock gate
+   * - ``scan_in``
+     - in
+     - 10
+     - chain's clock
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 10
+     - chain's clock
+     - scan chain outputs; 0 in the RTL, which has no chains
+
+In functional mode ``test_mode`` and ``scan_en`` must be held at 0.
+
+Links
+-----
+
+Each link carries the words of the link word format in the specification, one
+per ``link_clk`` cycle, sampled on the rising edge. There is no valid signal:
+every cycle carries a word. Words are ignored while the link domain or the core
+domain is in reset, while the link is unlocked, and while it is disabled. Links
+may be skewed against each other by up to ``DESKEW_DEPTH - 4`` words with no loss.
+
+AXI4-Stream master
+------------------
+
+The port follows AXI4-Stream. A beat transfers on a rising edge of ``core_clk``
+at which ``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once
+``m_axis_tvalid`` is high, it and ``m_axis_tdata``, ``m_axis_tlast`` and
+``m_axis_tuser`` stay unchanged until the beat transfers. ``m_axis_tvalid`` is low
+during and after a reset of the core domain until a line is ready.
+
+Every line has exactly 1,024 beats. Beat b of a line carries link ``b[9:6]``,
+channels ``4*b[5:0]`` to ``4*b[5:0] + 3``, lowest channel in ``[15:0]``. Columns of a
+link that is not in the line's release set are zero. Every frame that leaves
+starts with a beat that has ``m_axis_tuser`` high.
+
+With ``m_axis_tready`` high, a line leaves in 1,024 consecutive beats, and the
+first beat transfers at most six core cycles after the last bank write of the
+line. While ``m_axis_tready`` is low, at most one line waits in the other half;
+a line that arrives while neither half is empty is dropped and counted.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake in
+``reg_clk``.
+
+1. The requester drives ``reg_we``, ``reg_addr`` and (for a write) ``reg_wdata``,
+   and raises ``reg_req`` in the same cycle or later. It holds all of them
+   unchanged while ``reg_req`` is high.
+2. The block carries out the access in the core domain and raises ``reg_ack``.
+   For a read, ``reg_rdata`` holds the value from the edge at which ``reg_ack``
+   rises until ``reg_ack`` falls.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may be raised in the cycle after
+   the requester sees ``reg_ack`` low.
+
+The block samples ``reg_req`` and the fields on the rising edge of ``reg_clk``.
+An access takes about three register cycles and three core cycles each way
+through the synchronizers. Its exact length is not specified.
+
+While the register domain is in reset, ``reg_ack`` is low and no request is
+taken. While the core domain is in reset, a request waits and ``reg_ack`` stays
+low.
+
+Registers
+---------
+
+Addresses are register numbers, one 32-bit register each. Bits not listed read 0
+and ignore writes. Addresses not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - ``0x524F41nn``
+     - ``"ROA"`` and ``DESKEW_DEPTH`` in bits 7:0
+   * - ``0x01``
+     - ``LINK_ENABLE``
+     - RW
+     - ``0x0000FFFF``
+     - bit i enables link i; takes effect at link i's next start marker
+   * - ``0x02``
+     - ``LINK_LOCK``
+     - RO
+     - 0
+     - bit i is link i's synchronized lock status
+   * - ``0x03``
+     - ``LOCK_LOST``
+     - W1C
+     - 0
+     - bit i is set when link i's lock status falls
+   * - ``0x04``
+     - ``OVERFLOW``
+     - W1C
+     - 0
+     - bit i is set when link i's FIFO overflows
+   * - ``0x05``
+     - ``TAG_ERROR``
+     - W1C
+     - 0
+     - bit i is set when a tag of link i is wrong in a line of the release set
+   * - ``0x08``
+     - ``LINE_COUNT``
+     - RC
+     - 0
+     - lines sent (beats with ``m_axis_tlast`` that transferred)
+   * - ``0x09``
+     - ``FRAME_COUNT``
+     - RC
+     - 0
+     - frames sent (beats with ``m_axis_tuser`` that transferred)
+   * - ``0x0A``
+     - ``OVERRUN_COUNT``
+     - RC
+     - 0
+     - lines dropped because neither half was empty
+   * - ``0x0B``
+     - ``ABANDON_COUNT``
+     - RC
+     - 0
+     - lines abandoned
+   * - ``0x0C``
+     - ``TAG_ERROR_COUNT``
+     - RC
+     - 0
+     - channel positions at which any link of the set had a wrong tag
+   * - ``0x10`` to ``0x1F``
+     - ``OFFSET0`` to ``OFFSET15``
+     - RW
+     - 0
+     - bits 15:0, signed offset added to link i's pixels; latched at position 0 of each line
+
+Access types: RO is read-only. RW reads back what was written. W1C bits are
+cleared by writing 1 and unchanged by writing 0. RC counters are 32 bits, wrap
+from ``0xFFFFFFFF`` to 0, and are cleared by a write of any value.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - W1C write and hardware set of the same bit in one core cycle
+     - the bit is set (the set wins)
+   * - counter write and hardware increment in one core cycle
+     - the counter holds 1 (the clear and then the event)
+   * - counter read and increment in one core cycle
+     - the read returns the value before the increment
+   * - ``LINK_ENABLE`` write in the middle of a line
+     - the current line is unchanged; link i joins or leaves at its next start
+       marker after the bit reaches the link domain (three link cycles)
+   * - ``OFFSETi`` write in the middle of a line
+     - the current line keeps the old offset; the next line uses the new one if the
+       write came before its position 0 was popped
+   * - link locks after the release of a line
+     - the link is not in that line; it joins at the next line
+   * - link loses lock in the middle of a line of its release set
+     - the line is abandoned and counted; output resumes at the next SOF line
+   * - line released while neither half is empty
+     - the line is dropped and counted in ``OVERRUN_COUNT``; if it is an SOF line,
+       the rest of its frame is dropped too
+   * - write to a half and read of the other half
+     - always on different halves; the order is free
+   * - ``link_rst_n`` in the middle of a transfer
+     - the line in progress is abandoned and counted; a line already full in a
+       half is sent; output resumes at the next SOF line
+   * - ``core_rst_n`` in the middle of a transfer
+     - ``m_axis_tvalid`` falls at once; the line being sent is lost; output resumes
+       at the next SOF line; a register access in progress is carried out after
+       the core domain leaves reset and then acknowledged
+   * - ``reg_rst_n`` in the middle of an access
+     - ``reg_ack`` falls; an access that already reached the core domain is
+       carried out with its own address and data, and is not acknowledged; the
+       next request is taken once the core domain's acknowledge has fallen
+   * - all three resets together
+     - the block returns to its reset state; output resumes at the next SOF line

@@ -1,0 +1,410 @@
+Readout aggregator and corner-turn unit
+=======================================
+
+The readout aggregator and corner-turn unit (``roa``) takes the 16 serial links
+of the readout ICs of a 4,096-column flat panel, aligns and deskews them, forms
+one correlated double sample (CDS) pixel per channel, and turns the 16
+interleaved column streams into one raster line on a 64-bit AXI4-Stream master
+port. It is built on sky130hd at 75 MHz with eight 512x32 SRAMs, as one flat
+block in two outline revisions (A and B) made from one netlist.
+
+This document is the specification. The ports and registers, with their timing
+and the outcome wherever two requests meet, are in the interface
+specification. Floorplan and clocking are in the floorplan chapter, and the
+constraints in the constraints chapter.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+Each link delivers 16-bit words from a deserializer outside the block, one word
+per ``link_clk`` cycle. A word aligner per link finds the framing word at one
+of 16 bit offsets and locks the word boundary. The aligner then checks the
+packet format and passes the payload words of each line packet, with a 2-bit
+word type, to the link's deskew FIFO.
+
+The deskew FIFOs cross into ``core_clk``. The line sequencer releases a line
+when every link of the release set has the first word of the same line at its
+FIFO head, and then pops all those FIFOs together. The popped words of each link
+go to its CDS subtractor, which pairs the reset and signal samples of each
+channel, checks their tags and forms the pixel. The write crossbar writes the 16
+pixels of one channel position into the eight banks in two cycles.
+
+Each bank is one 512x32 SRAM. Half of every bank belongs to each of the two
+ping-pong halves, so one line fills one half while the raster reader sends the
+previous line from the other half. The raster reader reads two banks per cycle
+and sends four pixels per beat, 1,024 beats per line.
+
+The register port crosses from ``reg_clk`` into ``core_clk`` and gives access to
+the register file: link enables, lock status, offsets, errors and counts.
+
+Link word format
+----------------
+
+Bit 15 of each deserialized word is the earliest bit on the wire. Between lines
+a link sends at least eight framing words. A line packet is 1,026 words: a start
+marker, 1,024 payload words and an end marker.
+
+.. list-table:: Link word codes
+   :header-rows: 1
+
+   * - Word
+     - Code
+     - Use
+   * - Framing
+     - ``16'hF628``
+     - idle word between lines, used to find the word boundary
+   * - SOF
+     - ``16'hA5F1``
+     - start marker of the first line of a frame
+   * - SOL
+     - ``16'hA5F2``
+     - start marker of every other line
+   * - EOL
+     - ``16'hA5F4``
+     - end marker
+   * - Reset tag
+     - ``{7'b1100101, 1'b0, channel[7:0]}``
+     - payload word 4c, before the reset sample of channel c
+   * - Signal tag
+     - ``{7'b1100101, 1'b1, channel[7:0]}``
+     - payload word 4c + 2, before the signal sample of channel c
+
+Payload word 4c + 1 is the reset sample and 4c + 3 the signal sample of channel
+c, both unsigned 16-bit values. The framing word never equals itself at a
+non-zero bit offset of two framing words in a row, nor of a framing word next to
+any of the three markers, so a run of framing words shows it at one offset only.
+
+A line therefore takes at least 1,034 link cycles, which is 34.5 us or 2,585 core
+cycles. A frame is a SOF line followed by any number of SOL lines.
+
+Word aligner
+------------
+
+The aligner keeps the last two words as a 32-bit window ``{previous, current}``.
+The word at offset k (0 to 15) is ``window[15+k:k]``.
+
+While unlocked, the aligner compares the framing word at all 16 offsets in every
+cycle. It counts framing words seen at one offset in consecutive cycles, and
+locks at that offset when the count reaches four. A cycle with no match, or a
+match at another offset, starts the count again.
+
+While locked, the aligner reads one aligned word per cycle and checks it against
+the packet state.
+
+.. list-table:: Checks of a locked aligner
+   :header-rows: 1
+
+   * - State
+     - Word
+     - Check
+     - Action
+   * - idle
+     - framing word
+     - good
+     -
+   * - idle
+     - SOF or SOL
+     - good
+     - enter the packet at payload position 0
+   * - idle
+     - any other word
+     - bad
+     -
+   * - packet, position 4c or 4c + 2
+     - tag header ``7'b1100101`` with the reset/signal bit of its position
+     - good, else bad
+     - pass the word
+   * - packet, position 4c + 1 or 4c + 3
+     - any
+     - none
+     - pass the word
+   * - after position 1,023
+     - EOL
+     - good, else bad
+     - return to idle in either case
+
+The aligner does not check the channel number of a tag. The CDS subtractor does.
+A good check clears a count of consecutive bad checks. Four bad checks in a row
+unlock the aligner. A packet in progress is then cut off: its remaining words
+are not passed on, and the aligner searches again. The idle gap of at least
+eight framing words lets an aligner that lost lock in one line lock again before
+the next start marker.
+
+Each passed word carries a type:
+
+.. list-table:: Word types
+   :header-rows: 1
+
+   * - Type
+     - Code
+     - Word
+   * - payload
+     - ``2'b00``
+     - payload positions 1 to 1,022
+   * - last
+     - ``2'b01``
+     - payload position 1,023
+   * - first of an SOL line
+     - ``2'b10``
+     - payload position 0 after SOL
+   * - first of an SOF line
+     - ``2'b11``
+     - payload position 0 after SOF
+
+Markers are not stored in the FIFO. Their kind rides on the first and last
+payload words.
+
+Deskew FIFO
+-----------
+
+Each link has a FIFO of ``DESKEW_DEPTH`` entries of 18 bits (16 data bits and the
+word type). ``DESKEW_DEPTH`` is even, between 8 and 24, and is set after the
+first synthesis to bring the block nearest its planned size. The tolerated
+link-to-link skew is ``DESKEW_DEPTH - 4`` words.
+
+Pointers count over ``2 * DESKEW_DEPTH`` states in a reflected Gray code that is
+cyclic over those states: the middle ``2 * DESKEW_DEPTH`` codes of the Gray code
+of the next power of two. Every step, including the wrap, changes exactly one
+bit, so a pointer captured by a synchronizer in the middle of a step reads
+either its old or its new value. The write pointer is registered with the data
+word. The full flag compares the write pointer with the synchronized read
+pointer directly, and the empty flag the read pointer with the synchronized
+write pointer. Each entry is written through its own clock gate. The storage is
+read in ``core_clk`` through a multiplexer addressed by the read pointer, and a
+word is read only after the synchronized write pointer shows it.
+
+Write side
+~~~~~~~~~~
+
+The write side of a link takes a line only when its link is locked and
+enabled. The enable bit comes from the register file through a synchronizer in
+the link domain and takes effect at a start marker, so a change of enable in the
+middle of a line never cuts that line. A locked and enabled link writes the 1,024
+payload words of every line that starts after it was armed. It is armed in the
+idle state, so a link that locks in the middle of another link's line joins at
+its own next start marker.
+
+The write side flushes its FIFO, first words included, in two cases:
+
+- the FIFO is full when a word must be written (overflow error),
+- the aligner loses lock in the middle of a line.
+
+A cleared enable bit takes effect at the next start marker. The FIFO then holds at
+most the tail of the line in progress, which the sequencer pops with that line.
+
+A flush is a four-phase handshake. The write side stops writing, and raises its
+flush request at least one link cycle after its last write, so that the
+synchronized write pointer has arrived in the core domain first. The read side
+discards every word until the FIFO is empty and raises its acknowledge. The write
+side then drops its request, the read side drops its acknowledge, and the write
+side returns to idle and waits for the next start marker. Any words of the
+current line that arrive meanwhile are dropped. A flush request carries its cause
+(overflow or not), held stable for the whole handshake.
+
+The round trip from a write, through the write pointer's synchronizer, the pop,
+and back through the read pointer's synchronizer costs at most three words while
+the pointer crossings stay within 5 ns. A link that leads another by S words
+holds at most S + 3 words, so a skew of ``DESKEW_DEPTH - 4`` words leaves one
+entry of margin, and a skew of ``DESKEW_DEPTH - 3`` words or more can overflow.
+
+Line sequencer
+--------------
+
+Release
+~~~~~~~
+
+A link is a candidate when its write side reports it locked and enabled (the
+link's active flag, synchronized into the core domain) and no flush is under way.
+While no line is in progress the sequencer:
+
+- discards, one word per cycle, the head of every candidate FIFO whose head is
+  not a first word,
+- releases a line when there is at least one candidate, and every candidate has a
+  first word at its head, all of the same kind (SOF or SOL).
+
+The candidates at the release form the release set, which is stored with the
+line and its half. Links outside the release set are not popped during the line.
+A link that joins after the release stores its own copy of the line, overflows
+and is flushed, and so joins at the next line.
+
+Popping
+~~~~~~~
+
+After the release the sequencer pops all FIFOs of the release set together, one
+word per cycle, whenever every one of them holds a word. The 1,024 pops of a line
+carry the payload position 0 to 1,023 to the CDS subtractors.
+
+The line is abandoned when any of these occurs:
+
+- a link of the release set starts a flush (an overflow, or lock lost in the
+  middle of its line),
+- a popped word type differs from the expected one (first of the released kind
+  at position 0, payload at positions 1 to 1,022, last at position 1,023), on
+  any link of the set,
+- no word is popped for 4,096 core cycles.
+
+An abandoned line is counted in ``ABANDON_COUNT``. Its half returns to empty,
+and output resumes at the next SOF line. The sequencer returns to the release
+state, where the discard rule clears the rest of the line from every FIFO, so
+the links realign at the next start marker.
+
+Ping-pong halves
+~~~~~~~~~~~~~~~~
+
+Each half is empty, filling, full or draining. At a release the line goes to an
+empty half (the one not filled last, if both are empty). If neither half is
+empty, the line is dropped whole: it is still popped, nothing is written, and
+``OVERRUN_COUNT`` is incremented. If the dropped line is an SOF line, every
+following SOL line of that frame is dropped too, so that every frame that leaves
+starts with TUSER. After any reset of the core domain and after an abandoned
+line, lines are dropped in the same way, without a count, up to the next SOF line.
+
+A filling half becomes full when the bank writes of the last channel of the line
+have been taken by the SRAMs. The raster reader starts on a full half at once if
+it is idle, which marks the half draining. The half becomes empty again when the
+SRAMs have delivered the read data of its last beat. Writes and reads never
+address the same half at once, so the SRAM's two ports never meet on one word.
+
+CDS subtractor
+--------------
+
+The CDS subtractor of a link takes the popped words of its link with their
+payload position p. Position p belongs to channel ``p[9:2]``. The tag at position
+4c must be a reset tag of channel c, and the tag at 4c + 2 a signal tag of
+channel c (header, reset/signal bit and channel number all equal). The subtractor
+computes::
+
+    pixel = clamp(signal - reset + offset, 0, 65535)
+
+with ``offset`` the link's signed 16-bit offset register, latched when position 0
+is popped, so a new offset takes effect at the next line. If either tag of a
+channel is wrong, the pixel is written as zero at the channel given by the
+position, the link's ``TAG_ERROR`` bit is set, and ``TAG_ERROR_COUNT`` counts one
+for each channel position at which any link of the set had a wrong tag. The line
+still completes.
+
+Corner turn
+-----------
+
+Write mapping
+~~~~~~~~~~~~~
+
+The pixel of link L and channel c of a line in half h goes to
+
+- bank ``k = (L + c[7:1]) mod 8``,
+- address ``{h, L[3:0], c[7:4]}``,
+- the halfword ``c[0]``: write mask ``4'b0011`` for ``c[0] = 0`` and ``4'b1100`` for
+  ``c[0] = 1``, with the pixel replicated in both halves of the data word.
+
+For one channel c, links 0 to 7 use eight different banks, and links 8 to 15 the
+same eight. The write crossbar holds the 16 pixels of one channel and writes
+links 0 to 7 in one cycle and links 8 to 15 in the next. Pixel sets come at most
+every four cycles, so the crossbar never stalls the pops. The data and mask for
+each bank are selected and registered next to the bank.
+
+Read mapping
+~~~~~~~~~~~~
+
+Raster beat b (0 to 1,023) of a line in half h' carries link ``L = b[9:6]`` and
+channels ``4*b[5:0]`` to ``4*b[5:0] + 3``. Word 0 (the lower two channels) is in bank
+``k0 = (L + 2*b[1:0]) mod 8`` and word 1 in bank ``(k0 + 1) mod 8``, both at address
+``{h', L[3:0], b[5:2]}``. The beat is ``TDATA = {word 1, word 0}``, so ``TDATA[15:0]``
+is the lowest column of the beat. Every beat reads two different banks, and four
+beats in a row read each bank once. Columns of links outside the line's release
+set are sent as zeros.
+
+Raster reader
+-------------
+
+The reader issues one read per cycle while it holds a credit and a line is
+draining. Credits start at six, the depth of the output FIFO, are taken when a
+read is issued and returned when a beat transfers. The output FIFO drives
+AXI4-Stream from registers at the east edge. ``m_axis_tready`` feeds only those
+registers and the credit return, never the SRAM address path.
+
+``m_axis_tlast`` marks beat 1,023 of every line, and ``m_axis_tuser`` beat 0 of an
+SOF line. With ``m_axis_tready`` held high, a line leaves in 1,024 consecutive
+beats.
+
+Latency
+~~~~~~~
+
+E0 is the core edge at which the SRAM takes the last write of a line. The
+latency is the number of core edges after E0 up to and including the edge at
+which the line's first beat transfers (``m_axis_tvalid`` and ``m_axis_tready``
+high). With the reader idle and ``m_axis_tready`` high:
+
+.. list-table:: Read pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E1
+     - the read address register loads the first beat's address
+   * - E2
+     - the SRAM samples the address; data follows half a cycle later
+   * - E3
+     - the capture flops at the SRAM pins take the data
+   * - E4
+     - the selected pair enters the output FIFO and ``m_axis_tvalid`` rises
+   * - E5
+     - the first beat transfers
+
+The latency is five edges, against a limit of six. No stage can be added between
+the banks and the port. An assertion in the RTL holds the latency at six or
+less in every simulation, and a separate simulation measures it from E0.
+
+Resets
+------
+
+Each reset input is active low, asserted asynchronously and released through a
+two-flop reset synchronizer in its own clock domain. The clocks run during
+reset. In ``test_mode`` the reset synchronizers are bypassed to the reset ports.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - Minimum length
+   * - ``link_rst_n``
+     - aligners unlock, write sides return to idle with their pointers at zero;
+       the core domain sees the link domain in reset through a synchronizer,
+       clears every FIFO read side and abandons a line in progress
+     - 200 ns (6 link cycles)
+   * - ``core_rst_n``
+     - read sides, sequencer, CDS, crossbar, reader (``m_axis_tvalid`` low),
+       counters and registers return to their reset values; the link domain sees
+       the core domain in reset through a synchronizer, clears its write pointers
+       and waits for the next start marker; the register port holds its
+       acknowledge low
+     - 200 ns (5 register cycles)
+   * - ``reg_rst_n``
+     - the register port's request and acknowledge flops return to idle; the held
+       address, data and write enable are not reset
+     - 200 ns (5 register cycles)
+
+The minimum lengths cover the slowest synchronizer that must see each reset.
+A two-flop synchronizer in ``reg_clk`` needs up to three register cycles (120 ns)
+to show a level, and in ``link_clk`` up to three link cycles (100 ns). Both FIFO
+pointers must be zero in both domains before either side leaves reset. The
+200 ns figure leaves 80 ns of margin over the slowest case.
+
+After the core domain leaves reset, output resumes at the next SOF line. No port
+accepts a transfer while the logic behind it is in reset: ``m_axis_tvalid`` and
+``reg_ack`` stay low and link words are ignored.
+
+Scan and test
+-------------
+
+The block has full scan with muxed-D scan flops in ten chains (``scan_in[9:0]``,
+``scan_out[9:0]``), each inside one clock domain, none ending on a synchronizer's
+first stage. Scan is stitched on the synthesized netlist, so both outline
+revisions share it. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with their
+test enable on ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed
+and the SRAMs are deselected. The RTL declares the scan ports and ties
+``scan_out`` low until the chains are stitched.
