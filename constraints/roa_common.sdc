@@ -1,0 +1,89 @@
+# Constraints shared by every mode
+
+# Registers by name, on one clock if given; an empty match stops the read, so a renamed register cannot drop a bound
+proc roa_registers {pattern {clock ""}} {
+    set registers [expr {$clock eq "" ? [all_registers -cells] : [all_registers -clock $clock -cells]}]
+    set found {}
+    foreach cell $registers {
+        if {[string match $pattern [get_full_name $cell]]} { lappend found $cell }
+    }
+    if {![llength $found]} { error "roa constraints: no register matches $pattern[expr {$clock eq {} ? {} : " on $clock"}]" }
+    return $found
+}
+
+# First stages of the synchronizers on one clock, other than the pointer and reset synchronizers
+proc roa_first_stages {clock} {
+    set found {}
+    foreach cell [roa_registers *meta_q* $clock] {
+        set name [get_full_name $cell]
+        if {![string match *_gray_sync.* $name] && ![string match *_reset_sync.* $name]} { lappend found $cell }
+    }
+    if {![llength $found]} { error "roa constraints: no synchronizer on $clock" }
+    return $found
+}
+
+# D pins of registers, so that a bound on a synchronizer leaves its reset pin to the recovery check
+proc roa_data_pins {cells} {
+    return [get_pins -of_objects $cells -filter "name == D"]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its delays get twice the derate of the standard cells
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# Drivers
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 -pin X [get_ports {core_clk link_clk reg_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+
+# Loads
+set_load 0.025 [get_ports {m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tuser}]
+set_load 0.015 [get_ports {reg_rdata reg_ack}]
+set_load 0.025 [get_ports scan_out]
+
+# Slew limit for the whole design; the SRAM address and mask pins are held to it in place of their own 0.04 ns
+set_max_transition 0.75 [current_design]
+
+# Deskew FIFO pointers
+set wr_gray [roa_registers *u_fifo.wr_gray_q*]
+set wr_gray_meta [roa_registers *u_wr_gray_sync.meta_q*]
+set rd_gray [roa_registers *u_fifo.rd_gray_q*]
+set rd_gray_meta [roa_registers *u_rd_gray_sync.meta_q*]
+
+# The Gray pointers cross into the other domain through two-flop synchronizers. The round trip sets the
+# tolerated link skew, so each pointer must reach its first stage within 5 ns whatever the clock phase.
+set_max_delay 5.0 -ignore_clock_latency -from $wr_gray -to [roa_data_pins $wr_gray_meta]
+set_false_path -hold -from $wr_gray -to [roa_data_pins $wr_gray_meta]
+set_max_delay 5.0 -ignore_clock_latency -from $rd_gray -to [roa_data_pins $rd_gray_meta]
+set_false_path -hold -from $rd_gray -to [roa_data_pins $rd_gray_meta]
+
+# Deskew FIFO storage
+# Entries are written in the link domain and read in the core domain only after the synchronized write
+# pointer shows them, so they are stable when read. Bound them to one core period.
+set entries [roa_registers *u_fifo.entry_q* link_clk]
+set_max_delay $core_period -ignore_clock_latency -from $entries -to [get_clocks core_clk]
+set_false_path -hold -from $entries -to [get_clocks core_clk]
+
+# Synchronizers
+# Lock and status bits, link enables, reset states and the register handshake enter each domain through a
+# two-flop synchronizer. Each first stage is bound to one period of its own clock.
+set_max_delay $core_period -ignore_clock_latency -to [roa_data_pins [roa_first_stages core_clk]]
+set_false_path -hold -to [roa_data_pins [roa_first_stages core_clk]]
+set_max_delay $link_period -ignore_clock_latency -to [roa_data_pins [roa_first_stages link_clk]]
+set_false_path -hold -to [roa_data_pins [roa_first_stages link_clk]]
+set_max_delay $reg_period -ignore_clock_latency -to [roa_data_pins [roa_first_stages reg_clk]]
+set_false_path -hold -to [roa_data_pins [roa_first_stages reg_clk]]
+
+# Register port fields
+# Address, write data and write enable are held in the register domain while the request is up, and read
+# data is held in the core domain while the acknowledge is up. Each is read across only after the
+# handshake has been synchronized, so it is bound to one period of the reading clock.
+set_max_delay $core_period -ignore_clock_latency -from [roa_registers u_reg_port.* reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [roa_registers u_reg_port.* reg_clk] -to [get_clocks core_clk]
+set_max_delay $reg_period -ignore_clock_latency -from [roa_registers u_reg_port.* core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [roa_registers u_reg_port.* core_clk] -to [get_clocks reg_clk]
