@@ -1,0 +1,74 @@
+// Memory bank
+
+module roa_bank (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic        write_enable,
+    input  logic [8:0]  write_addr,
+    input  logic [15:0] write_pixel,
+    input  logic        write_upper,
+    input  logic        read_enable,
+    input  logic        read_word,
+    input  logic [8:0]  read_addr,
+    output logic [31:0] word0,
+    output logic [31:0] word1
+);
+
+    logic        write_enable_q;
+    logic [8:0]  write_addr_q;
+    logic [15:0] write_pixel_q;
+    logic        write_upper_q;
+    logic [31:0] read_data;
+    logic [1:0]  read_select_q;
+    logic [1:0]  drive_q;
+    logic [31:0] capture_q;
+
+    // Register the write next to the macro
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_enable_q <= 1'b0;
+        end else begin
+            write_enable_q <= write_enable;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_addr_q <= write_addr;
+        write_pixel_q <= write_pixel;
+        write_upper_q <= write_upper;
+    end
+
+    roa_sram_512x32 u_sram (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .write_enable(write_enable_q),
+        .write_addr  (write_addr_q),
+        .write_data  ({write_pixel_q, write_pixel_q}),
+        .write_mask  ({write_upper_q, write_upper_q, !write_upper_q, !write_upper_q}),
+        .read_enable (read_enable),
+        .read_addr   (read_addr),
+        .read_data   (read_data)
+    );
+
+    // Follow the read to the capture edge
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_select_q <= '0;
+            drive_q <= '0;
+        end else begin
+            read_select_q <= {read_enable && read_word, read_enable && !read_word};
+            drive_q <= read_select_q;
+        end
+    end
+
+    // Capture the read data at the macro pins
+    always_ff @(posedge clk) begin
+        capture_q <= read_data;
+    end
+
+    // Drive the word bus of this read
+    assign word0 = drive_q[0] ? capture_q : '0;
+    assign word1 = drive_q[1] ? capture_q : '0;
+
+endmodule
