@@ -1,0 +1,286 @@
+// Line sequencer
+
+module roa_line_seq (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             link_reset_seen,
+    input  logic [15:0]      head_valid,
+    input  logic [15:0][1:0] head_type,
+    input  logic [15:0]      active,
+    input  logic [15:0]      flushing,
+    output logic [15:0]      fifo_pop,
+    output logic [15:0]      cds_pop,
+    output logic [9:0]       position,
+    output logic             set_valid,
+    output logic [7:0]       set_channel,
+    output logic             set_half,
+    input  logic             last_write,
+    input  logic             last_write_half,
+    input  logic             reader_busy,
+    output logic             read_start,
+    output logic             read_start_half,
+    output logic [1:0][15:0] half_links,
+    output logic [1:0]       half_sof,
+    input  logic             read_done,
+    input  logic             read_done_half,
+    output logic             overrun_event,
+    output logic             abandon_event
+);
+
+    typedef enum logic [1:0] {
+        EMPTY,
+        FILLING,
+        FULL,
+        DRAINING
+    } half_state_t;
+
+    localparam logic [9:0] LAST_POSITION = 10'd1023;
+    localparam logic [11:0] IDLE_LIMIT = 12'd4095;
+
+    logic [15:0]       candidate;
+    logic [15:0]       first_word;
+    logic              all_sof;
+    logic              all_sol;
+    logic              release_line;
+    logic [15:0]       discard;
+    logic              pop_now;
+    logic              abandon;
+    logic [1:0]        expected_type;
+    logic [15:0]       wrong_type;
+    logic              frame_dropped;
+    logic              has_empty;
+    logic              write_line;
+    logic              chosen_half;
+    logic [1:0]        full;
+
+    logic              line_q;
+    logic [15:0]       links_q;
+    logic              line_sof_q;
+    logic              line_write_q;
+    logic              line_half_q;
+    logic              drop_frame_q;
+    logic              last_filled_q;
+    logic [9:0]        position_q;
+    logic [15:0]       pop_q;
+    logic              line_pop_q;
+    logic [11:0]       idle_count_q;
+    logic              mismatch_q;
+    half_state_t       half_state_q [2];
+    logic [1:0][15:0]  half_links_q;
+    logic [1:0]        half_sof_q;
+    logic              stage1_valid_q;
+    logic [7:0]        stage1_channel_q;
+    logic              stage1_half_q;
+    logic              stage2_valid_q;
+    logic [7:0]        stage2_channel_q;
+    logic              stage2_half_q;
+    logic              overrun_event_q;
+    logic              abandon_event_q;
+
+    // Find the candidates and their heads
+    assign candidate = active & ~flushing & {16{!link_reset_seen}};
+
+    always_comb begin
+        all_sof = 1'b1;
+        all_sol = 1'b1;
+        for (int i = 0; i < 16; i++) begin
+            first_word[i] = head_valid[i] && head_type[i][1];
+            if (candidate[i] && !(first_word[i] && head_type[i][0])) begin
+                all_sof = 1'b0;
+            end
+            if (candidate[i] && !(first_word[i] && !head_type[i][0])) begin
+                all_sol = 1'b0;
+            end
+        end
+    end
+
+    // Release when every candidate shows a first word of one kind
+    assign release_line = !line_q && candidate != '0 && (all_sof || all_sol) && !mismatch_q;
+
+    // Discard heads that are not first words while no line is in progress
+    // A pop takes effect one cycle after its decision, so a FIFO just popped is skipped for a cycle.
+    assign discard = {16{!line_q}} & candidate & head_valid & ~first_word & ~pop_q;
+
+    // Pop the release set together when every link of it holds a word
+    assign pop_now = line_q && !line_pop_q && !abandon && (head_valid | ~links_q) == '1;
+
+    // Check the type of every popped word
+    always_comb begin
+        if (position_q == '0) begin
+            expected_type = {1'b1, line_sof_q};
+        end else if (position_q == LAST_POSITION) begin
+            expected_type = 2'b01;
+        end else begin
+            expected_type = 2'b00;
+        end
+        for (int i = 0; i < 16; i++) begin
+            wrong_type[i] = links_q[i] && head_type[i] != expected_type;
+        end
+    end
+
+    // Abandon the line on a flush, a link reset, a wrong word type or a stall
+    assign abandon = mismatch_q
+        || (line_q && (flushing & links_q) != '0)
+        || (line_q && link_reset_seen)
+        || (line_q && !line_pop_q && idle_count_q == IDLE_LIMIT);
+
+    // Choose the half of a released line
+    assign frame_dropped = drop_frame_q && !all_sof;
+    assign has_empty = half_state_q[0] == EMPTY || half_state_q[1] == EMPTY;
+    assign write_line = !frame_dropped && has_empty;
+
+    always_comb begin
+        if (half_state_q[0] == EMPTY && half_state_q[1] == EMPTY) begin
+            chosen_half = !last_filled_q;
+        end else begin
+            chosen_half = half_state_q[1] == EMPTY;
+        end
+    end
+
+    // Track the line in progress
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_q <= 1'b0;
+            links_q <= '0;
+            line_sof_q <= 1'b0;
+            line_write_q <= 1'b0;
+            line_half_q <= 1'b0;
+            drop_frame_q <= 1'b1;
+            last_filled_q <= 1'b1;
+        end else if (release_line) begin
+            line_q <= 1'b1;
+            links_q <= candidate;
+            line_sof_q <= all_sof;
+            line_write_q <= write_line;
+            if (write_line) begin
+                line_half_q <= chosen_half;
+                last_filled_q <= chosen_half;
+            end
+            if (all_sof) begin
+                drop_frame_q <= !has_empty;
+            end
+        end else if (abandon) begin
+            line_q <= 1'b0;
+            drop_frame_q <= 1'b1;
+        end else if (line_pop_q && position_q == LAST_POSITION) begin
+            line_q <= 1'b0;
+        end
+    end
+
+    // Pop the FIFOs one cycle after the decision
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pop_q <= '0;
+            line_pop_q <= 1'b0;
+            position_q <= '0;
+        end else begin
+            pop_q <= discard | ({16{pop_now}} & links_q);
+            line_pop_q <= pop_now;
+            if (release_line) begin
+                position_q <= '0;
+            end else if (line_pop_q) begin
+                position_q <= position_q + 10'd1;
+            end
+        end
+    end
+
+    assign fifo_pop = pop_q;
+    assign cds_pop = pop_q & {16{line_pop_q}};
+    assign position = position_q;
+
+    // Count cycles without a pop and check the popped types
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_count_q <= '0;
+            mismatch_q <= 1'b0;
+        end else begin
+            if (!line_q || line_pop_q) begin
+                idle_count_q <= '0;
+            end else begin
+                idle_count_q <= idle_count_q + 12'd1;
+            end
+            mismatch_q <= line_pop_q && !abandon && wrong_type != '0;
+        end
+    end
+
+    // Step each half through empty, filling, full and draining
+    assign full[0] = half_state_q[0] == FULL;
+    assign full[1] = half_state_q[1] == FULL;
+    assign read_start = !reader_busy && full != '0;
+    assign read_start_half = !full[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_state_q[0] <= EMPTY;
+            half_state_q[1] <= EMPTY;
+        end else begin
+            for (int h = 0; h < 2; h++) begin
+                if (release_line && write_line && chosen_half == 1'(h)) begin
+                    half_state_q[h] <= FILLING;
+                end else if (last_write && last_write_half == 1'(h)) begin
+                    half_state_q[h] <= FULL;
+                end else if (read_start && read_start_half == 1'(h)) begin
+                    half_state_q[h] <= DRAINING;
+                end else if (read_done && read_done_half == 1'(h)) begin
+                    half_state_q[h] <= EMPTY;
+                end else if (abandon && line_write_q && line_half_q == 1'(h)) begin
+                    half_state_q[h] <= EMPTY;
+                end
+            end
+            assert (!(last_write && half_state_q[last_write_half] != FILLING));
+            assert (!(read_done && half_state_q[read_done_half] != DRAINING));
+            assert (full != 2'b11);
+        end
+    end
+
+    // Store the release set and kind with the half
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_links_q <= '0;
+            half_sof_q <= '0;
+        end else if (release_line && write_line) begin
+            half_links_q[chosen_half] <= candidate;
+            half_sof_q[chosen_half] <= all_sof;
+        end
+    end
+
+    assign half_links = half_links_q;
+    assign half_sof = half_sof_q;
+
+    // Carry channel and half alongside the subtractors
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1_valid_q <= 1'b0;
+            stage2_valid_q <= 1'b0;
+        end else begin
+            stage1_valid_q <= line_pop_q && line_write_q && position_q[1:0] == 2'd3 && !abandon;
+            stage2_valid_q <= stage1_valid_q && !abandon;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage1_channel_q <= position_q[9:2];
+        stage1_half_q <= line_half_q;
+        stage2_channel_q <= stage1_channel_q;
+        stage2_half_q <= stage1_half_q;
+    end
+
+    assign set_valid = stage2_valid_q;
+    assign set_channel = stage2_channel_q;
+    assign set_half = stage2_half_q;
+
+    // Report overruns and abandoned lines
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overrun_event_q <= 1'b0;
+            abandon_event_q <= 1'b0;
+        end else begin
+            overrun_event_q <= release_line && !frame_dropped && !has_empty;
+            abandon_event_q <= abandon;
+        end
+    end
+
+    assign overrun_event = overrun_event_q;
+    assign abandon_event = abandon_event_q;
+
+endmodule
