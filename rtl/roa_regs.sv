@@ -1,0 +1,183 @@
+// Register file
+
+module roa_regs #(
+    parameter int DESKEW_DEPTH = 16
+) (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              access,
+    input  logic              access_write,
+    input  logic [7:0]        access_addr,
+    input  logic [15:0]       access_wdata,
+    output logic [31:0]       read_data,
+    input  logic [15:0]       locked,
+    input  logic [15:0]       flushing,
+    input  logic [15:0]       flush_overflow,
+    input  logic [15:0]       pixel_valid,
+    input  logic [15:0]       tag_error,
+    input  logic              line_sent,
+    input  logic              frame_sent,
+    input  logic              overrun_event,
+    input  logic              abandon_event,
+    output logic [15:0]       link_enable,
+    output logic [15:0][15:0] offset
+);
+
+    localparam logic [23:0] ID_TEXT = 24'h524F41;
+
+    localparam logic [7:0] ADDR_ID = 8'h00;
+    localparam logic [7:0] ADDR_LINK_ENABLE = 8'h01;
+    localparam logic [7:0] ADDR_LINK_LOCK = 8'h02;
+    localparam logic [7:0] ADDR_LOCK_LOST = 8'h03;
+    localparam logic [7:0] ADDR_OVERFLOW = 8'h04;
+    localparam logic [7:0] ADDR_TAG_ERROR = 8'h05;
+    localparam logic [7:0] ADDR_LINE_COUNT = 8'h08;
+    localparam logic [7:0] ADDR_FRAME_COUNT = 8'h09;
+    localparam logic [7:0] ADDR_OVERRUN_COUNT = 8'h0A;
+    localparam logic [7:0] ADDR_ABANDON_COUNT = 8'h0B;
+    localparam logic [7:0] ADDR_TAG_ERROR_COUNT = 8'h0C;
+    localparam logic [3:0] ADDR_OFFSET_PAGE = 4'h1;
+
+    localparam int LINE = 0;
+    localparam int FRAME = 1;
+    localparam int OVERRUN = 2;
+    localparam int ABANDON = 3;
+    localparam int TAG = 4;
+
+    logic              write;
+    logic [15:0]       lock_lost_set;
+    logic [15:0]       overflow_set;
+    logic [15:0]       tag_error_set;
+    logic [4:0]        count_event;
+    logic [4:0]        count_clear;
+
+    logic [15:0]       link_enable_q;
+    logic [15:0]       locked_q;
+    logic [15:0]       flushing_q;
+    logic [15:0]       lock_lost_q;
+    logic [15:0]       overflow_q;
+    logic [15:0]       tag_error_q;
+    logic              tag_event_q;
+    logic [4:0][31:0]  count_q;
+    logic [15:0][15:0] offset_q;
+
+    assign write = access && access_write;
+
+    // Link enables and offsets
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_enable_q <= 16'hFFFF;
+            offset_q <= '0;
+        end else if (write) begin
+            if (access_addr == ADDR_LINK_ENABLE) begin
+                link_enable_q <= access_wdata;
+            end
+            if (access_addr[7:4] == ADDR_OFFSET_PAGE) begin
+                offset_q[access_addr[3:0]] <= access_wdata;
+            end
+        end
+    end
+
+    assign link_enable = link_enable_q;
+    assign offset = offset_q;
+
+    // Detect a falling lock and the start of an overflow flush
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            locked_q <= '0;
+            flushing_q <= '0;
+        end else begin
+            locked_q <= locked;
+            flushing_q <= flushing;
+        end
+    end
+
+    assign lock_lost_set = locked_q & ~locked;
+    assign overflow_set = flushing & ~flushing_q & flush_overflow;
+    assign tag_error_set = pixel_valid & tag_error;
+
+    // Error bits; a set in the cycle of a clearing write wins
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_lost_q <= '0;
+            overflow_q <= '0;
+            tag_error_q <= '0;
+        end else begin
+            if (write && access_addr == ADDR_LOCK_LOST) begin
+                lock_lost_q <= (lock_lost_q & ~access_wdata) | lock_lost_set;
+            end else begin
+                lock_lost_q <= lock_lost_q | lock_lost_set;
+            end
+            if (write && access_addr == ADDR_OVERFLOW) begin
+                overflow_q <= (overflow_q & ~access_wdata) | overflow_set;
+            end else begin
+                overflow_q <= overflow_q | overflow_set;
+            end
+            if (write && access_addr == ADDR_TAG_ERROR) begin
+                tag_error_q <= (tag_error_q & ~access_wdata) | tag_error_set;
+            end else begin
+                tag_error_q <= tag_error_q | tag_error_set;
+            end
+        end
+    end
+
+    // Register the tag error of a channel position before it is counted
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_event_q <= 1'b0;
+        end else begin
+            tag_event_q <= tag_error_set != '0;
+        end
+    end
+
+    // Counters; a clearing write and an event in one cycle leave 1
+    assign count_event[LINE] = line_sent;
+    assign count_event[FRAME] = frame_sent;
+    assign count_event[OVERRUN] = overrun_event;
+    assign count_event[ABANDON] = abandon_event;
+    assign count_event[TAG] = tag_event_q;
+
+    assign count_clear[LINE] = write && access_addr == ADDR_LINE_COUNT;
+    assign count_clear[FRAME] = write && access_addr == ADDR_FRAME_COUNT;
+    assign count_clear[OVERRUN] = write && access_addr == ADDR_OVERRUN_COUNT;
+    assign count_clear[ABANDON] = write && access_addr == ADDR_ABANDON_COUNT;
+    assign count_clear[TAG] = write && access_addr == ADDR_TAG_ERROR_COUNT;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_q <= '0;
+        end else begin
+            for (int n = 0; n < 5; n++) begin
+                if (count_clear[n]) begin
+                    count_q[n] <= 32'(count_event[n]);
+                end else if (count_event[n]) begin
+                    count_q[n] <= count_q[n] + 32'd1;
+                end
+            end
+        end
+    end
+
+    // Read the addressed register
+    always_comb begin
+        read_data = '0;
+        case (access_addr)
+            ADDR_ID: read_data = {ID_TEXT, 8'(DESKEW_DEPTH)};
+            ADDR_LINK_ENABLE: read_data[15:0] = link_enable_q;
+            ADDR_LINK_LOCK: read_data[15:0] = locked;
+            ADDR_LOCK_LOST: read_data[15:0] = lock_lost_q;
+            ADDR_OVERFLOW: read_data[15:0] = overflow_q;
+            ADDR_TAG_ERROR: read_data[15:0] = tag_error_q;
+            ADDR_LINE_COUNT: read_data = count_q[LINE];
+            ADDR_FRAME_COUNT: read_data = count_q[FRAME];
+            ADDR_OVERRUN_COUNT: read_data = count_q[OVERRUN];
+            ADDR_ABANDON_COUNT: read_data = count_q[ABANDON];
+            ADDR_TAG_ERROR_COUNT: read_data = count_q[TAG];
+            default: begin
+                if (access_addr[7:4] == ADDR_OFFSET_PAGE) begin
+                    read_data[15:0] = offset_q[access_addr[3:0]];
+                end
+            end
+        endcase
+    end
+
+endmodule
