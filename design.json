@@ -1,0 +1,45 @@
+{
+  "top": "roa",
+  "files": [
+    "rtl/roa_sync.sv",
+    "rtl/roa_reset_sync.sv",
+    "rtl/roa_clock_gate.sv",
+    "rtl/roa_word_aligner.sv",
+    "rtl/roa_deskew_fifo.sv",
+    "rtl/roa_cds.sv",
+    "rtl/roa_sram_512x32.sv",
+    "rtl/roa_bank.sv",
+    "rtl/roa_write_xbar.sv",
+    "rtl/roa_raster_reader.sv",
+    "rtl/roa_line_seq.sv",
+    "rtl/roa_regs.sv",
+    "rtl/roa_reg_port.sv",
+    "rtl/roa.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "link_clk", "period_ns": 33.333, "target_ns": 33.333},
+    {"port": "reg_clk", "period_ns": 40, "target_ns": 40}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "link_rst_n", "active": "low", "sync": false},
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "roa_tb",
+    "files": ["tb/roa_model.sv", "tb/roa_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/roa_model.sv",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config_a.mk", "sdc": ["constraints/roa_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
