@@ -1,0 +1,84 @@
+# Place and route: the ORFS flow run by laypnr
+
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 8
+ROA_ROOT := $(abspath .)
+ROA_NETLIST ?= $(ROA_ROOT)/build/synth/roa.v
+ROA_SDC ?= $(ROA_ROOT)/constraints/roa_func.sdc
+ORFS_PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+FLOW_A = $(ROA_ROOT)/build/flow_a
+FLOW_B = $(ROA_ROOT)/build/flow_b
+RESULTS_A = $(FLOW_A)/results/sky130hd/roa/base
+RESULTS_B = $(FLOW_B)/results/sky130hd/roa/base
+LOGS_A = $(FLOW_A)/logs/sky130hd/roa/base
+LOGS_B = $(FLOW_B)/logs/sky130hd/roa/base
+SWAPPED_NETLIST = $(FLOW_A)/roa_swapped.v
+SCAN_NETLIST = $(FLOW_A)/roa_scan.v
+SRAM_LIB = $(FLOW_A)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+ORFS_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) ROA_ROOT=$(ROA_ROOT) ROA_CONSTRAINTS=$(ROA_ROOT)/constraints \
+  ROA_SDC=$(ROA_SDC) ROA_SRAM_LIB=$(SRAM_LIB) ROA_OUTLINE=$(FLOW_A)/outline.mk
+ORFS_A = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) DESIGN_CONFIG=$(ROA_ROOT)/flow/roa_a.mk \
+  WORK_HOME=$(FLOW_A) ROA_NETLIST=$(SWAPPED_NETLIST) ROA_SCAN_NETLIST=$(SCAN_NETLIST) \
+  -o $(RESULTS_A)/1_2_yosys.v -o $(RESULTS_A)/1_2_yosys.sdc
+ORFS_B = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) DESIGN_CONFIG=$(ROA_ROOT)/flow/roa_b.mk \
+  WORK_HOME=$(FLOW_B) ROA_NETLIST=$(SCAN_NETLIST) \
+  -o $(RESULTS_B)/1_2_yosys.v -o $(RESULTS_B)/1_2_yosys.sdc
+
+# Fail on constraints that name objects which do not exist, or whose objects the flow removed
+SDC_MISS = ! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|is dropped|are left out)' $(1) \
+  || { echo "constraints name missing objects"; exit 1; }
+
+.PHONY: flow-a-floorplan flow-a-place flow-b-floorplan flow-a-picture check-floorplan
+
+# SRAM timing view without the 0.04 ns pin slew limit that no cell meets
+$(SRAM_LIB): $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+	mkdir -p $(dir $@)
+	grep -v 'max_transition *: *0.04 *;' $< > $@
+
+$(FLOW_A)/outline.mk: $(ROA_NETLIST) flow/outline.py
+	mkdir -p $(dir $@)
+	python3 flow/outline.py --netlist $(ROA_NETLIST) --output $@ \
+	  --lef $(ORFS_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+$(SWAPPED_NETLIST): $(ROA_NETLIST) $(SRAM_LIB) flow/scan_swap.tcl
+	mkdir -p $(dir $@)
+	ROA_NETLIST=$(ROA_NETLIST) ROA_SRAM_LIB=$(SRAM_LIB) ROA_SWAPPED_NETLIST=$@ \
+	  $(PNR_EXE) -threads $(PNR_THREADS) -exit flow/scan_swap.tcl > $(FLOW_A)/scan_swap.log 2>&1 \
+	  || { tail $(FLOW_A)/scan_swap.log; exit 1; }
+	grep "scan swap" $(FLOW_A)/scan_swap.log
+
+# Netlist and constraints enter the flow as the results of its synthesis step
+$(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(ROA_SDC) $(FLOW_A)/outline.mk $(SRAM_LIB)
+	mkdir -p $(RESULTS_A)
+	rm -f $(RESULTS_A)/1_* $(RESULTS_A)/2_* $(RESULTS_A)/3_*
+	cp $(SWAPPED_NETLIST) $(RESULTS_A)/1_2_yosys.v
+	cp $(ROA_SDC) $(RESULTS_A)/1_2_yosys.sdc
+
+$(RESULTS_A)/2_floorplan.odb: $(RESULTS_A)/1_2_yosys.v $(wildcard flow/*.tcl flow/*.mk)
+	rm -f $(RESULTS_A)/2_* $(RESULTS_A)/3_*
+	$(ORFS_A) floorplan
+	$(call SDC_MISS,$(LOGS_A)/2_1_floorplan.log)
+
+$(RESULTS_A)/3_place.odb: $(RESULTS_A)/2_floorplan.odb
+	rm -f $(RESULTS_A)/3_*
+	$(ORFS_A) place
+	$(call SDC_MISS,$(LOGS_A)/3_3_place_gp.log)
+
+$(RESULTS_B)/1_2_yosys.v: $(RESULTS_A)/3_place.odb $(ROA_SDC)
+	mkdir -p $(RESULTS_B)
+	rm -f $(RESULTS_B)/1_* $(RESULTS_B)/2_* $(RESULTS_B)/3_*
+	cp $(SCAN_NETLIST) $(RESULTS_B)/1_2_yosys.v
+	cp $(ROA_SDC) $(RESULTS_B)/1_2_yosys.sdc
+
+$(RESULTS_B)/2_floorplan.odb: $(RESULTS_B)/1_2_yosys.v
+	rm -f $(RESULTS_B)/2_*
+	$(ORFS_B) floorplan
+	$(call SDC_MISS,$(LOGS_B)/2_1_floorplan.log)
+
+flow-a-floorplan: $(RESULTS_A)/2_floorplan.odb
+flow-a-place: $(RESULTS_A)/3_place.odb
+flow-b-floorplan: $(RESULTS_B)/2_floorplan.odb
