@@ -315,8 +315,9 @@ module roa #(
     // Scan chains are stitched on the netlist
     assign scan_out = '0;
 
-    // Check the line latency: with the reader idle at E0 and TREADY high, the first beat transfers by E0 + 6.
-    // Only the assertion reads these flops, so synthesis removes them.
+    // Check the line latency
+    // With the reader idle at E0 and TREADY high, the first beat must transfer by E0 + 6. Only the assertion
+    // reads these flops, so synthesis removes them.
     always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
         if (!core_rst_sync_n) begin
             latency_watch_q <= 1'b0;

@@ -80,7 +80,8 @@ module roa_raster_reader (
     assign current_half = busy_q ? half_q : read_start_half;
     assign issue = active && credit_q != '0;
 
-    // Find the two banks of the beat; links outside the release set are not read and give zeros
+    // Find the two banks of the beat
+    // Links outside the release set are not read, so their columns come out as zeros.
     assign link = beat_q[9:6];
     assign in_set = half_links[current_half][link];
     assign bank0 = link[2:0] + {beat_q[1:0], 1'b0};
@@ -122,7 +123,7 @@ module roa_raster_reader (
     assign read_enable = enable_q;
     assign read_word = word_q;
 
-    // Follow each beat to the output: address, SRAM, capture
+    // Follow each beat through address, SRAM and capture
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid_q <= '0;
@@ -178,7 +179,8 @@ module roa_raster_reader (
         end
     end
 
-    // Write every arriving beat at the store's tail; it counts only when the head does not take it
+    // Write every arriving beat at the tail of the store
+    // The tail only moves when the head does not take the beat, so TREADY never reaches the store's enables.
     always_ff @(posedge clk) begin
         if (stage_valid_q[2]) begin
             store_q[store_write_q] <= arriving;

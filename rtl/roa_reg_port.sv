@@ -48,7 +48,8 @@ module roa_reg_port (
         end
     end
 
-    // Hold the fields of the request; they have no reset so that an access already in the core keeps them
+    // Hold the fields of the request
+    // They have no reset, so that an access that already reached the core keeps them.
     always_ff @(posedge reg_clk) begin
         if (start) begin
             we_q <= reg_we;

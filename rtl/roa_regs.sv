@@ -96,7 +96,7 @@ module roa_regs #(
     assign overflow_set = flushing & ~flushing_q & flush_overflow;
     assign tag_error_set = pixel_valid & tag_error;
 
-    // Error bits; a set in the cycle of a clearing write wins
+    // Set the error bits, which win over a clearing write in the same cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lock_lost_q <= '0;
@@ -130,7 +130,8 @@ module roa_regs #(
         end
     end
 
-    // Counters; a clearing write and an event in one cycle leave 1
+    // Count events
+    // A clearing write in the cycle of an event leaves the counter at 1.
     assign count_event[LINE] = line_sent;
     assign count_event[FRAME] = frame_sent;
     assign count_event[OVERRUN] = overrun_event;

@@ -46,7 +46,7 @@ module roa_write_xbar (
         end
     end
 
-    // Write links 0 to 7, then links 8 to 15; skip a group with no pixel
+    // Write links 0 to 7, then links 8 to 15, skipping a group without pixels
     assign group = !low_pending_q;
     assign writing = low_pending_q || high_pending_q;
     assign final_group = writing && !(low_pending_q && high_pending_q);
@@ -65,20 +65,20 @@ module roa_write_xbar (
         end
     end
 
-    // Select the link of each bank: bank k takes link (k - c[3:1]) mod 8 of the group
+    // Give bank k link (k - c[3:1]) mod 8 of the group
     always_comb begin
         for (int k = 0; k < 8; k++) begin
-            logic [3:0] link;
-            link = {group, 3'(k) - channel_q[3:1]};
-            write_enable[k] = writing && hold_valid_q[link];
-            write_addr[k] = {half_q, link, channel_q[7:4]};
-            write_pixel[k] = hold_q[link];
+            logic [3:0] source;
+            source = {group, 3'(k) - channel_q[3:1]};
+            write_enable[k] = writing && hold_valid_q[source];
+            write_addr[k] = {half_q, source, channel_q[7:4]};
+            write_pixel[k] = hold_q[source];
         end
     end
 
     assign write_upper = channel_q[0];
 
-    // Mark the last write of a line; the banks register it on the same edge
+    // Mark the last write of a line on the edge that registers it at the banks
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_write_q <= 1'b0;
