@@ -1,0 +1,308 @@
+// Link deskew FIFO
+
+module roa_deskew_fifo #(
+    parameter int DEPTH = 16
+) (
+    input  logic        link_clk,
+    input  logic        link_rst_n,
+    input  logic        core_reset_seen,
+    input  logic        enable_async,
+    input  logic        locked,
+    input  logic        word_valid,
+    input  logic [15:0] word_data,
+    input  logic [1:0]  word_type,
+    input  logic        scan_en,
+    input  logic        core_clk,
+    input  logic        core_rst_n,
+    input  logic        link_reset_seen,
+    input  logic        pop,
+    output logic        head_valid,
+    output logic [15:0] head_data,
+    output logic [1:0]  head_type,
+    output logic        active,
+    output logic        locked_sync,
+    output logic        flushing,
+    output logic        flush_overflow
+);
+
+    // Pointer codes
+    // A pointer at position i = lap * DEPTH + address (0 to 2 * DEPTH - 1) carries the Gray code of
+    // OFFSET + i, with OFFSET = 2 ** (POINTER_WIDTH - 1) - DEPTH, which takes the middle 2 * DEPTH codes.
+    // The last index OFFSET + 2 * DEPTH - 1 equals 2 ** POINTER_WIDTH - 1 - OFFSET, the mirror of the first,
+    // so the two codes differ in the top bit only and the wrap is a one-bit step like the others.
+    // The FIFO holds (write position - read position) mod 2 * DEPTH words. It is empty when the two codes
+    // are equal, and full when the read pointer is at the write address on the other lap, so each flag is
+    // one compare with the code from the other side's synchronizer.
+    localparam int POINTER_WIDTH = $clog2(2 * DEPTH);
+    localparam int ADDRESS_WIDTH = $clog2(DEPTH);
+    localparam int OFFSET = 2 ** (POINTER_WIDTH - 1) - DEPTH;
+    localparam logic [ADDRESS_WIDTH-1:0] LAST_ADDRESS = ADDRESS_WIDTH'(DEPTH - 1);
+
+    function automatic logic [POINTER_WIDTH-1:0] gray_code(input logic lap, input logic [ADDRESS_WIDTH-1:0] address);
+        logic [POINTER_WIDTH-1:0] index;
+        index = POINTER_WIDTH'(OFFSET) + (lap ? POINTER_WIDTH'(DEPTH) : '0) + POINTER_WIDTH'(address);
+        return index ^ (index >> 1);
+    endfunction
+
+    function automatic logic single_bit(input logic [POINTER_WIDTH-1:0] change);
+        return change != '0 && (change & (change - 1'b1)) == '0;
+    endfunction
+
+    localparam logic [POINTER_WIDTH-1:0] ZERO_CODE = gray_code(1'b0, '0);
+
+    // Write side state
+    logic                     enable_sync;
+    logic [POINTER_WIDTH-1:0] rd_gray_sync;
+    logic                     flush_ack_sync;
+    logic [ADDRESS_WIDTH-1:0] wr_address_q;
+    logic                     wr_lap_q;
+    logic [POINTER_WIDTH-1:0] wr_gray_q;
+    logic [ADDRESS_WIDTH-1:0] wr_address_next;
+    logic                     wr_lap_next;
+    logic [POINTER_WIDTH-1:0] wr_gray_next;
+    logic                     full;
+    logic                     first_word;
+    logic                     writing_q;
+    logic                     flush_stop_q;
+    logic                     flush_req_q;
+    logic                     flush_wait_q;
+    logic                     flush_cause_q;
+    logic                     active_q;
+    logic                     idle;
+    logic                     take;
+    logic                     write;
+    logic                     overflow;
+    logic                     start_flush;
+    logic                     writing_next;
+    logic                     flush_req_next;
+    logic                     flush_wait_next;
+    logic                     idle_next;
+
+    // Storage
+    logic [17:0]              entry_q [DEPTH];
+    logic [DEPTH-1:0]         entry_clk;
+
+    // Read side state
+    logic [POINTER_WIDTH-1:0] wr_gray_sync;
+    logic                     flush_req_sync;
+    logic                     flush_cause_sync;
+    logic [ADDRESS_WIDTH-1:0] rd_address_q;
+    logic                     rd_lap_q;
+    logic [POINTER_WIDTH-1:0] rd_gray_q;
+    logic [ADDRESS_WIDTH-1:0] rd_address_next;
+    logic                     rd_lap_next;
+    logic [POINTER_WIDTH-1:0] rd_gray_next;
+    logic                     empty;
+    logic                     advance;
+    logic                     flushing_q;
+    logic                     flush_ack_q;
+
+    // Link domain synchronizers
+    roa_sync u_enable_sync (
+        .clk  (link_clk),
+        .rst_n(link_rst_n),
+        .d    (enable_async),
+        .q    (enable_sync)
+    );
+
+    roa_sync #(
+        .WIDTH      (POINTER_WIDTH),
+        .RESET_VALUE(ZERO_CODE)
+    ) u_rd_gray_sync (
+        .clk  (link_clk),
+        .rst_n(link_rst_n),
+        .d    (rd_gray_q),
+        .q    (rd_gray_sync)
+    );
+
+    roa_sync u_flush_ack_sync (
+        .clk  (link_clk),
+        .rst_n(link_rst_n),
+        .d    (flush_ack_q),
+        .q    (flush_ack_sync)
+    );
+
+    // Step the write pointer
+    assign wr_address_next = wr_address_q == LAST_ADDRESS ? '0 : wr_address_q + 1'b1;
+    assign wr_lap_next = wr_address_q == LAST_ADDRESS ? !wr_lap_q : wr_lap_q;
+    assign wr_gray_next = gray_code(wr_lap_next, wr_address_next);
+
+    assign full = rd_gray_sync == gray_code(!wr_lap_q, wr_address_q);
+
+    // Decide the write
+    // A line is taken from its first word when the link is enabled and no flush is under way. The aligner
+    // passes words only while locked. A full FIFO or a lost lock within the line stops the writes and
+    // starts a flush.
+    assign first_word = word_valid && word_type[1];
+    assign idle = !writing_q && !flush_stop_q && !flush_req_q && !flush_wait_q;
+    assign take = (writing_q && word_valid) || (idle && first_word && enable_sync);
+    assign write = take && !full;
+    assign overflow = take && full;
+    assign start_flush = overflow || (writing_q && !locked);
+
+    // Next state of the write side
+    assign writing_next = write ? word_type != 2'b01 : writing_q && !start_flush;
+    assign flush_req_next = flush_stop_q || (flush_req_q && !flush_ack_sync);
+    assign flush_wait_next = flush_ack_sync && (flush_req_q || flush_wait_q);
+    assign idle_next = !writing_next && !start_flush && !flush_req_next && !flush_wait_next;
+
+    // Write pointer
+    always_ff @(posedge link_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            wr_address_q <= '0;
+            wr_lap_q <= 1'b0;
+            wr_gray_q <= ZERO_CODE;
+        end else if (core_reset_seen) begin
+            wr_address_q <= '0;
+            wr_lap_q <= 1'b0;
+            wr_gray_q <= ZERO_CODE;
+        end else if (write) begin
+            wr_address_q <= wr_address_next;
+            wr_lap_q <= wr_lap_next;
+            wr_gray_q <= wr_gray_next;
+        end
+    end
+
+    // Write side and flush request
+    // The request rises one link cycle after the writes stop, so that the write pointer reaches the core
+    // domain first, and one link cycle after the cause, which crosses on its own synchronizer.
+    always_ff @(posedge link_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            writing_q <= 1'b0;
+            flush_stop_q <= 1'b0;
+            flush_req_q <= 1'b0;
+            flush_wait_q <= 1'b0;
+            flush_cause_q <= 1'b0;
+            active_q <= 1'b0;
+        end else if (core_reset_seen) begin
+            writing_q <= 1'b0;
+            flush_stop_q <= 1'b0;
+            flush_req_q <= 1'b0;
+            flush_wait_q <= 1'b0;
+            active_q <= 1'b0;
+        end else begin
+            writing_q <= writing_next;
+            flush_stop_q <= start_flush;
+            flush_req_q <= flush_req_next;
+            flush_wait_q <= flush_wait_next;
+            if (start_flush) begin
+                flush_cause_q <= overflow;
+            end
+            active_q <= locked && (writing_next || (idle_next && enable_sync));
+        end
+    end
+
+    // Write the entries, each through its own clock gate
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        roa_clock_gate u_gate (
+            .clk    (link_clk),
+            .enable (write && wr_address_q == ADDRESS_WIDTH'(e)),
+            .scan_en(scan_en),
+            .gclk   (entry_clk[e])
+        );
+
+        always_ff @(posedge entry_clk[e]) begin
+            entry_q[e] <= {word_type, word_data};
+        end
+    end
+
+    // Core domain synchronizers
+    roa_sync #(
+        .WIDTH      (POINTER_WIDTH),
+        .RESET_VALUE(ZERO_CODE)
+    ) u_wr_gray_sync (
+        .clk  (core_clk),
+        .rst_n(core_rst_n),
+        .d    (wr_gray_q),
+        .q    (wr_gray_sync)
+    );
+
+    roa_sync u_flush_req_sync (
+        .clk  (core_clk),
+        .rst_n(core_rst_n),
+        .d    (flush_req_q),
+        .q    (flush_req_sync)
+    );
+
+    roa_sync u_flush_cause_sync (
+        .clk  (core_clk),
+        .rst_n(core_rst_n),
+        .d    (flush_cause_q),
+        .q    (flush_cause_sync)
+    );
+
+    roa_sync u_active_sync (
+        .clk  (core_clk),
+        .rst_n(core_rst_n),
+        .d    (active_q),
+        .q    (active)
+    );
+
+    roa_sync u_locked_sync (
+        .clk  (core_clk),
+        .rst_n(core_rst_n),
+        .d    (locked),
+        .q    (locked_sync)
+    );
+
+    // Step the read pointer
+    assign rd_address_next = rd_address_q == LAST_ADDRESS ? '0 : rd_address_q + 1'b1;
+    assign rd_lap_next = rd_address_q == LAST_ADDRESS ? !rd_lap_q : rd_lap_q;
+    assign rd_gray_next = gray_code(rd_lap_next, rd_address_next);
+
+    assign empty = rd_gray_q == wr_gray_sync;
+
+    // Gate the head with link_reset_seen at once, because a link reset moves the write pointer to zero in
+    // one jump that the synchronizer can show as a wrong code for a cycle.
+    assign head_valid = !link_reset_seen && !flushing_q && !empty;
+    assign advance = !link_reset_seen && !empty && (pop || flushing_q);
+
+    // Read pointer
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            rd_address_q <= '0;
+            rd_lap_q <= 1'b0;
+            rd_gray_q <= ZERO_CODE;
+        end else if (link_reset_seen) begin
+            rd_address_q <= '0;
+            rd_lap_q <= 1'b0;
+            rd_gray_q <= ZERO_CODE;
+        end else if (advance) begin
+            rd_address_q <= rd_address_next;
+            rd_lap_q <= rd_lap_next;
+            rd_gray_q <= rd_gray_next;
+        end
+    end
+
+    // Discard to empty while the flush request is up, then acknowledge
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            flushing_q <= 1'b0;
+            flush_ack_q <= 1'b0;
+        end else if (link_reset_seen) begin
+            flushing_q <= 1'b0;
+            flush_ack_q <= 1'b0;
+        end else begin
+            flushing_q <= flush_req_sync;
+            flush_ack_q <= flush_req_sync && flushing_q && (flush_ack_q || empty);
+        end
+    end
+
+    assign {head_type, head_data} = entry_q[rd_address_q];
+    assign flushing = flushing_q;
+    assign flush_overflow = flush_cause_sync;
+
+    // Check that every pointer step changes exactly one bit
+    always @(posedge link_clk) begin
+        if (write) begin
+            assert (single_bit(wr_gray_q ^ wr_gray_next));
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (advance) begin
+            assert (single_bit(rd_gray_q ^ rd_gray_next));
+        end
+    end
+
+endmodule
