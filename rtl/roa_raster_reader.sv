@@ -47,6 +47,7 @@ module roa_raster_reader (
     logic [31:0]       word0;
     logic [31:0]       word1;
     beat_t             arriving;
+    beat_t             store_head;
     logic              transfer;
     logic              head_free;
     logic              store_empty;
@@ -161,6 +162,15 @@ module roa_raster_reader (
     assign shift = head_free && !store_empty;
     assign push = stage_valid_q[2] && !(head_free && store_empty);
 
+    always_comb begin
+        store_head = store_q[0];
+        for (int e = 1; e < STORE_DEPTH; e++) begin
+            if (store_read_q == 3'(e)) begin
+                store_head = store_q[e];
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid_q <= 1'b0;
@@ -168,14 +178,14 @@ module roa_raster_reader (
             out_user_q <= 1'b0;
         end else if (head_free) begin
             out_valid_q <= !store_empty || stage_valid_q[2];
-            out_last_q <= store_empty ? arriving.last : store_q[store_read_q].last;
-            out_user_q <= store_empty ? arriving.user : store_q[store_read_q].user;
+            out_last_q <= store_empty ? arriving.last : store_head.last;
+            out_user_q <= store_empty ? arriving.user : store_head.user;
         end
     end
 
     always_ff @(posedge clk) begin
         if (head_free) begin
-            out_data_q <= store_empty ? arriving.data : store_q[store_read_q].data;
+            out_data_q <= store_empty ? arriving.data : store_head.data;
         end
     end
 
