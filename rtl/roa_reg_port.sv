@@ -76,7 +76,11 @@ module roa_reg_port (
         .q    (req_seen)
     );
 
-    roa_sync u_ack_sync (
+    // Take the acknowledge as high until it is seen low after a reset of this side, so that a new request
+    // waits for the end of an access that the core domain is still finishing.
+    roa_sync #(
+        .RESET_VALUE(1'b1)
+    ) u_ack_sync (
         .clk  (reg_clk),
         .rst_n(reg_rst_n),
         .d    (ack_q),
