@@ -51,6 +51,7 @@ module roa #(
     logic [15:0][15:0] pixel;
     logic [15:0]       tag_error;
 
+    logic              channel_done;
     logic              set_valid;
     logic [7:0]        set_channel;
     logic              set_half;
@@ -195,6 +196,7 @@ module roa #(
         .fifo_pop       (fifo_pop),
         .cds_pop        (cds_pop),
         .position       (position),
+        .channel_done   (channel_done),
         .set_valid      (set_valid),
         .set_channel    (set_channel),
         .set_half       (set_half),
@@ -302,6 +304,7 @@ module roa #(
         .locked        (locked_sync),
         .flushing      (flushing),
         .flush_overflow(flush_overflow),
+        .channel_done  (channel_done),
         .pixel_valid   (pixel_valid),
         .tag_error     (tag_error),
         .line_sent     (line_sent),

@@ -11,6 +11,7 @@ module roa_line_seq (
     output logic [15:0]      fifo_pop,
     output logic [15:0]      cds_pop,
     output logic [9:0]       position,
+    output logic             channel_done,
     output logic             set_valid,
     output logic [7:0]       set_channel,
     output logic             set_half,
@@ -69,9 +70,11 @@ module roa_line_seq (
     logic [1:0][15:0]  half_links_q;
     logic [1:0]        half_sof_q;
     logic              stage1_valid_q;
+    logic              stage1_write_q;
     logic [7:0]        stage1_channel_q;
     logic              stage1_half_q;
     logic              stage2_valid_q;
+    logic              stage2_write_q;
     logic [7:0]        stage2_channel_q;
     logic              stage2_half_q;
     logic              overrun_event_q;
@@ -247,25 +250,30 @@ module roa_line_seq (
     assign half_links = half_links_q;
     assign half_sof = half_sof_q;
 
-    // Carry channel and half alongside the subtractors
+    // Carry channel, half and write alongside the subtractors
+    // An abandoned line stops the channel in flight, so that words popped from a flushing FIFO give no pixel
+    // and no tag error.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_valid_q <= 1'b0;
             stage2_valid_q <= 1'b0;
         end else begin
-            stage1_valid_q <= line_pop_q && line_write_q && position_q[1:0] == 2'd3 && !abandon;
+            stage1_valid_q <= line_pop_q && position_q[1:0] == 2'd3 && !abandon;
             stage2_valid_q <= stage1_valid_q && !abandon;
         end
     end
 
     always_ff @(posedge clk) begin
+        stage1_write_q <= line_write_q;
+        stage2_write_q <= stage1_write_q;
         stage1_channel_q <= position_q[9:2];
         stage1_half_q <= line_half_q;
         stage2_channel_q <= stage1_channel_q;
         stage2_half_q <= stage1_half_q;
     end
 
-    assign set_valid = stage2_valid_q;
+    assign channel_done = stage2_valid_q;
+    assign set_valid = stage2_valid_q && stage2_write_q;
     assign set_channel = stage2_channel_q;
     assign set_half = stage2_half_q;
 

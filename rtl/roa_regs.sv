@@ -13,6 +13,7 @@ module roa_regs #(
     input  logic [15:0]       locked,
     input  logic [15:0]       flushing,
     input  logic [15:0]       flush_overflow,
+    input  logic              channel_done,
     input  logic [15:0]       pixel_valid,
     input  logic [15:0]       tag_error,
     input  logic              line_sent,
@@ -94,7 +95,7 @@ module roa_regs #(
 
     assign lock_lost_set = locked_q & ~locked;
     assign overflow_set = flushing & ~flushing_q & flush_overflow;
-    assign tag_error_set = pixel_valid & tag_error;
+    assign tag_error_set = pixel_valid & tag_error & {16{channel_done}};
 
     // Set the error bits, which win over a clearing write in the same cycle
     always_ff @(posedge clk or negedge rst_n) begin
