@@ -1,0 +1,3 @@
+# First scan input of every net taken off
+# expect: chains
+/^NETS/,/^END NETS/ s/ \( \S+ SCD \)//
