@@ -31,7 +31,11 @@ ORFS_B = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) DESIGN_CONFIG=$(ROA_ROOT)
 SDC_MISS = ! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|is dropped|are left out)' $(1) \
   || { echo "constraints name missing objects"; exit 1; }
 
-.PHONY: flow-a-floorplan flow-a-place flow-b-floorplan flow-a-picture check-floorplan
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(FLOW_A)/outline.mk --netlist $(ROA_NETLIST) \
+  --flow-config flow/common.mk --lef $(ORFS_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+  --lef $(ORFS_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+.PHONY: flow-a-floorplan flow-a-place flow-b-floorplan flow-a-picture check-floorplan check-floorplan-b early-a
 
 # SRAM timing view without the 0.04 ns pin slew limit that no cell meets
 $(SRAM_LIB): $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -52,7 +56,7 @@ $(SWAPPED_NETLIST): $(ROA_NETLIST) $(SRAM_LIB) flow/scan_swap.tcl
 	grep "scan swap" $(FLOW_A)/scan_swap.log
 
 # Netlist and constraints enter the flow as the results of its synthesis step
-$(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(ROA_SDC) $(FLOW_A)/outline.mk $(SRAM_LIB)
+$(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(wildcard constraints/*.sdc) $(FLOW_A)/outline.mk $(SRAM_LIB)
 	mkdir -p $(RESULTS_A)
 	rm -f $(RESULTS_A)/1_* $(RESULTS_A)/2_* $(RESULTS_A)/3_*
 	cp $(SWAPPED_NETLIST) $(RESULTS_A)/1_2_yosys.v
@@ -68,7 +72,7 @@ $(RESULTS_A)/3_place.odb: $(RESULTS_A)/2_floorplan.odb
 	$(ORFS_A) place
 	$(call SDC_MISS,$(LOGS_A)/3_3_place_gp.log)
 
-$(RESULTS_B)/1_2_yosys.v: $(RESULTS_A)/3_place.odb $(ROA_SDC)
+$(RESULTS_B)/1_2_yosys.v: $(RESULTS_A)/3_place.odb $(wildcard constraints/*.sdc)
 	mkdir -p $(RESULTS_B)
 	rm -f $(RESULTS_B)/1_* $(RESULTS_B)/2_* $(RESULTS_B)/3_*
 	cp $(SCAN_NETLIST) $(RESULTS_B)/1_2_yosys.v
@@ -82,3 +86,18 @@ $(RESULTS_B)/2_floorplan.odb: $(RESULTS_B)/1_2_yosys.v
 flow-a-floorplan: $(RESULTS_A)/2_floorplan.odb
 flow-a-place: $(RESULTS_A)/3_place.odb
 flow-b-floorplan: $(RESULTS_B)/2_floorplan.odb
+
+check-floorplan: $(RESULTS_A)/3_place.odb
+	$(CHECK_FLOORPLAN) --revision a --def $(RESULTS_A)/3_place.def
+	$(CHECK_FLOORPLAN) --revision a --def $(RESULTS_A)/3_place.def --self-test tests/cases/floorplan
+
+check-floorplan-b: $(RESULTS_B)/2_floorplan.odb
+	$(CHECK_FLOORPLAN) --revision b --floorplan --def $(RESULTS_B)/2_floorplan.def --reference $(RESULTS_A)/3_place.def
+
+early-a: $(RESULTS_A)/3_place.odb
+	signoff run signoff/roa_a.toml --early $(RESULTS_A)/3_place.def
+
+# Picture of the placed layout; the router draws none, so the open tool does
+flow-a-picture: $(RESULTS_A)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_A)/3_place.def PICTURE_PNG=runs/place_a.png \
+	  openroad -gui -exit flow/picture.tcl > $(FLOW_A)/picture.log 2>&1 || { tail $(FLOW_A)/picture.log; exit 1; }
