@@ -37,14 +37,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
-# Drivers
-set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 -pin X [get_ports {core_clk link_clk reg_clk}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
-
-# Loads
-set_load 0.025 [get_ports {m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tuser}]
-set_load 0.015 [get_ports {reg_rdata reg_ack}]
-set_load 0.025 [get_ports scan_out]
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.025 [all_outputs]
 
 # Slew limit for the whole design; the SRAM address and mask pins are held to it in place of their own 0.04 ns
 set_max_transition 0.75 [current_design]

@@ -23,6 +23,16 @@ if {[info exists ::env(ROA_CONSTRAINTS)]} { set constraints_dir $::env(ROA_CONST
 source [file join $constraints_dir roa_common.sdc]
 source [file join $constraints_dir roa_ports.sdc]
 
+# Functional ports
+# The links, the AXI4-Stream master and the register port are idle while the chains shift, and their
+# registers take scan data instead. Each is bound to one shift period with no hold check.
+set functional_inputs [get_ports {link_data m_axis_tready reg_req reg_we reg_addr reg_wdata}]
+set functional_outputs [get_ports {m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tuser reg_rdata reg_ack}]
+set_max_delay 40.0 -ignore_clock_latency -from $functional_inputs
+set_false_path -hold -from $functional_inputs
+set_max_delay 40.0 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -to $functional_outputs
+
 # Clock of the chain that a scan port serves, or core_clk while the chains are unstitched
 proc roa_chain_clock {port} {
     set clock_pins {}
