@@ -81,7 +81,7 @@ module roa_line_seq (
     logic              abandon_event_q;
 
     // Find the candidates and their heads
-    assign candidate = active & ~flushing & {16{!link_reset_seen}};
+    assign candidate = active & ~flushing;
 
     always_comb begin
         all_sof = 1'b1;
