@@ -219,9 +219,12 @@ module fifo_tb;
         .flush_overflow ()
     );
 
+    // Report the first failures only
     function automatic void fail(string message);
         errors++;
-        $display("FAIL DEPTH=%0d at %0t: %s", DEPTH, $realtime, message);
+        if (errors <= 20) begin
+            $display("FAIL DEPTH=%0d at %0t: %s", DEPTH, $realtime, message);
+        end
     endfunction
 
     function automatic logic [15:0] word_of(int line, int index);

@@ -3,9 +3,10 @@
 #
 # Usage: tests/fifo/run.sh [--build DIR] [--broken]
 #
-# Builds the FIFO testbench in Verilator at depths 8, 20 and 24 and runs each. With --broken it also builds
-# a copy of the FIFO whose pointers carry the plain Gray code of their position, which changes three bits
-# at the wrap of a depth of 20, and counts that run as passed only when the one-bit assertion stops it.
+# Builds the FIFO testbench in Verilator at depths 8, 20 and 24 and runs each, then the short testbench of
+# the word aligner and the CDS subtractor. With --broken it also builds a copy of the FIFO whose pointers
+# carry the plain Gray code of their position, which changes three bits at the wrap of a depth of 20, and
+# counts that run as passed only when the one-bit assertion stops it.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -52,6 +53,24 @@ for depth in 8 20 24; do
         failed=$((failed + 1))
     fi
 done
+
+echo "fifo: building the aligner and CDS testbench"
+if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j $threads --top-module units_tb \
+        -Mdir "$build/units" -o units_tb tests/fifo/units_tb.sv rtl/roa_word_aligner.sv rtl/roa_cds.sv \
+        > "$build/units.build.log" 2>&1; then
+    echo "fifo: the aligner and CDS testbench does not build, see $build/units.build.log"
+    failed=$((failed + 1))
+else
+    echo "fifo: running the aligner and CDS testbench"
+    "$build/units/units_tb" 2>&1 | tee "$build/units.log" | grep -v '^- '
+    status=${PIPESTATUS[0]}
+    if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$build/units.log" | tail -n 1)" = "UNITS PASS" ]; then
+        passed=$((passed + 1))
+    else
+        echo "fifo: the aligner and CDS testbench failed (exit $status), see $build/units.log"
+        failed=$((failed + 1))
+    fi
+fi
 
 if [ $broken -eq 1 ]; then
     name=broken
