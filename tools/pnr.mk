@@ -56,7 +56,7 @@ $(SWAPPED_NETLIST): $(ROA_NETLIST) $(SRAM_LIB) flow/scan_swap.tcl
 	grep "scan swap" $(FLOW_A)/scan_swap.log
 
 # Netlist and constraints enter the flow as the results of its synthesis step
-$(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(wildcard constraints/*.sdc) $(FLOW_A)/outline.mk $(SRAM_LIB)
+$(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(ROA_SDC) $(wildcard constraints/*.sdc) $(FLOW_A)/outline.mk $(SRAM_LIB)
 	mkdir -p $(RESULTS_A)
 	rm -f $(RESULTS_A)/1_* $(RESULTS_A)/2_* $(RESULTS_A)/3_*
 	cp $(SWAPPED_NETLIST) $(RESULTS_A)/1_2_yosys.v
@@ -65,14 +65,14 @@ $(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(wildcard constraints/*.sdc) $(FLO
 $(RESULTS_A)/2_floorplan.odb: $(RESULTS_A)/1_2_yosys.v $(wildcard flow/*.tcl flow/*.mk)
 	rm -f $(RESULTS_A)/2_* $(RESULTS_A)/3_*
 	$(ORFS_A) floorplan
-	$(call SDC_MISS,$(LOGS_A)/2_1_floorplan.log)
+	$(call SDC_MISS,$(LOGS_A)/1_synth.log $(LOGS_A)/2_*.log)
 
 $(RESULTS_A)/3_place.odb: $(RESULTS_A)/2_floorplan.odb
 	rm -f $(RESULTS_A)/3_*
 	$(ORFS_A) place
-	$(call SDC_MISS,$(LOGS_A)/3_3_place_gp.log)
+	$(call SDC_MISS,$(LOGS_A)/3_*.log)
 
-$(RESULTS_B)/1_2_yosys.v: $(RESULTS_A)/3_place.odb $(wildcard constraints/*.sdc)
+$(RESULTS_B)/1_2_yosys.v: $(RESULTS_A)/3_place.odb $(ROA_SDC) $(wildcard constraints/*.sdc)
 	mkdir -p $(RESULTS_B)
 	rm -f $(RESULTS_B)/1_* $(RESULTS_B)/2_* $(RESULTS_B)/3_*
 	cp $(SCAN_NETLIST) $(RESULTS_B)/1_2_yosys.v
@@ -81,7 +81,7 @@ $(RESULTS_B)/1_2_yosys.v: $(RESULTS_A)/3_place.odb $(wildcard constraints/*.sdc)
 $(RESULTS_B)/2_floorplan.odb: $(RESULTS_B)/1_2_yosys.v
 	rm -f $(RESULTS_B)/2_*
 	$(ORFS_B) floorplan
-	$(call SDC_MISS,$(LOGS_B)/2_1_floorplan.log)
+	$(call SDC_MISS,$(LOGS_B)/1_synth.log $(LOGS_B)/2_*.log)
 
 flow-a-floorplan: $(RESULTS_A)/2_floorplan.odb
 flow-a-place: $(RESULTS_A)/3_place.odb
