@@ -39,7 +39,7 @@
   "model": "tb/roa_model.sv",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config_a.mk", "sdc": ["constraints/roa_func.sdc"]},
+  "flow": {"config": "flow/roa_a.mk", "sdc": ["constraints/roa_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
