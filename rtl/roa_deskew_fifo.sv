@@ -36,16 +36,19 @@ module roa_deskew_fifo #(
     localparam int POINTER_WIDTH = $clog2(2 * DEPTH);
     localparam int ADDRESS_WIDTH = $clog2(DEPTH);
     localparam int OFFSET = 2 ** (POINTER_WIDTH - 1) - DEPTH;
-    localparam logic [ADDRESS_WIDTH-1:0] LAST_ADDRESS = ADDRESS_WIDTH'(DEPTH - 1);
+    localparam int LAST = DEPTH - 1;
+    localparam logic [ADDRESS_WIDTH-1:0] LAST_ADDRESS = LAST[ADDRESS_WIDTH-1:0];
+    localparam logic [POINTER_WIDTH-1:0] FIRST_INDEX = OFFSET[POINTER_WIDTH-1:0];
+    localparam logic [POINTER_WIDTH-1:0] LAP_STEP = DEPTH[POINTER_WIDTH-1:0];
 
     function automatic logic [POINTER_WIDTH-1:0] gray_code(input logic lap, input logic [ADDRESS_WIDTH-1:0] address);
         logic [POINTER_WIDTH-1:0] index;
-        index = POINTER_WIDTH'(OFFSET) + (lap ? POINTER_WIDTH'(DEPTH) : '0) + POINTER_WIDTH'(address);
-        return index ^ (index >> 1);
+        index = FIRST_INDEX + (lap ? LAP_STEP : '0) + {1'b0, address};
+        gray_code = index ^ (index >> 1);
     endfunction
 
     function automatic logic single_bit(input logic [POINTER_WIDTH-1:0] change);
-        return change != '0 && (change & (change - 1'b1)) == '0;
+        single_bit = change != '0 && (change & (change - 1'b1)) == '0;
     endfunction
 
     localparam logic [POINTER_WIDTH-1:0] ZERO_CODE = gray_code(1'b0, '0);
@@ -194,9 +197,12 @@ module roa_deskew_fifo #(
 
     // Write the entries, each through its own clock gate
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        localparam int ENTRY = e;
+        localparam logic [ADDRESS_WIDTH-1:0] ADDRESS = ENTRY[ADDRESS_WIDTH-1:0];
+
         roa_clock_gate u_gate (
             .clk    (link_clk),
-            .enable (write && wr_address_q == ADDRESS_WIDTH'(e)),
+            .enable (write && wr_address_q == ADDRESS),
             .scan_en(scan_en),
             .gclk   (entry_clk[e])
         );

@@ -76,7 +76,7 @@ if [ $broken -eq 1 ]; then
     name=broken
     echo "fifo: building DEPTH=20 with plain Gray pointers"
     mkdir -p "$build/$name.src"
-    sed "s/index = POINTER_WIDTH'(OFFSET) + /index = /" rtl/roa_deskew_fifo.sv > "$build/$name.src/roa_deskew_fifo.sv"
+    sed 's/index = FIRST_INDEX + /index = /' rtl/roa_deskew_fifo.sv > "$build/$name.src/roa_deskew_fifo.sv"
     if cmp -s rtl/roa_deskew_fifo.sv "$build/$name.src/roa_deskew_fifo.sv"; then
         echo "fifo: the pointer code was not found to break"
         failed=$((failed + 1))
