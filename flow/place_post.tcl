@@ -14,7 +14,7 @@ set stream [open $endpoints]
 set group ""
 set slacks {}
 while {[gets $stream line] >= 0} {
-  if {[regexp {group (\S+)$} $line -> group]} {
+  if {[regexp {group (.+)$} $line -> group]} {
     dict set slacks $group {}
   } elseif {$group ne "" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
     dict lappend slacks $group $slack
@@ -23,7 +23,7 @@ while {[gets $stream line] >= 0} {
 close $stream
 set report $::env(REPORTS_DIR)/3_5_place_timing.rpt
 set out [open $report w]
-puts $out [format "%-14s %9s %9s %10s %10s" group endpoints WNS TNS failing]
+puts $out [format "%-16s %9s %9s %10s %10s" group endpoints WNS TNS failing]
 dict for {group values} $slacks {
   set worst [tcl::mathfunc::min {*}$values]
   set total 0.0
@@ -34,7 +34,7 @@ dict for {group values} $slacks {
       incr failing
     }
   }
-  puts $out [format "%-14s %9d %9.3f %10.3f %10d" $group [llength $values] $worst $total $failing]
+  puts $out [format "%-16s %9d %9.3f %10.3f %10d" $group [llength $values] $worst $total $failing]
 }
 puts $out ""
 close $out

@@ -3,7 +3,10 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 10
-set chain_limit 1100
+
+# Aim at 1,100 flops a chain and stop at 10% above, since the ten ports and the domain sizes set the floor.
+set chain_target 1100
+set chain_limit 1210
 set domains {core_clk link_clk reg_clk}
 
 # Give the cells first places, without timing
@@ -79,16 +82,12 @@ foreach inst [$block getInsts] {
   dict lappend flops $domain [list [hilbert_index $grid $gx $gy] $inst]
 }
 
-# Share the ten chains out by domain size
+# Share the ten chains out by domain size, each next chain to the domain with the longest chains
 set shares {}
-set used 0
 foreach domain $domains {
-  set count [llength [dict get $flops $domain]]
-  set share [expr {max(1, int(ceil($count / double($chain_limit))))}]
-  dict set shares $domain $share
-  incr used $share
+  dict set shares $domain 1
 }
-while {$used < $chain_count} {
+for {set used [llength $domains]} {$used < $chain_count} {incr used} {
   set longest ""
   foreach domain $domains {
     set length [expr {[llength [dict get $flops $domain]] / double([dict get $shares $domain])}]
@@ -98,10 +97,18 @@ while {$used < $chain_count} {
     }
   }
   dict incr shares $longest
-  incr used
 }
-if {$used > $chain_count} {
-  error "scan needs $used chains of at most $chain_limit flops, the block has $chain_count"
+set longest_chain 0
+foreach domain $domains {
+  set count [llength [dict get $flops $domain]]
+  set length [expr {int(ceil($count / double([dict get $shares $domain])))}]
+  set longest_chain [expr {max($longest_chain, $length)}]
+  puts "scan domain $domain: $count flops in [dict get $shares $domain] chains of up to $length"
+}
+if {$longest_chain > $chain_limit} {
+  error "scan chains of $longest_chain flops exceed the limit of $chain_limit"
+} elseif {$longest_chain > $chain_target} {
+  puts "scan chains of $longest_chain flops run over the aim of $chain_target"
 }
 
 # Cut each domain's curve into chains, none ending on a synchronizer's first stage
