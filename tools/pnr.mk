@@ -97,7 +97,8 @@ check-floorplan-b: $(RESULTS_B)/2_floorplan.odb
 early-a: $(RESULTS_A)/3_place.odb
 	signoff run signoff/roa_a.toml --early $(RESULTS_A)/3_place.def
 
-# Picture of the placed layout; the router draws none, so the open tool does
+# Picture of the placed layout; the router draws none, so the open tool does, and 16 colours keep it small
 flow-a-picture: $(RESULTS_A)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_A)/3_place.def PICTURE_PNG=runs/place_a.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_A)/3_place.def PICTURE_PNG=$(FLOW_A)/place_a.png \
 	  openroad -gui -exit flow/picture.tcl > $(FLOW_A)/picture.log 2>&1 || { tail $(FLOW_A)/picture.log; exit 1; }
+	convert $(FLOW_A)/place_a.png -colors 16 runs/place_a.png
