@@ -29,7 +29,8 @@ module roa_deskew_fifo #(
     // A pointer at position i = lap * DEPTH + address (0 to 2 * DEPTH - 1) carries the Gray code of
     // OFFSET + i, with OFFSET = 2 ** (POINTER_WIDTH - 1) - DEPTH, which takes the middle 2 * DEPTH codes.
     // The last index OFFSET + 2 * DEPTH - 1 equals 2 ** POINTER_WIDTH - 1 - OFFSET, the mirror of the first,
-    // so the two codes differ in the top bit only and the wrap is a one-bit step like the others.
+    // so the two codes differ in the top bit only and the wrap is a one-bit step like the others. OFFSET +
+    // DEPTH is half the code space, so the top bit of a code is also its lap.
     // The FIFO holds (write position - read position) mod 2 * DEPTH words. It is empty when the two codes
     // are equal, and full when the read pointer is at the write address on the other lap, so each flag is
     // one compare with the code from the other side's synchronizer.
@@ -58,8 +59,8 @@ module roa_deskew_fifo #(
     logic [POINTER_WIDTH-1:0] rd_gray_sync;
     logic                     flush_ack_sync;
     logic [ADDRESS_WIDTH-1:0] wr_address_q;
-    logic                     wr_lap_q;
     logic [POINTER_WIDTH-1:0] wr_gray_q;
+    logic                     wr_lap;
     logic [ADDRESS_WIDTH-1:0] wr_address_next;
     logic                     wr_lap_next;
     logic [POINTER_WIDTH-1:0] wr_gray_next;
@@ -90,8 +91,8 @@ module roa_deskew_fifo #(
     logic                     flush_req_sync;
     logic                     flush_cause_sync;
     logic [ADDRESS_WIDTH-1:0] rd_address_q;
-    logic                     rd_lap_q;
     logic [POINTER_WIDTH-1:0] rd_gray_q;
+    logic                     rd_lap;
     logic [ADDRESS_WIDTH-1:0] rd_address_next;
     logic                     rd_lap_next;
     logic [POINTER_WIDTH-1:0] rd_gray_next;
@@ -126,11 +127,12 @@ module roa_deskew_fifo #(
     );
 
     // Step the write pointer
+    assign wr_lap = wr_gray_q[POINTER_WIDTH-1];
     assign wr_address_next = wr_address_q == LAST_ADDRESS ? '0 : wr_address_q + 1'b1;
-    assign wr_lap_next = wr_address_q == LAST_ADDRESS ? !wr_lap_q : wr_lap_q;
+    assign wr_lap_next = wr_address_q == LAST_ADDRESS ? !wr_lap : wr_lap;
     assign wr_gray_next = gray_code(wr_lap_next, wr_address_next);
 
-    assign full = rd_gray_sync == gray_code(!wr_lap_q, wr_address_q);
+    assign full = rd_gray_sync == gray_code(!wr_lap, wr_address_q);
 
     // Decide the write
     // A line is taken from its first word when the link is enabled and no flush is under way. The aligner
@@ -153,15 +155,12 @@ module roa_deskew_fifo #(
     always_ff @(posedge link_clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
             wr_address_q <= '0;
-            wr_lap_q <= 1'b0;
             wr_gray_q <= ZERO_CODE;
         end else if (core_reset_seen) begin
             wr_address_q <= '0;
-            wr_lap_q <= 1'b0;
             wr_gray_q <= ZERO_CODE;
         end else if (write) begin
             wr_address_q <= wr_address_next;
-            wr_lap_q <= wr_lap_next;
             wr_gray_q <= wr_gray_next;
         end
     end
@@ -252,8 +251,9 @@ module roa_deskew_fifo #(
     );
 
     // Step the read pointer
+    assign rd_lap = rd_gray_q[POINTER_WIDTH-1];
     assign rd_address_next = rd_address_q == LAST_ADDRESS ? '0 : rd_address_q + 1'b1;
-    assign rd_lap_next = rd_address_q == LAST_ADDRESS ? !rd_lap_q : rd_lap_q;
+    assign rd_lap_next = rd_address_q == LAST_ADDRESS ? !rd_lap : rd_lap;
     assign rd_gray_next = gray_code(rd_lap_next, rd_address_next);
 
     assign empty = rd_gray_q == wr_gray_sync;
@@ -267,15 +267,12 @@ module roa_deskew_fifo #(
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             rd_address_q <= '0;
-            rd_lap_q <= 1'b0;
             rd_gray_q <= ZERO_CODE;
         end else if (link_reset_seen) begin
             rd_address_q <= '0;
-            rd_lap_q <= 1'b0;
             rd_gray_q <= ZERO_CODE;
         end else if (advance) begin
             rd_address_q <= rd_address_next;
-            rd_lap_q <= rd_lap_next;
             rd_gray_q <= rd_gray_next;
         end
     end

@@ -4,9 +4,9 @@
 # Usage: tests/fifo/run.sh [--build DIR] [--broken]
 #
 # Builds the FIFO testbench in Verilator at depths 8, 20 and 24 and runs each, then the short testbench of
-# the word aligner and the CDS subtractor. With --broken it also builds a copy of the FIFO whose pointers
-# carry the plain Gray code of their position, which changes three bits at the wrap of a depth of 20, and
-# counts that run as passed only when the one-bit assertion stops it.
+# the word aligner and the CDS subtractor. With --broken it also builds a copy of the FIFO without the
+# offset into the middle of the Gray code, whose pointers then change several bits in one step at a depth
+# of 20, and counts that run as passed only when the one-bit assertion stops it.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -74,7 +74,7 @@ fi
 
 if [ $broken -eq 1 ]; then
     name=broken
-    echo "fifo: building DEPTH=20 with plain Gray pointers"
+    echo "fifo: building DEPTH=20 without the Gray code offset"
     mkdir -p "$build/$name.src"
     sed 's/index = FIRST_INDEX + /index = /' rtl/roa_deskew_fifo.sv > "$build/$name.src/roa_deskew_fifo.sv"
     if cmp -s rtl/roa_deskew_fifo.sv "$build/$name.src/roa_deskew_fifo.sv"; then
