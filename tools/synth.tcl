@@ -26,22 +26,11 @@ puts "synth.tcl: DESKEW_DEPTH=$depth, [llength $files] files, $threads threads, 
 set pdk [expr {[info exists env(PDK_ROOT)] ? $env(PDK_ROOT) : "/opt/pdk"}]/sky130A/libs.ref
 set platform [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/sky130hd
 
-# Copy the SRAM view without its 0.04 ns input slew limit, which no cell can meet
-set sram_lib $out/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-set source [open $pdk/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
-set copy [open $sram_lib w]
-set removed 0
-while {[gets $source line] >= 0} {
-    if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} { incr removed; continue }
-    puts $copy $line
-}
-close $source
-close $copy
-if {$removed != 3} { error "synth.tcl: expected 3 SRAM slew limits, found $removed" }
-
-# Read the slow corner, the SRAM last; bar the probe and low-power-flow cells as the sky130hd flow does
+# Read the slow corner, the SRAM last; bar the probe and low-power-flow cells as the sky130hd flow does.
+# The SRAM's 0.04 ns pin slew limit stays, since it leaves the netlist unchanged here.
 read_liberty -dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*} \
-    $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $sram_lib
+    $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $pdk/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # Read the technology, so that wires come from the layers and no wire-load model is taken
 read_lef $platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef \
