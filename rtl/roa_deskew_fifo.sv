@@ -101,7 +101,7 @@ module roa_deskew_fifo #(
     logic                     flushing_q;
     logic                     flush_ack_q;
 
-    // Link domain synchronizers
+    // Synchronize into the link domain
     roa_sync u_enable_sync (
         .clk  (link_clk),
         .rst_n(link_rst_n),
@@ -126,7 +126,7 @@ module roa_deskew_fifo #(
         .q    (flush_ack_sync)
     );
 
-    // Step the write pointer
+    // Find the next write position
     assign wr_lap = wr_gray_q[POINTER_WIDTH-1];
     assign wr_address_next = wr_address_q == LAST_ADDRESS ? '0 : wr_address_q + 1'b1;
     assign wr_lap_next = wr_address_q == LAST_ADDRESS ? !wr_lap : wr_lap;
@@ -145,13 +145,13 @@ module roa_deskew_fifo #(
     assign overflow = take && full;
     assign start_flush = overflow || (writing_q && !locked);
 
-    // Next state of the write side
+    // Find the next state of the write side
     assign writing_next = write ? word_type != 2'b01 : writing_q && !start_flush;
     assign flush_req_next = flush_stop_q || (flush_req_q && !flush_ack_sync);
     assign flush_wait_next = flush_ack_sync && (flush_req_q || flush_wait_q);
     assign idle_next = !writing_next && !start_flush && !flush_req_next && !flush_wait_next;
 
-    // Write pointer
+    // Advance the write pointer, or clear it while the core domain is in reset
     always_ff @(posedge link_clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
             wr_address_q <= '0;
@@ -165,7 +165,7 @@ module roa_deskew_fifo #(
         end
     end
 
-    // Write side and flush request
+    // Hold the write side state and the flush request
     // The request rises one link cycle after the writes stop, so that the write pointer reaches the core
     // domain first, and one link cycle after the cause, which crosses on its own synchronizer.
     always_ff @(posedge link_clk or negedge link_rst_n) begin
@@ -211,7 +211,7 @@ module roa_deskew_fifo #(
         end
     end
 
-    // Core domain synchronizers
+    // Synchronize into the core domain
     roa_sync #(
         .WIDTH      (POINTER_WIDTH),
         .RESET_VALUE(ZERO_CODE)
@@ -250,7 +250,7 @@ module roa_deskew_fifo #(
         .q    (locked_sync)
     );
 
-    // Step the read pointer
+    // Find the next read position
     assign rd_lap = rd_gray_q[POINTER_WIDTH-1];
     assign rd_address_next = rd_address_q == LAST_ADDRESS ? '0 : rd_address_q + 1'b1;
     assign rd_lap_next = rd_address_q == LAST_ADDRESS ? !rd_lap : rd_lap;
@@ -258,12 +258,13 @@ module roa_deskew_fifo #(
 
     assign empty = rd_gray_q == wr_gray_sync;
 
-    // Gate the head with link_reset_seen at once, because a link reset moves the write pointer to zero in
-    // one jump that the synchronizer can show as a wrong code for a cycle.
+    // Gate the head with link_reset_seen, because a link reset moves the write pointer to zero in one jump
+    // that the synchronizer can show as a wrong code. link_reset_seen must rise no later than that jump
+    // crosses, so it is asserted asynchronously.
     assign head_valid = !link_reset_seen && !flushing_q && !empty;
     assign advance = !link_reset_seen && !empty && (pop || flushing_q);
 
-    // Read pointer
+    // Advance the read pointer, or clear it while the link domain is in reset
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             rd_address_q <= '0;

@@ -43,7 +43,7 @@ module roa_word_aligner (
     logic [15:0] word_data_q;
     logic [1:0]  word_type_q;
 
-    // Input register and window
+    // Register the input and keep the last two words
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             current_q <= '0;

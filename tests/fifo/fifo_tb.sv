@@ -371,7 +371,9 @@ module fifo_tb;
     end
 
     // Link side stimulus
-    // Inputs change at the falling edge, clear of the rising edge that the clock gates pass.
+    // Drive the inputs at the falling edge. Verilator updates gated clocks after the processes that wake on
+    // the rising edge, so inputs changed there would reach the storage a cycle early.
+
     // Drive one line, optionally cutting it by a lost lock after some words
     task automatic send_line(int length, int eligible, int cut_at = -1);
         int line;
