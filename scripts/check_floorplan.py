@@ -23,8 +23,8 @@ SUPPLY_LAYERS = ("met1", "met4", "met5")
 SOUTH_PORTS = ("core_clk", "link_clk", "reg_clk", "core_rst_n", "link_rst_n", "reg_rst_n",
                "test_mode", "scan_en", "scan_in", "scan_out")
 REGISTER_PORTS = ("reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_rdata", "reg_ack")
-PASS_THROUGH = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-CLOCK_THROUGH = re.compile(r"__(buf|clkbuf|inv|clkinv|clkinvlp|dlclkp|sdlclkp|clkdlybuf\w*)_\d+$")
+PASS_THROUGH = re.compile(r"__(buf\w*|clkbuf|inv|clkinv\w*|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+CLOCK_THROUGH = re.compile(r"__(buf\w*|clkbuf|inv|clkinv\w*|dlclkp|sdlclkp|clkdlybuf\w*)_\d+$")
 
 
 def log(message):
@@ -529,7 +529,7 @@ class Check:
                     ended = True
                     break
                 if len(flops_next) != 1 or ports:
-                    self.fail("chains", "chain %d forks or breaks after %d flops" % (index, len(chain)))
+                    self.fail("chains", "chain %d forks or breaks after %d flops at %s: %s" % (index, len(chain), chain[-1] if chain else "scan_in", stages[:4]))
                     break
                 flop = flops_next[0]
                 if flop in stitched:
