@@ -24,8 +24,8 @@ module roa_word_aligner (
     } packet_state_t;
 
     logic [15:0] current_q;
-    logic [15:0] previous_q;
-    logic [31:0] window;
+    logic [14:0] previous_q;
+    logic [30:0] window;
     logic [15:0] match;
     logic [3:0]  lowest_match;
     logic [3:0]  offset_q;
@@ -44,13 +44,14 @@ module roa_word_aligner (
     logic [1:0]  word_type_q;
 
     // Register the input and keep the last two words
+    // The word at offset 15 starts at bit 30 of the window, so the top bit of the previous word is not kept.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             current_q <= '0;
             previous_q <= '0;
         end else begin
             current_q <= link_word;
-            previous_q <= current_q;
+            previous_q <= current_q[14:0];
         end
     end
 
