@@ -112,18 +112,21 @@ module roa #(
     );
 
     // Show each of the core and link domains whether the other is in reset
-    roa_sync u_core_running_sync (
-        .clk  (link_clk),
-        .rst_n(link_rst_sync_n),
-        .d    (core_rst_sync_n),
-        .q    (core_running)
+    // These assert at once with the other domain's reset, because that reset
+    // jumps the FIFO pointers, and a synchronizer alone would let a receiving
+    // side see the jump one cycle before the reset flag.
+    roa_reset_sync u_core_running_sync (
+        .clk      (link_clk),
+        .rst_in_n (core_rst_sync_n),
+        .test_mode(test_mode),
+        .rst_out_n(core_running)
     );
 
-    roa_sync u_link_running_sync (
-        .clk  (core_clk),
-        .rst_n(core_rst_sync_n),
-        .d    (link_rst_sync_n),
-        .q    (link_running)
+    roa_reset_sync u_link_running_sync (
+        .clk      (core_clk),
+        .rst_in_n (link_rst_sync_n),
+        .test_mode(test_mode),
+        .rst_out_n(link_running)
     );
 
     assign core_reset_seen = !core_running;
