@@ -19,7 +19,9 @@ UTIL_B = 0.48
 
 SRAM_WIDTH = 683.1
 SRAM_HEIGHT = 416.54
-CHANNEL = 60.0
+COLUMN_GAP = 60.0
+CHANNELS = (60.0, 60.0, 60.0, 60.0)
+EAST_CHANNEL = 60.0
 GCELL = 6.9
 TOP_EDGE_OFFSET = 1.5
 MFG_GRID = 0.005
@@ -128,22 +130,22 @@ def main():
     util_b = instance_area / l_area(core_b)
 
     # Macro array: east edge one channel west of the notch, south write channel on the core edge.
-    array_east = notch_x - MARGIN_X - CHANNEL
-    column_west = snap(array_east - 2 * SRAM_WIDTH - CHANNEL, SITE_X)
-    column_east = snap(column_west + SRAM_WIDTH + CHANNEL, SITE_X)
+    array_east = notch_x - MARGIN_X - EAST_CHANNEL
+    column_west = snap(array_east - 2 * SRAM_WIDTH - COLUMN_GAP, SITE_X)
+    column_east = snap(column_west + SRAM_WIDTH + COLUMN_GAP, SITE_X)
     rows = []
     below = MARGIN_Y
-    for _ in range(4):
+    for channel in CHANNELS:
         # Put each top edge just above a global-route tile line, so that its pins stay reachable.
-        top = below + CHANNEL + SRAM_HEIGHT
+        top = below + channel + SRAM_HEIGHT
         top = round((top - TOP_EDGE_OFFSET) / GCELL) * GCELL + TOP_EDGE_OFFSET
         bottom = snap(top - SRAM_HEIGHT, MFG_GRID)
         rows.append(bottom)
         below = bottom + SRAM_HEIGHT
     array_top = rows[-1] + SRAM_HEIGHT
-    if column_west - MARGIN_X < CHANNEL:
+    if column_west - MARGIN_X < EAST_CHANNEL:
         sys.exit("outline: no room west of the macro array (%.2f um)" % (column_west - MARGIN_X))
-    if north_b - MARGIN_Y - array_top < 2 * CHANNEL:
+    if north_b - MARGIN_Y - array_top < 2 * CHANNELS[0]:
         sys.exit("outline: revision B leaves %.2f um above the array" % (north_b - MARGIN_Y - array_top))
 
     def flat(polygon):
@@ -164,6 +166,9 @@ def main():
         ("ROA_CORE_AREA_B", "%.1f" % l_area(core_b)),
         ("ROA_UTIL_A", "%.4f" % util_a),
         ("ROA_UTIL_B", "%.4f" % util_b),
+        ("ROA_COLUMN_GAP", "%.3f" % COLUMN_GAP),
+        ("ROA_CHANNELS", " ".join("%.3f" % channel for channel in CHANNELS)),
+        ("ROA_EAST_CHANNEL", "%.3f" % EAST_CHANNEL),
         ("ROA_MACRO_X", "%.3f %.3f" % (column_west, column_east)),
         ("ROA_MACRO_Y", " ".join("%.3f" % y for y in rows)),
         ("ROA_DIE_A", flat(die_a)),

@@ -13,8 +13,7 @@ TARGET_UTIL = {"a": 0.44, "b": 0.48}
 UTIL_TOLERANCE = 0.005
 ASPECT = (1.05, 1.15)
 NOTCH_SHARE = {"width": (0.34, 0.36), "height": (0.39, 0.41)}
-CHANNEL = (50.0, 70.0)
-COLUMN_GAP = (55.0, 65.0)
+GRID_STEP = 6.9
 CHAIN_COUNT = 10
 CHAIN_LIMIT = 1210
 DOMAINS = ("core_clk", "link_clk", "reg_clk")
@@ -430,15 +429,18 @@ class Check:
                 self.fail("macros", "%s is off the manufacturing grid" % name)
         height = round(self.masters[SRAM]["size"][1] * self.dbu)
         width = round(self.masters[SRAM]["size"][0] * self.dbu)
+        # Channels may differ from the settings by one global-route tile, which the top edges are aligned to.
         channels = [(rows[0] - self.margin_y * self.dbu) / self.dbu]
         channels += [(rows[index + 1] - rows[index] - height) / self.dbu for index in range(3)]
-        for index, channel in enumerate(channels):
-            if not CHANNEL[0] <= channel <= CHANNEL[1]:
-                self.fail("macros", "channel %d below row %d is %.2f um" % (index, index, channel))
+        planned = [float(value) for value in self.outline["ROA_CHANNELS"].split()]
+        for index, (channel, plan) in enumerate(zip(channels, planned)):
+            if abs(channel - plan) > GRID_STEP:
+                self.fail("macros", "channel below row %d is %.2f um, planned %.2f" % (index, channel, plan))
         gap = (columns[1] - columns[0] - width) / self.dbu
-        if not COLUMN_GAP[0] <= gap <= COLUMN_GAP[1]:
-            self.fail("macros", "column gap is %.2f um" % gap)
-        if columns[1] + width > (self.notch_x - self.margin_x - CHANNEL[0]) * self.dbu:
+        if abs(gap - float(self.outline["ROA_COLUMN_GAP"])) > 1.0:
+            self.fail("macros", "column gap is %.2f um, planned %s" % (gap, self.outline["ROA_COLUMN_GAP"]))
+        east_channel = float(self.outline["ROA_EAST_CHANNEL"])
+        if columns[1] + width > (self.notch_x - self.margin_x - east_channel + 1.0) * self.dbu:
             self.fail("macros", "the array reaches the channel beside the notch")
         log("macros       columns at x %s, rows at y %s, channels %s um, gap %.2f um"
             % (" ".join("%.2f" % (c / self.dbu) for c in columns), " ".join("%.2f" % (r / self.dbu) for r in rows),
