@@ -74,6 +74,14 @@ set_false_path -hold -to [roa_data_pins [roa_first_stages link_clk]]
 set_max_delay $reg_period -ignore_clock_latency -to [roa_data_pins [roa_first_stages reg_clk]]
 set_false_path -hold -to [roa_data_pins [roa_first_stages reg_clk]]
 
+# Reset flags
+# The core and link reset synchronizers also clear a flag in the other domain at once, whose release that
+# domain synchronizes. Bound each such clear to one period of the receiving clock.
+set_max_delay $link_period -ignore_clock_latency -from [roa_registers u_core_reset_sync.* core_clk] -to [get_clocks link_clk]
+set_false_path -hold -from [roa_registers u_core_reset_sync.* core_clk] -to [get_clocks link_clk]
+set_max_delay $core_period -ignore_clock_latency -from [roa_registers u_link_reset_sync.* link_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [roa_registers u_link_reset_sync.* link_clk] -to [get_clocks core_clk]
+
 # Register port fields
 # Address, write data and write enable are held in the register domain while the request is up, and read
 # data is held in the core domain while the acknowledge is up. Each is read across only after the
