@@ -1,0 +1,377 @@
+Floorplan and clocking
+======================
+
+The block is an L: a rectangle about 1.1 times as wide as it is tall, with the
+north-east corner (35% of the width by 40% of the height) left to the panel's
+gate-driver timing generator. The eight SRAMs stand in two columns of four west
+of that notch, on the south edge of the core. The 16 link slices fill the strip
+west of the array, beside their pins. The raster reader sits on the east edge
+below the notch, and the register port and sequencer north of the array.
+Revision B gives up a strip along the north edge west of the notch and keeps
+everything else in place.
+
+The figures below are those of the first placement run (see the run record
+*Placement of revision A*), on a netlist of 27,904 cells synthesized before RTL
+freeze. Until the freeze the outline follows the synthesized area, so you get
+new figures from every synthesis. The flow prints them, and they are written
+with the outline for the later steps.
+
+Outline
+-------
+
+The instance area A is the eight macros plus the synthesized standard cells,
+before scan, taps and repair. The starting utilization is A over the area of the
+L-shaped core, 44% in revision A. With a die of width W and height H = W / 1.1,
+the notch takes 0.35 W by 0.40 H, and the core sits inside the die by a margin of
+10.12 um (22 sites) on the west and east and 10.88 um (four rows) on the south
+and north. The core then has the area
+
+    (W - 20.24) (H - 21.76) - 0.14 W H = A / 0.44
+
+which fixes H. The script ``flow/outline.py`` solves it from the netlist, rounds
+H and the notch height to whole rows (2.72 um) and W and the notch width to
+whole sites (0.46 um), so that every edge of the core lies on the placement
+grid. The margin gives the pins room and keeps the rails off the die edge.
+
+.. list-table:: Outline of the first placement run
+   :header-rows: 1
+
+   * - Quantity
+     - Revision A
+     - Revision B
+   * - Synthesized cells
+     - 27,904 cells, 348,395 um2
+     - same netlist
+   * - Macros
+     - 8 x 683.10 x 416.54 um = 2,276,308 um2
+     - same
+   * - Instance area A
+     - 2,624,703 um2
+     - same
+   * - Die box
+     - 2,787.60 x 2,535.04 um (1.100 : 1)
+     - 2,787.60 x 2,257.60 um
+   * - Notch, from the die's north-east corner
+     - x from 1,811.94 um, y from 1,520.48 um (975.66 x 1,014.56 um, 35.0% x 40.0%)
+     - x from 1,811.94 um, y from 1,520.48 um to the north edge
+   * - Core
+     - die inset by 10.12 um (x) and 10.88 um (y), 5,965,285 um2
+     - 5,468,196 um2
+   * - Starting utilization
+     - 44.00%
+     - 48.00%
+   * - North-strip depth
+     -
+     - 277.44 um
+
+The notch is outside the die polygon, so it holds no rows. Placement and
+routing blockages on met1 to met5 cover it as well, and pins never go on its
+edges.
+
+Revision B
+----------
+
+Revision B removes a strip along the north edge west of the notch, of area
+A / 0.44 - A / 0.48. Because the strip spans the core west of the notch, its
+depth is that area over the core's width there (1,791.70 um), rounded to whole
+rows: 277.44 um. The north edge of the west part moves down to y = 2,257.60 um,
+which is then also the top of the notch. Macros, rows below the new edge, and the
+west, south and east pins keep their exact places. The north pins keep their x
+positions and order on the new edge.
+
+West pins therefore stay below revision B's north edge in both revisions. The
+highest link pin sits at y = 2,178.38 um.
+
+Macro array
+-----------
+
+Bank k is placed in row k / 2 (from the south) and column k mod 2 (west, east).
+The macro is found by its master and its bank is taken from the instance name,
+so a renamed instance stops the flow. The unrotated SRAM has its write port
+(port 0) on the south long edge and its read port (port 1) on the north long
+edge. Rows alternate R0, MX, R0, MX, so the channels from the south are: write
+(row 0), read (rows 0 and 1), write (rows 1 and 2), read (rows 2 and 3), and the
+write channel of row 3 opens into the region north of the array.
+
+.. list-table:: Array of the first placement run
+   :header-rows: 1
+
+   * - Row
+     - Banks (west, east)
+     - Orientation
+     - Lower-left y (um)
+     - Channel below (um)
+   * - 0
+     - 0, 1
+     - R0
+     - 67.96
+     - 57.08 (south write channel, from the core edge)
+   * - 1
+     - 2, 3
+     - MX
+     - 544.06
+     - 59.56 (read)
+   * - 2
+     - 4, 5
+     - R0
+     - 1,020.16
+     - 59.56 (write)
+   * - 3
+     - 6, 7
+     - MX
+     - 1,496.26
+     - 59.56 (read)
+
+The columns start at x = 315.56 um and 1,058.46 um, a 59.80 um gap, and the
+array ends 60.26 um west of the core's notch edge, which leaves a channel for the
+upper read bus to turn south. Both read channels lie below the notch
+(y = 1,520.48 um). The west strip between the core edge and the array is 305 um
+wide.
+
+The array's east edge, the column gap and the four channels are set in
+``flow/outline.py``. Channels start at 60 um and are then set from the global
+route's congestion map. Each row is moved to put its top edge 1.5 um above a
+line of the 6.9 um global-route tiles, a placement with which columns of these
+SRAMs are known to route. This is why the channels read 57 to 60 um.
+Every macro lies on the 5 nm manufacturing grid and is fixed.
+
+Rows are cut 4 um around each macro, and pieces of rows narrower or lower than
+14 um are dropped, because the tap cells leave such pieces without a tap. No such
+piece occurs with 60 um channels. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are
+placed in a checkerboard, 27.6 um apart along each row and shifted by half that
+from row to row, so every cell is within the kit's 15 um of a tap.
+
+Pins
+----
+
+Each interface is placed on its edge by ``flow/pins.tcl``. Signal pins are on
+met2 (south and north) and met3 (west and east). Met5 carries no signal.
+
+.. list-table:: Pins of the first placement run
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Place
+   * - ``link_data[255:0]``
+     - west, met3
+     - 16 groups, one per link, centred 137.24 um apart from y = 99.50 um; link 0
+       southmost, bit 0 lowest, bits 2.72 um apart (y 79.22 to 2,178.38 um)
+   * - ``m_axis_*``
+     - east, met3, below the notch
+     - ``tready``, ``tvalid``, ``tlast``, ``tuser``, then ``tdata[0]`` to
+       ``tdata[63]`` from y = 668.10 um up, 2.72 um apart, centred on the east
+       edge below the notch
+   * - register port
+     - north, met2, west of the notch
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``,
+       ``reg_ack`` from x = 925.29 um east, 2.76 um apart, centred over the array
+   * - ``link_clk``, ``link_rst_n``
+     - south, met2
+     - x = 40.25 and 49.91 um, at the south-west corner
+   * - ``scan_en``, ``test_mode``
+     - south, met2
+     - x = 1,023.73 and 1,033.39 um, below the column gap
+   * - ``reg_clk``, ``reg_rst_n``
+     - south, met2
+     - x = 1,771.69 and 1,781.35 um, below the channel east of the array
+   * - ``core_clk``, ``core_rst_n``
+     - south, met2
+     - x = 1,831.49 and 1,841.61 um, between the array and the reader
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south, met2
+     - ten pairs 2.76 um apart, spread evenly from x = 219 to 2,568 um
+
+Power grid
+----------
+
+The grid has two nets, ``VDD`` and ``VSS``, which also reach the SRAMs'
+``vccd1`` and ``vssd1``.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Where
+   * - met1
+     - horizontal
+     - 0.48 um
+     - every row
+     - rails on the rows
+   * - met4
+     - vertical
+     - 1.60 um
+     - 27.14 um, VSS at x = 23.69 um, VDD 13.57 um east of it
+     - over the standard-cell areas, the column gap and the channels, stopping
+       about 2 um short of each macro
+   * - met5
+     - horizontal
+     - 1.60 um
+     - 27.20 um, VSS at y = 24.48 um, VDD 13.60 um north of it
+     - across the whole block, over every SRAM, to the die edges
+
+The SRAM rings sit behind an obstruction on met3 and met4, so only met5 reaches
+them: every met5 strap that crosses an SRAM drops vias onto its vertical met4
+ring stripes (``vssd1`` at 1.36 um and 680.00 um, ``vccd1`` at 4.76 um and
+676.60 um from the macro's west edge). Met4 straps meet the rails and the met5
+straps over the cell areas.
+
+The met5 straps are the chip grid's, drawn in the block, and they are the
+block's supply pins. Integration assumes a chip grid of horizontal met5 straps
+1.6 um wide, VSS and VDD alternating 13.6 um apart (27.2 um per net), placed so
+that the block's VSS straps fall on y = 24.48 + 27.2 k um in block coordinates.
+Sign-off feeds the straps at the block edges, where the chip grid continues.
+
+Clocks
+------
+
+Every clock enters on the south edge. The trees are built later in the flow;
+until then the clocks are ideal, and placement times every path with the setup
+uncertainty and the 5% derates of the constraints.
+
+.. list-table:: Clock domains of the first placement run
+   :header-rows: 1
+
+   * - Clock
+     - Entry
+     - Registers
+     - What the tree must reach
+   * - ``link_clk``
+     - south-west corner
+     - 6,228
+     - the 16 link slices along the west edge; 256 FIFO entry clock gates
+   * - ``core_clk``
+     - between the array and the reader
+     - 3,508
+     - the 16 SRAM clock pins, the read-capture registers at the SRAM pins, the
+       CDS, crossbar, reader and register file, with the port registers
+   * - ``reg_clk``
+     - west of ``core_clk``, below the channel beside the notch
+     - 63
+     - the register port by the north pins, through the channel east of the
+       array
+
+The SRAM clock pins ``clk0`` are on each macro's west edge and ``clk1`` on its
+read edge near the east end.
+
+Scan chains
+-----------
+
+Every flop is replaced by its muxed-D twin (``df*`` by ``sdf*``, ``edfxtp`` by
+``sedfxtp``) on the synthesized netlist, before the flow reads it. The swap must
+come first, because the constraints name their registers as instances and the
+flow reads them into every stage before its hooks run: a flop replaced later
+drops out of its exception. Each scan enable goes to ``scan_en``, and each scan
+input is looped onto its own flop's output until the chains are stitched.
+
+After a first placement without timing, the flops of each clock domain are
+ordered along a Hilbert curve over the die and cut into chains of equal length.
+The ten ports are shared out by domain size, each further chain going to the
+domain with the longest chains. A chain that would end on a synchronizer's first
+stage (``meta_q``) ends on the flop before it instead. Chains are given the port
+pairs in the order of their mean x position, and each ``scan_out`` is driven from
+its last flop through a buffer in place of the tie from synthesis.
+
+.. list-table:: Chains of the first placement run
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - Chains
+     - Longest chain
+   * - ``link_clk``
+     - 6,228
+     - 6
+     - 1,038
+   * - ``core_clk``
+     - 3,508
+     - 3
+     - 1,170
+   * - ``reg_clk``
+     - 63
+     - 1
+     - 63
+
+No sharing of ten chains keeps every chain under 1,100 flops with these domain
+sizes, so the stitch aims at 1,100 and stops the flow above 1,210. The stitched
+netlist is written out without taps. Revision B starts from it, and it is the
+netlist that the equivalence check proves.
+
+Running the flow
+----------------
+
+The make rules in ``tools/pnr.mk`` run the flow. You need the synthesized
+netlist in ``build/synth/roa.v``.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``flow-a-floorplan``
+     - revision A through the grid: ``build/flow_a/results/.../2_floorplan.odb`` and ``.def``
+   * - ``flow-a-place``
+     - scan stitched, timing-driven global placement, repair and legal placement:
+       ``3_place.odb``, ``3_place.def``, ``build/flow_a/roa_scan.v``, and the
+       slow-corner summary in ``build/flow_a/reports/.../3_5_place_timing.rpt``
+   * - ``flow-b-floorplan``
+     - revision B through the grid, from the stitched netlist
+   * - ``check-floorplan``, ``check-floorplan-b``
+     - the floorplan check on each revision, and its self-test on revision A
+   * - ``flow-a-picture``
+     - ``runs/place_a.png``
+
+A stage stops with an error when:
+
+* any endpoint is unconstrained, an input or output lacks a delay, a register is
+  unclocked or a loop is left (after the floorplan, after stitching and after
+  placement);
+* a constraint names an object that does not exist, or one that the flow
+  removed;
+* a macro is not fixed, lies outside the core or in the notch, is off the
+  manufacturing grid, or overlaps another;
+* a supply net is not connected throughout, or any supply pin, an SRAM ring
+  included, is not on its net;
+* placement is not legal.
+
+The floorplan check
+-------------------
+
+``scripts/check_floorplan.py`` reads a DEF with the outline's settings and holds
+it to the floorplan and scan targets. It fails when:
+
+.. list-table:: Floorplan check
+   :header-rows: 1
+
+   * - Group
+     - Fails when
+   * - outline
+     - the die is not the L of the settings, the box is outside 1.05 to 1.15 : 1,
+       or the notch outside 34 to 36% of the width or 39 to 41% of the height
+   * - utilization
+     - macros plus synthesized cells over the L core differ from 44% (A) or 48%
+       (B) by more than 0.5 percentage points
+   * - keep-outs
+     - a cell, pin, row or supply wire lies in the notch, a cell outside the die,
+       or a blockage layer over the notch is missing
+   * - pins
+     - an interface leaves its edge, a link pin lies above revision B's north
+       edge, link pins are out of order, the clock entries are out of place, or
+       (against a reference) a west, south or east pin moved or the north order
+       changed
+   * - macros
+     - not eight fixed SRAMs in two columns of four, a row not in R0, MX, R0, MX,
+       a bank out of its place, off the grid, or a channel or the gap more than
+       one route tile from its setting
+   * - chains
+     - a flop without scan, a chain that breaks, forks, spans clock domains,
+       holds over 1,210 flops or ends on ``meta_q``, or a scan flop in no chain
+   * - layers
+     - a signal pin or wire above met4, the flow routing above met4, or supply
+       wires on layers other than met1, met4 and met5
+
+Its self-test edits the placed design in the ways listed in
+``tests/cases/floorplan/`` and passes only if each edit fails in its own group.
