@@ -3,8 +3,9 @@
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
 ROA_ROOT := $(abspath .)
-ROA_NETLIST ?= $(ROA_ROOT)/build/synth/roa.v
-ROA_SDC ?= $(ROA_ROOT)/constraints/roa_func.sdc
+# Synthesis output by its own target name, so that make can build it first
+ROA_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/roa.v
+ROA_SDC ?= constraints/roa_func.sdc
 ORFS_PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
@@ -19,7 +20,7 @@ SCAN_NETLIST = $(FLOW_A)/roa_scan.v
 SRAM_LIB = $(FLOW_A)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 ORFS_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) ROA_ROOT=$(ROA_ROOT) ROA_CONSTRAINTS=$(ROA_ROOT)/constraints \
-  ROA_SDC=$(ROA_SDC) ROA_SRAM_LIB=$(SRAM_LIB) ROA_OUTLINE=$(FLOW_A)/outline.mk
+  ROA_SDC=$(abspath $(ROA_SDC)) ROA_SRAM_LIB=$(SRAM_LIB) ROA_OUTLINE=$(FLOW_A)/outline.mk
 ORFS_A = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) DESIGN_CONFIG=$(ROA_ROOT)/flow/roa_a.mk \
   WORK_HOME=$(FLOW_A) ROA_NETLIST=$(SWAPPED_NETLIST) ROA_SCAN_NETLIST=$(SCAN_NETLIST) \
   -o $(RESULTS_A)/1_2_yosys.v -o $(RESULTS_A)/1_2_yosys.sdc
@@ -31,11 +32,11 @@ ORFS_B = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) DESIGN_CONFIG=$(ROA_ROOT)
 SDC_MISS = ! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|is dropped|are left out)' $(1) \
   || { echo "constraints name missing objects"; exit 1; }
 
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(FLOW_A)/outline.mk --netlist $(ROA_NETLIST) \
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(FLOW_A)/outline.mk --netlist $(abspath $(ROA_NETLIST)) \
   --flow-config flow/common.mk --lef $(ORFS_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
   --lef $(ORFS_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: flow-a-floorplan flow-a-place flow-b-floorplan flow-a-picture check-floorplan check-floorplan-b early-a
+.PHONY: flow-a-floorplan flow-a-place flow-b-floorplan flow-a-picture check-floorplan check-floorplan-b early-a early-b
 
 # SRAM timing view without the 0.04 ns pin slew limit that no cell meets
 $(SRAM_LIB): $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -50,7 +51,7 @@ $(FLOW_A)/outline.mk: $(ROA_NETLIST) flow/outline.py
 
 $(SWAPPED_NETLIST): $(ROA_NETLIST) $(SRAM_LIB) flow/scan_swap.tcl
 	mkdir -p $(dir $@)
-	ROA_NETLIST=$(ROA_NETLIST) ROA_SRAM_LIB=$(SRAM_LIB) ROA_SWAPPED_NETLIST=$@ \
+	ROA_NETLIST=$(abspath $(ROA_NETLIST)) ROA_SRAM_LIB=$(SRAM_LIB) ROA_SWAPPED_NETLIST=$@ \
 	  $(PNR_EXE) -threads $(PNR_THREADS) -exit flow/scan_swap.tcl > $(FLOW_A)/scan_swap.log 2>&1 \
 	  || { tail $(FLOW_A)/scan_swap.log; exit 1; }
 	grep "scan swap" $(FLOW_A)/scan_swap.log
@@ -96,6 +97,9 @@ check-floorplan-b: $(RESULTS_B)/2_floorplan.odb
 
 early-a: $(RESULTS_A)/3_place.odb
 	signoff run signoff/roa_a.toml --early $(RESULTS_A)/3_place.def
+
+early-b: $(RESULTS_B)/2_floorplan.odb
+	signoff run signoff/roa_b.toml --early $(RESULTS_B)/2_floorplan.def
 
 # Picture of the placed layout; the router draws none, so the open tool does, and 16 colours keep it small
 flow-a-picture: $(RESULTS_A)/3_place.odb
