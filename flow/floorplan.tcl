@@ -13,5 +13,6 @@ foreach layer_name {met1 met2 met3 met4 met5} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$notch
 }
 
+# Stop on gaps in the constraints
 source $::env(ROA_ROOT)/flow/checks.tcl
 check_constraints $::env(REPORTS_DIR)/2_1_check_setup.rpt

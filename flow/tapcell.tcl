@@ -1,5 +1,6 @@
 # Row cutting and taps
 
+# Check the macro places before rows are cut round them
 source $::env(ROA_ROOT)/flow/checks.tcl
 check_macro_places
 
