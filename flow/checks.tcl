@@ -7,7 +7,7 @@ proc check_constraints {report} {
   set findings [string trim [read $stream]]
   close $stream
   if {$findings ne ""} {
-    puts $findings
+    puts [join [lrange [split $findings "\n"] 0 40] "\n"]
     error "constraints have gaps, see $report"
   }
   puts "constraints: check_setup clean"
