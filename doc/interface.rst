@@ -109,12 +109,12 @@ Ports
      - 1 shifts the scan chains and enables every clock gate
    * - ``scan_in``
      - in
-     - 10
+     - 11
      - chain's clock
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 10
+     - 11
      - chain's clock
      - scan chain outputs; 0 in the RTL, which has no chains
 

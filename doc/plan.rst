@@ -401,8 +401,9 @@ accepts a transfer while the logic behind it is in reset: ``m_axis_tvalid`` and
 Scan and test
 -------------
 
-The block has full scan with muxed-D scan flops in ten chains (``scan_in[9:0]``,
-``scan_out[9:0]``), each inside one clock domain, none ending on a synchronizer's
+The block has full scan with muxed-D scan flops in eleven chains (``scan_in[10:0]``,
+``scan_out[10:0]``), each inside one clock domain and none longer than 1,100
+flops, none ending on a synchronizer's
 first stage. Scan is stitched on the synthesized netlist, so both outline
 revisions share it. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with their
 test enable on ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed

@@ -71,9 +71,10 @@ foreach {port x} $south_pins {
 }
 
 # Spread the scan ports in pairs along the south edge, clear of the pins above
+set chain_count [llength [get_ports scan_in*]]
 set scan_start [expr {$margin_x + 80}]
-set scan_pitch [expr {($width - 2 * $margin_x - 160) / 10.0}]
-for {set chain 0} {$chain < 10} {incr chain} {
+set scan_pitch [expr {($width - 2 * $margin_x - 160) / double($chain_count)}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set x [expr {$scan_start + ($chain + 0.5) * $scan_pitch}]
   foreach {port taken} $south_pins {
     if {abs($x - $taken) < 5} {

@@ -2,11 +2,16 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set chain_count 10
 
-# Aim at 1,100 flops a chain and stop at 10% above, since the ten ports and the domain sizes set the floor.
+# Count the chains from the scan ports of the netlist
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+
+# Hold every chain to 1,100 flops
 set chain_target 1100
-set chain_limit 1210
+set chain_limit 1100
 set domains {core_clk link_clk reg_clk}
 
 # Give the cells first places, without timing
@@ -82,7 +87,7 @@ foreach inst [$block getInsts] {
   dict lappend flops $domain [list [hilbert_index $grid $gx $gy] $inst]
 }
 
-# Share the ten chains out by domain size, each next chain to the domain with the longest chains
+# Share the chains out by domain size, each next chain to the domain with the longest chains
 set shares {}
 foreach domain $domains {
   dict set shares $domain 1

@@ -23,8 +23,8 @@ module roa #(
     output logic         reg_ack,
     input  logic         test_mode,
     input  logic         scan_en,
-    input  logic [9:0]   scan_in,
-    output logic [9:0]   scan_out
+    input  logic [10:0]  scan_in,
+    output logic [10:0]  scan_out
 );
 
     logic              core_rst_sync_n;
