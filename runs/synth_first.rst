@@ -109,12 +109,15 @@ many register pins, plus 820 to 980 hold buffers. Outline A's placement at depth
 16 (run record Placement of revision A) had 38,433 cells without taps, against 38,292 here.
 
 Depth 14 comes nearest 38,000 after the clock tree (38,050). Depth 12 gives
-36,435, and depth 16 gives 40,201. Its link domain has 5,652 registers, so ten
-chains share out as six of 942 link registers, three of 1,172 core registers
-and one of 63, over the 1,100 of the plan. Depth 12 shares out as five of 1,015,
-four of 879 and one. Taps are not in the counts: they fill the empty rows of a
-core sized by the SRAMs, about 41,000 on outline B and 47,700 on outline A, and
-with them no depth comes near 38,000. Routing repair is not included.
+36,435, and depth 16 gives 40,201. With the eleven scan chains of commit
+``9f3f627``, depth 14 shares out as six link chains of 942 registers, four core
+chains of 879 and one of 63, all within 1,100; depth 16 fits too (six of 1,038),
+and depth 18 would need twelve chains. At ``9f3f627`` depth 16 synthesizes to
+27,655 cells, the eleventh tie and a new draw of the logic.
+
+Taps are not in the counts. They fill the empty rows of a core sized by the
+SRAMs, about 41,000 on outline B and 47,700 on outline A, and with them no depth
+comes near 38,000. Routing repair is not included.
 
 Reset flag crossing
 -------------------
