@@ -105,8 +105,9 @@ and hold repair. They count every cell but taps and SRAMs.
 Each FIFO word adds 288 link registers and about 640 synthesized cells; after
 the clock tree it adds about 880 cells. Layout adds 41% to 46% to the
 synthesized count, mostly buffer and inverter trees on the 298 nets that drive
-many register pins, plus 820 to 980 hold buffers. Outline A's placement at depth
-16 (run record Placement of revision A) had 38,433 cells without taps, against 38,292 here.
+many register pins, plus 820 to 980 hold buffers. Outline A's placement at
+depth 16 (run record Placement of revision A) had 38,433 cells without taps,
+against 38,292 here.
 
 Depth 14 comes nearest 38,000 after the clock tree (38,050). Depth 12 gives
 36,435, and depth 16 gives 40,201. With the eleven scan chains of commit
