@@ -1,6 +1,7 @@
 # Synthesis and equivalence rules
 
-DESKEW_DEPTH ?= 16
+# The RTL's default depth, unless make is given another
+DESKEW_DEPTH ?= $(shell sed -n 's/.*parameter int DESKEW_DEPTH *= *\([0-9]*\).*/\1/p' rtl/roa.sv)
 SYNTH_THREADS ?= 8
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/roa_func.sdc
