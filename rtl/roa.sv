@@ -1,7 +1,7 @@
 // Readout aggregator and corner-turn unit
 
 module roa #(
-    parameter int DESKEW_DEPTH = 16
+    parameter int DESKEW_DEPTH = 14
 ) (
     input  logic         core_clk,
     input  logic         link_clk,

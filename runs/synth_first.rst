@@ -168,3 +168,14 @@ Not checked
 Slack here is the synthesis estimate with ideal clocks; it rests on the SRAM's
 typical view and is an estimate. No routing, routing repair or timing at the
 fast corner was run for these counts, and outline A was placed only at depth 12.
+
+Choice of depth
+---------------
+
+The planned size of about 38,000 placed cells counts clock-tree and repair
+buffers but not taps. Depth 14 comes nearest, at 38,050 cells after the clock
+tree, against 36,435 at depth 12 and 40,201 at depth 16. ``DESKEW_DEPTH`` is
+therefore set to 14 in the RTL, before the skew tests are final, which makes the
+tolerated skew 10 words. The planned size needs no correction. Taps (about 41,000
+on outline B and 47,700 on outline A) are left out of the count, as sign-off
+leaves them out of its placed cells.
