@@ -17,7 +17,7 @@ SYNTH_INCLUDES ?= $(if $(wildcard $(SYNTH_DESIGN_JSON)),$(shell python3 -c 'impo
 SYNTH_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SYNTH_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-.PHONY: synth eqcheck-synth eqcheck synth-depth
+.PHONY: synth eqcheck-synth eqcheck synth-depth equivalence-placed
 
 synth: $(SYNTH_DIR)/roa.v
 
@@ -61,3 +61,7 @@ eqcheck: $(SYNTH_DIR)/roa.v
 	$(call run_eqcheck,$(EQCHECK_NAME),$(NETLIST),scan)
 
 synth-depth:
+
+# Prove the stitched netlist of the placement flow equal to the RTL
+equivalence-placed: $(SCAN_NETLIST)
+	$(call run_eqcheck,placed,$(SCAN_NETLIST),scan)
