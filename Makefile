@@ -1,0 +1,64 @@
+# Readout aggregator and corner-turn unit
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/synth.mk
+include tools/pnr.mk
+
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci bench mutants unit-fifo latency resets flow equivalence check early picture
+
+# Run the testbench on the RTL for both revisions
+bench:
+	signoff run signoff/roa_a.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_a
+	signoff run signoff/roa_b.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_b
+
+# Draw mutants of the RTL and run the testbench on each
+mutants:
+	signoff run signoff/roa_a.toml --only mutants --out $(SIGNOFF_OUT)/mutants_a
+
+# Run the deskew FIFO at depths 8, 20 and 24, and the aligner and CDS units
+unit-fifo:
+	tests/fifo/run.sh
+
+# Measure the line latency from the last bank write
+latency:
+	tests/latency/run.sh
+
+# Run the reset cases from random start states
+resets:
+	tests/reset/run.sh
+
+# Place revision A and floorplan revision B
+flow: flow-a-place flow-b-floorplan
+
+# Prove the stitched netlist of the flow equal to the RTL
+equivalence: flow-a-place
+	$(MAKE) --no-print-directory equivalence-placed
+
+# Hold the placed design to the floorplan and scan targets
+check: check-floorplan check-floorplan-b
+
+# Run the early sign-off on the placed design of revision A
+early: early-a
+
+picture: flow-a-picture
+
+# Run every step and count the results; a failed step fails the whole run
+CI_STEPS := bench mutants unit-fifo latency resets flow equivalence check early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "FAILED: $$step"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
