@@ -32,8 +32,22 @@
     "files": ["tb/roa_model.sv", "tb/roa_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=skew +seed=3",
+      "+test=lock_loss +seed=4",
+      "+test=word_slip +seed=5",
+      "+test=tags +seed=6",
+      "+test=overrun +seed=7",
+      "+test=enables +seed=8",
+      "+test=link_reset +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_sweep +seed=11",
+      "+test=registers +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/roa_model.sv",
