@@ -8,7 +8,7 @@ export SDC_FILE = $(ROA_SDC)
 
 # SRAM views
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export ADDITIONAL_LEFS = $(ROA_SRAM_LEF)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 export ADDITIONAL_LIBS = $(ROA_SRAM_LIB)
 
@@ -39,3 +39,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(ROA_ROOT)/flow/place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(ROA_ROOT)/flow/place_post.tcl
+
+# Clock tree, routing and finishing
+include $(ROA_ROOT)/flow/layout.mk

@@ -16,3 +16,24 @@ foreach layer_name {met1 met2 met3 met4 met5} {
 # Stop on gaps in the constraints
 source $::env(ROA_ROOT)/flow/checks.tcl
 check_constraints $::env(REPORTS_DIR)/2_1_check_setup.rpt
+
+# Fence the raster reader into the east region below the notch, beside its AXI4-Stream pins. Left free,
+# the placer pulls it to the middle of the array's east side, between the two read channels, and
+# its registers and the read-data merge fill the middle write channel under the east column.
+set reader_box [list [expr {$::env(ROA_NOTCH_X) - $::env(ROA_MARGIN_X)}] $::env(ROA_MARGIN_Y) \
+  [expr {$::env(ROA_DIE_WIDTH) - $::env(ROA_MARGIN_X)}] [expr {$::env(ROA_NOTCH_Y) - $::env(ROA_MARGIN_Y)}]]
+set region [odb::dbRegion_create $block reader]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $reader_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region reader]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_reader.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "no instance of the raster reader found"
+}
+puts "reader region: $members instances in ($reader_box) um"

@@ -20,7 +20,7 @@ UTIL_B = 0.48
 SRAM_WIDTH = 683.1
 SRAM_HEIGHT = 416.54
 COLUMN_GAP = 60.0
-CHANNELS = (60.0, 60.0, 60.0, 60.0)
+CHANNELS = (60.0, 60.0, 73.8, 60.0)
 EAST_CHANNEL = 60.0
 GCELL = 6.9
 TOP_EDGE_OFFSET = 1.5
@@ -145,6 +145,8 @@ def main():
     array_top = rows[-1] + SRAM_HEIGHT
     if column_west - MARGIN_X < EAST_CHANNEL:
         sys.exit("outline: no room west of the macro array (%.2f um)" % (column_west - MARGIN_X))
+    if rows[-1] > notch_y:
+        sys.exit("outline: the upper read channel reaches %.2f um, above the notch at %.2f um" % (rows[-1], notch_y))
     if north_b - MARGIN_Y - array_top < 2 * CHANNELS[0]:
         sys.exit("outline: revision B leaves %.2f um above the array" % (north_b - MARGIN_Y - array_top))
 

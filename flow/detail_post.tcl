@@ -1,0 +1,3 @@
+# Detailed route results
+
+write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -1,0 +1,3 @@
+# Filler results
+
+write_def $::env(RESULTS_DIR)/5_3_fillcell.def

@@ -1,0 +1,25 @@
+# Settings of the stages after placement
+
+# Clock tree
+# The skew bound keeps the tree builder from spending skew on timing, which would move the port
+# registers away from the mean arrival that the port budgets count from.
+export PRE_CTS_TCL = $(ROA_ROOT)/flow/cts_pre.tcl
+export CTS_ARGS = -max_skew 0.25 -max_slew 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROA_ROOT)/flow/cts_post.tcl
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(ROA_ROOT)/flow/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ROA_ROOT)/flow/route_post.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(ROA_ROOT)/flow/detail_post.tcl
+export POST_FILLCELL_TCL = $(ROA_ROOT)/flow/fill_post.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(ROA_ROOT)/flow/final_post.tcl

@@ -1,0 +1,70 @@
+# Timing summary by path group
+
+proc report_slack_table {report} {
+  set out [open $report w]
+  puts $out [format "%-6s %-7s %-16s %9s %9s %10s %8s" check corner group endpoints WNS TNS failing]
+  foreach {check delay} {setup max hold min} {
+    foreach corner {slow fast} {
+      set endpoints $report.$check.$corner
+      report_checks -path_delay $delay -corner $corner -format end -group_path_count 1000000 > $endpoints
+
+      # Collect the slack of each endpoint under its group
+      set stream [open $endpoints]
+      set group ""
+      set slacks {}
+      while {[gets $stream line] >= 0} {
+        if {[regexp {group (.+)$} $line -> group]} {
+          dict set slacks $group {}
+        } elseif {$group ne "" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
+          dict lappend slacks $group $slack
+        }
+      }
+      close $stream
+      file delete $endpoints
+
+      dict for {group values} $slacks {
+        if {![llength $values]} {
+          continue
+        }
+        set total 0.0
+        set failing 0
+        foreach value $values {
+          if {$value < 0} {
+            set total [expr {$total + $value}]
+            incr failing
+          }
+        }
+        puts $out [format "%-6s %-7s %-16s %9d %9.3f %10.3f %8d" $check $corner $group [llength $values] \
+          [tcl::mathfunc::min {*}$values] $total $failing]
+      }
+    }
+  }
+  close $out
+  puts [exec cat $report]
+}
+
+proc check_constraints_behind_tree {report} {
+  # Fail on any gap that check_setup finds, except unread input ports: behind the tree their delay
+  # counts from a register pin, and the timer then lists a port without loads as an unconstrained endpoint.
+  check_setup -verbose > $report
+  set block [ord::get_db_block]
+  set gaps {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      continue
+    }
+    lappend gaps $line
+  }
+  close $stream
+  if {[llength $gaps]} {
+    puts [join [lrange $gaps 0 40] "\n"]
+    error "constraints have gaps, see $report"
+  }
+  puts "constraints: check_setup clean but for unread input ports"
+}
