@@ -18,9 +18,10 @@ LOGS_B = $(FLOW_B)/logs/sky130hd/roa/base
 SWAPPED_NETLIST = $(FLOW_A)/roa_swapped.v
 SCAN_NETLIST = $(FLOW_A)/roa_scan.v
 SRAM_LIB = $(FLOW_A)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF = $(FLOW_A)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 ORFS_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) ROA_ROOT=$(ROA_ROOT) ROA_CONSTRAINTS=$(ROA_ROOT)/constraints \
-  ROA_SDC=$(abspath $(ROA_SDC)) ROA_SRAM_LIB=$(SRAM_LIB) ROA_OUTLINE=$(FLOW_A)/outline.mk
+  ROA_SDC=$(abspath $(ROA_SDC)) ROA_SRAM_LIB=$(SRAM_LIB) ROA_SRAM_LEF=$(SRAM_LEF) ROA_OUTLINE=$(FLOW_A)/outline.mk
 ORFS_A = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) DESIGN_CONFIG=$(ROA_ROOT)/flow/roa_a.mk \
   WORK_HOME=$(FLOW_A) ROA_NETLIST=$(SWAPPED_NETLIST) ROA_SCAN_NETLIST=$(SCAN_NETLIST) \
   -o $(RESULTS_A)/1_2_yosys.v -o $(RESULTS_A)/1_2_yosys.sdc
@@ -43,6 +44,12 @@ $(SRAM_LIB): $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 	mkdir -p $(dir $@)
 	grep -v 'max_transition *: *0.04 *;' $< > $@
 
+# SRAM abstract with a gate area on every input, so that antenna repair protects the macro pins
+$(SRAM_LEF): $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+	mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
+
 $(FLOW_A)/outline.mk: $(ROA_NETLIST) flow/outline.py
 	mkdir -p $(dir $@)
 	python3 flow/outline.py --netlist $(ROA_NETLIST) --output $@ \
@@ -57,13 +64,18 @@ $(SWAPPED_NETLIST): $(ROA_NETLIST) $(SRAM_LIB) flow/scan_swap.tcl
 	grep "scan swap" $(FLOW_A)/scan_swap.log
 
 # Netlist and constraints enter the flow as the results of its synthesis step
-$(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(ROA_SDC) $(wildcard constraints/*.sdc) $(FLOW_A)/outline.mk $(SRAM_LIB)
+$(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(ROA_SDC) $(wildcard constraints/*.sdc) $(FLOW_A)/outline.mk $(SRAM_LIB) $(SRAM_LEF)
 	mkdir -p $(RESULTS_A)
 	rm -f $(RESULTS_A)/1_* $(RESULTS_A)/2_* $(RESULTS_A)/3_*
 	cp $(SWAPPED_NETLIST) $(RESULTS_A)/1_2_yosys.v
 	cp $(ROA_SDC) $(RESULTS_A)/1_2_yosys.sdc
 
-$(RESULTS_A)/2_floorplan.odb: $(RESULTS_A)/1_2_yosys.v $(wildcard flow/*.tcl flow/*.mk)
+# Files of the stages after placement, which leave the floorplan and placement as they are
+LAYOUT_FILES = flow/layout.mk flow/timing.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_pre.tcl flow/route_post.tcl \
+  flow/detail_post.tcl flow/fill_post.tcl flow/final_post.tcl
+PLACE_FILES = $(filter-out $(LAYOUT_FILES),$(wildcard flow/*.tcl flow/*.mk))
+
+$(RESULTS_A)/2_floorplan.odb: $(RESULTS_A)/1_2_yosys.v $(PLACE_FILES)
 	rm -f $(RESULTS_A)/2_* $(RESULTS_A)/3_*
 	$(ORFS_A) floorplan
 	$(call SDC_MISS,$(LOGS_A)/1_synth.log $(LOGS_A)/2_*.log)
@@ -106,3 +118,51 @@ flow-a-picture: $(RESULTS_A)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_A)/3_place.def PICTURE_PNG=$(FLOW_A)/place_a.png \
 	  openroad -gui -exit flow/picture.tcl > $(FLOW_A)/picture.log 2>&1 || { tail $(FLOW_A)/picture.log; exit 1; }
 	convert $(FLOW_A)/place_a.png -colors 16 runs/place_a.png
+
+# Later stages of revision B start from its own placement
+$(RESULTS_B)/3_place.odb: $(RESULTS_B)/2_floorplan.odb
+	rm -f $(RESULTS_B)/3_*
+	$(ORFS_B) place
+	$(call SDC_MISS,$(LOGS_B)/3_*.log)
+
+# Clock tree, global route, detailed route and finish of one revision, a make target each. Each stage
+# removes the results of the stages after it, because the flow judges a stage by its file times alone.
+define LAYOUT_STAGES
+$$(RESULTS_$(1))/4_cts.odb: $$(RESULTS_$(1))/3_place.odb $$(filter flow/cts_% flow/timing.tcl flow/layout.mk,$$(LAYOUT_FILES))
+	rm -f $$(RESULTS_$(1))/4_* $$(RESULTS_$(1))/5_* $$(RESULTS_$(1))/6_*
+	$$(ORFS_$(1)) cts
+	$$(call SDC_MISS,$$(LOGS_$(1))/4_*.log)
+
+$$(RESULTS_$(1))/5_1_grt.odb: $$(RESULTS_$(1))/4_cts.odb flow/route_pre.tcl flow/route_post.tcl
+	rm -f $$(RESULTS_$(1))/5_* $$(RESULTS_$(1))/6_*
+	$$(ORFS_$(1)) grt
+
+$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb flow/detail_post.tcl flow/fill_post.tcl
+	rm -f $$(RESULTS_$(1))/5_2_* $$(RESULTS_$(1))/5_3_* $$(RESULTS_$(1))/5_route* $$(RESULTS_$(1))/6_*
+	$$(ORFS_$(1)) route
+
+$$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/5_route.odb flow/final_post.tcl
+	rm -f $$(RESULTS_$(1))/6_*
+	$$(ORFS_$(1)) finish
+
+# Copy the pin shapes to the pin datatype, which the sign-off decks read
+$$(FLOW_$(1))/roa_$(2).gds: $$(RESULTS_$(1))/6_final.gds flow/gds_pins.py
+	klayout -zz -r flow/gds_pins.py -rd input=$$< -rd output=$$@ > $$(FLOW_$(1))/gds_pins.log 2>&1 \
+	  || { tail $$(FLOW_$(1))/gds_pins.log; exit 1; }
+	cat $$(FLOW_$(1))/gds_pins.log
+
+cts-$(2): $$(RESULTS_$(1))/4_cts.odb
+grt-$(2): $$(RESULTS_$(1))/5_1_grt.odb
+route-$(2): $$(RESULTS_$(1))/5_route.odb
+gds-$(2): $$(FLOW_$(1))/roa_$(2).gds
+
+signoff-$(2): $$(FLOW_$(1))/roa_$(2).gds
+	signoff run signoff/roa_$(2).toml --out build/signoff/roa_$(2)
+endef
+$(eval $(call LAYOUT_STAGES,A,a))
+$(eval $(call LAYOUT_STAGES,B,b))
+
+.PHONY: cts-a grt-a route-a gds-a signoff-a cts-b grt-b route-b gds-b signoff-b layout
+
+# Both revisions to GDS
+layout: gds-a gds-b
