@@ -37,3 +37,12 @@ if {$members == 0} {
   error "no instance of the raster reader found"
 }
 puts "reader region: $members instances in ($reader_box) um"
+
+# Keep the global placer out of the column gap, which the buses between the columns and the read
+# channels must cross. Cells that spill there from the full west strip turn it into a vertical
+# bottleneck. Legalization may still use it.
+lassign $::env(ROA_MACRO_X) column_west column_east
+set rows $::env(ROA_MACRO_Y)
+set gap_box [list [expr {$column_west + 683.1}] [lindex $rows 0] $column_east [expr {[lindex $rows end] + 416.54}]]
+set gap_blockage [odb::dbBlockage_create $block {*}[lmap value $gap_box {expr {round($value * $dbu)}}]]
+$gap_blockage setSoft
