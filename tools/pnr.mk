@@ -73,7 +73,7 @@ $(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(ROA_SDC) $(wildcard constraints/*
 # Files of the stages after placement, which leave the floorplan and placement as they are
 LAYOUT_FILES = flow/layout.mk flow/timing.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_pre.tcl flow/route_post.tcl \
   flow/detail_post.tcl flow/fill_post.tcl flow/final_post.tcl
-PLACE_FILES = $(filter-out $(LAYOUT_FILES),$(wildcard flow/*.tcl flow/*.mk))
+PLACE_FILES = $(filter-out $(LAYOUT_FILES) flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk))
 
 $(RESULTS_A)/2_floorplan.odb: $(RESULTS_A)/1_2_yosys.v $(PLACE_FILES)
 	rm -f $(RESULTS_A)/2_* $(RESULTS_A)/3_*
@@ -156,13 +156,19 @@ grt-$(2): $$(RESULTS_$(1))/5_1_grt.odb
 route-$(2): $$(RESULTS_$(1))/5_route.odb
 gds-$(2): $$(FLOW_$(1))/roa_$(2).gds
 
+# Picture of the routed layout with its wires, in 16 colours
+picture-$(2): $$(FLOW_$(1))/roa_$(2).gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$(RESULTS_$(1))/6_final.def PICTURE_PNG=$$(FLOW_$(1))/route_$(2).png PICTURE_WIRES=1 \
+	  openroad -gui -exit flow/picture.tcl > $$(FLOW_$(1))/picture.log 2>&1 || { tail $$(FLOW_$(1))/picture.log; exit 1; }
+	convert $$(FLOW_$(1))/route_$(2).png -resize 50% -colors 16 runs/route_$(2).png
+
 signoff-$(2): $$(FLOW_$(1))/roa_$(2).gds
-	signoff run signoff/roa_$(2).toml --out build/signoff/roa_$(2)
+	signoff run signoff/roa_$(2).toml -j $(PNR_THREADS) --out build/signoff/roa_$(2)
 endef
 $(eval $(call LAYOUT_STAGES,A,a))
 $(eval $(call LAYOUT_STAGES,B,b))
 
-.PHONY: cts-a grt-a route-a gds-a signoff-a cts-b grt-b route-b gds-b signoff-b layout
+.PHONY: cts-a grt-a route-a gds-a picture-a signoff-a cts-b grt-b route-b gds-b picture-b signoff-b layout
 
 # Both revisions to GDS
 layout: gds-a gds-b
