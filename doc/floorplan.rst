@@ -135,6 +135,32 @@ line of the 6.9 um global-route tiles, a placement with which columns of these
 SRAMs are known to route. This is why the channels read 57 to 60 um.
 Every macro lies on the 5 nm manufacturing grid and is fixed.
 
+The middle write channel (rows 1 and 2) is set to 73.8 um, two route tiles
+wider than the others, because it is the only channel that serves four write
+ports and it lies beside the crossbar. The congestion map of the first routed
+run had most of its horizontal overflow there (see the run record *Routing of
+revision A*). The widening is bounded by the notch: the upper read channel must
+stay below it, and the outline script stops if row 3 starts above the notch
+corner. With the routed netlist, rows start at y = 67.96, 544.06, 1,033.96 and
+1,510.06 um, so the channels read 57.08, 59.56, 73.36 and 59.56 um, and the
+notch corner is at y = 1,515.04 um.
+
+Placement guides
+----------------
+
+Two guides are set in ``flow/floorplan.tcl`` and hold in both revisions.
+
+* The raster reader (every instance under ``u_reader``) is held in a region
+  east of the array and below the notch, beside its AXI4-Stream pins. Left free,
+  the placer draws it to the middle of the array's east side, between the two
+  read channels, and its registers and the merge of the two read buses then
+  fill the middle write channel under the east column.
+* A soft placement blockage covers the column gap from the bottom of row 0 to
+  the top of row 3. The global placer keeps cells out of it, while legalization
+  and repair may still use it. Without it, link-slice cells, repair buffers and
+  clock buffers that spill from the full west strip crowd the gap, and in
+  revision B its vertical capacity ran out (see *Routing of revision B*).
+
 Rows are cut 4 um around each macro, and pieces of rows narrower or lower than
 14 um are dropped, because the tap cells leave such pieces without a tap. No such
 piece occurs with 60 um channels. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are
@@ -223,36 +249,64 @@ The met5 straps are the chip grid's, drawn in the block, and they are the
 block's supply pins. Integration assumes a chip grid of horizontal met5 straps
 1.6 um wide, VSS and VDD alternating 13.6 um apart (27.2 um per net), placed so
 that the block's VSS straps fall on y = 24.48 + 27.2 k um in block coordinates.
-Sign-off feeds the straps at the block edges, where the chip grid continues.
+Sign-off feeds the straps at the block edges, where the chip grid continues:
+each met5 strap gets a source 1 um inside each of its two ends, at the west
+edge and at the east edge or the notch. The sign-off configurations list these
+points, which follow the strap positions above and the die of the current
+netlist.
 
 Clocks
 ------
 
-Every clock enters on the south edge. The trees are built later in the flow;
-until then the clocks are ideal, and placement times every path with the setup
-uncertainty and the 5% derates of the constraints.
+Every clock enters on the south edge. Each has its own tree, built after
+placement with a skew bound of 0.25 ns and a slew aim of 0.25 ns at the slow
+corner. The bound keeps the tree builder from spending skew on data paths, which
+would move the port registers away from the mean arrival that the port budgets
+count from. Branches behind the FIFO entry clock gates are balanced against the
+rest of the tree. The 16 SRAM clock pins and the read-capture registers beside
+them are sinks of the ``core_clk`` tree like every other register, and sign-off
+holds the port registers and macros to their skew limits.
 
-.. list-table:: Clock domains of the first placement run
+After the tree the constraints are read again with the tree marked as built, so
+every port delay counts from the mean arrival at its registers. Setup and hold
+are then repaired at the slow and fast corners together, with margins of 0.1 ns
+for setup and 0.15 ns for hold.
+
+The nets of ``scan_en`` and ``test_mode``, which are held constant by case
+analysis in both modes and so left alone by ordinary repair, get their own
+buffer trees before the clock tree is built.
+
+.. list-table:: Clock trees of the routed runs (slow corner, before routing)
    :header-rows: 1
 
    * - Clock
      - Entry
-     - Registers
-     - What the tree must reach
+     - Sinks
+     - Latency A (ns)
+     - Skew A (ps)
+     - Latency B (ns)
+     - Skew B (ps)
    * - ``link_clk``
      - south-west corner
-     - 6,228
-     - the 16 link slices along the west edge; 256 FIFO entry clock gates
+     - 5,652 (with 224 clock gates)
+     - 2.65 to 2.82
+     - 161
+     - 2.69 to 2.77
+     - 77
    * - ``core_clk``
      - between the array and the reader
-     - 3,508
-     - the 16 SRAM clock pins, the read-capture registers at the SRAM pins, the
-       CDS, crossbar, reader and register file, with the port registers
+     - 3,524 (with 16 SRAM clock pins)
+     - 2.40 to 2.45
+     - 46
+     - 3.07 to 3.18
+     - 112
    * - ``reg_clk``
      - west of ``core_clk``, below the channel beside the notch
      - 63
-     - the register port by the north pins, through the channel east of the
-       array
+     - 1.53 to 1.54
+     - 5
+     - 1.89 to 1.90
+     - 11
 
 The SRAM clock pins ``clk0`` are on each macro's west edge and ``clk1`` on its
 read edge near the east end.
@@ -323,6 +377,34 @@ netlist in ``build/synth/roa.v``.
      - the floorplan check on each revision, and its self-test on revision A
    * - ``flow-a-picture``
      - ``runs/place_a.png``
+   * - ``cts-a``, ``cts-b``
+     - clock trees, the buffer trees of ``scan_en`` and ``test_mode``, and timing
+       repair with the constraints read again: ``4_cts.odb`` and ``4_cts.def``,
+       the slack by group at both corners in ``reports/.../4_cts_timing.rpt``
+   * - ``grt-a``, ``grt-b``
+     - global route on met1 to met4, repair on its parasitics and antenna repair:
+       ``5_1_grt.odb``, ``5_1_grt.def``, ``5_1_grt_timing.rpt`` and the
+       congestion report ``congestion.rpt``
+   * - ``route-a``, ``route-b``
+     - detailed route and filler cells: ``5_2_route.def``, ``5_3_fillcell.def``
+       and ``5_route.odb``
+   * - ``gds-a``, ``gds-b``
+     - extraction, the final report (``6_final_timing.rpt``, static drop), the
+       final DEF and netlist, and the GDS with its pin shapes also on the drawing
+       datatype: ``build/flow_a/roa_a.gds``, ``build/flow_b/roa_b.gds``
+   * - ``layout``
+     - both revisions to GDS
+   * - ``picture-a``, ``picture-b``
+     - ``runs/route_a.png``, ``runs/route_b.png``
+   * - ``signoff-a``, ``signoff-b``
+     - the whole sign-off of one revision, in ``build/signoff/roa_a`` or ``roa_b``
+
+Revision B's later stages start from its own placement, which starts from
+revision A's stitched netlist. Each stage target removes the results of the
+stages after it. The SRAM's abstract is read from a copy in
+``build/flow_a/lib`` that gives each input pin a gate area of 0.06 um2, so that
+antenna repair protects the macro inputs, and the sign-off configurations name
+that copy.
 
 A stage stops with an error when:
 
@@ -335,7 +417,10 @@ A stage stops with an error when:
   manufacturing grid, or overlaps another;
 * a supply net is not connected throughout, or any supply pin, an SRAM ring
   included, is not on its net;
-* placement is not legal.
+* placement is not legal;
+* after the clock tree, check_setup finds a gap other than an unread input port
+  (``reg_wdata[31:16]``), which the timer lists as an unconstrained endpoint once
+  its delay counts from a register's clock pin.
 
 The floorplan check
 -------------------

@@ -6,8 +6,15 @@ read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_def $::env(PICTURE_DEF)
 
-# Show cells and macros, without wires, taps and tracks
+# Show cells and macros, without taps and tracks, and the signal wires of a routed layout only if asked
 gui::set_display_controls "Layers/*" visible false
+if {[info exists ::env(PICTURE_WIRES)]} {
+  foreach layer_name {met1 met2 met3 met4} {
+    gui::set_display_controls "Layers/$layer_name" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Tracks/*" visible false
 
