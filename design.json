@@ -36,16 +36,16 @@
     "seconds": 12,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=2",
+      "+test=gaps +seed=2",
       "+test=skew +seed=3",
-      "+test=lock_loss +seed=4",
-      "+test=word_slip +seed=5",
+      "+test=lockloss +seed=4",
+      "+test=packet +seed=5",
       "+test=tags +seed=6",
       "+test=overrun +seed=7",
-      "+test=enables +seed=8",
-      "+test=link_reset +seed=9",
+      "+test=enable +seed=8",
+      "+test=linkreset +seed=9",
       "+test=resets +seed=10",
-      "+test=reset_sweep +seed=11",
+      "+test=resetsweep +seed=11",
       "+test=registers +seed=12"
     ]
   },

@@ -22,7 +22,7 @@ sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
 passed=0
 failed=0
 for start in 1 2 3; do
-  for test in resets reset_sweep link_reset; do
+  for test in resets resetsweep linkreset; do
     log="$build/$test.$start.log"
     echo "reset: $test from random start $start"
     tools/sim_random_start.sh "$start" -f "$build/files.f" --top roa_tb --timescale 1ns/1ps \
