@@ -1,0 +1,387 @@
+Verification
+============
+
+The block is verified against its specification by a self-checking top-level
+testbench (``tb/roa_tb.sv``, module ``roa_tb``) and a reference model
+(``tb/roa_model.sv``, package ``roa_model``). Both were written from the
+specification and the interface specification alone, and the testbench sees
+``roa`` only at its ports. Two own simulations cover what the ports cannot
+show: the line latency, measured at the SRAM pins, and the reset cases from a
+random start state.
+
+How the testbench checks
+------------------------
+
+The testbench gives each of the 16 links its own word schedule: framing words,
+line packets of 1,026 words with random samples, a skew in words, a bit offset
+of the serial stream and, where a run asks for it, an injected fault. It drives
+``link_data`` on ``link_clk`` and hands the model the same words that the block
+samples on the same edge.
+
+The model runs one word aligner per link, bit for bit as the specification
+describes it, and behind it the write side, the line sequencer and the CDS
+subtractors. It writes every pixel into eight modelled banks with the write
+mapping of the corner turn and reads each beat back with the read mapping, so
+the two mappings are checked against each other. From the words it derives
+which lines are released, with which links, which lines are dropped or
+abandoned, the 1,024 beats of every line that must leave, and the value of
+every register.
+
+The model places each event at its nominal time. Where a shift of five link
+cycles could change an outcome, for example a link locking next to a release,
+an enable or offset write next to a start marker, or a half emptying next to a
+release, the model does not guess. It fails the run with "the scenario leaves
+the outcome open", so that every run tests one outcome that the specification
+fixes.
+
+A run fails on any of the following:
+
+- a beat whose data differs from the model, TLAST on any beat but 1,023, or
+  TUSER on any beat but beat 0 of an SOF line,
+- a beat, or ``m_axis_tvalid`` high, when no complete line is due,
+- a change of ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast`` or
+  ``m_axis_tuser`` while a beat waits for ``m_axis_tready``,
+- ``m_axis_tvalid`` high during a core reset, or ``reg_ack`` high during a
+  register reset,
+- ``reg_ack`` rising without a request, falling before the request falls, or
+  rising more than three register cycles into a core reset, and
+  ``reg_rdata`` changing while ``reg_ack`` is high after a read,
+- a register value that the model does not allow, or an access that is not
+  acknowledged within 400 register cycles,
+- lines still due at the end of a run, or a run that does not end within 3 ms
+  of simulated time (the watchdog).
+
+A failure prints ``BENCH FAIL`` with the time, the expected and the seen value
+through ``$error``, which stops the run. A passing run ends with ``BENCH PASS``.
+
+A register read may return the value before or after a hardware event that is
+in flight, within twelve link cycles of the read. Outside such windows a read
+must match the model exactly, and the model takes a value read at a quiet time
+as the only one from then on.
+
+Running the testbench
+---------------------
+
+You run the twelve runs as the sign-off bench check::
+
+    signoff run signoff/roa_a.toml --only design,bench
+
+The runs are listed in the ``bench`` entry of ``design.json``. To build one by
+hand, pass the RTL files of ``design.json``, a copy of the kit's SRAM model with
+``VERBOSE = 0`` and ``tb/models/sky130_fd_sc_hd__sdlclkp_1.v`` to Verilator::
+
+    verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
+      --top-module roa_tb SRAM_MODEL tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
+      RTL_FILES tb/roa_model.sv tb/roa_tb.sv
+    obj_dir/Vroa_tb +test=skew +seed=3
+
+``+test=NAME`` selects a run, ``+seed=N`` its random data, and ``+verbose``
+prints every release with its set of links. ``+period_ns`` sets the core
+period. The link clock runs at 2.5 and the register clock at 3 core periods
+(33.333 and 40 ns within 0.01%), so the relation of the three clocks repeats
+every 15 core cycles, and only the link clock's phase is moved.
+
+Runs
+----
+
+Each run starts from a power-up reset of 300 ns, reads ``ID`` and takes
+``DESKEW_DEPTH`` from its bits 7:0. Unless the table says otherwise, all links
+are aligned and locked, ``m_axis_tready`` is high and offsets are random.
+Citations name the section of the specification (S), the interface
+specification (I) or a design review finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 36 20
+
+   * - Run
+     - Case
+     - Checks
+     - Covers
+   * - ``workload``
+     - Three frames of four lines, random bit offsets, four offsets rewritten
+       in the middle of line 5
+     - Every beat, TLAST and TUSER, ``LINE_COUNT`` 12, ``FRAME_COUNT`` 3,
+       every register; ``FIGURE line_cycles``, which must be 1,024 for every
+       line; gives the activity for power
+     - S Raster reader; requirement of 1,024 cycles a line; O2
+   * - ``gaps``
+     - Two frames of three lines with ``m_axis_tready`` low for 1 to 8 cycles
+       between runs of 1 to 12 high cycles
+     - No beat lost or repeated, beats stable while waiting
+     - I AXI4-Stream master; O2
+   * - ``skew``
+     - Eight lines at a skew of exactly ``DESKEW_DEPTH - 4`` words, each with
+       two other links leading, the link clock moved by an eighth of its
+       period before each line
+     - No overflow, no abandon, every beat
+     - S Deskew FIFO; I Links; L4, B5
+   * -
+     - Links 0 to 7 lead by ``DESKEW_DEPTH - 3`` words in an SOF line, then
+       links 8 to 15 in the next frame
+     - ``OVERFLOW`` shows exactly the leading links, the line is abandoned,
+       the frame is dropped, the next frame is clean; W1C behaviour of
+       ``OVERFLOW``
+     - S Deskew FIFO, Release; L4
+   * - ``lockloss``
+     - One link's bit offset slips in the middle of line 1
+     - Line abandoned (``ABANDON_COUNT``), ``LOCK_LOST`` of that link,
+       relock in the gap, the rest of the frame dropped, next frame clean;
+       W1C behaviour of ``LOCK_LOST``
+     - S Word aligner, Popping; I Requests that meet; L1, O3
+   * -
+     - Every link slips, each at its own position in one line
+     - ``LOCK_LOST`` 0xFFFF, one abandon, every link relocks and joins the
+       next frame
+     - S Write side (flush); L1, R1
+   * -
+     - Link clock stopped for 3,000 core cycles in a line, then for 5,000
+     - The first line completes, the second is abandoned by the 4,096-cycle
+       pop timeout
+     - S Popping; L1
+   * - ``packet``
+     - A word added at position 301, one removed at 650, one added at 1,021
+     - The model decides each outcome from the aligner's checks: the first
+       two lose lock and are abandoned; the third completes with channel 255
+       zero and a tag error
+     - S Word aligner, CDS subtractor; L1
+   * -
+     - One link sends SOF in an SOL line; then sixteen SOF lines in which link
+       0, 1, ... 15 in turn sends SOL
+     - None of these lines is released, every FIFO overflows (``OVERFLOW``
+       0xFFFF), the frames go on with their next lines
+     - S Release
+   * -
+     - Words added on even and removed on odd links, eight links a line
+     - Every link loses lock and flushes, each line abandoned, next frame
+       clean
+     - S Write side; L1
+   * - ``tags``
+     - Channel bit of link 15's signal tag of channel 255; header bit of link
+       3's reset tag of channel 0; reset/signal bit on link 9 and channel bit
+       on link 7 in channel 100; both tags of link 0 channel 17
+     - Lines complete, those pixels zero, every other pixel right,
+       ``TAG_ERROR`` 0x8289, ``TAG_ERROR_COUNT`` 4 (one for channel 100);
+       W1C and clear behaviour
+     - S CDS subtractor; R2
+   * - ``overrun``
+     - ``m_axis_tready`` low so that SOL line 2 arrives with both halves in
+       use, then again so that SOF line 4 does
+     - Line 2 dropped alone; line 4 and the rest of its frame dropped, the
+       next frame starts with TUSER; ``OVERRUN_COUNT`` 2, ``LINE_COUNT`` 5,
+       ``FRAME_COUNT`` 2
+     - S Ping-pong halves; I Requests that meet; L2
+   * - ``enable``
+     - Links start sending at different times: 0 to 7 at once, 8 to 11 in
+       line 0, 12, 13 and 15 in line 1; link 14 starts eight framing words
+       before a line in which it trails by 16 words
+     - Lines 0 to 3 leave with zeros for the links outside their release set;
+       link 14 locks after line 3 is released, stores its own copy, overflows
+       (``OVERFLOW`` bit 14) and joins the next frame with all 16 links
+     - S Write side, Release; I Requests that meet; O1, R1
+   * -
+     - ``LINK_ENABLE`` cleared for link 5 in line 4, for links 0 and 15 in
+       line 5, all set again in line 6
+     - Each change takes effect at the next line, the current line unchanged
+     - I Requests that meet; O1
+   * - ``linkreset``
+     - Link reset in line 1 while line 0 waits full (``m_axis_tready`` low)
+     - Line 0 is still sent, line 1 abandoned, ``LINK_LOCK`` 0 during the
+       reset, ``LOCK_LOST`` 0xFFFF, relock in a gap, next frame clean
+     - S Resets; I Requests that meet; O3
+   * -
+     - Link reset of 30 link cycles from the end of line 5 into line 6
+     - Line 5 abandoned, line 6 missed, the links relock before line 7
+     - S Resets
+   * - ``resets``
+     - Core reset (200 ns) while line 0 leaves and line 1 fills, with a write
+       to ``OFFSET3`` in flight
+     - ``m_axis_tvalid`` low during the reset and until the next SOF line; the
+       write is carried out after the reset; registers at reset values
+     - S Resets; I Requests that meet
+   * -
+     - Link reset alone (200 ns) in line 4; register reset alone (200 ns)
+       during a write to ``OFFSET7``; all three together in line 9
+     - A register access in the first cycle after each reset; an interrupted
+       write is carried out with its own address and data or not at all, while
+       the requester's outputs change at once to a write of ``LINK_ENABLE``;
+       output resumes at the next SOF line
+     - S Resets; I Requests that meet; L5
+   * -
+     - A register reset, then a core reset, starting in each register cycle of
+       one write and of one read (the measured length of an access plus two)
+     - Each access is carried out or not, never corrupted; the next access is
+       taken and right
+     - I Register port; L5
+   * - ``resetsweep``
+     - Link resets in four lines at link cycles 300 to 303 of a line, then core
+       resets in four lines at link cycles 604 to 607, each at 0.1, 0.35, 0.6
+       or 0.85 of a link period after the edge
+     - Each line is abandoned (link) or lost (core), the line before it leaves
+       whole, the next SOF line leaves clean
+     - S Resets
+   * - ``registers``
+     - Reset values of every register and of twelve unlisted addresses
+       before any link locks; writes of all ones to RO, W1C and unlisted
+       addresses; RW patterns on ``LINK_ENABLE`` and every ``OFFSET``
+     - Reset values, access types, unlisted bits read 0; offsets 0x7FFF,
+       0x8000, 0xFFFF and 1 drive the clamps
+     - I Registers
+   * -
+     - ``OFFSET5`` and ``LINK_ENABLE`` written in the middle of a line
+     - The current line keeps the old values, the next uses the new ones
+     - I Requests that meet
+   * -
+     - W1C write of ``TAG_ERROR`` and clear of ``TAG_ERROR_COUNT`` against a
+       tag error, swept over the offset between the access and the error
+     - At every offset a read and a write agree on when the update lands:
+       a read that misses it must go with a write that keeps it (the set wins,
+       the counter holds 1)
+     - I Requests that meet
+
+The ``registers`` run finds the race without reaching inside the block. It
+first narrows, with reads, the offset at which a read first sees the update,
+then repeats a read and a write at that offset and the one before. Because the
+three clocks keep a fixed relation, the same offset gives the same landing
+edge, and the check holds if the read and the write of an access reach the
+register file on the same core edge.
+
+Own simulations
+---------------
+
+``tests/latency/run.sh`` builds its own bench with Verilator. It sends four
+lines on aligned links with ``m_axis_tready`` high, watches ``csb0`` and
+``web0`` of every bank on each rising edge of ``core_clk``, and counts the core
+edges after the last bank write up to the edge at which the line's first beat
+transfers. It prints ``FIGURE line_latency N`` and fails above 6.
+
+``tests/reset/run.sh`` runs ``resets``, ``resetsweep`` and ``linkreset`` of the
+testbench from three random start states of the block's own flip-flops. The
+script lives in ``tests/`` but calls the simulator through the one-line wrapper
+``tools/sim_random_start.sh``. A case passes when the simulator exits 0 and
+the last ``BENCH`` line is ``BENCH PASS``; the script ends with ``N passed, N
+failed``.
+
+The testbench also runs in Verilator from a random start with
+``+verilator+rand+reset+2 +verilator+seed+N``. The checks of the ports during
+a reset start with the first reset after power-up, because a flip-flop that
+starts in its reset state sees no reset edge and clears only at its first
+clock edge.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a case open, the model follows the reading
+below, or refuses the case as open and no run uses it.
+
+- A link whose enable is set in the middle of a line joins at its own next
+  start marker, so it is in the next line's release set.
+- A skew of ``DESKEW_DEPTH - 3`` words overflows the leading FIFO after the
+  release, so the line is abandoned rather than released without that link.
+- An SOL line in which one link sends SOF is never released. Every FIFO
+  overflows, and the frame goes on with its next line.
+- SOL lines dropped because an SOF line before them was dropped do not count in
+  ``OVERRUN_COUNT``. The overrun run keeps a half empty when they arrive.
+- Whether a dropped line that is abandoned counts in ``ABANDON_COUNT``, and
+  whether tags of a dropped line set ``TAG_ERROR``, is left open.
+- A link reset outside a line is followed by an SOF line in every run, since
+  the specification says only that output resumes at the next SOF line.
+- A link reset sets ``LOCK_LOST`` for every link that was locked.
+- ``reg_ack`` may still rise in the first three register cycles of a core
+  reset, for an access carried out before the reset whose acknowledge was in
+  the synchronizer.
+- The pop timeout is reached by stopping ``link_clk`` in the middle of a line.
+- The trailing link of the ``enable`` run trails by 16 words, so that it locks
+  at least five link cycles after the release.
+
+Results
+-------
+
+The table gives each run as ``design.json`` lists it, built by Verilator 5.046
+and run on one thread with ``+period_ns=13.333``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Run
+     - Simulated
+     - Wall time
+     - Outcome
+   * - ``+test=workload``
+     - 444 us
+     - 1.1 s
+     - pass; 12 lines sent, ``FIGURE line_cycles 1024``
+   * - ``+test=gaps +seed=2``
+     - 246 us
+     - 0.6 s
+     - pass; 6 lines sent
+   * - ``+test=skew +seed=3``
+     - 602 us
+     - 1.5 s
+     - pass; 11 sent, 2 abandoned by overflow, 2 dropped
+   * - ``+test=lockloss +seed=4``
+     - 655 us
+     - 1.5 s
+     - pass; 8 sent, 3 abandoned, 3 dropped
+   * - ``+test=packet +seed=5``
+     - 1,262 us
+     - 2.5 s
+     - pass; 12 sent, 4 abandoned, 2 dropped, 17 lines never released
+   * - ``+test=tags +seed=6``
+     - 171 us
+     - 0.4 s
+     - pass; 4 sent
+   * - ``+test=overrun +seed=7``
+     - 341 us
+     - 0.7 s
+     - pass; 5 sent, 4 dropped, 2 overruns
+   * - ``+test=enable +seed=8``
+     - 375 us
+     - 0.6 s
+     - pass; 10 sent
+   * - ``+test=linkreset +seed=9``
+     - 340 us
+     - 0.7 s
+     - pass; 5 sent, 2 abandoned, 1 dropped
+   * - ``+test=resets +seed=10``
+     - 482 us
+     - 1.1 s
+     - pass; 6 sent, 1 abandoned, 1 dropped
+   * - ``+test=resetsweep +seed=11``
+     - 582 us
+     - 1.2 s
+     - pass; 8 sent, 4 abandoned, 4 lost in core resets
+   * - ``+test=registers +seed=12``
+     - 351 us
+     - 0.6 s
+     - pass; 7 sent, reads and writes race on offsets 5 and 6 of the tag
+       error, 6 and 7 of its count
+
+The twelve runs take about 13 s together. The sign-off run of the bench, the
+coverage and the mutant checks (``signoff run signoff/roa_a.toml --only
+design,bench,coverage,mutants``) passed on the RTL at the commit that added
+the corner-turn model: 26 of 30 mutants caught over all modules and 18 of 20
+in control logic. The survivors are first stages of synchronizers and an
+aligner register without reset, the reset synchronizer's ``test_mode`` select,
+a lap compare of one FIFO's read address, the core-reset wait of one write
+side and the register port's load of the held address.
+
+``tests/latency/run.sh`` prints ``FIGURE line_latency 5`` for every line,
+against the limit of 6.
+
+From random starts (Verilator with ``+verilator+rand+reset+2`` and
+``+verilator+seed+`` 77, 154, 231 and 308), all twelve runs pass at 77 and 231.
+At 154 and 308 every run stops at 19 ns, during the power-up reset, on the RTL
+assertion in ``rtl/roa_deskew_fifo.sv`` line 302, and passes when assertions
+are left out (``+verilator+noassert``). ``tests/reset/run.sh`` fails for the
+same reason at random start 1 and passes at starts 2 and 3.
+
+What is not checked
+-------------------
+
+The counters are not run up to their wrap from 0xFFFFFFFF. ``test_mode`` and
+``scan_en`` stay at 0. The bench runs the RTL's own ``DESKEW_DEPTH``, since it
+overrides no parameter. The clocks keep a fixed ratio, with phase steps of the
+link clock but no frequency offset. The exact length of a register access is
+not checked, since the interface specification leaves it open.
