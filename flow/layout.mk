@@ -2,9 +2,10 @@
 
 # Clock tree
 # The skew bound keeps the tree builder from spending skew on timing, which would move the port
-# registers away from the mean arrival that the port budgets count from.
+# registers away from the mean arrival that the port budgets count from. The slew aim at the slow
+# corner keeps the clock pins under 150 ps at the typical one, which reads about 0.6 of the slow slew.
 export PRE_CTS_TCL = $(ROA_ROOT)/flow/cts_pre.tcl
-export CTS_ARGS = -max_skew 0.25 -max_slew 0.25
+export CTS_ARGS = -max_skew 0.25 -max_slew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROA_ROOT)/flow/cts_post.tcl
 

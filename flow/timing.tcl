@@ -68,3 +68,12 @@ proc check_constraints_behind_tree {report} {
   }
   puts "constraints: check_setup clean but for unread input ports"
 }
+
+proc repair_held_nets {} {
+  # Repair the nets of the test controls with their case analysis lifted. The timer computes no slew on a
+  # net that is held constant, so repair leaves its long wires alone, while sign-off still reads them.
+  set held [get_ports {scan_en test_mode}]
+  unset_case_analysis $held
+  repair_design -slew_margin 15 -cap_margin 15
+  set_case_analysis 0 $held
+}
