@@ -184,6 +184,14 @@ specification (I) or a design review finding.
        line 5, all set again in line 6
      - Each change takes effect at the next line, the current line unchanged
      - I Requests that meet; O1
+   * -
+     - Link 6 trails the last line of a frame by 16 words and sees 18 random
+       words in its gap, so it loses lock before the release and relocks on
+       its last eight framing words after it
+     - The line leaves with zeros for link 6, ``LOCK_LOST`` and ``OVERFLOW``
+       bit 6 are set, no line is abandoned, the next frame leaves with all 16
+       links
+     - I Requests that meet; R1
    * - ``linkreset``
      - Link reset in line 1 while line 0 waits full (``m_axis_tready`` low)
      - Line 0 is still sent, line 1 abandoned, ``LINK_LOCK`` 0 during the
@@ -291,8 +299,9 @@ below, or refuses the case as open and no run uses it.
   reset, for an access carried out before the reset whose acknowledge was in
   the synchronizer.
 - The pop timeout is reached by stopping ``link_clk`` in the middle of a line.
-- The trailing link of the ``enable`` run trails by 16 words, so that it locks
-  at least five link cycles after the release.
+- The trailing links of the ``enable`` run trail by 16 words, not 12, so that
+  each locks at least five link cycles after the release whatever the
+  pipeline depth of the aligner.
 
 Results
 -------
@@ -337,9 +346,9 @@ and run on one thread with ``+period_ns=13.333``.
      - 0.7 s
      - pass; 5 sent, 4 dropped, 2 overruns
    * - ``+test=enable +seed=8``
-     - 375 us
-     - 0.6 s
-     - pass; 10 sent
+     - 445 us
+     - 0.7 s
+     - pass; 12 sent
    * - ``+test=linkreset +seed=9``
      - 340 us
      - 0.7 s
