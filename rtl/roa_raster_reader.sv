@@ -69,7 +69,7 @@ module roa_raster_reader (
     logic              out_last_q;
     logic              out_user_q;
     logic [63:0]       out_data_q;
-    beat_t             store_q [STORE_DEPTH];
+    beat_t [STORE_DEPTH-1:0] store_q;
     logic [2:0]        store_read_q;
     logic [2:0]        store_write_q;
     logic [2:0]        store_count_q;
@@ -192,8 +192,10 @@ module roa_raster_reader (
     // Write every arriving beat at the tail of the store
     // The tail only moves when the head does not take the beat, so TREADY never reaches the store's enables.
     always_ff @(posedge clk) begin
-        if (stage_valid_q[2]) begin
-            store_q[store_write_q] <= arriving;
+        for (int e = 0; e < STORE_DEPTH; e++) begin
+            if (stage_valid_q[2] && store_write_q == 3'(e)) begin
+                store_q[e] <= arriving;
+            end
         end
     end
 
