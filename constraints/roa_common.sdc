@@ -74,9 +74,10 @@ set_false_path -hold -to [roa_data_pins [roa_first_stages link_clk]]
 set_max_delay $reg_period -ignore_clock_latency -to [roa_data_pins [roa_first_stages reg_clk]]
 set_false_path -hold -to [roa_data_pins [roa_first_stages reg_clk]]
 
-# Reset flags
-# The core and link reset synchronizers also clear a flag in the other domain at once, whose release that
-# domain synchronizes. Bound each such clear to one period of the receiving clock.
+# Reset of the other domain
+# The core and link reset synchronizers also reset the other domain's side of the FIFOs and a reset
+# synchronizer there, at once, and that domain releases them in its own clock. Bound each such path to one
+# period of the receiving clock.
 set_max_delay $link_period -ignore_clock_latency -from [roa_registers u_core_reset_sync.* core_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [roa_registers u_core_reset_sync.* core_clk] -to [get_clocks link_clk]
 set_max_delay $core_period -ignore_clock_latency -from [roa_registers u_link_reset_sync.* link_clk] -to [get_clocks core_clk]
@@ -90,3 +91,20 @@ set_max_delay $core_period -ignore_clock_latency -from [roa_registers u_reg_port
 set_false_path -hold -from [roa_registers u_reg_port.* reg_clk] -to [get_clocks core_clk]
 set_max_delay $reg_period -ignore_clock_latency -from [roa_registers u_reg_port.* core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [roa_registers u_reg_port.* core_clk] -to [get_clocks reg_clk]
+
+# Clock of the chain that a scan port serves, or core_clk while the chains are unstitched
+proc roa_chain_clock {port} {
+    set clock_pins {}
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        lappend clock_pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter is_register_clock]
+    }
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {[get_property $pin is_register_clock]} { lappend clock_pins $pin }
+    }
+    set clocks {}
+    foreach pin $clock_pins {
+        foreach clock [get_property $pin clocks] { dict set clocks [get_name $clock] 1 }
+    }
+    if {[dict size $clocks] > 1} { error "roa constraints: [get_full_name $port] serves a chain on [dict keys $clocks]" }
+    return [expr {[dict size $clocks] ? [dict keys $clocks] : "core_clk"}]
+}

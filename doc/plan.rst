@@ -374,22 +374,27 @@ reset. In ``test_mode`` the reset synchronizers are bypassed to the reset ports.
      - Minimum length
    * - ``link_rst_n``
      - aligners unlock, write sides return to idle with their pointers at zero;
-       the core domain sees the link domain in reset through a synchronizer,
-       clears every FIFO read side and abandons a line in progress
+       the FIFO read sides are reset at once and released in the core clock, and
+       the sequencer sees the link domain in reset through a synchronizer and
+       abandons a line in progress
      - 200 ns (6 link cycles)
    * - ``core_rst_n``
      - read sides, sequencer, CDS, crossbar, reader (``m_axis_tvalid`` low),
-       counters and registers return to their reset values; the link domain sees
-       the core domain in reset through a synchronizer, clears its write pointers
-       and waits for the next start marker; the register port holds its
-       acknowledge low
+       counters and registers return to their reset values; the FIFO write sides
+       are reset at once and released in the link clock, and then wait for the
+       next start marker; the register port holds its acknowledge low
      - 200 ns (5 register cycles)
    * - ``reg_rst_n``
      - the register port's request and acknowledge flops return to idle; the held
        address, data and write enable are not reset
      - 200 ns (5 register cycles)
 
-The minimum lengths cover the slowest synchronizer that must see each reset.
+Each side of a deskew FIFO is reset by the reset of either domain, because
+either reset moves both pointers to zero. The other domain's reset reaches it
+through a reset synchronizer in the side's own clock, so it asserts at once and
+is released on that side's clock, and neither side ever sees the other's pointer
+jump. The minimum lengths cover the slowest synchronizer that must see each
+reset.
 A two-flop synchronizer in ``reg_clk`` needs up to three register cycles (120 ns)
 to show a level, and in ``link_clk`` up to three link cycles (100 ns). Both FIFO
 pointers must be zero in both domains before either side leaves reset. The

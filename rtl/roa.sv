@@ -32,7 +32,8 @@ module roa #(
     logic              reg_rst_sync_n;
     logic              core_running;
     logic              link_running;
-    logic              core_reset_seen;
+    logic              fifo_write_rst_n;
+    logic              fifo_read_rst_n;
     logic              link_reset_seen;
 
     logic [15:0]       link_enable;
@@ -112,9 +113,6 @@ module roa #(
     );
 
     // Show each of the core and link domains whether the other is in reset
-    // These assert at once with the other domain's reset, because that reset
-    // jumps the FIFO pointers, and a synchronizer alone would let a receiving
-    // side see the jump one cycle before the reset flag.
     roa_reset_sync u_core_running_sync (
         .clk      (link_clk),
         .rst_in_n (core_rst_sync_n),
@@ -129,8 +127,20 @@ module roa #(
         .rst_out_n(link_running)
     );
 
-    assign core_reset_seen = !core_running;
-    assign link_reset_seen = !link_running;
+    // Reset each side of the FIFOs with either domain's reset
+    // Either reset moves both FIFO pointers to zero, so each side is reset,
+    // not cleared, by the other domain's reset: the reset asserts at once and
+    // is released in the side's own clock, and no pointer jump is ever seen.
+    assign fifo_write_rst_n = link_rst_sync_n & core_running;
+    assign fifo_read_rst_n = core_rst_sync_n & link_running;
+
+    // Tell the sequencer that the link domain is in reset
+    roa_sync u_link_reset_seen_sync (
+        .clk  (core_clk),
+        .rst_n(core_rst_sync_n),
+        .d    (!link_running),
+        .q    (link_reset_seen)
+    );
 
     // Link slices
     for (genvar i = 0; i < 16; i++) begin : g_link
@@ -153,8 +163,7 @@ module roa #(
             .DEPTH(DESKEW_DEPTH)
         ) u_fifo (
             .link_clk       (link_clk),
-            .link_rst_n     (link_rst_sync_n),
-            .core_reset_seen(core_reset_seen),
+            .link_rst_n     (fifo_write_rst_n),
             .enable_async   (link_enable[i]),
             .locked         (locked),
             .word_valid     (word_valid),
@@ -162,8 +171,7 @@ module roa #(
             .word_type      (word_type),
             .scan_en        (scan_en),
             .core_clk       (core_clk),
-            .core_rst_n     (core_rst_sync_n),
-            .link_reset_seen(link_reset_seen),
+            .core_rst_n     (fifo_read_rst_n),
             .pop            (fifo_pop[i]),
             .head_valid     (head_valid[i]),
             .head_data      (head_data[i]),

@@ -5,7 +5,6 @@ module roa_deskew_fifo #(
 ) (
     input  logic        link_clk,
     input  logic        link_rst_n,
-    input  logic        core_reset_seen,
     input  logic        enable_async,
     input  logic        locked,
     input  logic        word_valid,
@@ -14,7 +13,6 @@ module roa_deskew_fifo #(
     input  logic        scan_en,
     input  logic        core_clk,
     input  logic        core_rst_n,
-    input  logic        link_reset_seen,
     input  logic        pop,
     output logic        head_valid,
     output logic [15:0] head_data,
@@ -151,12 +149,9 @@ module roa_deskew_fifo #(
     assign flush_wait_next = flush_ack_sync && (flush_req_q || flush_wait_q);
     assign idle_next = !writing_next && !start_flush && !flush_req_next && !flush_wait_next;
 
-    // Advance the write pointer, or clear it while the core domain is in reset
+    // Advance the write pointer
     always_ff @(posedge link_clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
-            wr_address_q <= '0;
-            wr_gray_q <= ZERO_CODE;
-        end else if (core_reset_seen) begin
             wr_address_q <= '0;
             wr_gray_q <= ZERO_CODE;
         end else if (write) begin
@@ -175,12 +170,6 @@ module roa_deskew_fifo #(
             flush_req_q <= 1'b0;
             flush_wait_q <= 1'b0;
             flush_cause_q <= 1'b0;
-            active_q <= 1'b0;
-        end else if (core_reset_seen) begin
-            writing_q <= 1'b0;
-            flush_stop_q <= 1'b0;
-            flush_req_q <= 1'b0;
-            flush_wait_q <= 1'b0;
             active_q <= 1'b0;
         end else begin
             writing_q <= writing_next;
@@ -258,18 +247,12 @@ module roa_deskew_fifo #(
 
     assign empty = rd_gray_q == wr_gray_sync;
 
-    // Gate the head with link_reset_seen, because a link reset moves the write pointer to zero in one jump
-    // that the synchronizer can show as a wrong code. link_reset_seen must rise no later than that jump
-    // crosses, so it is asserted asynchronously.
-    assign head_valid = !link_reset_seen && !flushing_q && !empty;
-    assign advance = !link_reset_seen && !empty && (pop || flushing_q);
+    assign head_valid = !flushing_q && !empty;
+    assign advance = !empty && (pop || flushing_q);
 
-    // Advance the read pointer, or clear it while the link domain is in reset
+    // Advance the read pointer
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            rd_address_q <= '0;
-            rd_gray_q <= ZERO_CODE;
-        end else if (link_reset_seen) begin
             rd_address_q <= '0;
             rd_gray_q <= ZERO_CODE;
         end else if (advance) begin
@@ -281,9 +264,6 @@ module roa_deskew_fifo #(
     // Discard to empty while the flush request is up, then acknowledge
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            flushing_q <= 1'b0;
-            flush_ack_q <= 1'b0;
-        end else if (link_reset_seen) begin
             flushing_q <= 1'b0;
             flush_ack_q <= 1'b0;
         end else begin

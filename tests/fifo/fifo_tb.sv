@@ -36,6 +36,8 @@ module fifo_tb;
     logic        core_out_n;
     logic        core_reset_seen;
     logic        link_reset_seen;
+    logic        write_rst_n;
+    logic        read_rst_n;
     logic        enable_async = 1'b1;
     logic        locked = 1'b0;
     logic        word_valid = 1'b0;
@@ -132,13 +134,14 @@ module fifo_tb;
 
     assign core_reset_seen = !core_out_n;
     assign link_reset_seen = !link_out_n;
+    assign write_rst_n = link_rst_n && core_out_n;
+    assign read_rst_n = core_rst_n && link_out_n;
 
     roa_deskew_fifo #(
         .DEPTH(DEPTH)
     ) dut (
         .link_clk       (link_clk),
-        .link_rst_n     (link_rst_n),
-        .core_reset_seen(core_reset_seen),
+        .link_rst_n     (write_rst_n),
         .enable_async   (enable_async),
         .locked         (locked),
         .word_valid     (word_valid),
@@ -146,8 +149,7 @@ module fifo_tb;
         .word_type      (word_type),
         .scan_en        (1'b0),
         .core_clk       (core_clk),
-        .core_rst_n     (core_rst_n),
-        .link_reset_seen(link_reset_seen),
+        .core_rst_n     (read_rst_n),
         .pop            (pop),
         .head_valid     (head_valid),
         .head_data      (head_data),
@@ -198,8 +200,7 @@ module fifo_tb;
         .DEPTH(DEPTH)
     ) lag (
         .link_clk       (link_clk),
-        .link_rst_n     (link_rst_n),
-        .core_reset_seen(core_reset_seen),
+        .link_rst_n     (write_rst_n),
         .enable_async   (1'b1),
         .locked         (1'b1),
         .word_valid     (lag_word_valid),
@@ -207,8 +208,7 @@ module fifo_tb;
         .word_type      (lag_word_type),
         .scan_en        (1'b0),
         .core_clk       (core_clk),
-        .core_rst_n     (core_rst_n),
-        .link_reset_seen(link_reset_seen),
+        .core_rst_n     (read_rst_n),
         .pop            (pop),
         .head_valid     (lag_head_valid),
         .head_data      (lag_head_data),
