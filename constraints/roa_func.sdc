@@ -29,15 +29,17 @@ source [file join $constraints_dir roa_common.sdc]
 source [file join $constraints_dir roa_ports.sdc]
 
 # Scan chains
-# The chains only shift in the shift mode, so here their ports are quasi-static. Each gets a delay on
-# core_clk, so that it has a clock whatever chain it serves, and a bound of one shift period (40 ns) in
-# place of that clock's check, without a hold check.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports scan_in]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in]
-set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports scan_out]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in]
-set_false_path -hold -from [get_ports scan_in]
-set_max_delay 40.0 -ignore_clock_latency -to [get_ports scan_out]
-set_false_path -hold -to [get_ports scan_out]
+# The chains only shift in the shift mode, but a chain's last flop still drives its scan output here, so
+# each scan port is timed against the clock of its own chain, with 40% of that clock's period outside.
+foreach port [get_ports {scan_in scan_out}] {
+    set clock [roa_chain_clock $port]
+    set outside [at_mean_arrival $clock]
+    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay {*}$outside -max $budget $port
+        set_input_delay {*}$outside -min 0.0 $port
+    } else {
+        set_output_delay {*}$outside -max $budget $port
+        set_output_delay {*}$outside -min 0.0 $port
+    }
+}

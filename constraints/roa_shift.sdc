@@ -33,23 +33,6 @@ set_false_path -hold -from $functional_inputs
 set_max_delay 40.0 -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -to $functional_outputs
 
-# Clock of the chain that a scan port serves, or core_clk while the chains are unstitched
-proc roa_chain_clock {port} {
-    set clock_pins {}
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-        lappend clock_pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter is_register_clock]
-    }
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
-        if {[get_property $pin is_register_clock]} { lappend clock_pins $pin }
-    }
-    set clocks {}
-    foreach pin $clock_pins {
-        foreach clock [get_property $pin clocks] { dict set clocks [get_name $clock] 1 }
-    }
-    if {[dict size $clocks] > 1} { error "roa constraints: [get_full_name $port] serves a chain on [dict keys $clocks]" }
-    return [expr {[dict size $clocks] ? [dict keys $clocks] : "core_clk"}]
-}
-
 # Scan chains
 # Each chain stays within one clock domain, so its ports are timed against that clock, with 40% of the
 # period each way as on the register port
