@@ -147,3 +147,31 @@ sources.VSS = [
   ["met5", 1.00, 2200.48], ["met5", 1806.12, 2200.48], ["met5", 1.00, 2227.68], ["met5", 1806.12, 2227.68],
 ]
 
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_aligner.locked_q", "g_link[*].u_fifo.active_q", "g_link[*].u_fifo.flush_ack_q", "g_link[*].u_fifo.flush_cause_q", "g_link[*].u_fifo.flush_req_q", "g_link[*].u_fifo.rd_gray_q", "g_link[*].u_fifo.wr_gray_q", "u_reg_port.ack_q", "u_reg_port.req_q", "u_regs.link_enable_q"]
+reason = "lock, link activity, the flush handshake and its cause, the Gray pointers, the register request and acknowledge and the link enables each cross through a two-flop synchronizer; the pointers change one bit a step"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "link_rst_n", "reg_rst_n"]
+reason = "each reset input is asserted asynchronously and released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.u_sync.sync_q", "u_link_reset_sync.u_sync.sync_q"]
+reason = "the core and link resets also reset the other domain's side of the FIFOs through a reset synchronizer in that domain's clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_link[*].u_fifo.entry_q"]
+reason = "FIFO words are read in the core domain only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.we_q", "u_reg_port.rdata_q"]
+reason = "register port fields are held while the four-phase handshake is up and read only after the request or acknowledge has been synchronized"
