@@ -384,10 +384,11 @@ against the limit of 6.
 
 From random starts (Verilator with ``+verilator+rand+reset+2`` and
 ``+verilator+seed+`` 77, 154, 231 and 308), all twelve runs pass at 77 and 231.
-At 154 and 308 every run stops at 19 ns, during the power-up reset, on the RTL
-assertion in ``rtl/roa_deskew_fifo.sv`` line 302, and passes when assertions
-are left out (``+verilator+noassert``). ``tests/reset/run.sh`` fails for the
-same reason at random start 1 and passes at starts 2 and 3.
+At 154 and 308 every run stops at 19 ns, during the power-up reset, on a
+pointer assertion of ``rtl/roa_deskew_fifo.sv``, and passes when assertions
+are left out (``+verilator+noassert``). ``tests/reset/run.sh`` fails all nine
+cases for the same reason: the FIFO assertions fail at 6.7 and 19.4 ns, inside
+the power-up reset, while every case still ends with ``BENCH PASS``.
 
 What is not checked
 -------------------
