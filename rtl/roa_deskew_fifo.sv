@@ -277,14 +277,16 @@ module roa_deskew_fifo #(
     assign flush_overflow = flush_cause_sync;
 
     // Check that every pointer step changes exactly one bit
+    // The checks are off in reset, because a reset held from power-up takes effect only at the first
+    // clock edge in simulation, where the pointers still hold their power-up values.
     always @(posedge link_clk) begin
-        if (write) begin
+        if (link_rst_n && write) begin
             assert (single_bit(wr_gray_q ^ wr_gray_next));
         end
     end
 
     always @(posedge core_clk) begin
-        if (advance) begin
+        if (core_rst_n && advance) begin
             assert (single_bit(rd_gray_q ^ rd_gray_next));
         end
     end
