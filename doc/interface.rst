@@ -285,8 +285,10 @@ Requests that meet
        half is sent; output resumes at the next SOF line
    * - ``core_rst_n`` in the middle of a transfer
      - ``m_axis_tvalid`` falls at once; the line being sent is lost; output resumes
-       at the next SOF line; a register access in progress is carried out after
-       the core domain leaves reset and then acknowledged
+       at the next SOF line; a register access whose acknowledge has not yet
+       left the core domain is carried out again after the core domain leaves
+       reset and then acknowledged; an acknowledge already in the synchronizer
+       still reaches ``reg_ack``, in the first three register cycles of the reset
    * - ``reg_rst_n`` in the middle of an access
      - ``reg_ack`` falls; an access that already reached the core domain is
        carried out with its own address and data, and is not acknowledged; the

@@ -404,6 +404,82 @@ After the core domain leaves reset, output resumes at the next SOF line. No port
 accepts a transfer while the logic behind it is in reset: ``m_axis_tvalid`` and
 ``reg_ack`` stay low and link words are ignored.
 
+Detailed rules
+--------------
+
+These rules settle cases that the sections above leave open. The reference
+model follows them.
+
+Aligner:
+
+- When the framing word matches at several offsets, the offset being counted
+  keeps its count. Otherwise the lowest matching offset starts a new count at 1.
+- Sample positions (4c + 1 and 4c + 3) neither count as checks nor clear the
+  count of bad checks.
+- The word on which the fourth bad check falls is not passed on. A wrong end
+  marker can be that fourth check; the line is then already complete and is
+  kept.
+
+Deskew FIFO and write side:
+
+- A first word that meets a full FIFO is an overflow like any other word.
+- A link is active while its write side is armed or writing. It is not active
+  during a flush or while either domain is in reset.
+- A flush takes about 20 to 23 link cycles, longer than the shortest gap between
+  lines. A flush that starts within about the last dozen words of a line
+  therefore also costs that link the next line.
+- A skew of ``DESKEW_DEPTH - 3`` words or more overflows after the release, so
+  the line is abandoned rather than sent without that link.
+- A line in which the links show start markers of different kinds is never
+  released. Every FIFO then overflows and is flushed, and the frame continues
+  with its next line.
+
+Line sequencer:
+
+- A pop is decided in one cycle and takes effect in the next, so each FIFO is
+  popped at most every second core cycle. This is faster than the link word rate
+  and keeps the three-word round trip.
+- A line is abandoned at the end of the 4,096th consecutive cycle without a pop.
+  A wrong word type is acted on one cycle after its pop.
+- After a reset of the core domain the first line goes to half 0.
+- ``OVERRUN_COUNT`` counts only lines dropped because neither half was empty.
+  SOL lines dropped by the frame rule, or while waiting for an SOF line after a
+  reset or an abandoned line, are not counted. A dropped line that is later
+  abandoned counts in both ``OVERRUN_COUNT`` and ``ABANDON_COUNT``.
+- A link reset abandons and counts a line in progress. Between lines it drops
+  nothing, since it resets no core state.
+- Tag errors are set and counted for every completed channel of a released
+  line, whether the line is written or dropped, but not for channels still in
+  the pipeline when a line is abandoned. ``TAG_ERROR_COUNT`` increments one cycle
+  after the ``TAG_ERROR`` bit is set.
+- ``OVERFLOW`` bit i is set when link i's flush request arrives with the overflow
+  cause. ``LOCK_LOST`` bit i is set when link i's synchronized lock status falls,
+  which includes every locked link at a link reset.
+
+Raster reader and AXI4-Stream:
+
+- The output FIFO is the port register plus a five-entry store. ``m_axis_tlast``
+  and ``m_axis_tuser`` may change while ``m_axis_tvalid`` is low.
+- Datapath registers have no reset: the pixel holding registers, the bank write
+  registers, the read capture flops, the output store and data, and the held
+  fields and read data of the register port.
+
+Register port:
+
+- The requester's request is taken when it rises. ``reg_ack`` falls one register
+  cycle after ``reg_req`` falls.
+- ``reg_rdata`` is loaded at every access. After a write it shows the register's
+  value from before the write.
+- Only ``reg_wdata[15:0]`` is held, since no register has writable bits above
+  bit 15.
+- A core reset that arrives within about seven core cycles of a request makes
+  the core domain carry out the access again after the reset. A later core reset
+  lets the acknowledge already in the synchronizer through, so ``reg_ack`` can
+  still rise in the first three register cycles of a core reset, with the data
+  from before the reset.
+- After a register reset, a new request waits until the core domain's
+  acknowledge has fallen, whatever the length of the reset.
+
 Scan and test
 -------------
 
