@@ -25,14 +25,15 @@ sign-off check, and says where it is still missing.
      - The line is abandoned when a link of the release set overflows or loses
        lock in the line, when popped word types disagree, or after 4,096 core
        cycles without a pop. The FIFOs then discard up to their next first word.
-     - bench ``lockloss``, ``packet``
+     - bench ``lockloss`` and ``packet``: pass, each followed by clean lines
    * - L2
      - TREADY held low through a drain drops the next line. If that is an SOF
        line, the frame leaves without TUSER and merges with the one before.
      - high
      - A dropped SOF line drops the rest of its frame. After a reset or an
        abandoned line, output resumes at the next SOF line.
-     - bench ``overrun``, ``resets``
+     - bench ``overrun`` (SOF and mid-frame) and ``resets`` (core reset
+       mid-frame): pass
    * - L3
      - A plain binary-to-Gray pointer at a depth of 24 wraps from 48 states
        back to zero with three bits changing at once, so a synchronizer can
@@ -40,8 +41,9 @@ sign-off check, and says where it is still missing.
      - medium-high
      - Pointers use a reflected Gray code cyclic over ``2 * DESKEW_DEPTH``
        states.
-     - RTL assertion of one-bit steps; FIFO unit run at depths 8, 20 and 24
-       (``tests/fifo/run.sh``)
+     - RTL assertion of one-bit steps, in every run; FIFO unit run at depths
+       8, 20 and 24 (``tests/fifo/run.sh``): pass, and the assertion stops a
+       copy with a broken code
    * - L4
      - At a skew of ``DESKEW_DEPTH - 4`` words the FIFO is exactly full after
        the round trip through both pointer synchronizers, so one more register
@@ -50,15 +52,17 @@ sign-off check, and says where it is still missing.
      - Markers are not stored, the write pointer is registered with the data,
        the full flag uses the synchronized read pointer directly, and pointer
        crossings are bounded at 5 ns.
-     - bench ``skew`` (exactly ``DESKEW_DEPTH - 4`` with the phase swept, then
-       one word more); sign-off timing of the 5 ns bounds
+     - bench ``skew`` (exactly ``DESKEW_DEPTH - 4`` at eight phases, then one
+       word more): pass; the 5 ns bounds met in the first whole sign-off of
+       revision A (slack check)
    * - L5
      - A register reset clears the held address and data after the core has
        taken the request, so the core writes zero to register 0.
      - medium
      - Held address, data, write enable and read data have no reset. Only the
        request and acknowledge flops are reset.
-     - bench ``resets`` (each reset in each cycle of an access, then an access)
+     - bench ``resets`` (each reset in each cycle of a write and a read, then an
+       access) and ``tests/reset`` from random starts: pass
    * - O1
      - A locked but disabled link keeps an old first word at its head. When it
        is enabled, the release pairs stale words with current ones.
@@ -66,52 +70,55 @@ sign-off check, and says where it is still missing.
      - The enable takes effect at a start marker, overflowing write sides flush
        and re-arm at the next marker, and the release needs first words of one
        kind at every head.
-     - bench ``enable``
+     - bench ``enable`` (enable mid-frame, staggered lock at power-up): pass
    * - O2
      - Reads are not tied to TREADY, and a one-entry skid buffer loses beats on
        a three-cycle TREADY gap.
      - moderate
      - Reads are issued against six credits, and a six-beat output FIFO sits at
        the east edge.
-     - bench ``gaps``; ``FIGURE line_cycles`` of the workload run
+     - bench ``gaps`` (gaps of 1 to 8 cycles): pass; ``FIGURE line_cycles``
+       of the workload run: 1,024
    * - O3
      - With lines back to back, an aligner that lost lock never sees four
        framing words again.
      - minor
      - The link format has at least eight framing words between lines.
-     - bench ``linkreset``, ``lockloss``
+     - bench ``linkreset`` and ``lockloss``: relock within one gap, pass
    * - B1
      - The SRAM supplies sit behind an obstruction wall on met3 and met4, so
        met4 straps cannot power them.
      - critical
      - Met5 carries the chip grid's supply straps across every macro, and no
        signal uses met5.
-     - sign-off checks grid, macros and ir (not yet run)
+     - first whole sign-off of revision A: grid, macros and ir pass
    * - B2
      - The line latency was neither defined nor measured, so an added register
        stage would pass sign-off.
      - high
      - The latency counts core edges after the last bank write up to the first
        beat's transfer (five in the plan).
-     - RTL assertion in every bench run; ``tests/latency`` prints the figure
+     - RTL assertion in every bench run; ``tests/latency`` measures 5 for every
+       line
    * - B3
      - The locked cell ceiling is three times the planned size.
      - medium
      - No change. The ceiling is on the synthesized netlist at twice the
        estimate of placed cells.
-     - the synthesis record gives both counts
+     - first synthesis record: 26,876 synthesized cells at depth 14, 38,050
+       after the clock tree
    * - B4
      - The sizing parameter moves the tolerated skew.
      - medium
      - No change of rule. The depth is set once at the first synthesis, and the
        specification states the skew as ``DESKEW_DEPTH - 4``.
-     - first synthesis record
+     - first synthesis record: depth 14 chosen before the skew runs were final
    * - B5
      - Two pointer crossings at one core period each exceed the round trip that
        the skew allowance leaves.
      - low-medium
      - Merged into L4: pointer crossings are bounded at 5 ns.
-     - sign-off timing of the 5 ns bounds (not yet run)
+     - first whole sign-off of revision A: the 5 ns bounds are met
    * - R1
      - A link that relocks after a line's release stores that line, and nothing
        pops it. Its FIFO overflows with the old first word at its head, and at
@@ -120,11 +127,12 @@ sign-off check, and says where it is still missing.
      - An overflow, or lock lost in a line, flushes the whole FIFO with first
        words, through a handshake with the read side. The link re-arms at its
        next start marker.
-     - bench ``enable`` (late relock before a frame's last line)
+     - bench ``enable`` (a trailing link relocks after the release of a
+       frame's last line; the next frame leaves with all 16 links): pass
    * - R2
      - One flipped bit in a tag leaves the channel without a write. The half
        either never fills or sends the pixel of an older line.
      - high
      - The channel comes from the word position, not the tag. On a wrong tag
        the pixel is written as zero and counted, and the line completes.
-     - bench ``tags``
+     - bench ``tags`` (link 15, channel 255 among others): pass
