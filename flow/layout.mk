@@ -10,8 +10,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROA_ROOT)/flow/cts_post.tcl
 
 # Timing repair
+# Detailed routing took up to 0.13 ns of hold slack at the fast corner from a repair to 0.15 ns, so hold
+# is repaired to 0.25 ns ahead of it.
 export SETUP_SLACK_MARGIN = 0.1
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.25
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(ROA_ROOT)/flow/route_pre.tcl

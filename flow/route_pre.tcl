@@ -10,7 +10,8 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# Keep 15% of the slew and capacitance limits in hand in the repair on global-route parasitics. Sign-off
-# extracts with the kit's rules, which read about a tenth more wire load than the router's extraction.
-set ::env(SLEW_MARGIN) 15
+# Keep 40% of the slew limit and 15% of the load limits in hand in the repair on global-route parasitics.
+# Sign-off extracts with the kit's rules after detailed routing, and read 1.27 times the slew that the
+# router's extraction gave on a long net that detoured through a channel.
+set ::env(SLEW_MARGIN) 40
 set ::env(CAP_MARGIN) 15

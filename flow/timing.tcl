@@ -74,6 +74,6 @@ proc repair_held_nets {} {
   # net that is held constant, so repair leaves its long wires alone, while sign-off still reads them.
   set held [get_ports {scan_en test_mode}]
   unset_case_analysis $held
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design -slew_margin 40 -cap_margin 15
   set_case_analysis 0 $held
 }
