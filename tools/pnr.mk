@@ -163,7 +163,7 @@ picture-$(2): $$(FLOW_$(1))/roa_$(2).gds
 	convert $$(FLOW_$(1))/route_$(2).png -resize 50% -colors 16 runs/route_$(2).png
 
 signoff-$(2): $$(FLOW_$(1))/roa_$(2).gds
-	signoff run signoff/roa_$(2).toml -j $(PNR_THREADS) --out build/signoff/roa_$(2)
+	signoff run signoff/roa_$(2).toml -j $(PNR_THREADS) --record --out build/signoff/roa_$(2)
 endef
 $(eval $(call LAYOUT_STAGES,A,a))
 $(eval $(call LAYOUT_STAGES,B,b))
