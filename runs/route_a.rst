@@ -79,16 +79,77 @@ overflow fell again, with no gcell edge short of free tracks.
      - 132% at (1,159, 938) um
      - 0 violations, 47 s
 
-Results of run 4
+Sign-off fixes and the final build
+----------------------------------
+
+The first whole sign-off of run 4 (see *Sign-off of revision A*) failed on slew
+and on clock-pin slew, and both were mended in the flow:
+
+* 578 pins over the 0.75 ns slew limit at the slow corner, 464 of them the scan
+  enable pins of registers. ``scan_en`` and ``test_mode`` are held constant by
+  case analysis in both modes, and the router's timer computes no slew on a
+  constant net, so its repair never saw their long wires. They are now repaired
+  with the case analysis lifted, before the clock tree and again after global
+  route. A quick sign-off of the next run then found 4 pins over, on long nets
+  that detoured in a channel: sign-off read 0.952 ns where the router's
+  extraction gave 0.747 ns. The repair at global route now keeps 40% of the slew
+  limit in hand.
+* 545 clock pins over 150 ps at the typical corner (157.3 ps at worst), with the
+  tree aimed at 0.25 ns at the slow corner. The aim is now 0.2 ns, and the quick
+  sign-off passed every clock item.
+
+The RTL then changed (each FIFO side is now reset by either domain's reset), so
+the final build starts again from synthesis (26,897 cells). Its first route held
+hold at the fast corner to only 0.020 ns on ``link_clk`` after a repair to 0.15
+ns, so hold is now repaired to 0.25 ns. That took 5,005 hold buffers, against
+132 at 0.15 ns.
+
+.. list-table:: Runs after the first sign-off
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (tracks)
+     - Detailed route
+     - Slew misses (sign-off, slow)
+     - Clock pins over 150 ps (typical)
+     - Hold, fast, worst group (flow)
+   * - 4
+     - as above
+     - 7,031
+     - 0 violations
+     - 578
+     - 545
+     - +0.120 ns
+   * - 5
+     - test controls repaired, 15% slew margin, tree at 0.2 ns
+     - 7,514
+     - 0 violations
+     - 4
+     - 0
+     - +0.120 ns
+   * - 6
+     - new RTL, 40% slew margin
+     - not kept
+     - 0 violations
+     - not run
+     - not run
+     - +0.020 ns
+   * - 7
+     - hold repaired to 0.25 ns
+     - 3,027
+     - 0 violations
+     - see the sign-off record
+     - see the sign-off record
+     - +0.090 ns
+
+Results of run 7
 ----------------
 
-The antenna repair after global route found 422 violations on the third run and
-cured them with diodes, repeaters and gates; the detailed route's own repair left
-none (``check_antennas``: 0 net and 0 pin violations). The layout holds 252
-antenna diodes. The flow's static drop estimate, fed over every met5 strap, was
-0.10% on each supply.
+Antenna repair after global route and the router's own repair left no net or
+pin violation, with 276 antenna diodes.
 
-.. list-table:: Slack (ns) by group, flow estimates on the extracted layout
+.. list-table:: Slack (ns) by group, flow estimates on the extracted layout of run 7
    :header-rows: 1
 
    * - Group
@@ -97,80 +158,80 @@ antenna diodes. The flow's static drop estimate, fed over every met5 strap, was
      - Hold slow
      - Hold fast
    * - ``core_clk``
-     - +0.690
-     - +4.790
-     - +0.600
-     - +0.140
+     - +0.380
+     - +4.730
+     - +0.620
+     - +0.210
    * - ``link_clk``
-     - +17.510
-     - +19.440
-     - +0.520
-     - +0.120
+     - +15.000
+     - +17.440
+     - +0.460
+     - +0.090
    * - ``reg_clk``
-     - +20.160
-     - +21.930
-     - +0.780
-     - +0.190
+     - +20.280
+     - +21.810
+     - +0.850
+     - +0.220
    * - crossing bounds (``set_max_delay``)
-     - +3.120
-     - +4.420
+     - +2.330
+     - +4.490
      -
      -
    * - asynchronous (recovery, removal)
-     - +4.030
-     - +6.300
-     - +1.290
-     - +0.490
+     - +2.690
+     - +5.820
+     - +0.860
+     - +0.290
 
 No group has a failing endpoint at either corner. These are the flow's own
 figures in the functional mode, with the router's single extraction for both
-corners; sign-off's are in *Sign-off of revision A*.
+corners. Sign-off's are in *Sign-off of revision A*.
 
-.. list-table:: Stage times, 8 threads, run 4
+.. list-table:: Stage times of run 7, 8 threads
    :header-rows: 1
 
    * - Stage
      - Time (s)
    * - floorplan, grid
-     - 4
+     - 6
    * - first placement and scan stitch
-     - 5
+     - 7
    * - global placement, repair, legal placement
-     - 16
-   * - clock tree and repair
-     - 16
+     - 36
+   * - clock tree, hold and setup repair
+     - 39
    * - global route, repair, antennas
-     - 17
+     - 18
    * - detailed route
-     - 47
+     - 11
    * - fill, final report, GDS
-     - 19
+     - 25
 
-.. list-table:: Cells of run 4
+.. list-table:: Cells of run 7
    :header-rows: 1
 
    * - Kind
      - Count
    * - registers
-     - 9,223
+     - 9,225
    * - logic
-     - 15,700
-   * - repair buffers and inverters
-     - 10,771
+     - 15,593
+   * - repair and hold buffers and inverters
+     - 16,328
    * - clock buffers, inverters and gates
-     - 1,005
+     - 1,227
    * - other buffers and inverters
-     - 1,816
+     - 1,825
    * - antenna diodes
-     - 252
+     - 276
    * - macros
      - 8
    * - placed cells without taps and fill
-     - 38,775
+     - 44,482
 
 What was not checked
 --------------------
 
 The flow times the functional mode only, so shift-mode hold is first seen at
 sign-off. Its extraction is the router's, with one set of parasitics for both
-corners.
+corners. Run 6 was not signed off, and its global route was not kept.

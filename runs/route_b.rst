@@ -61,14 +61,48 @@ blockage in the shared floorplan, the build of both revisions routed clean.
      - 132% at (1,063, 994) um
      - 0 violations, 61 s
 
-Results of run 3
+Sign-off fixes and the final build
+----------------------------------
+
+Revision B took the same flow fixes as revision A after A's first sign-off: the
+test controls repaired with their case analysis lifted, a slew margin at global
+route, and the clock trees aimed at 0.2 ns. Run 5 of B had a whole sign-off,
+stopped before its last checks once the RTL and the constraints had changed
+(see *Sign-off of revision B*). The final build, run 6, starts from the new
+synthesis with 40% of the slew limit in hand at global route and hold repaired
+to 0.25 ns, as in revision A's run 7.
+
+.. list-table:: Runs after the first joint build
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (tracks)
+     - Edges short of free tracks
+     - Detailed route
+   * - 4
+     - test controls repaired, 15% slew margin
+     - not kept
+     - not kept
+     - 0 violations
+   * - 5
+     - clock trees aimed at 0.2 ns
+     - 5,563
+     - 532
+     - 0 violations, 3 min on 2 threads
+   * - 6
+     - new RTL, 40% slew margin, hold repaired to 0.25 ns
+     - 4,628
+     - 0
+     - 0 violations
+
+Results of run 6
 ----------------
 
-The detailed route started from 5,242 violations and closed with none. Antenna
-repair left no net or pin violation, with 249 diodes. The flow's static drop
-estimate was 0.10% on each supply.
+Antenna repair left no net or pin violation, with 198 antenna diodes. The hold
+repair to 0.25 ns took 4,752 hold buffers.
 
-.. list-table:: Slack (ns) by group, flow estimates on the extracted layout
+.. list-table:: Slack (ns) by group, flow estimates on the extracted layout of run 6
    :header-rows: 1
 
    * - Group
@@ -77,53 +111,53 @@ estimate was 0.10% on each supply.
      - Hold slow
      - Hold fast
    * - ``core_clk``
-     - +0.900
-     - +4.340
-     - +0.530
-     - +0.110
+     - +0.660
+     - +4.800
+     - +0.690
+     - +0.230
    * - ``link_clk``
-     - +17.680
-     - +19.460
-     - +0.540
-     - +0.140
+     - +14.840
+     - +17.340
+     - +0.290
+     - +0.040
    * - ``reg_clk``
-     - +20.480
-     - +22.050
-     - +0.730
-     - +0.170
+     - +20.260
+     - +21.970
+     - +0.940
+     - +0.250
    * - crossing bounds (``set_max_delay``)
-     - +3.070
-     - +4.410
+     - +1.620
+     - +4.380
      -
      -
    * - asynchronous (recovery, removal)
-     - +2.040
-     - +6.310
-     - +1.090
+     - +2.270
+     - +5.620
+     - +1.080
      - +0.360
 
-.. list-table:: Stage times, 8 threads, run 3
+.. list-table:: Stage times of run 6, 8 threads
    :header-rows: 1
 
    * - Stage
      - Time (s)
    * - floorplan, grid
-     - 3
+     - 6
    * - global placement, repair, legal placement
-     - 13
-   * - clock tree and repair
-     - 16
+     - 19
+   * - clock tree, hold and setup repair
+     - 33
    * - global route, repair, antennas
-     - 45
+     - 18
    * - detailed route
-     - 61
+     - 11
    * - fill, final report, GDS
      - 21
 
-Revision B has 38,407 placed cells without taps and fill: 9,223 registers,
-15,740 logic cells, 10,268 repair buffers and inverters, 1,160 clock buffers,
-inverters and gates, 1,759 other buffers and inverters, 249 antenna diodes and
-the 8 macros.
+Revision B has 43,971 placed cells without taps and fill: 9,225 registers,
+15,569 logic cells, 15,923 repair and hold buffers and inverters, 1,218 clock
+buffers, inverters and gates, 1,830 other buffers and inverters, 198 antenna
+diodes and the 8 macros.
 
 What was not checked
 --------------------
