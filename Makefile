@@ -8,7 +8,7 @@ include tools/pnr.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci bench mutants unit-fifo latency resets flow equivalence check early picture
+.PHONY: ci function bench coverage mutants unit-fifo latency resets flow equivalence check early picture
 
 # Run the testbench on the RTL for both revisions
 bench:
@@ -18,6 +18,15 @@ bench:
 # Draw mutants of the RTL and run the testbench on each
 mutants:
 	signoff run signoff/roa_a.toml --only mutants --out $(SIGNOFF_OUT)/mutants_a
+
+# Measure the testbench's line and branch coverage of the RTL
+coverage:
+	signoff run signoff/roa_a.toml --only coverage --out $(SIGNOFF_OUT)/coverage_a
+
+# Run the testbench, coverage and mutants in one pass for revision A, and the testbench for B
+function:
+	signoff run signoff/roa_a.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_a
+	signoff run signoff/roa_b.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_b
 
 # Run the deskew FIFO at depths 8, 20 and 24, and the aligner and CDS units
 unit-fifo:
@@ -47,7 +56,7 @@ early: early-a
 picture: flow-a-picture
 
 # Run every step and count the results; a failed step fails the whole run
-CI_STEPS := bench mutants unit-fifo latency resets flow equivalence check early
+CI_STEPS := function unit-fifo latency resets flow equivalence check early
 
 ci:
 	@passed=0; failed=0; \
