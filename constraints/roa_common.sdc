@@ -66,13 +66,14 @@ set_false_path -hold -from $entries -to [get_clocks core_clk]
 
 # Synchronizers
 # Lock and status bits, link enables, reset states and the register handshake enter each domain through a
-# two-flop synchronizer. Each first stage is bound to one period of its own clock.
-set_max_delay $core_period -ignore_clock_latency -to [roa_data_pins [roa_first_stages core_clk]]
-set_false_path -hold -to [roa_data_pins [roa_first_stages core_clk]]
-set_max_delay $link_period -ignore_clock_latency -to [roa_data_pins [roa_first_stages link_clk]]
-set_false_path -hold -to [roa_data_pins [roa_first_stages link_clk]]
-set_max_delay $reg_period -ignore_clock_latency -to [roa_data_pins [roa_first_stages reg_clk]]
-set_false_path -hold -to [roa_data_pins [roa_first_stages reg_clk]]
+# two-flop synchronizer. Each first stage is bound to one period of its own clock from the other clocks;
+# a first stage fed from its own clock, as the sequencer's link-reset flag is, keeps its ordinary checks.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {link_clk reg_clk}] -to [roa_data_pins [roa_first_stages core_clk]]
+set_false_path -hold -from [get_clocks {link_clk reg_clk}] -to [roa_data_pins [roa_first_stages core_clk]]
+set_max_delay $link_period -ignore_clock_latency -from [get_clocks {core_clk reg_clk}] -to [roa_data_pins [roa_first_stages link_clk]]
+set_false_path -hold -from [get_clocks {core_clk reg_clk}] -to [roa_data_pins [roa_first_stages link_clk]]
+set_max_delay $reg_period -ignore_clock_latency -from [get_clocks {core_clk link_clk}] -to [roa_data_pins [roa_first_stages reg_clk]]
+set_false_path -hold -from [get_clocks {core_clk link_clk}] -to [roa_data_pins [roa_first_stages reg_clk]]
 
 # Reset of the other domain
 # The core and link reset synchronizers also reset the other domain's side of the FIFOs and a reset
