@@ -26,6 +26,17 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 25
 
+# Scan ports in the functional mode, timed against the clock of their chain
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 40.0]
+
 # Scan ports in shift mode
 [[timing.port]]
 name = "scan_in*"
