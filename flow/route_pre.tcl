@@ -3,6 +3,11 @@
 # Pad tie cells, which break npc.2 next to some cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Buffer the input ports whose own buffer repair has taken out
+source $::env(ROA_ROOT)/flow/timing.tcl
+buffer_bare_ports
+detailed_placement
+
 # Hold back capacity by layer, most where the cells' pins crowd the lower layers. The placer must not
 # see these figures, or it spreads the cells out of the rows beside the macros.
 set_global_routing_layer_adjustment met1 0.45

@@ -77,3 +77,38 @@ proc repair_held_nets {} {
   repair_design -slew_margin 40 -cap_margin 15
   set_case_analysis 0 $held
 }
+
+proc buffer_bare_ports {} {
+  # Put a buffer between each input port and its logic where repair has taken the port's own buffer out,
+  # and keep it there.
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set logic 0
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf|dlymetal)\w*_\d+$} [$master getName]]} {
+        incr logic
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    puts "port buffer: [$bterm getName] met $logic logic pins"
+    incr added
+  }
+  puts "port buffers: $added added"
+}
