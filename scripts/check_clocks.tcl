@@ -1,0 +1,258 @@
+# Clock tree insertion delay, skew and slew
+
+namespace eval check_clocks {
+  variable failed 0
+  variable passed 0
+  variable slew_limits {}
+}
+
+proc check_clocks::setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "check_clocks: $name is not set"
+  }
+  return $default
+}
+
+proc check_clocks::judge {ok text} {
+  variable failed
+  variable passed
+  if {$ok} {
+    incr passed
+    puts "clocks: $text: pass"
+  } else {
+    incr failed
+    puts "clocks: $text: FAIL"
+  }
+}
+
+# Targets in ns, at every corner and mode; the reasons are given in the verification chapter
+set targets {
+  core_clk {skew 0.30 insertion 4.00}
+  link_clk {skew 0.30 insertion 4.00}
+  reg_clk {skew 0.30 insertion 4.00}
+}
+foreach {clock quantity value} [check_clocks::setting CLOCK_TARGETS " "] {
+  puts "clocks: target $clock $quantity set to $value ns"
+  dict set targets $clock $quantity $value
+}
+
+set mode [check_clocks::setting CLOCK_MODE]
+set files {}
+foreach name {CLOCK_DEF CLOCK_SPEF CLOCK_SRAM_LEF CLOCK_SRAM_LIB CLOCK_SDC} {
+  set file [check_clocks::setting $name]
+  if {![file exists $file]} {
+    error "check_clocks: $name names $file, which does not exist"
+  }
+  dict set files $name $file
+}
+set started [clock seconds]
+
+# Read the layout with the cells of each corner; the SRAM has a typical view only
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef [dict get $files CLOCK_SRAM_LEF]
+set corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+define_corners {*}[dict keys $corners]
+dict for {corner library} $corners {
+  read_liberty -corner $corner $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$library.lib
+  read_liberty -corner $corner [dict get $files CLOCK_SRAM_LIB]
+}
+read_def [dict get $files CLOCK_DEF]
+read_spef [dict get $files CLOCK_SPEF]
+
+# Record every slew limit on clock paths while the constraints are read
+rename set_max_transition check_clocks::sdc_max_transition
+proc set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    set values [lsearch -all -inline -regexp $args {^[0-9.]+$}]
+    set objects [lindex $args end]
+    set clocks [lmap clock [get_clocks -quiet $objects] { get_name $clock }]
+    if {![llength $clocks]} {
+      set clocks [lmap clock [all_clocks] { get_name $clock }]
+    }
+    foreach clock $clocks {
+      dict set check_clocks::slew_limits $clock [lindex $values 0]
+    }
+  }
+  uplevel 1 [list check_clocks::sdc_max_transition {*}$args]
+}
+
+# Read the mode's constraints as before the tree: the port delays then count from the clock edge, which
+# changes no clock arrival or slew, and reading them behind the tree takes two minutes a mode.
+set ::clock_tree_built 0
+set ::env(ROA_CONSTRAINTS) [file normalize [file dirname [dict get $files CLOCK_SDC]]]
+read_sdc [dict get $files CLOCK_SDC]
+if {[info exists ::env(CLOCK_EXTRA_SDC)] && $::env(CLOCK_EXTRA_SDC) ne ""} {
+  puts "clocks: also reading $::env(CLOCK_EXTRA_SDC)"
+  read_sdc $::env(CLOCK_EXTRA_SDC)
+}
+set_propagated_clock [all_clocks]
+
+# Search the arrivals of every corner before reading them at the pins
+sta::worst_slack_cmd max
+puts "clocks: $mode mode read in [expr {[clock seconds] - $started}] s"
+
+# Pins of one clock's tree, from its port through buffers, inverters and clock gates to the sinks
+proc check_clocks::tree_pins {clock} {
+  set pins {}
+  set port [get_name [get_property [get_clocks $clock] sources]]
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  set pending [get_nets [$port_net getName]]
+  set visited {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set name [get_full_name $net]
+    if {[dict exists $visited $name]} {
+      continue
+    }
+    dict set visited $name 1
+    foreach pin [get_pins -of_objects $net] {
+      lappend pins $pin
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {[llength $next] && $next ne "NULL" && [sta::is_clock $output]} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Nominal arrival of the clock's rising edge at a pin in each corner, midway between early and late
+proc check_clocks::arrivals {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name] && $name eq $clock} {
+        dict lappend times $corner [expr {[$path arrival] * 1e9}]
+      }
+    }
+    $paths finish
+  }
+  return [dict map {corner values} $times {
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+  }]
+}
+
+proc check_clocks::is_sink {pin} {
+  if {![get_property $pin is_register_clock]} {
+    return 0
+  }
+  foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+    if {[sta::is_clock $output]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Measure every clock at every corner
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  if {![dict exists $targets $clock]} {
+    check_clocks::judge 0 "$mode $clock has no target"
+    continue
+  }
+  set tree [check_clocks::tree_pins $clock]
+  set sinks {}
+  set srams {}
+  foreach pin $tree {
+    if {[check_clocks::is_sink $pin]} {
+      lappend sinks $pin
+      if {[string match sky130_sram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend srams $pin
+      }
+    }
+  }
+  puts "clocks: $mode $clock: [llength $tree] tree pins, [llength $sinks] sinks of which [llength $srams] SRAM clock pins"
+  if {![llength $sinks]} {
+    check_clocks::judge 0 "$mode $clock reaches no sink"
+    continue
+  }
+
+  # Insertion delay and skew over the register and SRAM clock pins
+  set times {}
+  set sram_times {}
+  set missing 0
+  foreach pin $sinks {
+    set arrival [check_clocks::arrivals $pin $clock]
+    if {[dict size $arrival] != [dict size $corners]} {
+      incr missing
+      continue
+    }
+    dict for {corner time} $arrival {
+      dict lappend times $corner $time
+      if {$pin in $srams} {
+        dict lappend sram_times $corner $time
+      }
+    }
+  }
+  check_clocks::judge [expr {$missing == 0}] "$mode $clock: arrival found at every sink and corner ($missing without)"
+  dict for {corner values} $times {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set skew [expr {$high - $low}]
+    set text [format "%s %s %s: insertion min %.3f mean %.3f max %.3f ns" $mode $corner $clock $low $mean $high]
+    if {[dict exists $sram_times $corner]} {
+      set sram [dict get $sram_times $corner]
+      append text [format ", SRAM pins %.3f to %.3f ns" [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram]]
+    }
+    puts "clocks: $text"
+    set limit [dict get $targets $clock insertion]
+    check_clocks::judge [expr {$high <= $limit}] [format "%s %s %s: insertion %.3f ns, at most %.3f" $mode $corner $clock $high $limit]
+    set limit [dict get $targets $clock skew]
+    check_clocks::judge [expr {$skew <= $limit}] [format "%s %s %s: skew %.3f ns, at most %.3f" $mode $corner $clock $skew $limit]
+  }
+
+  # Slew at every pin of the tree, against the constraints' limit on clock paths
+  foreach corner [dict keys $corners] {
+    set scene [sta::find_scenes $corner]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set limit [expr {[dict exists $check_clocks::slew_limits $clock] ? [dict get $check_clocks::slew_limits $clock] : ""}]
+    foreach pin $tree {
+      set vertex [lindex [$pin vertices] 0]
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge $scene max 0 4]
+        if {![string is double -strict $slew]} {
+          error "check_clocks: no slew at [get_full_name $pin] in $corner: '$slew'"
+        }
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+        if {$limit ne "" && $slew > $limit} {
+          if {$over < 5} {
+            puts [format "clocks: %s %s %s: slew %.3f ns at %s over %.3f" $mode $corner $clock $slew [get_full_name $pin] $limit]
+          }
+          incr over
+        }
+      }
+    }
+    set text [format "%s %s %s: worst slew %.3f ns at %s" $mode $corner $clock $worst $worst_pin]
+    if {$limit eq ""} {
+      puts "clocks: $text, no limit on clock paths in the constraints"
+    } else {
+      check_clocks::judge [expr {$over == 0}] [format "%s, %d pin edges over the limit of %.3f ns" $text $over $limit]
+    }
+  }
+}
+
+puts "clocks: $mode mode took [expr {[clock seconds] - $started}] s"
+puts "$check_clocks::passed passed, $check_clocks::failed failed"
+if {$check_clocks::failed || !$check_clocks::passed} {
+  exit 1
+}
