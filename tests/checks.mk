@@ -1,0 +1,78 @@
+# Checks of the routed layouts that sign-off does not make
+
+CHECKS_DIR := build/checks
+
+# Final netlist, layout and parasitics of each revision
+FINAL_NETLIST_A ?= $(RESULTS_A)/6_final.v
+FINAL_NETLIST_B ?= $(RESULTS_B)/6_final.v
+FINAL_DEF_A ?= $(RESULTS_A)/6_final.def
+FINAL_DEF_B ?= $(RESULTS_B)/6_final.def
+FINAL_SPEF_A ?= $(RESULTS_A)/6_final.spef
+FINAL_SPEF_B ?= $(RESULTS_B)/6_final.spef
+
+.PHONY: checks checks-selftest scan-sim-a scan-sim-b scan-sim-selftest xprop xprop-selftest \
+  check-clocks-a check-clocks-b check-clocks-selftest
+
+checks: scan-sim-a scan-sim-b xprop check-clocks-a check-clocks-b
+checks-selftest: scan-sim-selftest xprop-selftest check-clocks-selftest
+
+# Shift through every chain of the routed netlist, in the order of the stitched one
+scan-sim-a:
+	tests/scan/run.sh $(FINAL_NETLIST_A) $(SCAN_NETLIST) $(CHECKS_DIR)/scan_a
+
+scan-sim-b:
+	tests/scan/run.sh $(FINAL_NETLIST_B) $(SCAN_NETLIST) $(CHECKS_DIR)/scan_b
+
+scan-sim-selftest:
+	tests/scan/selftest.sh $(FINAL_NETLIST_A) $(SCAN_NETLIST) $(CHECKS_DIR)/scan_selftest
+
+# Look for unknown control outputs after reset in a four-state simulation of the RTL
+xprop:
+	tests/xprop/run.sh $(CHECKS_DIR)/xprop
+
+xprop-selftest:
+	tests/xprop/selftest.sh $(CHECKS_DIR)/xprop_selftest
+
+# Measure the clock trees in each mode at every corner: LOG, DEF, SPEF, MODE, then more settings
+CHECK_CLOCKS = CLOCK_DEF=$(2) CLOCK_SPEF=$(3) CLOCK_MODE=$(4) CLOCK_SDC=constraints/roa_$(4).sdc \
+  CLOCK_SRAM_LEF=$(SRAM_LEF) CLOCK_SRAM_LIB=$(SRAM_LIB) $(5) \
+  openroad -no_splash -threads 4 -exit scripts/check_clocks.tcl 2>&1 | tee $(1) \
+  | grep --line-buffered -E '^clocks: |^Error|^[0-9]+ passed, [0-9]+ failed$$'; test $${PIPESTATUS[0]} -eq 0
+
+check-clocks-a:
+	@mkdir -p $(CHECKS_DIR)/clocks_a
+	@failed=0; \
+	for mode in func shift; do \
+	  $(call CHECK_CLOCKS,$(CHECKS_DIR)/clocks_a/$$mode.log,$(FINAL_DEF_A),$(FINAL_SPEF_A),$$mode) || failed=1; \
+	done; \
+	exit $$failed
+
+check-clocks-b:
+	@mkdir -p $(CHECKS_DIR)/clocks_b
+	@failed=0; \
+	for mode in func shift; do \
+	  $(call CHECK_CLOCKS,$(CHECKS_DIR)/clocks_b/$$mode.log,$(FINAL_DEF_B),$(FINAL_SPEF_B),$$mode) || failed=1; \
+	done; \
+	exit $$failed
+
+# Each case tightens a target or adds a constraint, and must fail where it names
+check-clocks-selftest:
+	@mkdir -p $(CHECKS_DIR)/clocks_selftest
+	@passed=0; failed=0; \
+	for case in tests/cases/clocks/*; do \
+	  name=$$(basename $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  settings="CLOCK_TARGETS=$$(sed -n 's/^# targets: //p' $$case)"; \
+	  case $$case in *.sdc) settings="CLOCK_EXTRA_SDC=$$case";; esac; \
+	  log=$(CHECKS_DIR)/clocks_selftest/$$name.log; \
+	  echo "clocks self-test: $$name, expecting $$expect to fail"; \
+	  if { $(call CHECK_CLOCKS,$$log,$(FINAL_DEF_A),$(FINAL_SPEF_A),func,env "$$settings"); } > /dev/null; then \
+	    echo "clocks self-test: $$name passed the check"; failed=$$((failed + 1)); \
+	  elif ! grep -q "^clocks: .*$$expect.*: FAIL$$" $$log; then \
+	    echo "clocks self-test: $$name failed, but not on $$expect"; failed=$$((failed + 1)); \
+	  else \
+	    grep -m 3 "^clocks: .*$$expect.*: FAIL$$" $$log | sed "s/^/clocks self-test: $$name: /"; passed=$$((passed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
