@@ -398,3 +398,195 @@ The counters are not run up to their wrap from 0xFFFFFFFF. ``test_mode`` and
 overrides no parameter. The clocks keep a fixed ratio, with phase steps of the
 link clock but no frequency offset. The exact length of a register access is
 not checked, since the interface specification leaves it open.
+
+Checks of the routed layout
+---------------------------
+
+Three checks of the project's own cover what sign-off does not: a scan shift
+through every chain of each routed netlist, a four-state simulation of the RTL
+after reset, and a measurement of the clock trees. Each fails when it cannot
+run, and each has a self-test that feeds it a bad input and passes only when
+the check fails where the input is bad. You run them with the targets of
+``tests/checks.mk``, which take the final netlist, DEF and SPEF of each
+revision from the result folders of the layout flow and build nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Time
+   * - ``scan-sim-a``, ``scan-sim-b``
+     - scan shift of the revision's final netlist
+     - 110 s
+   * - ``xprop``
+     - four-state simulation of the RTL
+     - 1 s
+   * - ``check-clocks-a``, ``check-clocks-b``
+     - clock trees of the revision's final layout, both modes
+     - 110 s
+   * - ``scan-sim-selftest``, ``xprop-selftest``, ``check-clocks-selftest``
+     - the bad inputs of ``tests/cases/scan``, ``xprop`` and ``clocks``
+     - 210, 2 and 110 s
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan/trace_chains.py`` follows each chain from ``scan_in[i]`` through
+buffers and inverters to ``scan_out[i]``. A chain fails when it breaks, forks,
+loops, spans two clock domains, or runs in another order than in the stitched
+netlist. The order matters because test patterns are written for it, and no
+step after stitching may change it. Every scan flop must lie on a chain.
+
+``tests/scan/run.sh`` then builds the netlist in Verilator with the kit's cell
+models and runs ``tests/scan/scan_tb.sv`` in shift mode: ``test_mode`` and
+``scan_en`` at 1, all three clocks from one 40 ns edge and the resets held
+off, from a random start state. The bench flushes every chain with zeros,
+shifts a single one and counts the cycles until it leaves, then shifts a random
+pattern of twice the longest chain and compares each ``scan_out`` with its
+``scan_in`` delayed by the traced length. A chain passes when the one arrives
+after exactly the traced length and every bit of the pattern leaves intact.
+The C++ compile runs without optimization, which cut the build from 7 minutes
+to 80 s, and the shift itself takes 8 s.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/xprop/xprop_tb.sv`` runs the RTL in four states with every input
+driven and the clocks at their functional periods. All three resets are
+applied from power-up for their minimum length of 200 ns, and later each one
+alone. ``m_axis_tready`` stays low through reset and for 2 us after it, so
+that a flop without reset cannot settle through it. The links send one SOF
+line, which leaves through the output, and the register side makes reads and
+writes. From the end of the first reset on, ``m_axis_tvalid``,
+``m_axis_tlast``, ``m_axis_tuser``, ``reg_ack`` and ``scan_out`` are sampled
+before every rising edge of their clock and must never be unknown.
+``m_axis_tdata`` must be known while ``m_axis_tvalid`` is high, and
+``reg_rdata`` while ``reg_ack`` is high. A run that sees no beat or no
+acknowledge fails, so that the data checks cannot pass unexercised.
+
+Clock trees
+~~~~~~~~~~~
+
+``scripts/check_clocks.tcl`` reads the final DEF in OpenROAD with the slow,
+typical and fast Liberty of the cells and the SRAM's typical view, the SPEF
+that the flow extracts (one set of parasitics for all three corners), and the
+constraints of one mode. It walks each clock's tree from its port through
+buffers, inverters and clock gates, and takes as sinks every register clock
+pin and SRAM clock pin. The insertion delay of a sink is its nominal arrival,
+midway between the early and late arrivals of the 5% derate. Skew is the
+spread of the insertion delay over all sinks of a clock at one corner. The
+targets hold at every corner and in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Reason
+   * - skew of each clock, SRAM clock pins included
+     - 0.30 ns
+     - The port budgets count from the mean arrival, and sign-off holds the
+       port registers within 0.3 ns of it, so every register stays inside
+       that window whichever becomes a port register. The core tree also
+       keeps the SRAM clock pins in step with the capture flops beside them,
+       which take the read data half a cycle after the SRAM's clock. The tree
+       is built to 0.25 ns, which leaves 50 ps for routing.
+   * - insertion delay of each clock
+     - 4.0 ns
+     - The 5% derate can cost a register-to-register path a tenth of its
+       unshared clock path, and 4.0 ns keeps that within the core clock's
+       setup uncertainty of 0.40 ns.
+   * - slew at every pin of a tree
+     - the constraints' limit on clock paths
+     - Only checked where the constraints set one (``set_max_transition
+       -clock_path``). They set none at present, so the check prints the
+       worst slew of each clock and leaves the design limit of 0.75 ns and
+       the clock pin limit at the typical corner to sign-off.
+
+Results
+~~~~~~~
+
+The figures below come from the targets above on the final builds, run 7 of
+*Routing of revision A* and run 6 of *Routing of revision B*, which share one
+stitched netlist. Both modes gave the same clock figures.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Length
+     - Revision A
+     - Revision B
+   * - 0, 1, 2, 4, 5, 8
+     - ``link_clk``
+     - 942
+     - pass
+     - pass
+   * - 3, 6, 7, 10
+     - ``core_clk``
+     - 877
+     - pass
+     - pass
+   * - 9
+     - ``reg_clk``
+     - 63
+     - pass
+     - pass
+
+The four-state simulation passed its seven checks: no control output was
+unknown in 4,715 core and 1,572 register samples, and the data was known in
+all 1,348 samples with valid high and all 8 with the acknowledge high.
+
+.. list-table:: Clock trees at the slow corner (insertion min, mean, max and skew in ns)
+   :header-rows: 1
+
+   * - Clock
+     - Revision A
+     - Revision B
+   * - ``core_clk`` (3,526 sinks, 16 of them SRAM pins)
+     - 2.828, 3.090, 3.206, skew 0.378
+     - 2.925, 3.187, 3.334, skew 0.409
+   * - ``link_clk`` (5,652 sinks)
+     - 2.951, 3.430, 3.624, skew 0.673
+     - 2.448, 2.529, 2.603, skew 0.155
+   * - ``reg_clk`` (63 sinks)
+     - 1.643, 1.675, 1.680, skew 0.037
+     - 1.409, 1.426, 1.468, skew 0.059
+
+Both revisions miss the skew target on ``core_clk`` at the slow corner, and
+revision A also misses it on ``link_clk`` at every corner (0.446 ns typical,
+0.349 ns fast). Revision A's ``core_clk`` skew is 0.228 ns at the typical
+corner and 0.168 ns at the fast one, and revision B's 0.223 and 0.148 ns.
+Every insertion delay is within 4.0 ns. The worst clock slew at the slow
+corner was 0.404, 0.475 and 0.296 ns (A) and 0.410, 0.405 and 0.383 ns (B) on
+``core_clk``, ``link_clk`` and ``reg_clk``.
+
+Self-tests
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Seen to fail
+   * - ``scan/chain_broken``
+     - the scan input of one flop of chain 9 tied low
+     - the trace (chain broken) and the shift (no marker out)
+   * - ``scan/flops_swapped``
+     - two flops of chain 9 exchange names
+     - the trace (order differs from the stitched netlist)
+   * - ``xprop/ack_without_reset``
+     - ``reg_ack_q`` left out of the register reset, in a copy of the RTL
+     - ``reg_ack`` unknown in every sample
+   * - ``xprop/valid_without_reset``
+     - ``out_valid_q`` left out of the core reset, in a copy of the RTL
+     - ``m_axis_tvalid`` unknown in 6,836 of 9,959 samples
+   * - ``clocks/tight_skew``
+     - ``reg_clk`` skew held to 5 ps
+     - ``reg_clk`` skew at every corner
+   * - ``clocks/clock_slew_limit``
+     - an added constraint of 0.1 ns on every clock path
+     - clock slew at every corner
