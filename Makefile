@@ -5,10 +5,11 @@ SHELL := /bin/bash
 
 include tools/synth.mk
 include tools/pnr.mk
+include tests/checks.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci function bench coverage mutants unit-fifo latency resets flow equivalence check early picture
+.PHONY: ci signoff function bench coverage mutants unit-fifo latency resets flow equivalence check early picture
 
 # Run the testbench on the RTL for both revisions
 bench:
@@ -55,12 +56,10 @@ early: early-a
 
 picture: flow-a-picture
 
-# Run every step and count the results; a failed step fails the whole run
-CI_STEPS := function unit-fifo latency resets flow equivalence check early
-
-ci:
+# Run each step of a list and count the results; a failed step fails the whole run
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
@@ -71,3 +70,16 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+CI_STEPS := function unit-fifo latency resets flow equivalence check early
+
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+# Build both revisions to GDS, run the whole sign-off on each, one after the other, and the own checks
+SIGNOFF_STEPS := layout signoff-a signoff-b scan-sim-a scan-sim-b xprop check-clocks-a check-clocks-b \
+  latency check-floorplan check-floorplan-b
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))

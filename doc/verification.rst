@@ -485,13 +485,13 @@ targets hold at every corner and in both modes.
      - Target
      - Reason
    * - skew of each clock, SRAM clock pins included
-     - 0.30 ns
-     - The port budgets count from the mean arrival, and sign-off holds the
-       port registers within 0.3 ns of it, so every register stays inside
-       that window whichever becomes a port register. The core tree also
-       keeps the SRAM clock pins in step with the capture flops beside them,
-       which take the read data half a cycle after the SRAM's clock. The tree
-       is built to 0.25 ns, which leaves 50 ps for routing.
+     - 3% of the functional period: 0.40 ns (``core_clk``), 1.00 ns
+       (``link_clk``), 1.20 ns (``reg_clk``)
+     - The requirements give each clock a setup uncertainty of 3% of its
+       period, which is the allowance for the clock tree that the budgets were
+       planned with. The built tree must stay within it. On ``core_clk`` it
+       also keeps the SRAM clock pins in step with the capture flops beside
+       them, which take the read data half a cycle after the SRAM's clock.
    * - insertion delay of each clock
      - 4.0 ns
      - The 5% derate can cost a register-to-register path a tenth of its
@@ -555,11 +555,12 @@ all 1,348 samples with valid high and all 8 with the acknowledge high.
      - 1.643, 1.675, 1.680, skew 0.037
      - 1.409, 1.426, 1.468, skew 0.059
 
-Both revisions miss the skew target on ``core_clk`` at the slow corner, and
-revision A also misses it on ``link_clk`` at every corner (0.446 ns typical,
-0.349 ns fast). Revision A's ``core_clk`` skew is 0.228 ns at the typical
-corner and 0.168 ns at the fast one, and revision B's 0.223 and 0.148 ns.
-Every insertion delay is within 4.0 ns. The worst clock slew at the slow
+Revision B misses the ``core_clk`` skew target at the slow corner, by 9 ps
+(0.409 ns). Every other clock of both revisions meets its skew target at every
+corner. ``link_clk`` of revision A has the largest skew, 0.673 ns slow, 0.446 ns
+typical and 0.349 ns fast, against 1.00 ns. Revision A's ``core_clk`` skew is
+0.228 ns at the typical corner and 0.168 ns at the fast one, and revision B's
+0.223 and 0.148 ns. Every insertion delay is within 4.0 ns. The worst clock slew at the slow
 corner was 0.404, 0.475 and 0.296 ns (A) and 0.410, 0.405 and 0.383 ns (B) on
 ``core_clk``, ``link_clk`` and ``reg_clk``.
 

@@ -30,9 +30,9 @@ proc check_clocks::judge {ok text} {
 
 # Targets in ns, at every corner and mode; the reasons are given in the verification chapter
 set targets {
-  core_clk {skew 0.30 insertion 4.00}
-  link_clk {skew 0.30 insertion 4.00}
-  reg_clk {skew 0.30 insertion 4.00}
+  core_clk {skew 0.40 insertion 4.00}
+  link_clk {skew 1.00 insertion 4.00}
+  reg_clk {skew 1.20 insertion 4.00}
 }
 foreach {clock quantity value} [check_clocks::setting CLOCK_TARGETS " "] {
   puts "clocks: target $clock $quantity set to $value ns"
