@@ -229,6 +229,17 @@ corners. Sign-off's are in *Sign-off of revision A*.
    * - placed cells without taps and fill
      - 44,482
 
+Run 8
+-----
+
+Run 8 adds a buffer to every input port that repair left bare (``reg_rst_n``
+had none in run 7) and starts from constraints changed since run 7. It routed
+with no violation and 46,094 placed cells, but the flow's report shows 8 pins
+over the slew limit at the slow corner (worst 0.91 ns) and two crossing bounds
+(``set_max_delay``) missed by up to 0.280 ns (TNS -0.290 ns) at the slow
+corner. Every clock group meets setup and hold at both corners, hold at the fast
+corner by +0.070 ns on ``link_clk``.
+
 What was not checked
 --------------------
 

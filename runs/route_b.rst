@@ -159,6 +159,14 @@ Revision B has 43,971 placed cells without taps and fill: 9,225 registers,
 buffers, inverters and gates, 1,830 other buffers and inverters, 198 antenna
 diodes and the 8 macros.
 
+Run 7
+-----
+
+Run 7 adds the port-buffer step (no port of B needed one) and starts from the
+constraints changed since run 6. It routed with no violation and 43,379 placed
+cells, with 170 gcell edges short of free tracks at global route, no slew miss
+in the flow's report, and positive slack in every group at both corners.
+
 What was not checked
 --------------------
 
