@@ -68,8 +68,8 @@ Final run, on routing run 7
 Run 7 was built from the changed RTL with every flow fix above. Its whole
 sign-off passed lock, design, size, structure, placement, macros, grid,
 routing, antenna, parasitics, corners, slack, clocks, constrained, exceptions,
-power, ir, coverage, bench, mutants, equiv and LVS. The rtl check is open on its
-pending row. DRC had not finished when this record was written. It failed on:
+power, ir, coverage, bench, mutants, equiv, LVS and DRC (no marker). The rtl
+check is open on its pending row. It failed on:
 
 * ``electrical``, ``port_buffers``: ``reg_rst_n`` met a register with no buffer.
   Placement's repair had taken the port's buffer out, and a later repair hung
@@ -88,10 +88,34 @@ run has judged yet: 8 pins over the slew limit at the slow corner (worst 0.91 ns
 on ``rebuffer11730/A``), and 2 crossing bounds missed by up to 0.28 ns at the slow
 corner. A quick sign-off of ``electrical`` on it was started last.
 
+.. list-table:: Figures of the run on routing run 7
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, functional, slow
+     - +0.425 ns
+   * - hold slack, functional, fast
+     - +0.034 ns
+   * - setup slack, shift, slow
+     - +3.317 ns
+   * - hold slack, shift, fast
+     - +0.206 ns
+   * - clock skew, port skew, clock-pin slew (typical)
+     - 0.775 ns, 0.505 ns, 114.9 ps
+   * - static drop
+     - 0.28% (5.1 mV)
+   * - power at the workload
+     - 107.8 mW
+   * - placed cells, utilization
+     - 44,474, 41.2%
+   * - DRC markers, router violations
+     - 0, 0
+
 What was not checked
 --------------------
 
-Run 8 had no whole sign-off, and DRC of run 7 had not finished. Density and
+Run 8 had no whole sign-off. Density and
 metal fill were not checked (``[decks] density`` is off), and the SRAM timing and
 power rest on its typical-only views, so those figures are estimates.
 
