@@ -24,20 +24,21 @@ set_output_delay {*}$outside -min 0.0 [get_ports {reg_rdata reg_ack}]
 
 # Resets
 # Each reset is asserted asynchronously and released through a synchronizer in its own domain, so its
-# real bound is one period of that domain, with no hold check. The input delay, the register port's 40% of
-# the period, only gives the pin a clock.
+# real bound is one period of that domain from the pin, with no hold check. The core and link resets get
+# no outside delay, which would only shorten that bound; the input delay just gives the pin a clock. The
+# register reset is held to the register port's 16 ns like the port's other inputs.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
+set_input_delay {*}$outside -max 0.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set outside [at_mean_arrival link_clk]
-set_input_delay {*}$outside -max [expr {0.4 * $link_period}] [get_ports link_rst_n]
+set_input_delay {*}$outside -max 0.0 [get_ports link_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports link_rst_n]
 set_max_delay $link_period -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 set outside [at_mean_arrival reg_clk]
-set_input_delay {*}$outside -max [expr {0.4 * $reg_period}] [get_ports reg_rst_n]
+set_input_delay {*}$outside -max 16.0 [get_ports reg_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports reg_rst_n]
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -146,27 +146,26 @@ Resets
 ~~~~~~
 
 Each reset pin is asserted asynchronously and released through a synchronizer
-in its own domain (see the specification, Resets). A reset pin gets an input
-delay on its own clock of 40% of the period, only so that every input has a
-clock. Its real constraint is a maximum delay of one period of its domain,
-ignoring clock latency, with the hold side cut by a false path. The removal and
-recovery checks behind the synchronizers are untouched.
+in its own domain (see the specification, Resets). Its real constraint is a
+maximum delay of one period of its domain from the pin, ignoring clock latency,
+with the hold side cut by a false path. ``core_rst_n`` and ``link_rst_n`` get an
+input delay of 0 on their own clock, only so that every input has a clock; a
+larger one would shorten the bound, and at 40% of the core period the route from
+the south edge to the core reset synchronizer missed it by 0.29 ns.
+``reg_rst_n`` is held to the register port's 16 ns, as the sign-off limits
+name every ``reg_*`` port. The removal and recovery checks behind the
+synchronizers are untouched.
 
 Scan ports
 ~~~~~~~~~~
 
-In ``func`` the chains do not shift, and ``scan_in`` and ``scan_out`` are
-quasi-static. Each gets a delay on ``core_clk``, so that it has a clock whatever
-chain it serves, and a maximum delay of one shift period (40 ns) in place of
-that clock's check, with no hold check.
-
-In ``shift`` each scan port is timed against the clock of the chain that it
-serves, found from the register that it feeds or that drives it, with 16 ns
-(40% of the period) each way and a hold check. The sign-off configuration holds
-these budgets for ``shift``. A chain that mixes clocks stops the read. Before
-the chains are stitched a scan port drives nothing or is tied low, and is timed
-against ``core_clk``; the bounds on the scan ports in ``func`` then match no path,
-so run the early sign-off on a stitched netlist.
+Each scan port is timed against the clock of the chain that it serves, found
+from the register that it feeds or that drives it, with 40% of that clock's
+period each way and a hold check: 16 ns in ``shift``, and 5.33, 13.33 or 16 ns
+in ``func``, where the last flop of a chain still drives its scan output. The
+sign-off configuration holds these budgets in both modes. A chain that mixes
+clocks stops the read. Before the chains are stitched a scan port drives nothing
+or is tied low, and is timed against ``core_clk``.
 
 Crossings
 ---------
@@ -204,16 +203,17 @@ bound.
      - an entry is read only after the synchronized write pointer shows it
    * - synchronizers
      - any
-     - D of every other ``*meta_q*`` on a clock, reset synchronizers aside
+     - D of every other ``*meta_q*`` on a clock, from the other clocks, reset
+       synchronizers aside
      - one period of that clock
      - two-flop synchronizers of lock and status bits, enables, reset states and
        the register handshake
-   * - reset flags
+   * - reset of the other domain
      - ``u_core_reset_sync.*``, ``u_link_reset_sync.*``
      - the other of ``link_clk`` and ``core_clk``
      - one period of the receiving clock
-     - each reset synchronizer clears the other domain's reset flag at once;
-       that domain synchronizes the release
+     - each reset synchronizer resets the other domain's side of the FIFOs at
+       once, and that domain releases it in its own clock
    * - register port fields
      - ``u_reg_port.*`` on ``reg_clk``
      - ``core_clk``
