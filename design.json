@@ -33,7 +33,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 14,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=2",

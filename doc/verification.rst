@@ -201,6 +201,13 @@ specification (I) or a design review finding.
      - Link reset of 30 link cycles from the end of line 5 into line 6
      - Line 5 abandoned, line 6 missed, the links relock before line 7
      - S Resets
+   * -
+     - Link resets released half a link cycle after the edge five and six
+       words before an SOF line, all links at bit offset 0
+     - The aligners count framing words from the third link edge after the
+       release, so no link takes the first line and every link takes the
+       second; a word sampled during the reset never counts
+     - S Resets, Word aligner
    * - ``resets``
      - Core reset (200 ns) while line 0 leaves and line 1 fills, with a write
        to ``OFFSET3`` in flight
@@ -221,6 +228,13 @@ specification (I) or a design review finding.
      - Each access is carried out or not, never corrupted; the next access is
        taken and right
      - I Register port; L5
+   * -
+     - A read raised during a core reset, the reset released at three phases
+       a core period apart, once with ``test_mode`` high and once low
+     - The acknowledge comes 0 or 1 register cycles later in functional
+       mode, 2 in total over the three phases (the synchronizer's two core
+       edges are two thirds of a register cycle)
+     - S Resets, Scan and test
    * - ``resetsweep``
      - Link resets in four lines at link cycles 300 to 303 of a line, then core
        resets in four lines at link cycles 604 to 607, each at 0.1, 0.35, 0.6
@@ -302,6 +316,13 @@ below, or refuses the case as open and no run uses it.
 - The trailing links of the ``enable`` run trail by 16 words, not 12, so that
   each locks at least five link cycles after the release whatever the
   pipeline depth of the aligner.
+- A link that became active two link cycles before the first word of any
+  member of a line is in that line's release set. Its active flag and the
+  first words cross into the core domain through synchronizers of the same
+  depth, so the flag is seen first.
+- A reset is left on the second edge of the domain's clock after its release
+  (none in ``test_mode``), and the aligner counts framing words from the word
+  sampled on the next edge.
 
 Results
 -------
@@ -390,11 +411,62 @@ are left out (``+verilator+noassert``). ``tests/reset/run.sh`` fails all nine
 cases for the same reason: the FIFO assertions fail at 6.7 and 19.4 ns, inside
 the power-up reset, while every case still ends with ``BENCH PASS``.
 
+Surviving mutants
+-----------------
+
+The mutant draw of ``signoff run signoff/roa_a.toml --only mutants --out
+build/mut/run1`` left six survivors. Two are caught by the cases added since,
+and four are left, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Outcome
+   * - ``u_core_reset_sync``, ``test_mode`` select inverted
+     - Caught by the ``resets`` run's bypass sweep: the acknowledge comes
+       earlier in functional mode than in test mode.
+   * - ``g_link[15].u_aligner.current_q`` never reset
+     - Caught by the ``linkreset`` run: the word sampled on the synchronizer's
+       last edge counts, link 15 locks one word early and sends the first line
+       alone.
+   * - ``g_link[10].u_aligner.state_q`` never reset
+     - Not observable. The lock flag is reset, and an unlocked aligner loads
+       the idle state on every edge, so the state is idle after the first link
+       edge of a reset. The clocks run during reset, and every reset lasts at
+       least six link cycles.
+   * - ``g_link[11].u_fifo.u_enable_sync.meta_q`` never reset
+     - Moves the enable's arrival at the write side one link cycle earlier
+       after a reset of that side. After a link reset the aligner needs four
+       more link cycles to lock, so nothing changes. After a core reset the
+       write side can take a start marker one link cycle sooner, but that
+       cycle sits behind the asynchronous crossing of the core reset into the
+       link domain, which the specification leaves open. The model refuses
+       start markers this close to a core reset.
+   * - ``g_link[14].u_fifo`` read lap turning one address early
+     - The read pointer shows the wrong lap only while it rests on the last
+       address (13). A run reaches it only when the reader waits there, empty,
+       which needs the writes to stop on an odd count. Every line carries
+       1,024 words, a lock loss stops on a tag position (an even count), and
+       the overflows of the ``skew`` run stop on addresses 2 and 8. No run
+       steers an overflow's stopping count, which depends on the phase of the
+       pointer crossings, so this mutant stays open.
+   * - ``u_reg_port`` loads the held address on every edge
+     - Not observable with the bench's clocks. The core domain carries out an
+       access at most three core cycles after the request is taken, which is
+       one register cycle, and the requester holds the address until the
+       acknowledge. Only a register reset between the request's two
+       synchronizer edges, with a register clock faster than three core
+       periods, lets the held address change before the access. The bench
+       keeps the three clocks in a fixed ratio.
+
 What is not checked
 -------------------
 
-The counters are not run up to their wrap from 0xFFFFFFFF. ``test_mode`` and
-``scan_en`` stay at 0. The bench runs the RTL's own ``DESKEW_DEPTH``, since it
+The counters are not run up to their wrap from 0xFFFFFFFF. ``scan_en`` stays
+at 0, and ``test_mode`` is raised only for the reset bypass sweep, with no
+traffic. The bench runs the RTL's own ``DESKEW_DEPTH``, since it
 overrides no parameter. The clocks keep a fixed ratio, with phase steps of the
 link clock but no frequency offset. The exact length of a register access is
 not checked, since the interface specification leaves it open.
