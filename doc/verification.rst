@@ -388,17 +388,14 @@ and run on one thread with ``+period_ns=13.333``.
      - pass; 7 sent, reads and writes race on offsets 5 and 6 of the tag
        error, 6 and 7 of its count
 
-The twelve runs take about 14 s together (sign-off's ``rtl_simulation_s``
-13.7). The sign-off run of the bench, the coverage and the mutant checks
-(``signoff run signoff/roa_a.toml --only design,bench,coverage,mutants``)
-passed: ``bench_line_cycles`` 1,024, lines 99.6% and branches 99.2% covered,
-and 26 of 30 mutants caught over all modules and 18 of 20 in control logic.
-The uncovered lines are one start branch of the raster reader and the
-``test_mode`` select of the reset synchronizer. The surviving mutants are
-first stages of synchronizers and an aligner register without reset, the
-reset synchronizer's ``test_mode`` select, a lap compare of one FIFO's read
-address, the core-reset wait of one write side and the register port's load
-of the held address.
+The twelve runs take about 15 s together (sign-off's ``rtl_simulation_s``
+14.8 in ``build/mut/bench``). The sign-off bench run passed with
+``bench_line_cycles`` 1,024. Coverage (``build/mut/cov``) is 99.6% of lines
+and 99.6% of branches. The one uncovered branch is the raster reader's start
+while it holds no credit, which needs ``m_axis_tready`` to fall within the
+last six beats of a line while the other half is full. The mutant run
+``build/mut/run2`` caught 28 of 30 mutants over all modules and 18 of 20 in
+control logic. Its survivors are discussed under Surviving mutants.
 
 ``tests/latency/run.sh`` prints ``FIGURE line_latency 5`` for every line,
 against the limit of 6.
