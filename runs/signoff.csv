@@ -1,15 +1,15 @@
 name,figure,value
 roa_a,bench_line_cycles,1024
-roa_a,cell_area_um2,513157
+roa_a,cell_area_um2,509984
 roa_a,core_area_um2,6.91989e+06
 roa_a,die_area_um2,7.03114e+06
-roa_a,excepted_endpoints,15724
+roa_a,excepted_endpoints,15748
 roa_a,exceptions,34
-roa_a,hold_slack_ns,0.033591
+roa_a,hold_slack_ns,0.005708
 roa_a,max_delays_ns,91.666
 roa_a,period_ns,13.333
-roa_a,power_mw,107.786
-roa_a,setup_slack_ns,0.424514
+roa_a,power_mw,107.618
+roa_a,setup_slack_ns,0.683999
 roa_a,synth_cells,26897
-roa_a,timed_endpoints,47968
-roa_a,wire_length_um,2.84637e+06
+roa_a,timed_endpoints,47981
+roa_a,wire_length_um,2.96063e+06

@@ -112,6 +112,67 @@ corner. A quick sign-off of ``electrical`` on it was started last.
    * - DRC markers, router violations
      - 0, 0
 
+Run on routing run 9
+--------------------
+
+Run 9 is the build of both revisions from one netlist after the core and link
+reset pins lost their outside delay (the cause of run 8's two crossing-bound
+misses, 0.29 ns, on the route from the south edge to the core reset
+synchronizer). Its whole sign-off, ``signoff run signoff/roa_a.toml -j 8
+--record``, took 37 minutes and ended::
+
+    SIGNOFF FAIL roa_a (not signed off): 26 passed; failed: sdc; open: rtl, electrical
+
+Every layout, timing and function check passed, crossings included, except
+three. ``sdc`` failed only on two pending rows that no longer had a failure (the
+scan ports' functional budgets now stand in the configuration); the rows were
+removed. ``electrical`` is open on slew::
+
+    fail slew/func/ss_100C_1v60: 64 pins over; worst _22199_/A2 1.963 ns (at most 0.75)
+    fail slew/func/tt_025C_1v80: 30 pins over; worst rebuffer555/A 1.337 ns (at most 0.75)
+    fail slew/func/ff_n40C_1v95: 5 pins over; worst rebuffer555/A 0.9615 ns (at most 0.75)
+
+Each miss sits on a long net with one buffer driving a few loads, such as
+``load_slew22606`` driving ``_22199_/A2``. The flow's own extraction saw only
+three of them, since sign-off extracts with the kit's heavier rules; a repair
+stage on the routed database with sign-off's parasitics is the next step.
+``rtl`` is open on 70 of 8,861 registers, all in the raster reader's output store
+and data (``u_reader.store_q``, ``u_reader.out_data_q``), whose next states the
+register comparison could not follow, while ``equiv`` passes and the
+equivalence tool proves the synthesized netlist equal to the RTL. The cause is
+not found yet.
+
+.. list-table:: Figures of the run on routing run 9
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, functional, slow / typical / fast
+     - +0.684 / +3.657 / +4.472 ns
+   * - hold slack, functional, slow / typical / fast
+     - +0.128 / +0.041 / +0.006 ns
+   * - setup slack, shift, slow
+     - +3.221 ns
+   * - hold slack, shift, fast
+     - +0.209 ns
+   * - clock skew, port skew, clock-pin slew (typical)
+     - 0.345 ns, 0.226 ns, 124.7 ps
+   * - static drop
+     - 0.29% (5.14 mV)
+   * - power at the workload
+     - 107.6 mW, 73.3 mW of it in the SRAMs
+   * - placed cells, utilization
+     - 43,864, 41.1%
+   * - DRC markers, router violations, antenna violations
+     - 0, 0, 0
+   * - LVS
+     - pass
+
+The own checks on the same layout passed: scan shift through all eleven chains
+(11 passed), the clock trees (core_clk skew 0.397 ns slow, 0.249 typical, 0.184
+fast, against 0.40 ns; link_clk 0.296 ns; reg_clk 0.103 ns; insertion at most
+3.385 ns against 4.0 ns), and revision B's pins against A's.
+
 What was not checked
 --------------------
 
