@@ -206,7 +206,7 @@ met2 (south and north) and met3 (west and east). Met5 carries no signal.
      - x = 1,831.49 and 1,841.61 um, between the array and the reader
    * - ``scan_in[i]``, ``scan_out[i]``
      - south, met2
-     - ten pairs 2.76 um apart, spread evenly from x = 219 to 2,568 um
+     - eleven pairs 2.76 um apart, spread evenly from x = 219 to 2,568 um
 
 Power grid
 ----------
@@ -323,13 +323,13 @@ input is looped onto its own flop's output until the chains are stitched.
 
 After a first placement without timing, the flops of each clock domain are
 ordered along a Hilbert curve over the die and cut into chains of equal length.
-The ten ports are shared out by domain size, each further chain going to the
+The eleven ports are shared out by domain size, each further chain going to the
 domain with the longest chains. A chain that would end on a synchronizer's first
 stage (``meta_q``) ends on the flop before it instead. Chains are given the port
 pairs in the order of their mean x position, and each ``scan_out`` is driven from
 its last flop through a buffer in place of the tie from synthesis.
 
-.. list-table:: Chains of the first placement run
+.. list-table:: Chains at a depth of 14
    :header-rows: 1
 
    * - Domain
@@ -337,22 +337,21 @@ its last flop through a buffer in place of the tie from synthesis.
      - Chains
      - Longest chain
    * - ``link_clk``
-     - 6,228
+     - 5,652
      - 6
-     - 1,038
+     - 942
    * - ``core_clk``
      - 3,508
-     - 3
-     - 1,170
+     - 4
+     - 877
    * - ``reg_clk``
      - 63
      - 1
      - 63
 
-No sharing of ten chains keeps every chain under 1,100 flops with these domain
-sizes, so the stitch aims at 1,100 and stops the flow above 1,210. The stitched
-netlist is written out without taps. Revision B starts from it, and it is the
-netlist that the equivalence check proves.
+The stitch and the floorplan check stop the flow when a chain holds more than
+1,100 flops. The stitched netlist is written out without taps. Revision B starts
+from it, and it is the netlist that the equivalence check proves.
 
 Running the flow
 ----------------
@@ -453,7 +452,7 @@ it to the floorplan and scan targets. It fails when:
        one route tile from its setting
    * - chains
      - a flop without scan, a chain that breaks, forks, spans clock domains,
-       holds over 1,210 flops or ends on ``meta_q``, or a scan flop in no chain
+       holds over 1,100 flops or ends on ``meta_q``, or a scan flop in no chain
    * - layers
      - a signal pin or wire above met4, the flow routing above met4, or supply
        wires on layers other than met1, met4 and met5

@@ -1,0 +1,112 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table gives
+the stage each run reached and its main figures. Setup figures are the worst
+``core_clk`` setup slack at the slow corner, hold the worst hold slack at the
+fast corner over all clocks, both from the flow's own timing unless the row says
+sign-off. Overflow is global-route overflow in tracks against the reserved
+capacity. Cells are placed cells without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - first synthesis, depths 8 to 24
+     - ``synth_first.rst``
+     - synthesis, and placement and tree of depths 10 to 18
+     - +0.12 to +0.36 (estimate)
+     - 0
+     -
+     -
+     -
+     - 26,876 synthesized at depth 14, 335,229 um2
+   * - placement of A, depth 16
+     - ``place_a.rst``
+     - global placement
+     - +1.142
+     - 0
+     -
+     -
+     -
+     - 38,433
+   * - routing of A, runs 1 to 4
+     - ``route_a.rst``
+     - detailed route (runs 3 and 4)
+     -
+     -
+     - +0.120 (run 4)
+     - 14,745 to 7,031
+     - 0 router violations
+     -
+   * - sign-off of A on run 4
+     - ``signoff_a.rst``
+     - whole sign-off, FAIL
+     - +0.811 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - 7,031
+     - 0
+     - 38,767
+   * - routing of A, runs 5 to 8
+     - ``route_a.rst``
+     - GDS
+     - +0.380 (run 7)
+     - 0
+     - +0.090 (run 7)
+     - 3,027 (run 7)
+     - 0 router violations
+     - 44,482 (run 7), 46,094 (run 8)
+   * - sign-off of A on run 7
+     - ``signoff_a.rst``
+     - whole sign-off, FAIL
+     - +0.425 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 3,027
+     - 0
+     - 44,482
+   * - routing of B, runs 1 to 7
+     - ``route_b.rst``
+     - GDS
+     - +0.750 (run 7)
+     - 0
+     - +0.090 (run 6)
+     - 8,267 (run 7)
+     - 0 router violations
+     - 43,379 (run 7)
+   * - sign-off of B on run 5
+     - ``signoff_b.rst``
+     - whole sign-off, stopped before its last checks
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - sign-off of A on run 9 (both revisions built from one netlist, B run 8)
+     - ``signoff_a.rst``
+     - whole sign-off, FAIL on stale pending rows; open: slew, register comparison
+     - +0.684 (sign-off)
+     - 0
+     - +0.006 (sign-off)
+     -
+     - 0
+     - 43,864, 509,984 um2
+   * - sign-off of B on run 8
+     - ``signoff_b.rst``
+     - whole sign-off
+     - see the record
+     -
+     -
+     -
+     -
+     -

@@ -8,32 +8,57 @@ per channel, and turns the 16 interleaved column streams into raster lines on a
 75 MHz with eight 512x32 SRAMs, as one flat block in two outline revisions (A
 and B) made from one netlist.
 
-<img src="runs/place_a.png" width="320" alt="Revision A after global placement">
+<img src="runs/route_a.png" width="320" alt="Revision A after detailed routing">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the floorplan and constraints in
 [doc/floorplan.rst](doc/floorplan.rst) and [doc/constraints.rst](doc/constraints.rst).
 The review findings and the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst), and the test plan in
-[doc/verification.rst](doc/verification.rst).
+[doc/verification.rst](doc/verification.rst). The run records are in
+[runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**. Revision A is globally placed on its L-shaped
-floorplan, revision B is floorplanned, and both go on to routing and the whole
-sign-off next. Open items are listed in `signoff/pending`.
+The design is **not signed off**. Both revisions are built from one netlist to
+GDS and have had a whole sign-off. Revision A's last one (routing run 9,
+runs/signoff_a.rst) passed 26 checks, among them bench, gatesim, coverage,
+mutants, equiv, crossings, slack in both modes at every corner, clocks, grid, ir,
+routing, antenna, DRC and LVS. Open items, each with its figure, are in
+`signoff/pending`: slew on 64 long nets at the slow corner (worst 1.963 ns
+against 0.75 ns), and the register comparison of the reader's output store
+(70 of 8,861 registers), which equivalence proves but the comparison does not
+follow. The RTL is frozen (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz (13.333 ns) | placed WNS +0.81 ns, TNS 0 at ss 100 C | placement of A, runs/place_a.rst |
-| Link and register clocks | 30 MHz, 25 MHz | placed WNS +19.14 ns and +20.04 ns | placement of A |
+| Core clock, setup | 75 MHz (13.333 ns), ss 1.60 V 100 C | WNS +0.684 ns (func), +3.221 ns (shift), TNS 0 | sign-off of A, routing run 9 |
+| Hold | 50 ps uncertainty, ff corner too | worst +0.006 ns (func, ff), +0.209 ns (shift, ff) | sign-off of A, routing run 9 |
+| Link and register clocks | 30 MHz, 25 MHz | setup met with over 14 ns to spare | sign-off of A, routing run 9 |
+| Slew, capacitance, fanout | kit and 0.75 ns design limit | 64 pins over at the slow corner, open | sign-off of A, routing run 9 |
+| Static IR drop | 3% per rail, 5 mW per SRAM counted | 0.29% (5.14 mV), fed at the met5 straps | sign-off of A, routing run 9 |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | sign-off of A, routing run 9 |
 | Line throughput | 1,024 core cycles a line | 1,024 (`FIGURE line_cycles`) | testbench, workload run |
 | Line latency | at most 6 core cycles | 5 (`FIGURE line_latency`) | tests/latency |
-| Planned size | about 38,000 placed cells | 36,756 placed at global placement (38,050 after the clock tree in the sizing run) | runs/synth_first.rst |
+| Planned size | about 38,000 placed cells (estimate) | 43,864 placed (A), about 5,000 of them hold buffers; 26,897 synthesized | sign-off of A, routing run 9; runs/synth_first.rst |
 | Starting utilization | 44% (A), 48% (B) | 44.0%, 48.0% | floorplan check |
-| Outline | L-shaped, 1.1:1, notch 35% x 40% | die 2,787 x 2,535 um (A), 2,787 x 2,258 um (B) | doc/floorplan.rst |
-| Skew tolerance | `DESKEW_DEPTH - 4` words | 10 words at depth 14, no error; 11 words overflow and recover | testbench, skew run |
-| Sign-off | SIGNOFF PASS on both revisions | lock, design, bench pass; early run passes on placed A | build/signoff |
+| Outline | L-shaped, 1.1:1, notch 35% x 40% | die 2,787.6 x 2,535.0 um (A), 2,787.6 x 2,257.6 um (B, strip 277.4 um) | doc/floorplan.rst |
+| Skew tolerance | `DESKEW_DEPTH - 4` words | 10 words at depth 14 with no error; 11 words overflow and recover | testbench, skew run |
+| Clock trees (own check) | skew within 3% of the period | core 0.397 ns, link 0.296 ns, reg 0.103 ns at the slow corner | check-clocks-a, routing run 9 |
+| Scan | chains in one domain, at most 1,100 flops | 11 chains (6 x 942, 4 x 877, 1 x 63), all shift | scan-sim-a, routing run 9 |
+| Sign-off | SIGNOFF PASS on both revisions | FAIL on A (open rows above); B in runs/signoff_b.rst | build/signoff |
+
+The planned size of about 38,000 placed cells was an estimate; with
+`DESKEW_DEPTH` at 14 the routed block holds 43,864 (A) and 43,379 (B), because
+hold repair at the fast corner adds about 5,000 buffers. That figure replaces
+the estimate in the documents.
+
+## RTL freeze
+
+The RTL is frozen at the commit that adds this section. From here an RTL change
+needs a reason from a report, a review or a failing test. Coverage (99.6% of
+lines and branches) and mutants (28 of 30, and 18 of 20 in control logic) run in
+CI with the testbench.
 
 ## Tools
 
@@ -47,9 +72,8 @@ sky130A PDK with its SRAM macros. `tools/require.sh` checks that they are there.
 
 The test command is `make ci` (`.ci/run` calls it). It runs, and counts:
 
-- `make bench`: the testbench on the RTL for both revisions, through the sign-off
-  command (`--only lock,design,bench`),
-- `make mutants`: mutants of the RTL against the testbench,
+- `make function`: the testbench on the RTL for both revisions, with coverage
+  and mutants for revision A, through the sign-off command,
 - `make unit-fifo`, `make latency`, `make resets`: the FIFO unit runs at depths 8,
   20 and 24, the line latency measured from the last bank write, and the reset
   cases from random start states,
@@ -58,6 +82,11 @@ The test command is `make ci` (`.ci/run` calls it). It runs, and counts:
 - `make equivalence`: the stitched netlist proved equal to the RTL,
 - `make check`: the floorplan and scan targets held on the placed design,
 - `make early`: the early sign-off on the placed design of revision A.
+
+`make signoff` builds both revisions to GDS (`make layout`), runs the whole
+sign-off of each in turn, then the own checks of the layouts: scan shift through
+every chain, the four-state simulation, the clock trees, the latency, and
+revision B's pins against A's. It runs outside CI and takes about two hours.
 
 `build/` holds every result. Make it a link to a cache folder if you want results
 to outlive the checkout. Each stage saves its database, and make rebuilds only
