@@ -55,7 +55,7 @@ the estimate in the documents.
 
 ## RTL freeze
 
-The RTL is frozen at commit e271173, which adds this section. From here an RTL change
+The RTL is frozen as of commit 085a821, its last change; the freeze is declared in commit e271173. From here an RTL change
 needs a reason from a report, a review or a failing test. Coverage (99.6% of
 lines and branches) and mutants (28 of 30, and 18 of 20 in control logic) run in
 CI with the testbench.
