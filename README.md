@@ -42,7 +42,7 @@ follow. The RTL is frozen (see below).
 | Line latency | at most 6 core cycles | 5 (`FIGURE line_latency`) | tests/latency |
 | Planned size | about 38,000 placed cells (estimate) | 43,864 placed (A), about 5,000 of them hold buffers; 26,897 synthesized | sign-off of A, routing run 9; runs/synth_first.rst |
 | Starting utilization | 44% (A), 48% (B) | 44.0%, 48.0% | floorplan check |
-| Outline | L-shaped, 1.1:1, notch 35% x 40% | die 2,787.6 x 2,535.0 um (A), 2,787.6 x 2,257.6 um (B, strip 277.4 um) | doc/floorplan.rst |
+| Outline | L-shaped, 1.1:1, notch 35% x 40% | die 2,782.5 x 2,526.9 um (A), 2,782.5 x 2,249.4 um (B, strip 277.4 um), notch from (1,808.7, 1,515.0) um | doc/floorplan.rst |
 | Skew tolerance | `DESKEW_DEPTH - 4` words | 10 words at depth 14 with no error; 11 words overflow and recover | testbench, skew run |
 | Clock trees (own check) | skew within 3% of the period | core 0.397 ns, link 0.296 ns, reg 0.103 ns at the slow corner | check-clocks-a, routing run 9 |
 | Scan | chains in one domain, at most 1,100 flops | 11 chains (6 x 942, 4 x 877, 1 x 63), all shift | scan-sim-a, routing run 9 |
