@@ -103,10 +103,10 @@ capacity. Cells are placed cells without taps and fill.
      - 43,864, 509,984 um2
    * - sign-off of B on run 8
      - ``signoff_b.rst``
-     - whole sign-off
-     - see the record
+     - whole sign-off, FAIL: antenna (1 net), DRC (4 markers); open: register comparison
+     - +0.363 (sign-off)
+     - 0
+     - +0.033 (sign-off)
      -
-     -
-     -
-     -
-     -
+     - 4
+     - 44,131

@@ -28,7 +28,10 @@ routing, antenna, DRC and LVS. Open items, each with its figure, are in
 `signoff/pending`: slew on 64 long nets at the slow corner (worst 1.963 ns
 against 0.75 ns), and the register comparison of the reader's output store
 (70 of 8,861 registers), which equivalence proves but the comparison does not
-follow. The RTL is frozen (see below).
+follow. Revision B's (routing run 8, runs/signoff_b.rst) also passed 26 checks,
+slew among them, and failed on one antenna net at an SRAM clock pin (ratio 812
+against 400) and four DRC markers of rule ct.1_b, whose cause is not found yet.
+The RTL is frozen (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,7 +49,7 @@ follow. The RTL is frozen (see below).
 | Skew tolerance | `DESKEW_DEPTH - 4` words | 10 words at depth 14 with no error; 11 words overflow and recover | testbench, skew run |
 | Clock trees (own check) | skew within 3% of the period | core 0.397 ns, link 0.296 ns, reg 0.103 ns at the slow corner | check-clocks-a, routing run 9 |
 | Scan | chains in one domain, at most 1,100 flops | 11 chains (6 x 942, 4 x 877, 1 x 63), all shift | scan-sim-a, routing run 9 |
-| Sign-off | SIGNOFF PASS on both revisions | FAIL on A (open rows above); B in runs/signoff_b.rst | build/signoff |
+| Sign-off | SIGNOFF PASS on both revisions | A: FAIL, open on slew and the register comparison; B: FAIL on 1 antenna net and 4 DRC markers, open on the register comparison | runs/signoff_a.rst, runs/signoff_b.rst |
 
 The planned size of about 38,000 placed cells was an estimate; with
 `DESKEW_DEPTH` at 14 the routed block holds 43,864 (A) and 43,379 (B), because
