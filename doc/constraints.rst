@@ -229,6 +229,179 @@ The bounds on the synchronizers end at their D pins, so the reset pins of the
 same registers keep their recovery and removal checks. In ``shift`` the same
 bounds stand with the 40 ns periods.
 
+Exceptions
+----------
+
+The constraints hold 30 path exceptions, 26 of them in ``func`` and 30 in
+``shift``, and two case analysis settings in each mode. There are no multicycle
+paths, minimum delays, clock groups or disabled arcs. The table lists each
+exception with the endpoints that it covers on the routed layout of revision A,
+routing run 9, which had the last whole sign-off (see the run record *Sign-off
+of revision A*).
+
+An endpoint counts for an exception when a timed path that the exception's
+``-from``, ``-through`` and ``-to`` objects select ends there. The delay bounds
+are applied before the count, because a bound also times paths that would
+otherwise have no clock. A bound and the false path that cuts its hold check
+cover the same endpoints, so they share a row. A case analysis setting removes
+every path from the held port, and its row counts the endpoints that the port
+reaches.
+
+.. list-table:: Exceptions and the endpoints they cover (revision A, routing run 9)
+   :header-rows: 1
+   :widths: 20 20 7 7 46
+
+   * - Exception
+     - Covers
+     - ``func``
+     - ``shift``
+     - Why the count is right
+   * - FIFO write pointer, 5 ns bound and hold cut (``roa_common.sdc``)
+     - ``*u_fifo.wr_gray_q*`` to D of ``*u_wr_gray_sync.meta_q*``
+     - 80
+     - 80
+     - 16 links x 5 pointer bits. The pointer counts over 2 x 14 = 28 states,
+       which take 5 bits.
+   * - FIFO read pointer, 5 ns bound and hold cut
+     - ``*u_fifo.rd_gray_q*`` to D of ``*u_rd_gray_sync.meta_q*``
+     - 80
+     - 80
+     - 16 links x 5 pointer bits.
+   * - FIFO storage, one core period and hold cut
+     - ``*u_fifo.entry_q*`` to ``core_clk``
+     - 360
+     - 360
+     - The 4,032 entry bits (16 links x 14 entries x 18 bits) reach the core
+       domain only through each link's read multiplexer. Its 16 data bits feed
+       the CDS sample register (16 x 16 = 256) and the tag check (16). Its two
+       type bits feed 88 registers of the line sequencer: the release set (16),
+       the pops (16), the link sets of the two halves (32), their states (4)
+       and SOF flags (2), the line position (10) and eight line flags.
+   * - Synchronizers into ``core_clk``, one period and hold cut
+     - ``link_clk`` and ``reg_clk`` to D of the other first stages on
+       ``core_clk``
+     - 65
+     - 66
+     - 16 links x 4 synchronizers (active, lock, flush request and flush cause)
+       and the register request. In ``shift`` the reset bypass connects
+       ``link_rst_n``, which is timed on ``link_clk``, to the first stage of
+       ``u_link_reset_seen_sync``, which adds one.
+   * - Synchronizers into ``link_clk``
+     - ``core_clk`` and ``reg_clk`` to D of the first stages on ``link_clk``
+     - 32
+     - 32
+     - 16 links x 2 synchronizers (link enable and flush acknowledge).
+   * - Synchronizers into ``reg_clk``
+     - ``core_clk`` and ``link_clk`` to D of the first stages on ``reg_clk``
+     - 1
+     - 1
+     - The register acknowledge.
+   * - Core reset into the link domain
+     - ``u_core_reset_sync.*`` to ``link_clk``
+     - 2
+     - 0
+     - The reset pins of the two flops of ``u_core_running_sync``. In ``shift``
+       the bypass feeds them from ``core_rst_n`` directly, so no path starts at
+       the synchronizer.
+   * - Link reset into the core domain
+     - ``u_link_reset_sync.*`` to ``core_clk``
+     - 2
+     - 0
+     - The reset pins of the two flops of ``u_link_running_sync``, as above.
+   * - Register port fields
+     - ``u_reg_port.*`` on ``reg_clk`` to ``core_clk``
+     - 513
+     - 513
+     - The held address, data and write enable decide the 480 writable or
+       clearable bits of the register file (16 offsets x 16, 16 link enables,
+       three error words x 16, five counters x 32), the 32-bit read data
+       register and the first stage of the request synchronizer, which the
+       synchronizer row covers as well.
+   * - Register read data
+     - ``u_reg_port.*`` on ``core_clk`` to ``reg_clk``
+     - 33
+     - 33
+     - The 32 bits of ``reg_rdata_q`` and the first stage of the acknowledge
+       synchronizer, also covered above.
+   * - ``core_rst_n``, one core period and hold cut (``roa_ports.sdc``)
+     - from the pin
+     - 4
+     - 2,800
+     - In ``func`` the pin reaches the two flops of ``u_core_reset_sync`` and the
+       test inputs of two bypass multiplexers, where the held ``test_mode`` ends
+       the path. In ``shift`` the bypass connects it to every asynchronous reset
+       and set pin of the core domain (1,872: CDS 16 x 70, register file 513,
+       sequencer 104, reader 65, banks 40, crossbar 21, register port 3,
+       synchronizers 6) and to both sides of the 16 FIFOs (16 x 58 = 928),
+       because the reset of either domain resets both sides.
+   * - ``link_rst_n``, one link period and hold cut
+     - from the pin
+     - 4
+     - 2,085
+     - In ``func`` the two flops of ``u_link_reset_sync`` and two bypass
+       multiplexer inputs. In ``shift`` the 16 aligners (16 x 72 = 1,152), both
+       sides of the FIFOs (928), the four flops of ``u_link_reset_sync`` and
+       ``u_link_running_sync``, and the D pin of the first stage of
+       ``u_link_reset_seen_sync``.
+   * - ``reg_rst_n``, one register period and hold cut
+     - from the pin
+     - 3
+     - 6
+     - In ``func`` the two flops of ``u_reg_reset_sync`` and one bypass
+       multiplexer input. In ``shift`` those two flops, the request and
+       acknowledge flops, and the two flops of the acknowledge synchronizer.
+   * - Functional inputs, one shift period and hold cut (``roa_shift.sdc``)
+     - from ``link_data``, ``m_axis_tready`` and the register port inputs
+     -
+     - 539
+     - 256 aligner input flops (one per link bit), 81 reader pins behind
+       ``m_axis_tready`` (64 data enables and 17 control flops), 52 register
+       port pins (the data and enable pins of the 8 address, 16 write data and
+       1 write enable flops, and the request and acknowledge flops), and 150
+       antenna diodes on the input nets, which the timer lists as endpoints.
+   * - Functional outputs, one shift period and hold cut
+     - to the AXI4-Stream and register port outputs
+     -
+     - 100
+     - The output ports themselves: 64 + 3 AXI4-Stream and 32 + 1 register
+       port.
+   * - ``test_mode`` held at 0 (``func``) or 1 (``shift``)
+     - every path from ``test_mode``
+     - 3,991
+     - 3,991
+     - 3,956 asynchronous reset and set pins behind the bypass multiplexers,
+       the 16 SRAM chip selects, the D pin of the first stage of
+       ``u_link_reset_seen_sync``, and 18 antenna diodes and antenna load
+       buffers on the net.
+   * - ``scan_en`` held at 0 (``func``) or 1 (``shift``)
+     - every path from ``scan_en``
+     - 9,451
+     - 9,451
+     - The scan enables of the 9,225 scan flops and of the 224 FIFO entry clock
+       gates (16 x 14), and 2 antenna diodes.
+
+Sign-off counts an endpoint once for each path exception that covers it, in
+each mode, and leaves case analysis out. Each path row stands for two
+exceptions, so the rows give 2 x 1,179 = 2,358 such counts in ``func`` and
+2 x 6,695 = 13,390 in ``shift``, the 15,748 that sign-off reports, against
+23,926 and 24,055 timed endpoints (47,981). Counted once, 1,177 endpoints carry
+an exception in ``func``, 4.9% of those timed. In ``shift`` 5,764 do (24%), most
+of them the reset and set pins that the bypass puts on the reset ports.
+
+Revision B (routing run 8) gives the same counts, except where antenna diodes
+differ: its functional inputs reach 466 endpoints (77 diodes), and the held
+ports 3,982 and 9,449. Sign-off reports 15,602 for it.
+
+``scripts/count_exceptions.tcl`` makes these counts in the router's timer, one
+mode at a time. Set ``EXCEPTIONS_DESIGN`` to the routed database (or a DEF, with
+``EXCEPTIONS_LEFS``), ``EXCEPTIONS_LIBS`` to the slow corner's cell Liberty and
+the SRAM view, ``EXCEPTIONS_SDC`` to the mode's constraints and
+``EXCEPTIONS_REPORT`` to the table that it writes. ``EXCEPTIONS_SPEF`` reads
+parasitics, which do not change the counts, and ``EXCEPTIONS_DETAIL=1`` groups
+each count by register. The script stops on an exception argument that it does
+not know, so that a new kind of exception cannot go uncounted. The counts above
+took 4 s a mode.
+
 Checks
 ------
 
