@@ -1,10 +1,26 @@
 # Flow checks that stop a stage
 
+proc drop_spare_clocks {lines} {
+  # Take the spare flops out of the unclocked pins: their clocks are tied low until a metal change uses them
+  set spares [lsearch -all -inline -regexp $lines {^\s*spare_\S+_flop_\d+/CLK$}]
+  set kept {}
+  foreach line $lines {
+    if {$line in $spares} {
+      continue
+    }
+    if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == [llength $spares]} {
+      continue
+    }
+    lappend kept $line
+  }
+  return $kept
+}
+
 proc check_constraints {report} {
   # Fail on any gap that check_setup finds: unconstrained endpoints, missing delays, unclocked registers, loops.
   check_setup -verbose > $report
   set stream [open $report]
-  set findings [string trim [read $stream]]
+  set findings [string trim [join [drop_spare_clocks [split [read $stream] "\n"]] "\n"]]
   close $stream
   if {$findings ne ""} {
     puts [join [lrange [split $findings "\n"] 0 40] "\n"]

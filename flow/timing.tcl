@@ -50,7 +50,10 @@ proc check_constraints_behind_tree {report} {
   set block [ord::get_db_block]
   set gaps {}
   set stream [open $report]
-  while {[gets $stream line] >= 0} {
+  set lines [split [read $stream] "\n"]
+  close $stream
+  source $::env(ROA_ROOT)/flow/checks.tcl
+  foreach line [drop_spare_clocks $lines] {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
       continue
@@ -61,7 +64,6 @@ proc check_constraints_behind_tree {report} {
     }
     lappend gaps $line
   }
-  close $stream
   if {[llength $gaps]} {
     puts [join [lrange $gaps 0 40] "\n"]
     error "constraints have gaps, see $report"
