@@ -12,6 +12,10 @@ export ADDITIONAL_LEFS = $(ROA_SRAM_LEF)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 export ADDITIONAL_LIBS = $(ROA_SRAM_LIB)
 
+# Extraction with the kit's rules for the slow corner, which sign-off also uses; the final report adds
+# the fast corner's rules
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 # Corners
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast

@@ -5,6 +5,32 @@ set ::clock_tree_built 1
 source $::env(ROA_SDC)
 set_propagated_clock [all_clocks]
 
+# Put a diode beside each SRAM clock pin. Antenna repair leaves clock nets alone, and a leaf that reaches
+# a clock pin on met4 broke the side-area ratio in one revision.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set cell [odb::dbInst_create $block $diode "clock_diode_${diodes}"]
+    [$cell findITerm DIODE] connect $net
+    set box [$iterm getBBox]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $cell setPlacementStatus PLACED
+    incr diodes
+  }
+}
+set_dont_touch [get_cells clock_diode_*]
+puts "clock diodes: $diodes at SRAM clock pins"
+
 # Repair setup and hold at both corners, then legalize
 estimate_parasitics -placement
 repair_timing_helper

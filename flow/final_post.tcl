@@ -1,7 +1,8 @@
 # Final timing
 
-# Report the slack by group on extracted parasitics
+# Report the slack by group on the kit's extraction, each corner on its own rules
 source $::env(ROA_ROOT)/flow/timing.tcl
+read_kit_parasitics $::env(RESULTS_DIR)/6_final
 report_slack_table $::env(REPORTS_DIR)/6_final_timing.rpt
 
 # List slew, capacitance and fanout misses with the test controls' case analysis lifted, as sign-off reads them

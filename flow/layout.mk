@@ -10,18 +10,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROA_ROOT)/flow/cts_post.tcl
 
 # Timing repair
-# Detailed routing took up to 0.13 ns of hold slack at the fast corner from a repair to 0.15 ns, so hold
-# is repaired to 0.25 ns ahead of it.
 export SETUP_SLACK_MARGIN = 0.1
-export HOLD_SLACK_MARGIN = 0.25
+export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(ROA_ROOT)/flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROA_ROOT)/flow/route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
-# Detailed route
+# Detailed route and the repair on the kit's extraction after it
 export POST_DETAIL_ROUTE_TCL = $(ROA_ROOT)/flow/detail_post.tcl
+export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.05
+export ROUTED_SLEW_MARGIN = 15
 export POST_FILLCELL_TCL = $(ROA_ROOT)/flow/fill_post.tcl
 
 # Final report

@@ -1,10 +1,13 @@
 # Antenna repair and global route results
 
-# Repair the test controls again on global-route parasitics, and route what moved
+# Repair the test controls again on global-route parasitics, then hold, and route what moved.
+# Hold comes last: the repair of the held nets resizes the port buffers of short input paths, which took
+# 0.27 ns of hold from the link data inputs at the fast corner after an earlier hold repair.
 source $::env(ROA_ROOT)/flow/timing.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_held_nets
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 

@@ -114,3 +114,19 @@ proc buffer_bare_ports {} {
   }
   puts "port buffers: $added added"
 }
+
+proc read_kit_parasitics {prefix} {
+  # Extract with the kit's rules and cut resistances, as sign-off does: the slow corner on the maximum
+  # rules and the fast one on the minimum rules, one file each.
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {corner model} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules.$model.calibre
+    write_spef $prefix.$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $prefix.$corner.spef
+  }
+}
