@@ -35,6 +35,8 @@ module roa_raster_reader (
         logic [63:0] data;
     } beat_t;
 
+    localparam int BEAT_WIDTH = 66;
+
     logic              active;
     logic              current_half;
     logic              issue;
@@ -69,7 +71,8 @@ module roa_raster_reader (
     logic              out_last_q;
     logic              out_user_q;
     logic [63:0]       out_data_q;
-    beat_t [STORE_DEPTH-1:0] store_q;
+    // The store is a plain vector: one RTL reader drops the packed dimension of an array of structs.
+    logic [STORE_DEPTH-1:0][BEAT_WIDTH-1:0] store_q;
     logic [2:0]        store_read_q;
     logic [2:0]        store_write_q;
     logic [2:0]        store_count_q;
