@@ -402,6 +402,53 @@ each count by register. The script stops on an exception argument that it does
 not know, so that a new kind of exception cannot go uncounted. The counts above
 took 4 s a mode.
 
+Repair margins
+--------------
+
+The layout flow repairs on three kinds of parasitics, and each repair keeps a
+margin that covers how far its parasitics can read optimistic against
+sign-off's extraction. The errors were measured on revision A's routing run 9
+(run record *Parasitics of the flow against sign-off*), on the 500 longest nets
+and the 500 endpoints with the least slack.
+
+.. list-table:: Margins of the repairs
+   :header-rows: 1
+
+   * - Repair
+     - Parasitics
+     - Margin
+     - Measured error that it covers
+   * - Slew and load, at global route
+     - estimate from the global routes
+     - 40% of the limit
+     - the estimate reads 83 of the 85 nets with more than 0.5 ns of slew at
+       0.6 or more of sign-off's slew
+   * - Hold, after the clock tree and at global route
+     - estimate
+     - 0.1 ns
+     - the estimate reads hold up to 0.100 ns optimistic
+   * - Slew and load, after detailed routing
+     - extraction with the kit's rules
+     - 20% of the limit
+     - the extraction reads those slews at 0.80 of sign-off's or more
+   * - Hold, after detailed routing
+     - extraction with the kit's minimum rules
+     - 0.05 ns
+     - the extraction reads hold at most 0.036 ns optimistic
+   * - Setup, after detailed routing
+     - extraction with the kit's maximum rules
+     - 0.25 ns
+     - two endpoints read setup optimistic, by up to 0.245 ns, through clock
+       nets that the extraction reads lighter than sign-off
+
+The margins come on top of the clock uncertainty in the constraints. The repair
+after detailed routing starts only on a pin that breaks its limit, so it lowers
+the design's slew limit by its margin while it runs. Routing no longer takes
+hold away after the last hold repair, since that repair runs on the routed
+layout, so the hold margin before routing only limits how many buffers the
+repair after routing must add. It was 0.25 ns up to routing run 9 of revision A,
+when 5,005 hold buffers went in.
+
 Checks
 ------
 

@@ -270,7 +270,9 @@ holds the port registers and macros to their skew limits.
 After the tree the constraints are read again with the tree marked as built, so
 every port delay counts from the mean arrival at its registers. Setup and hold
 are then repaired at the slow and fast corners together, with margins of 0.1 ns
-for setup and 0.15 ns for hold.
+for setup and hold. After detailed routing the flow extracts the layout with the
+kit's rules and repairs slew, setup and hold again on that extraction (see
+Repair margins in *Constraints*).
 
 The nets of ``scan_en`` and ``test_mode``, which are held constant by case
 analysis in both modes and so left alone by ordinary repair, get their own

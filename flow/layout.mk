@@ -10,6 +10,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROA_ROOT)/flow/cts_post.tcl
 
 # Timing repair
+# The estimate before routing reads hold up to 0.1 ns optimistic against sign-off; the repair after routing
+# takes up the rest, so a larger margin here only adds buffers.
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 
@@ -18,11 +20,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROA_ROOT)/flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROA_ROOT)/flow/route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
-# Detailed route and the repair on the kit's extraction after it
+# Detailed route and the repair on the kit's extraction after it. That extraction reads slews at 0.8 of
+# sign-off's or more, hold up to 0.036 ns and setup up to 0.245 ns optimistic (doc/constraints.rst).
 export POST_DETAIL_ROUTE_TCL = $(ROA_ROOT)/flow/detail_post.tcl
-export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_SETUP_MARGIN = 0.25
 export ROUTED_HOLD_MARGIN = 0.05
-export ROUTED_SLEW_MARGIN = 15
+export ROUTED_SLEW_MARGIN = 20
 export POST_FILLCELL_TCL = $(ROA_ROOT)/flow/fill_post.tcl
 
 # Final report

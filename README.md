@@ -58,10 +58,14 @@ the estimate in the documents.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 085a821, its last change; the freeze is declared in commit e271173. From here an RTL change
-needs a reason from a report, a review or a failing test. Coverage (99.6% of
-lines and branches) and mutants (28 of 30, and 18 of 20 in control logic) run in
-CI with the testbench.
+The RTL froze at commit 085a821; the freeze is declared in commit e271173. From
+there an RTL change needs a reason from a report, a review or a failing test.
+One change followed, commit 43f7d83: the raster reader's output store is
+declared as a plain packed vector, because one RTL reader of the sign-off
+register comparison dropped the packed dimension of an array of structs (run
+record *Closure*, register comparison). The synthesized netlist is the same byte
+for byte, and bench, coverage (99.6% of lines and branches) and mutants (28 of
+30, and 18 of 20 in control logic) pass again; they run in CI with the testbench.
 
 ## Tools
 
