@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include tools/synth.mk
 include tools/pnr.mk
 include tests/checks.mk
-include tools/views_timing.mk
+include tools/measure.mk
 
 SIGNOFF_OUT := build/signoff
 
