@@ -22,6 +22,7 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed route and the repair on the kit's extraction after it. That extraction reads slews at 0.8 of
 # sign-off's or more, hold up to 0.036 ns and setup up to 0.245 ns optimistic (doc/constraints.rst).
+export PRE_DETAIL_ROUTE_TCL = $(ROA_ROOT)/flow/detail_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(ROA_ROOT)/flow/detail_post.tcl
 export ROUTED_SETUP_MARGIN = 0.25
 export ROUTED_HOLD_MARGIN = 0.05
