@@ -72,7 +72,7 @@ $(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(ROA_SDC) $(wildcard constraints/*
 
 # Files of the stages after placement, which leave the floorplan and placement as they are
 LAYOUT_FILES = flow/layout.mk flow/timing.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_pre.tcl flow/route_post.tcl \
-  flow/detail_post.tcl flow/fill_post.tcl flow/final_post.tcl
+  flow/detail_pre.tcl flow/detail_post.tcl flow/fill_post.tcl flow/final_post.tcl
 PLACE_FILES = $(filter-out $(LAYOUT_FILES) flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk))
 
 $(RESULTS_A)/2_floorplan.odb: $(RESULTS_A)/1_2_yosys.v $(PLACE_FILES)
@@ -137,7 +137,7 @@ $$(RESULTS_$(1))/5_1_grt.odb: $$(RESULTS_$(1))/4_cts.odb flow/route_pre.tcl flow
 	rm -f $$(RESULTS_$(1))/5_* $$(RESULTS_$(1))/6_*
 	$$(ORFS_$(1)) grt
 
-$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb flow/detail_post.tcl flow/fill_post.tcl
+$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb flow/detail_pre.tcl flow/detail_post.tcl flow/fill_post.tcl
 	rm -f $$(RESULTS_$(1))/5_2_* $$(RESULTS_$(1))/5_3_* $$(RESULTS_$(1))/5_route* $$(RESULTS_$(1))/6_*
 	$$(ORFS_$(1)) route
 
