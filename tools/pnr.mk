@@ -21,6 +21,7 @@ SRAM_LIB = $(FLOW_A)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF = $(FLOW_A)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 ORFS_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) ROA_ROOT=$(ROA_ROOT) ROA_CONSTRAINTS=$(ROA_ROOT)/constraints \
+  ROA_SRAM_CLOCK_LAYERS_TCL=$(ROA_ROOT)/tools/sram_clock_layers.tcl \
   ROA_SDC=$(abspath $(ROA_SDC)) ROA_SRAM_LIB=$(SRAM_LIB) ROA_SRAM_LEF=$(SRAM_LEF) ROA_OUTLINE=$(FLOW_A)/outline.mk
 ORFS_A = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) DESIGN_CONFIG=$(ROA_ROOT)/flow/roa_a.mk \
   WORK_HOME=$(FLOW_A) ROA_NETLIST=$(SWAPPED_NETLIST) ROA_SCAN_NETLIST=$(SCAN_NETLIST) \
@@ -133,7 +134,7 @@ $$(RESULTS_$(1))/4_cts.odb: $$(RESULTS_$(1))/3_place.odb $$(filter flow/cts_% fl
 	$$(ORFS_$(1)) cts
 	$$(call SDC_MISS,$$(LOGS_$(1))/4_*.log)
 
-$$(RESULTS_$(1))/5_1_grt.odb: $$(RESULTS_$(1))/4_cts.odb flow/route_pre.tcl flow/route_post.tcl
+$$(RESULTS_$(1))/5_1_grt.odb: $$(RESULTS_$(1))/4_cts.odb flow/route_pre.tcl flow/route_post.tcl tools/sram_clock_layers.tcl
 	rm -f $$(RESULTS_$(1))/5_* $$(RESULTS_$(1))/6_*
 	$$(ORFS_$(1)) grt
 
