@@ -80,7 +80,7 @@ ci:
 
 # Build both revisions to GDS, run the whole sign-off on each, one after the other, and the own checks
 SIGNOFF_STEPS := layout signoff-a signoff-b scan-sim-a scan-sim-b xprop check-clocks-a check-clocks-b \
-  latency check-floorplan check-floorplan-b
+  check-antennas-a check-antennas-b check-antennas-selftest latency check-floorplan check-floorplan-b
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))

@@ -8,6 +8,11 @@ source $::env(ROA_ROOT)/flow/timing.tcl
 buffer_bare_ports
 detailed_placement
 
+# Keep the SRAM clock nets off met4, where the router has its own command for it
+if {[info exists ::env(ROA_SRAM_CLOCK_LAYERS_TCL)]} {
+  source $::env(ROA_SRAM_CLOCK_LAYERS_TCL)
+}
+
 # Hold back capacity by layer, most where the cells' pins crowd the lower layers. The placer must not
 # see these figures, or it spreads the cells out of the rows beside the macros.
 set_global_routing_layer_adjustment met1 0.45

@@ -11,10 +11,10 @@ FINAL_SPEF_A ?= $(RESULTS_A)/6_final.spef
 FINAL_SPEF_B ?= $(RESULTS_B)/6_final.spef
 
 .PHONY: checks checks-selftest scan-sim-a scan-sim-b scan-sim-selftest xprop xprop-selftest \
-  check-clocks-a check-clocks-b check-clocks-selftest
+  check-clocks-a check-clocks-b check-clocks-selftest check-antennas-a check-antennas-b check-antennas-selftest
 
-checks: scan-sim-a scan-sim-b xprop check-clocks-a check-clocks-b
-checks-selftest: scan-sim-selftest xprop-selftest check-clocks-selftest
+checks: scan-sim-a scan-sim-b xprop check-clocks-a check-clocks-b check-antennas-a check-antennas-b
+checks-selftest: scan-sim-selftest xprop-selftest check-clocks-selftest check-antennas-selftest
 
 # Shift through every chain of the routed netlist, in the order of the stitched one
 scan-sim-a:
@@ -76,3 +76,28 @@ check-clocks-selftest:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
+
+# Check the antenna ratios at the SRAM clock pins with the open checker: LOG, DEF, REPORT
+CHECK_ANTENNAS = SRAM_LEF=$(SRAM_LEF) ANTENNA_DEF=$(2) ANTENNA_REPORT=$(3) \
+  openroad -no_splash -exit scripts/check_sram_clock_antennas.tcl > $(1) 2>&1
+
+check-antennas-a:
+	@mkdir -p $(CHECKS_DIR)/antennas
+	@$(call CHECK_ANTENNAS,$(CHECKS_DIR)/antennas/a.log,$(FINAL_DEF_A),$(CHECKS_DIR)/antennas/a.rpt); status=$$?; \
+	grep -E '^antennas: |^Error' $(CHECKS_DIR)/antennas/a.log; exit $$status
+
+check-antennas-b:
+	@mkdir -p $(CHECKS_DIR)/antennas
+	@$(call CHECK_ANTENNAS,$(CHECKS_DIR)/antennas/b.log,$(FINAL_DEF_B),$(CHECKS_DIR)/antennas/b.rpt); status=$$?; \
+	grep -E '^antennas: |^Error' $(CHECKS_DIR)/antennas/b.log; exit $$status
+
+# The case is a routed SRAM clock net whose pin is reached by a via3, which the checker charges with the
+# net's met4 and gives no diode credit: the check must fail on it
+check-antennas-selftest:
+	@mkdir -p $(CHECKS_DIR)/antennas_selftest
+	@if $(call CHECK_ANTENNAS,$(CHECKS_DIR)/antennas_selftest/case.log,tests/cases/antenna/sram_clock_via3.def,$(CHECKS_DIR)/antennas_selftest/case.rpt); then \
+	  echo "antennas self-test: the case passed the check"; exit 1; \
+	fi; \
+	grep -q '^antennas: 1 nets, 2 pins, 1 violations' $(CHECKS_DIR)/antennas_selftest/case.log \
+	  || { echo "antennas self-test: the check failed, but not on the one violation of the case"; exit 1; }; \
+	echo "antennas self-test: the case fails the check, as it must"
