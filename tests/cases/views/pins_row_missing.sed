@@ -1,0 +1,4 @@
+# Register acknowledge row left out
+# check: pins
+# expect: lef
+/^reg_ack,/d
