@@ -7,6 +7,8 @@ include tools/synth.mk
 include tools/pnr.mk
 include tests/checks.mk
 include tools/measure.mk
+include tools/views.mk
+include tools/views_timing.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -84,3 +86,16 @@ SIGNOFF_STEPS := layout signoff-a signoff-b scan-sim-a scan-sim-b xprop check-cl
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
+
+# Hand-off views of both revisions from their routed layouts, each read back and checked
+.PHONY: views views-a views-b views-selftest
+views-a: views-layout-a views-timing-a
+	$(MAKE) --no-print-directory views-layout-check-a views-timing-check-a
+
+views-b: views-layout-b views-timing-b
+	$(MAKE) --no-print-directory views-layout-check-b views-timing-check-b
+
+views: views-a views-b
+
+# Each view check on its deliberately edited inputs
+views-selftest: views-selftest-layout views-selftest-timing
