@@ -555,7 +555,11 @@ class Check:
             if chain and "meta_q" in chain[-1]:
                 self.fail("chains", "chain %d ends on a synchronizer first stage %s" % (index, chain[-1]))
             log("chains       chain %d: %d flops on %s" % (index, len(chain), ", ".join(map(str, chain_domains))))
-        unstitched = [name for name in flops if is_scan(name) and name not in stitched]
+        # Spare flops join a chain only when a metal change puts them to use
+        spares = [name for name in flops if is_scan(name) and name.startswith("spare_")]
+        if spares:
+            log("chains       %d spare flops left out of the chains" % len(spares))
+        unstitched = [name for name in flops if is_scan(name) and name not in stitched and name not in spares]
         if unstitched:
             self.fail("chains", "%d scan flops are in no chain, for example %s" % (len(unstitched), unstitched[0]))
 
