@@ -2,10 +2,12 @@
 
 # Clock tree
 # The skew bound keeps the tree builder from spending skew on timing, which would move the port
-# registers away from the mean arrival that the port budgets count from. The slew aim at the slow
-# corner keeps the clock pins under 150 ps at the typical one, which reads about 0.6 of the slow slew.
+# registers away from the mean arrival that the port budgets count from. At 0.25 ns revision B's routed
+# core_clk tree came out with 0.485 ns between its earliest SRAM clock pin and its latest register at the
+# slow corner, over the 3% of the period that the clock check allows; 0.15 ns leaves room for routing.
+# The slew aim at the slow corner keeps the clock pins under 150 ps at the typical one.
 export PRE_CTS_TCL = $(ROA_ROOT)/flow/cts_pre.tcl
-export CTS_ARGS = -max_skew 0.25 -max_slew 0.2
+export CTS_ARGS = -max_skew 0.15 -max_slew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROA_ROOT)/flow/cts_post.tcl
 

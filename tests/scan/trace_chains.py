@@ -210,9 +210,11 @@ def main():
         plusargs.append(f"+length{index}={length}")
         plusargs.append(f"+inverted{index}={inverted}")
 
-    # Every scan flop must be on exactly one chain
-    unchained = sorted(set(netlist.scan_flops()) - chained)
-    summary = f"scan flops: {len(chained)} on chains, {len(unchained)} on none"
+    # Every scan flop must be on exactly one chain, but for the spare flops, which join one only when a
+    # metal change puts them to use
+    spares = {name for name in netlist.scan_flops() if name.startswith("spare_")}
+    unchained = sorted(set(netlist.scan_flops()) - chained - spares)
+    summary = f"scan flops: {len(spares)} spare, {len(chained)} on chains, {len(unchained)} on none"
     print(f"trace: {summary}", flush=True)
     lines.append(summary)
     if unchained:
