@@ -110,3 +110,57 @@ capacity. Cells are placed cells without taps and fill.
      -
      - 4
      - 44,131
+   * - parasitics of the flow against sign-off, on A's run 9
+     - ``rc_correlation.rst``
+     - measurement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - closure runs 1 and 2: repair after routing on the kit's extraction
+     - ``closure.rst``
+     - slack, electrical and antenna of sign-off
+     - +0.684 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 7,189 (A), 5,944 (B), run 1
+     -
+     -
+   * - closure runs 3 and 4: fitted wire values for the estimates (dropped)
+     - ``closure.rst``, ``rc_correlation.rst``
+     - GDS; slack of sign-off (run 3)
+     - +0.323 (sign-off, run 3)
+     - 0
+     - +0.052 (sign-off, run 3)
+     -
+     -
+     -
+   * - closure runs 5 to 8: repair margins, hidden cuts, SRAM clock nets
+     - ``closure.rst``
+     - GDS; slack, electrical and antenna of sign-off (runs 6 and 8)
+     - +0.301 (sign-off, run 8)
+     - 0
+     - +0.059 (sign-off, run 8)
+     -
+     -
+     -
+   * - closure run 9: skew bound 0.15 ns, the layouts of the release run
+     - ``closure.rst``
+     - GDS; slack, electrical and antenna of sign-off
+     - +0.450 (A), +0.294 (B), sign-off
+     - 0
+     - +0.108 (A), +0.080 (B), sign-off
+     -
+     -
+     -
+   * - release run: make signoff on commit a9b6d8f
+     - ``signoff_release.rst``
+     - whole sign-off of both revisions, SIGNOFF PASS; own checks pass
+     - +0.450 (A), +0.294 (B)
+     - 0
+     - +0.108 (A), +0.080 (B)
+     -
+     - 0 (A), 0 (B)
+     - 39,611 (A), 39,961 (B)
