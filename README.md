@@ -11,50 +11,57 @@ and B) made from one netlist.
 <img src="runs/route_a.png" width="320" alt="Revision A after detailed routing">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the floorplan and constraints in
-[doc/floorplan.rst](doc/floorplan.rst) and [doc/constraints.rst](doc/constraints.rst).
-The review findings and the tests that cover them are in
-[doc/design_review.rst](doc/design_review.rst), and the test plan in
-[doc/verification.rst](doc/verification.rst). The run records are in
+[doc/interface.rst](doc/interface.rst), the floorplan and constraints in
+[doc/floorplan.rst](doc/floorplan.rst) and [doc/constraints.rst](doc/constraints.rst),
+and what a chip team needs to integrate the block in
+[doc/integration.rst](doc/integration.rst). The review findings and the tests that
+cover them are in [doc/design_review.rst](doc/design_review.rst), the test plan in
+[doc/verification.rst](doc/verification.rst), and the run records in
 [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**. Both revisions are built from one netlist to
-GDS and have had a whole sign-off. Revision A's last one (routing run 9,
-runs/signoff_a.rst) passed 26 checks, among them bench, gatesim, coverage,
-mutants, equiv, crossings, slack in both modes at every corner, clocks, grid, ir,
-routing, antenna, DRC and LVS. Open items, each with its figure, are in
-`signoff/pending`: slew on 64 long nets at the slow corner (worst 1.963 ns
-against 0.75 ns), and the register comparison of the reader's output store
-(70 of 8,861 registers), which equivalence proves but the comparison does not
-follow. Revision B's (routing run 8, runs/signoff_b.rst) also passed 26 checks,
-slew among them, and failed on one antenna net at an SRAM clock pin (ratio 812
-against 400) and four DRC markers of rule ct.1_b, whose cause is not found yet.
-The RTL is frozen (see below).
+Both revisions are **signed off**: the release run ended `SIGNOFF PASS` for
+revision A and for revision B, from one netlist, and every own check of the
+layouts passed (scan shift through all 11 chains, four-state simulation, clock
+trees, antenna ratios at the SRAM clock pins, latency, floorplan and pins). The
+closure that led there is recorded in [runs/closure.rst](runs/closure.rst).
 
-| Target | Specification | Measured | Run |
+The figures below come from the release run: `make signoff` on a clean checkout
+of commit a9b6d8f with an empty build folder, on 2026-12-25 (run record
+[runs/signoff_release.rst](runs/signoff_release.rst)).
+
+| Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Core clock, setup | 75 MHz (13.333 ns), ss 1.60 V 100 C | WNS +0.684 ns (func), +3.221 ns (shift), TNS 0 | sign-off of A, routing run 9 |
-| Hold | 50 ps uncertainty, ff corner too | worst +0.006 ns (func, ff), +0.209 ns (shift, ff) | sign-off of A, routing run 9 |
-| Link and register clocks | 30 MHz, 25 MHz | setup met with over 14 ns to spare | sign-off of A, routing run 9 |
-| Slew, capacitance, fanout | kit and 0.75 ns design limit | 64 pins over at the slow corner, open | sign-off of A, routing run 9 |
-| Static IR drop | 3% per rail, 5 mW per SRAM counted | 0.29% (5.14 mV), fed at the met5 straps | sign-off of A, routing run 9 |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | sign-off of A, routing run 9 |
-| Line throughput | 1,024 core cycles a line | 1,024 (`FIGURE line_cycles`) | testbench, workload run |
-| Line latency | at most 6 core cycles | 5 (`FIGURE line_latency`) | tests/latency |
-| Planned size | about 38,000 placed cells (estimate) | 43,864 placed (A), about 5,000 of them hold buffers; 26,897 synthesized | sign-off of A, routing run 9; runs/synth_first.rst |
-| Starting utilization | 44% (A), 48% (B) | 44.0%, 48.0% | floorplan check |
-| Outline | L-shaped, 1.1:1, notch 35% x 40% | die 2,782.5 x 2,526.9 um (A), 2,782.5 x 2,249.4 um (B, strip 277.4 um), notch from (1,808.7, 1,515.0) um | doc/floorplan.rst |
-| Skew tolerance | `DESKEW_DEPTH - 4` words | 10 words at depth 14 with no error; 11 words overflow and recover | testbench, skew run |
-| Clock trees (own check) | skew within 3% of the period | core 0.397 ns, link 0.296 ns, reg 0.103 ns at the slow corner | check-clocks-a, routing run 9 |
-| Scan | chains in one domain, at most 1,100 flops | 11 chains (6 x 942, 4 x 877, 1 x 63), all shift | scan-sim-a, routing run 9 |
-| Sign-off | SIGNOFF PASS on both revisions | A: FAIL, open on slew and the register comparison; B: FAIL on 1 antenna net and 4 DRC markers, open on the register comparison | runs/signoff_a.rst, runs/signoff_b.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Core clock, setup | 75 MHz (13.333 ns), ss 1.60 V 100 C | WNS +0.450 ns (func), +3.156 ns (shift), TNS 0 | WNS +0.294 ns (func), +3.067 ns (shift), TNS 0 |
+| Hold | 50 ps uncertainty, every corner | worst +0.108 ns (func, ff), +0.108 ns (shift, ff) | worst +0.080 ns (func, ff), +0.110 ns (shift, ff) |
+| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | met | met |
+| Static IR drop | 3% per rail | 0.29% (5.15 mV) | 0.29% (5.18 mV) |
+| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | 0 markers, LVS pass, 0 antenna nets |
+| Register comparison and equivalence with the RTL | every register and output | 9186 of 9186 registers proved, 100 of 100 outputs; equivalence pass | 9186 of 9186 registers proved, 100 of 100 outputs; equivalence pass |
+| Outline | L-shaped, 1.1:1, notch 35% x 40%; die at most 7,032,000 um2 (A), 6,260,000 um2 (B) | 2,782.5 x 2,526.9 um, 7,031,145 um2 | 2,782.5 x 2,249.4 um, 6,259,157 um2 |
+| Starting utilization | 44% (A), 48% (B) | 44.0% | 48.0% |
+| Planned size | about 38,000 placed cells (estimate) | 39,611 placed, 451 of them spare cells | 39,961 placed, 440 spare |
+| Line throughput | 1,024 core cycles a line | 1,024 (bench, workload run) | 1,024 |
+| Line latency | at most 6 core cycles | 5 (`make latency`) | 5 |
+| Clock trees (own check) | skew within 3% of each period | core 0.284 ns at ss | core 0.314 ns at ss |
+| Scan (own check) | chains in one domain, at most 1,100 flops | 11 chains (6 x 942, 2 x 878, 2 x 877, 1 x 63), all shift | the same chains, all shift |
 
-The planned size of about 38,000 placed cells was an estimate; with
-`DESKEW_DEPTH` at 14 the routed block holds 43,864 (A) and 43,379 (B), because
-hold repair at the fast corner adds about 5,000 buffers. That figure replaces
-the estimate in the documents.
+Open: the view checks of `make views` miss their 20 ps tolerance at the slow
+corner in one hold figure of each revision (24 ps on `link_data[197]` in A,
+25 ps on `m_axis_tready` and `scan_in[10]` in B), so `make views` fails there
+although every port meets its budget through the timing models; the share of the
+3% static drop between the chip grid and the block is not agreed; scan capture
+has no timing mode of its own; metal density and fill are not checked
+([doc/integration.rst](doc/integration.rst), Open items).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its release run was made on commit a9b6d8f on
+2026-12-25; the tagged commit adds only the records of that run. Verdicts:
+SIGNOFF PASS for revision A and SIGNOFF PASS for revision B. The view checks' slow-corner hold miss and the other items above stay open. The
+changes are listed in [CHANGES.rst](CHANGES.rst).
 
 ## RTL freeze
 
@@ -72,8 +79,9 @@ for byte, and bench, coverage (99.6% of lines and branches) and mutants (28 of
 The block needs these installed tools: the sign-off command `signoff`, the
 team's synthesis, place-and-route, simulation and equivalence tools (which tool
 runs each step, with versions, is in [tools/README.rst](tools/README.rst)),
-OpenROAD and OpenROAD-flow-scripts, Verilator, Yosys, Python 3 and Tcl, and the
-sky130A PDK with its SRAM macros. `tools/require.sh` checks that they are there.
+OpenROAD and OpenSTA, OpenROAD-flow-scripts, Verilator, Yosys, KLayout, Python 3
+and Tcl, and the sky130A PDK with its SRAM macros. `tools/require.sh` checks that
+they are there.
 
 ## Building and testing
 
@@ -92,8 +100,21 @@ The test command is `make ci` (`.ci/run` calls it). It runs, and counts:
 
 `make signoff` builds both revisions to GDS (`make layout`), runs the whole
 sign-off of each in turn, then the own checks of the layouts: scan shift through
-every chain, the four-state simulation, the clock trees, the latency, and
-revision B's pins against A's. It runs outside CI and takes about two hours.
+every chain, the four-state simulation, the clock trees, the antenna ratios at
+the SRAM clock pins with the open checker, the latency, and revision B's pins
+against A's. It runs outside CI and took 1 h 8 min in the release run.
+
+## Hand-off views
+
+After `make layout` (or `make signoff`), `make -j4 views` writes and checks the
+views of both revisions into `build/views/roa_a` and `build/views/roa_b`: the GDS
+with the SRAMs merged (`roa_X.gds`), the LEF abstract (`roa_X.lef`), the netlist
+with and without supply pins (`roa_X.v`, `roa_X_pg.v`), the pin table
+(`roa_X_pins.csv`, `.rst`), and for each corner the parasitics (`roa_X_CORNER.spef`),
+a timing model (`roa_X_CORNER.lib`) and the standalone constraints of each mode
+(`roa_X_MODE_CORNER.sdc`). `make views-a` and `make views-b` do one revision, and
+`make views-selftest` runs each view check on its deliberately edited inputs. The
+views are never committed.
 
 `build/` holds every result. Make it a link to a cache folder if you want results
 to outlive the checkout. Each stage saves its database, and make rebuilds only
@@ -104,10 +125,10 @@ the stages whose inputs changed.
 ```
 rtl/          RTL, one module per file (top roa)
 tb/           reference model and top-level testbench
-tests/        FIFO unit runs, latency and reset simulations, check inputs
+tests/        FIFO unit runs, latency, reset and layout checks, check inputs
 constraints/  SDC for the func and shift modes
-flow/         floorplan, macro, pin, grid, scan, placement and later hooks
-scripts/      the floorplan and scan check
+flow/         floorplan, macro, pin, grid, scan, placement, routing and view scripts
+scripts/      floorplan, antenna and view checks, measurements
 signoff/      sign-off configurations and the locked limits
 tools/        tool-specific scripts and make rules
 doc/          specification and chapters
