@@ -119,30 +119,75 @@ capacity. Cells are placed cells without taps and fill.
      -
      -
      -
-   * - closure runs 1 and 2: repair after routing on the kit's extraction
+   * - closure run 1: repair after routing on the kit's extraction, hold last, clock diodes, spares
      - ``closure.rst``
-     - slack, electrical and antenna of sign-off
+     - GDS; slack, electrical and antenna of sign-off
      - +0.684 (sign-off)
      - 0
      - +0.044 (sign-off)
-     - 7,189 (A), 5,944 (B), run 1
+     - 7,189 (A), 5,944 (B)
      -
      -
-   * - closure runs 3 and 4: fitted wire values for the estimates (dropped)
-     - ``closure.rst``, ``rc_correlation.rst``
-     - GDS; slack of sign-off (run 3)
-     - +0.323 (sign-off, run 3)
-     - 0
-     - +0.052 (sign-off, run 3)
-     -
-     -
-     -
-   * - closure runs 5 to 8: repair margins, hidden cuts, SRAM clock nets
+   * - closure run 2: slew limit lowered by 15% in that repair
      - ``closure.rst``
-     - GDS; slack, electrical and antenna of sign-off (runs 6 and 8)
-     - +0.301 (sign-off, run 8)
+     - GDS; slack and electrical of sign-off
+     - +0.684 (sign-off)
      - 0
-     - +0.059 (sign-off, run 8)
+     - +0.044 (sign-off)
+     -
+     -
+     -
+   * - closure run 3: fitted wire values for the estimates (dropped)
+     - ``closure.rst``, ``rc_correlation.rst``
+     - GDS; slack, electrical and antenna of sign-off
+     - +0.323 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     -
+     -
+     -
+   * - closure run 4: fitted capacitance, the kit rules' resistance (dropped)
+     - ``closure.rst``
+     - GDS
+     - +0.080 (A), -0.150 (B), flow
+     -
+     -
+     -
+     -
+     -
+   * - closure run 5: platform values again, slew margin 20%
+     - ``closure.rst``
+     - GDS
+     - +0.080 (flow)
+     - 0
+     -
+     -
+     -
+     -
+   * - closure run 6: setup margin 0.25 ns after routing
+     - ``closure.rst``
+     - GDS; slack, electrical and antenna of sign-off
+     - +0.390 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     -
+     -
+     -
+   * - closure run 7: hidden cuts kept from the router
+     - ``closure.rst``
+     - GDS
+     - +0.560 (flow)
+     - 0
+     -
+     -
+     -
+     -
+   * - closure run 8: SRAM clock nets on met1 to met3
+     - ``closure.rst``
+     - GDS; slack, electrical and antenna of sign-off
+     - +0.301 (sign-off)
+     - 0
+     - +0.059 (sign-off)
      -
      -
      -

@@ -223,6 +223,65 @@ The diodes stay. A new own check, ``make check-antennas-a`` and
 final DEF and prints each pin's ratio; it fails on the cut-down case
 (``make check-antennas-selftest``).
 
+.. list-table:: Worst side-area ratio and the required ratio at each SRAM clock pin, release run (``make check-antennas-a``, ``-b``)
+   :header-rows: 1
+
+   * - Pin
+     - Revision A
+     - Revision B
+   * - bank 0 ``clk0``
+     - 152.1 of 3038.9
+     - 722.5 of 3486.7
+   * - bank 0 ``clk1``
+     - 51.2 of 400.0
+     - 51.2 of 400.0
+   * - bank 1 ``clk0``
+     - 164.4 of 3308.5
+     - 1182.5 of 3843.1
+   * - bank 1 ``clk1``
+     - 51.2 of 400.0
+     - 51.2 of 400.0
+   * - bank 2 ``clk0``
+     - 152.1 of 2945.5
+     - 29.5 of 2952.1
+   * - bank 2 ``clk1``
+     - 16.8 of 3377.8
+     - 16.8 of 3304.2
+   * - bank 3 ``clk0``
+     - 29.5 of 2945.5
+     - 152.1 of 2945.5
+   * - bank 3 ``clk1``
+     - 16.8 of 3212.8
+     - 16.8 of 3482.4
+   * - bank 4 ``clk0``
+     - 164.4 of 2945.5
+     - 29.5 of 2952.1
+   * - bank 4 ``clk1``
+     - 16.8 of 3126.0
+     - 16.8 of 3304.2
+   * - bank 5 ``clk0``
+     - 29.5 of 3038.9
+     - 152.1 of 3130.3
+   * - bank 5 ``clk1``
+     - 16.8 of 3377.8
+     - 16.8 of 4373.4
+   * - bank 6 ``clk0``
+     - 29.5 of 2945.5
+     - 29.5 of 2952.1
+   * - bank 6 ``clk1``
+     - 33.6 of 3126.0
+     - 33.6 of 3304.2
+   * - bank 7 ``clk0``
+     - 29.5 of 3204.0
+     - 152.1 of 3308.5
+   * - bank 7 ``clk1``
+     - 33.6 of 3377.8
+     - 33.6 of 4373.4
+
+The pins whose required ratio is 400 are reached by a via3 and get no diode
+credit from the checker; their nets carry no met4 of their own, so they read
+51.2 at most.
+
 DRC, revision B
 ---------------
 
