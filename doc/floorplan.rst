@@ -343,9 +343,9 @@ its last flop through a buffer in place of the tie from synthesis.
      - 6
      - 942
    * - ``core_clk``
-     - 3,508
+     - 3,510
      - 4
-     - 877
+     - 878
    * - ``reg_clk``
      - 63
      - 1

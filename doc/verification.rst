@@ -576,9 +576,9 @@ targets hold at every corner and in both modes.
 Results
 ~~~~~~~
 
-The figures below come from the targets above on the final builds, run 7 of
-*Routing of revision A* and run 6 of *Routing of revision B*, which share one
-stitched netlist. Both modes gave the same clock figures.
+The figures below come from the targets above in the release run (run record
+*Sign-off of both revisions, release run*), on the layouts of both revisions
+built from one stitched netlist. Both modes gave the same clock figures.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -588,12 +588,17 @@ stitched netlist. Both modes gave the same clock figures.
      - Length
      - Revision A
      - Revision B
-   * - 0, 1, 2, 4, 5, 8
+   * - 0, 1, 2, 3, 5, 8
      - ``link_clk``
      - 942
      - pass
      - pass
-   * - 3, 6, 7, 10
+   * - 4, 10
+     - ``core_clk``
+     - 878
+     - pass
+     - pass
+   * - 6, 7
      - ``core_clk``
      - 877
      - pass
@@ -604,7 +609,8 @@ stitched netlist. Both modes gave the same clock figures.
      - pass
      - pass
 
-The four-state simulation passed its seven checks: no control output was
+The 41 spare flops of revision A and the 40 of revision B lie outside the
+chains. The four-state simulation passed its seven checks: no control output was
 unknown in 4,715 core and 1,572 register samples, and the data was known in
 all 1,348 samples with valid high and all 8 with the acknowledge high.
 
@@ -615,23 +621,22 @@ all 1,348 samples with valid high and all 8 with the acknowledge high.
      - Revision A
      - Revision B
    * - ``core_clk`` (3,526 sinks, 16 of them SRAM pins)
-     - 2.828, 3.090, 3.206, skew 0.378
-     - 2.925, 3.187, 3.334, skew 0.409
+     - 3.241, 3.395, 3.525, skew 0.284
+     - 2.522, 2.748, 2.835, skew 0.314
    * - ``link_clk`` (5,652 sinks)
-     - 2.951, 3.430, 3.624, skew 0.673
-     - 2.448, 2.529, 2.603, skew 0.155
+     - 3.226, 3.297, 3.428, skew 0.202
+     - 1.944, 1.998, 2.097, skew 0.153
    * - ``reg_clk`` (63 sinks)
-     - 1.643, 1.675, 1.680, skew 0.037
-     - 1.409, 1.426, 1.468, skew 0.059
+     - 1.838, 1.840, 1.846, skew 0.008
+     - 1.239, 1.263, 1.309, skew 0.070
 
-Revision B misses the ``core_clk`` skew target at the slow corner, by 9 ps
-(0.409 ns). Every other clock of both revisions meets its skew target at every
-corner. ``link_clk`` of revision A has the largest skew, 0.673 ns slow, 0.446 ns
-typical and 0.349 ns fast, against 1.00 ns. Revision A's ``core_clk`` skew is
-0.228 ns at the typical corner and 0.168 ns at the fast one, and revision B's
-0.223 and 0.148 ns. Every insertion delay is within 4.0 ns. The worst clock slew at the slow
-corner was 0.404, 0.475 and 0.296 ns (A) and 0.410, 0.405 and 0.383 ns (B) on
-``core_clk``, ``link_clk`` and ``reg_clk``.
+Every clock of both revisions meets its skew target at every corner, and every
+insertion delay is within 4.0 ns. ``core_clk`` skew is 0.180 ns (A) and 0.182 ns
+(B) at the typical corner and 0.141 and 0.137 ns at the fast one. The worst
+clock slew at the slow corner was 0.395, 0.434 and 0.301 ns (A) and 0.522, 0.366
+and 0.310 ns (B) on ``core_clk``, ``link_clk`` and ``reg_clk``. The antenna
+check of the SRAM clock pins found no violation in either revision (run record
+*Closure*, Antennas).
 
 Self-tests
 ~~~~~~~~~~
@@ -660,3 +665,7 @@ Self-tests
    * - ``clocks/clock_slew_limit``
      - an added constraint of 0.1 ns on every clock path
      - clock slew at every corner
+   * - ``antenna/sram_clock_via3.def``
+     - one routed SRAM clock net of revision A's closure run 6, whose pin is
+       reached by a via3 under a long met4 wire
+     - the antenna check of the SRAM clock pins (one violation, 592 against 400)
