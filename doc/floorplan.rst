@@ -259,8 +259,9 @@ Clocks
 ------
 
 Every clock enters on the south edge. Each has its own tree, built after
-placement with a skew bound of 0.25 ns and a slew aim of 0.25 ns at the slow
-corner. The bound keeps the tree builder from spending skew on data paths, which
+placement with a skew bound of 0.15 ns and a slew aim of 0.2 ns at the slow
+corner. A bound of 0.25 ns left revision B's routed ``core_clk`` tree with
+0.485 ns between its earliest SRAM clock pin and its latest register. The bound keeps the tree builder from spending skew on data paths, which
 would move the port registers away from the mean arrival that the port budgets
 count from. Branches behind the FIFO entry clock gates are balanced against the
 rest of the tree. The 16 SRAM clock pins and the read-capture registers beside
@@ -278,7 +279,7 @@ The nets of ``scan_en`` and ``test_mode``, which are held constant by case
 analysis in both modes and so left alone by ordinary repair, get their own
 buffer trees before the clock tree is built.
 
-.. list-table:: Clock trees of the routed runs (slow corner, before routing)
+.. list-table:: Clock trees of the release run (slow corner, as built, before routing)
    :header-rows: 1
 
    * - Clock
@@ -291,27 +292,31 @@ buffer trees before the clock tree is built.
    * - ``link_clk``
      - south-west corner
      - 5,652 (with 224 clock gates)
-     - 2.65 to 2.82
-     - 161
-     - 2.69 to 2.77
-     - 77
+     - 3.17 to 3.27
+     - 99
+     - 2.01 to 2.06
+     - 49
    * - ``core_clk``
      - between the array and the reader
-     - 3,524 (with 16 SRAM clock pins)
-     - 2.40 to 2.45
-     - 46
-     - 3.07 to 3.18
-     - 112
+     - 3,526 (with 16 SRAM clock pins)
+     - 3.47 to 3.55
+     - 72
+     - 2.72 to 2.76
+     - 44
    * - ``reg_clk``
      - west of ``core_clk``, below the channel beside the notch
      - 63
-     - 1.53 to 1.54
-     - 5
-     - 1.89 to 1.90
-     - 11
+     - 1.90 to 1.91
+     - 8
+     - 1.29 to 1.30
+     - 7
+
+The routed trees and their skew at every corner are in *Verification*, section
+Checks of the routed layout.
 
 The SRAM clock pins ``clk0`` are on each macro's west edge and ``clk1`` on its
-read edge near the east end.
+read edge near the east end. Each has a diode beside it, and the nets into them
+are routed on met1 to met3 (run record *Closure*, Antennas).
 
 Scan chains
 -----------
