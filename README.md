@@ -42,7 +42,7 @@ of commit a9b6d8f with an empty build folder, on 2026-12-25 (run record
 | Register comparison and equivalence with the RTL | every register and output | 9186 of 9186 registers proved, 100 of 100 outputs; equivalence pass | 9186 of 9186 registers proved, 100 of 100 outputs; equivalence pass |
 | Outline | L-shaped, 1.1:1, notch 35% x 40%; die at most 7,032,000 um2 (A), 6,260,000 um2 (B) | 2,782.5 x 2,526.9 um, 7,031,145 um2 | 2,782.5 x 2,249.4 um, 6,259,157 um2 |
 | Starting utilization | 44% (A), 48% (B) | 44.0% | 48.0% |
-| Planned size | about 38,000 placed cells (estimate) | 39,611 placed, 451 of them spare cells | 39,961 placed, 440 spare |
+| Planned size | about 38,000 placed cells (estimate), corrected to about 40,000 | 39,611 placed, 451 of them spare cells | 39,961 placed, 440 spare |
 | Line throughput | 1,024 core cycles a line | 1,024 (bench, workload run) | 1,024 |
 | Line latency | at most 6 core cycles | 5 (`make latency`) | 5 |
 | Clock trees (own check) | skew within 3% of each period | core 0.284 ns at ss | core 0.314 ns at ss |
