@@ -8,6 +8,12 @@ read_spef $::env(VIEWS_SPEF)
 # The constraints have no driving cell, because the model would count it into every arc, and the top
 # drives the pins with its own cells
 read_sdc $::env(VIEWS_MODEL_SDC)
+
+# Take the router's timer settings that keep its delays equal to those of the open timer
+if {[info exists ::env(VIEWS_TIMER_SETTINGS)]} {
+  eval $::env(VIEWS_TIMER_SETTINGS)
+  puts "timer settings: $::env(VIEWS_TIMER_SETTINGS)"
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name roa $::env(VIEWS_MODEL)
