@@ -10,6 +10,10 @@ VIEWS_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEWS_RCX_ss_100C_1v60 = max
 VIEWS_RCX_tt_025C_1v80 = nom
 VIEWS_RCX_ff_n40C_1v95 = min
+# The router's timer speeds up a gate whose inputs carry one signal, as if they switched together, and the
+# open timer does not. Left on, this took 25 ps off an early path through a multiplexer at the slow corner,
+# so the model's checks no longer matched the flat block's.
+VIEWS_TIMER_SETTINGS = set_joint_inputs 0
 VIEWS_LEFS = $(ORFS_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(ORFS_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(SRAM_LEF)
 
@@ -54,9 +58,10 @@ $$(TIMING_$(1))/roa_$(2)_$(3).lib: $$(RESULTS_$(1))/6_final.odb $$(TIMING_$(1))/
   $$(TIMING_WORK_$(1))/roa_$(2)_model_$(3).sdc flow/views/timing_model.tcl
 	VIEWS_CELL_LIB=$(VIEWS_CELL_LIBS)$(3).lib VIEWS_SRAM_LIB=$(SRAM_LIB) VIEWS_ODB=$$< VIEWS_SPEF=$$(word 2,$$^) \
 	  VIEWS_MODEL_SDC=$$(word 3,$$^) VIEWS_CORNER=$(3) VIEWS_LIBRARY=roa_$(2)_$(3) VIEWS_MODEL=$$@ \
+	  VIEWS_TIMER_SETTINGS="$(VIEWS_TIMER_SETTINGS)" \
 	  $(PNR_EXE) -threads $(PNR_THREADS) -exit flow/views/timing_model.tcl > $$(TIMING_WORK_$(1))/model_$(3).log 2>&1 \
 	  || { tail $$(TIMING_WORK_$(1))/model_$(3).log; exit 1; }
-	grep -E "^timing model:|^worst slack" $$(TIMING_WORK_$(1))/model_$(3).log
+	grep -E "^timing model:|^timer settings:|^worst slack" $$(TIMING_WORK_$(1))/model_$(3).log
 
 # Port timing of the flat block without drivers, as the model is written
 $$(TIMING_WORK_$(1))/ports_flat_$(3).tsv: $$(TIMING_WORK_$(1))/roa_$(2)_flat.v $$(TIMING_$(1))/roa_$(2)_$(3).spef \
