@@ -27,10 +27,23 @@ an error:
     timing_ports: hold: m_axis_tready against core_clk: model -0.8978 ns, flat -0.9229 ns    (B, ss)
     timing_budgets: optimistic: scan_in[10] hold: top 4.5150 ns, flat 4.4901 ns    (B, ss)
 
-Every port still meets its budget through the models at both corners. The
-model is written by the router's timer and the flat timing is read by the open
-timer that sign-off uses; the cause of the 25 ps at the slow corner was not
-found in this run.
+Every port still meets its budget through the models at both corners. After the
+run, the two causes were found on the release layouts, with the models written
+again from them in a separate folder:
+
+* The router's timer, which writes the models, times a gate whose inputs carry
+  one signal as if they switched together; the open timer does not. That made
+  B's ``m_axis_tready`` hold arc 25 ps faster than flat timing. The models are
+  now written with that setting off (commit cea7ac3), and the port check then
+  passes at both corners on both revisions (worst difference 1.3 ps).
+* In the one-instance top, the top's driver sees only the model pin's lumped
+  capacitance, while the block's arcs already hold the delay of the long wire
+  from the pin to its input buffer. On pin nets over 80 fF this reads the top's
+  hold up to 25 ps better than flat timing at the slow corner (and setup up to
+  40 ps worse): 23.7 ps on ``link_data[197]`` in A and 24.9 ps on
+  ``scan_in[10]`` in B. A Liberty pin cannot carry a wire, so the cure is in the
+  layout: input buffers beside their pins. It was not made in this release, and
+  the budget check of ``make views`` still fails on these two pins.
 
 .. list-table:: Figures of the release run (sign-off's report of each revision)
    :header-rows: 1

@@ -48,19 +48,22 @@ of commit a9b6d8f with an empty build folder, on 2026-12-25 (run record
 | Clock trees (own check) | skew within 3% of each period | core 0.284 ns at ss | core 0.314 ns at ss |
 | Scan (own check) | chains in one domain, at most 1,100 flops | 11 chains (6 x 942, 2 x 878, 2 x 877, 1 x 63), all shift | the same chains, all shift |
 
-Open: the view checks of `make views` miss their 20 ps tolerance at the slow
-corner in one hold figure of each revision (24 ps on `link_data[197]` in A,
-25 ps on `m_axis_tready` and `scan_in[10]` in B), so `make views` fails there
-although every port meets its budget through the timing models; the share of the
-3% static drop between the chip grid and the block is not agreed; scan capture
-has no timing mode of its own; metal density and fill are not checked
-([doc/integration.rst](doc/integration.rst), Open items).
+Open: the budget check of the timing views misses its 20 ps tolerance at the
+slow corner on one pin of each revision (hold through the model reads 23.7 ps
+better than flat timing on `link_data[197]` in A, 24.9 ps on `scan_in[10]` in B),
+because the long wire from each pin to its input buffer cannot be carried by a
+Liberty pin; the cure, input buffers beside their pins, needs a new layout. So
+`make views` ends with an error, although every port meets its budget through the
+models. Also open: the share of the 3% static drop between the chip grid and the
+block is not agreed, scan capture has no timing mode of its own, and metal
+density and fill are not checked ([doc/integration.rst](doc/integration.rst),
+Open items).
 
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0`. Its release run was made on commit a9b6d8f on
 2026-12-25; the tagged commit adds only the records of that run. Verdicts:
-SIGNOFF PASS for revision A and SIGNOFF PASS for revision B. The view checks' slow-corner hold miss and the other items above stay open. The
+SIGNOFF PASS for revision A and SIGNOFF PASS for revision B. The views' budget-check miss and the other items above stay open. The
 changes are listed in [CHANGES.rst](CHANGES.rst).
 
 ## RTL freeze
