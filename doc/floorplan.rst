@@ -151,15 +151,35 @@ Placement guides
 Two guides are set in ``flow/floorplan.tcl`` and hold in both revisions.
 
 * The raster reader (every instance under ``u_reader``) is held in a region
-  east of the array and below the notch, beside its AXI4-Stream pins. Left free,
-  the placer draws it to the middle of the array's east side, between the two
-  read channels, and its registers and the merge of the two read buses then
-  fill the middle write channel under the east column.
+  east of the array and below the notch, beside its AXI4-Stream pins, during
+  global placement. Left free, the placer draws it to the middle of the array's
+  east side, between the two read channels, and its registers and the merge of
+  the two read buses then fill the middle write channel under the east column.
+  ``flow/resize_pre.tcl`` releases the region after global placement: the
+  reader's cells keep their places, and repair and clock buffers may then stay
+  beside them. While the region stood to the end, every legalization moved each
+  cell outside its group out of the region, so the reader's repair and clock
+  buffers and the port cells of the east pins ended up to 980 um west of it.
 * A soft placement blockage covers the column gap from the bottom of row 0 to
   the top of row 3. The global placer keeps cells out of it, while legalization
   and repair may still use it. Without it, link-slice cells, repair buffers and
   clock buffers that spill from the full west strip crowd the gap, and in
   revision B its vertical capacity ran out (see *Routing of revision B*).
+
+Port cells
+----------
+
+Each signal port has one cell of its own: the buffer or inverter that alone
+loads an input, or alone drives an output (clock ports excepted, which the tree
+builder drives). ``flow/resize_pre.tcl`` puts each at the row point nearest its
+pin after global placement, before repair, and keeps the port nets from later
+repair, so that no hold delay or removed buffer moves it away again. Repair then
+drives the long wire to the logic from inside the block. The reason is the
+timing model: its input pin is one capacitance, so a driver outside sees a long
+pin wire as a lumped load where flat timing sees its resistance shield it. With
+the placer's positions, up to 990 um of wire lay between a pin and its cell, and
+the model read hold up to 24.9 ps better than flat timing (see the integration
+notes).
 
 Rows are cut 4 um around each macro, and pieces of rows narrower or lower than
 14 um are dropped, because the tap cells leave such pieces without a tap. No such

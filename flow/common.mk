@@ -41,6 +41,7 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(ROA_ROOT)/flow/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(ROA_ROOT)/flow/place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(ROA_ROOT)/flow/place_post.tcl
 
