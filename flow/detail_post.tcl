@@ -7,11 +7,13 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 }
 
 # Repair slew, load and setup on the slow corner's extraction, and reroute what changed. The repair only
-# starts on a pin over its limit, so the design's slew limit is lowered by the margin for its length.
+# starts on a pin over its limit, so the design's slew limit is lowered by the margin for its length. Hold
+# is repaired in the same call: where it was skipped, the rounds that cleared the last three slew pins of one
+# layout cost 0.028 ns of hold, were undone for it, and left those pins over the limit.
 set slew_limit 0.75
 set_max_transition [expr {$slew_limit * (1 - $::env(ROUTED_SLEW_MARGIN) / 100.0)}] [current_design]
 repair_routed_timing -extract_args [list -ext_model_file $rules.max.calibre] -setup_margin $::env(ROUTED_SETUP_MARGIN) \
-  -skip_hold -design_args [list -cap_margin $::env(ROUTED_SLEW_MARGIN)] -route_args $::all_args
+  -more_rounds -design_args [list -cap_margin $::env(ROUTED_SLEW_MARGIN)] -route_args $::all_args
 set_max_transition $slew_limit [current_design]
 
 # Repair hold on the fast corner's extraction
