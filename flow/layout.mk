@@ -8,7 +8,7 @@
 # The slew aim at the slow corner keeps the clock pins under 150 ps at the typical one.
 # The tree is built from strong clock cells only. Routed clock wires read up to 1.6 times the load that the
 # builder estimates, and where it had balanced a branch with clkbuf_2 and clkbuf_4 delay cells, those slowed
-# by 0.29 ns after routing: revision A's core_clk tree then read 0.463 ns of skew and 4.02 ns of insertion
+# by 0.33 ns after routing: revision A's core_clk tree then read 0.463 ns of skew and 4.02 ns of insertion
 # at the slow corner, against 0.372 and 3.17 ns with this list.
 export PRE_CTS_TCL = $(ROA_ROOT)/flow/cts_pre.tcl
 CTS_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
