@@ -53,12 +53,9 @@ extraction reads 61 (its final report listed 63 misses). The worst one,
 two loads, but the net is routed over 2,371 um. Sign-off reads 1.963 ns there,
 the estimate 1.738 ns and the flow's extraction 1.564 ns. No repair acted on
 these readings. The last repair of the global-route step, on the test controls,
-was followed by a route that started again from nothing::
-
-    [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 1731. Rerouting
-      them with the nets around the congestion, in up to 50 passes.
-    [WARNING GRT-9017] Incremental routing left the die too crowded, so all nets are
-      routed anew. Estimate parasitics again.
+was followed by a route that started again from nothing: the global router's
+log reported that the incremental route of 0 nets had left an overflow of 1,731,
+and then that it routed all nets anew because the die was too crowded.
 
 Run 9 had no repair after detailed routing, so the detours of that last route
 reached sign-off. The same route also undid part of the hold repair, which had

@@ -15,20 +15,17 @@ Cause and fix
 
 The first global route held back capacity by layer (0.6, 0.35, 0.2 and 0.15 on
 met1 to met4) and overflowed by 14,745 tracks, most of it in the middle write
-channel (rows 1 and 2) and in the column gap::
-
-    [INFO GRT-9011] Tightest area (1048.8, 924.6) (1076.4, 952.2) um: 139% of what
-      detailed routing can fill; 1.6% of the die is above 100%.
-    [WARNING GRT-9014] 145 gcell edges have more wires than free tracks.
+channel (rows 1 and 2) and in the column gap. The global router's log gave the
+tightest area, from (1048.8, 924.6) to (1076.4, 952.2) um, at 139% of what
+detailed routing can fill, with 1.6% of the die above 100%, and 145 route-tile
+edges with more wires than free tracks.
 
 The middle write channel is the only one that serves four write ports, so the
 second run widened it by two route tiles (73.8 um, as far as the notch allows),
 lowered met1's reserve to 0.45 and met3 and met4's to 0.1, and put soft
-blockages over the channel mouths. It failed::
-
-    [WARNING GRT-1285] 475 nets must cross the edge of the area from (1055.7, 952.2)
-      to (1725.0, 1035.0) um, but at these settings the router counts 359 tracks
-      across it, so the route can't finish.
+blockages over the channel mouths. It failed: 475 nets had to cross the edge of
+the area from (1055.7, 952.2) to (1725.0, 1035.0) um, where the global router
+counted 359 tracks at these settings.
 
 The nets across that edge were not write buses. They were the read data of
 banks 4, 6 and 7 and the raster reader's output FIFO: the placer had put the
@@ -62,7 +59,7 @@ overflow fell again, with no gcell edge short of free tracks.
      - not run
    * - 2
      - middle write channel 73.8 um, reserves 0.45, 0.35, 0.1, 0.1, mouth blockages
-     - failed (GRT-1285)
+     - failed (too few tracks across an edge)
      - 465
      - 169% at (1,049, 925) um
      - not run

@@ -14,13 +14,11 @@ Cause and fix
 -------------
 
 With the settings of revision A's third run (middle write channel 73.8 um,
-reader fenced east of the array), B's global route failed::
-
-    [INFO GRT-9011] Tightest area (1062.6, 1035.0) (1090.2, 1062.6) um: 201% of what
-      detailed routing can fill; 2.8% of the die is above 100%.
-    [WARNING GRT-1285] 854 nets must cross the edge of the area from (317.4, 855.6)
-      to (1566.3, 1035.0) um, but at these settings the router counts 630 tracks
-      across it, so the route can't finish.
+reader fenced east of the array), B's global route failed. The global router's log gave the tightest area, from
+(1062.6, 1035.0) to (1090.2, 1062.6) um, at 201% of what detailed routing can
+fill, with 2.8% of the die above 100%, and stopped because 854 nets had to cross
+the edge of the area from (317.4, 855.6) to (1566.3, 1035.0) um, where it
+counted 630 tracks at these settings.
 
 Its congestion map differed from A's. Most of the overflow was vertical, in the
 column gap from row 1 to row 3 (x 1,000 to 1,100 um), where A had little. The
@@ -44,7 +42,7 @@ blockage in the shared floorplan, the build of both revisions routed clean.
      - Detailed route
    * - 1
      - as revision A's run 3
-     - failed (GRT-1285), 16,058 in the last report
+     - failed (too few tracks across an edge), 16,058 in the last report
      - 1,563
      - 201% at (1,063, 1,035) um
      - not run
