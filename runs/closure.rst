@@ -9,7 +9,8 @@ numbered from 1. Each rebuilt both layouts from the same netlist with the flow
 of its commit, on 8 threads unless noted, and was judged with sign-off's slack,
 electrical and antenna checks (``signoff run ... --only``) before the next. The
 figures after each fix come from the last whole sign-off, recorded in
-*Sign-off of both revisions, release run*.
+*Sign-off of both revisions, release run*. Runs 10 to 13 follow the first
+release run and are described at the end of this record.
 
 .. list-table:: Closure runs
    :header-rows: 1
@@ -59,7 +60,29 @@ figures after each fix come from the last whole sign-off, recorded in
      - skew bound of the clock tree builder 0.25 to 0.15 ns
      - +0.450 / +0.108
      - B: +0.294 / +0.080; skew 0.284 ns (A) and 0.314 ns (B); the layouts of
-       the release run
+       the first release run (commit a9b6d8f)
+   * - 10
+     - each port's cell beside its pin, the reader's region released after
+       global placement
+     - +0.604 / +0.059
+     - B: +1.392 / +0.055; the timing views pass; the layouts of the second
+       release run (commit 9180186), in which A's ``core_clk`` tree missed the
+       own clock check (0.463 ns skew, 4.022 ns insertion at ss)
+   * - 11
+     - clock trees from strong cells only (run on A and B apart from the main
+       build)
+     - +0.764 / +0.096
+     - A: three pins over the slew limit (worst 0.839 ns); skew 0.372 ns (A),
+       0.316 ns (B)
+   * - 12
+     - more rounds for the repair after routing
+     - flow only
+     - A: the same three pins; the round that cleared them was undone for hold
+   * - 13
+     - hold repaired in the same call as slew and setup
+     - +0.764 / +0.083
+     - B: +0.981 / +0.048; electrical and antenna clean; the layouts of the
+       release run (commit cbf68c0, whose flow equals that of run 13)
 
 Parasitic correlation
 ---------------------
@@ -184,7 +207,7 @@ times through the column gap and the middle write channel, which together hold
 
 The flow's extraction had read 61 of these 64 pins over the limit (run record
 *Parasitics of the flow against sign-off*), but the last repair of the global
-route was followed by a complete new global route (``GRT-9017``), and nothing
+route was followed by a complete new global route, and nothing
 repaired after detailed routing. The fix is the repair stage after detailed
 routing in ``flow/detail_post.tcl``. It extracts with the kit's rules,
 repairs slew, load and setup against a slew limit lowered by 20%, routes the
@@ -296,7 +319,7 @@ ports of the cell LEF hide such a cut (the set flops' ``SET_B``, the reset
 flops' ``RESET_B`` and one clock gate's ``CLK``). Revision A had none in run 9
 only because its router reached all 214 ``SET_B`` pins on the met1 port; its
 first closure run had one such cut, and B ten. The route log's count of
-"loops" (``DRT-9951``) equalled the number of these cuts in every run read.
+loops equalled the number of these cuts in every run read.
 
 Fix: ``flow/detail_pre.tcl`` adds each hidden cut to its cell master's
 obstructions before detailed routing. Re-routing run 8 with it gave no merged
@@ -369,3 +392,117 @@ the cluster's own tie cell. A has 410 spare cells in 41 clusters and B 400 in 40
 about 1% of the placed cells. Their names start with ``spare_`` and end with the
 tile's column and row; the gates and tie nets are dont_touch, and the flops are
 left free for the clock tree builder, with their clock pins tied low.
+
+Port cells and the timing views
+-------------------------------
+
+The timing views of the first release run missed their 20 ps tolerance at the
+slow corner: in a one-instance top, hold through the model read 23.7 ps better
+than flat timing on ``link_data[197]`` in A and 24.9 ps on ``scan_in[10]`` in B.
+Both pins sat far from their cells. The placer had pulled each port's buffer
+towards its logic, up to 990 um from an input pin and 1,267 um from an output
+pin, with 153 of the 318 input pins of A over 100 um from their cell. A timing
+model's pin is one capacitance, so the driver outside sees such a wire as a
+lumped load, where flat timing sees its resistance shield it.
+
+The reader's placement region made it worse. Every legalization moved each cell
+outside the region's group out of the region, so the port cells of the east pins
+and the reader's repair and clock buffers ended up to 980 um west of it, and the
+region held nothing but the reader's own cells, taps and fill.
+
+Run 10 releases the region after global placement (the reader's cells keep
+their places), puts each port's own cell at the row point nearest its pin before
+repair, and keeps the port nets from later repair (``flow/resize_pre.tcl``;
+*Floorplan*, section Port cells).
+
+.. list-table:: Port cells and timing views, before and after run 10
+   :header-rows: 1
+
+   * - Figure
+     - First release run
+     - Second release run (run 10)
+   * - farthest port cell from its pin, A
+     - 990 um (input), 1,267 um (output)
+     - 40.9 um
+   * - detailed placement, largest move, A
+     - 793 um
+     - 213 um
+   * - timing model against a top, worst difference at ss
+     - 24.9 ps (B, hold), over 20 ps
+     - 15.1 ps (B, setup of ``scan_out[6]``)
+   * - ``make views``
+     - fails on two pins
+     - passes on both revisions
+   * - sign-off setup / hold, A
+     - +0.450 / +0.108 ns
+     - +0.604 / +0.059 ns
+   * - sign-off setup / hold, B
+     - +0.294 / +0.080 ns
+     - +1.392 / +0.055 ns
+
+Setup gained because the reader's repair buffers now stay beside it.
+
+Clock trees
+-----------
+
+The second release run (``make signoff`` on commit 9180186) passed the whole
+sign-off of both revisions, but the own clock check failed on A:
+
+::
+
+    clocks: func slow core_clk: insertion min 3.558 mean 3.902 max 4.022 ns, SRAM pins 3.569 to 3.999 ns
+    clocks: func slow core_clk: insertion 4.022 ns, at most 4.000: FAIL
+    clocks: func slow core_clk: skew 0.463 ns, at most 0.400: FAIL
+
+The tree builder had balanced that tree to 49 ps on its own estimate. After
+routing, on the flow's extraction with the kit's rules, the sinks near the root
+(the reader) arrived 0.03 ns later than estimated and those at the far west
+(aligners, CDS, crossbar) 0.3 ns later on average. On the path to a late CDS
+register, the four weak cells that the builder
+had put into that branch to delay it (``clkbuf_2``, ``clkbuf_4``, ``clkbuf_2``,
+``buf_4``) gained 0.33 ns, and the path 0.34 ns in all. Their routed loads were up to 1.6 times the estimate (0.058 pF
+against 0.036 pF on the first), and their slews rose from 0.25 to 0.40 ns. The
+tree of the first release run had used no such cells.
+
+Two other causes were looked at and dropped. The tree builder's estimate for
+clock wires follows the met3 layer values, and no met3 resistance from 0.4 to
+1.8 ohm/um (the platform gives 0.157) spread the estimated arrivals over more
+than 0.13 ns, against 0.51 ns routed, so a wire value alone cannot bring the
+estimate to the routed tree. Halving the load that new tree cells may drive
+(``-sink_buffer_max_cap_derate 0.5``) built the same tree.
+
+Run 11 builds the trees from ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and
+``clkinv_16`` only (``flow/layout.mk``). It left three pins of A over the slew
+limit (0.839 ns at ``_22141_/D``, on two bank read-data nets routed 1,690 um
+for about 730 um of span). The repair after routing had cleared them in a
+round, but that round cost 0.028 ns of hold in a call that repairs no hold, so it
+was undone, and more rounds (run 12) undid it again. Run 13
+repairs hold in that call as well.
+
+.. list-table:: core_clk at the slow corner, own clock check
+   :header-rows: 1
+
+   * - Run
+     - A insertion min / max (ns)
+     - A skew (ns)
+     - B insertion min / max (ns)
+     - B skew (ns)
+   * - first release run
+     - 3.241 / 3.525
+     - 0.284
+     - 2.522 / 2.835
+     - 0.314
+   * - second release run (run 10)
+     - 3.558 / 4.022
+     - 0.463
+     - 2.913 / 3.249
+     - 0.336
+   * - run 13, and the release run on commit cbf68c0
+     - 2.799 / 3.171
+     - 0.372
+     - 2.511 / 2.827
+     - 0.316
+
+A's skew keeps 28 ps to its limit. Its earliest sinks are the SRAM clock pins
+(2.799 ns), 0.26 ns before the mean.
+
