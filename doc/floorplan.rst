@@ -178,8 +178,7 @@ drives the long wire to the logic from inside the block. The reason is the
 timing model: its input pin is one capacitance, so a driver outside sees a long
 pin wire as a lumped load where flat timing sees its resistance shield it. With
 the placer's positions, up to 990 um of wire lay between a pin and its cell, and
-the model read hold up to 24.9 ps better than flat timing (see the integration
-notes).
+the model read hold up to 24.9 ps better than flat timing at the slow corner.
 
 Rows are cut 4 um around each macro, and pieces of rows narrower or lower than
 14 um are dropped, because the tap cells leave such pieces without a tap. No such
@@ -283,7 +282,13 @@ placement with a skew bound of 0.15 ns and a slew aim of 0.2 ns at the slow
 corner. A bound of 0.25 ns left revision B's routed ``core_clk`` tree with
 0.485 ns between its earliest SRAM clock pin and its latest register. The bound keeps the tree builder from spending skew on data paths, which
 would move the port registers away from the mean arrival that the port budgets
-count from. Branches behind the FIFO entry clock gates are balanced against the
+count from. The trees are built from strong clock cells only (``clkbuf_8``,
+``clkbuf_16``, ``clkinv_8`` and ``clkinv_16``). Routed clock wires carry up to
+1.6 times the load that the tree builder estimates, and weak delay cells that it
+had used to balance a branch (``clkbuf_2``, ``clkbuf_4``) slowed by 0.33 ns once
+routed: revision A's ``core_clk`` tree then read 0.463 ns of skew and 4.02 ns of
+insertion at the slow corner in one build, over its 0.40 ns and 4.0 ns targets
+(run record *Closure*, Clock trees). Branches behind the FIFO entry clock gates are balanced against the
 rest of the tree. The 16 SRAM clock pins and the read-capture registers beside
 them are sinks of the ``core_clk`` tree like every other register, and sign-off
 holds the port registers and macros to their skew limits.
@@ -299,7 +304,7 @@ The nets of ``scan_en`` and ``test_mode``, which are held constant by case
 analysis in both modes and so left alone by ordinary repair, get their own
 buffer trees before the clock tree is built.
 
-.. list-table:: Clock trees of the release run (slow corner, as built, before routing)
+.. list-table:: Clock trees of the release run (slow corner, as built by the tree builder, before routing)
    :header-rows: 1
 
    * - Clock
@@ -312,24 +317,30 @@ buffer trees before the clock tree is built.
    * - ``link_clk``
      - south-west corner
      - 5,652 (with 224 clock gates)
-     - 3.17 to 3.27
-     - 99
-     - 2.01 to 2.06
-     - 49
+     - 3.35 to 3.41
+     - 59
+     - 2.98 to 3.06
+     - 76
    * - ``core_clk``
      - between the array and the reader
      - 3,526 (with 16 SRAM clock pins)
-     - 3.47 to 3.55
-     - 72
-     - 2.72 to 2.76
-     - 44
+     - 2.92 to 3.12
+     - 200
+     - 2.73 to 2.86
+     - 136
    * - ``reg_clk``
      - west of ``core_clk``, below the channel beside the notch
      - 63
-     - 1.90 to 1.91
-     - 8
-     - 1.29 to 1.30
-     - 7
+     - 1.93 to 1.95
+     - 18
+     - 1.46 to 1.47
+     - 4
+
+The figures are the tree builder's own, from the tree step's log of each
+revision. Revision A's ``core_clk`` tree came out at 200 ps by that estimate,
+over the 0.15 ns bound, which the builder accepted against the allowance that
+it keeps for later steps; the routed tree is what the own clock check and
+sign-off judge.
 
 The routed trees and their skew at every corner are in *Verification*, section
 Checks of the routed layout.

@@ -166,9 +166,9 @@ word type). ``DESKEW_DEPTH`` is even, between 8 and 24. It is 14, the depth that
 brings the block nearest its planned 38,000 placed cells (the first synthesis
 record in runs/ gives the counts). The tolerated link-to-link skew is
 ``DESKEW_DEPTH - 4`` words, 10 words at a depth of 14. The routed block of
-the release run holds 39,611 placed cells at this depth in revision A and
-39,961 in revision B, about 450 of them spare cells, so its planned size is
-corrected to about 40,000.
+the release run holds 39,257 placed cells at this depth in revision A and
+38,785 in revision B, about 450 of them spare cells, so its planned size is
+corrected to about 39,000.
 
 Pointers count over ``2 * DESKEW_DEPTH`` states in a reflected Gray code that is
 cyclic over those states: the middle ``2 * DESKEW_DEPTH`` codes of the Gray code

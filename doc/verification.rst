@@ -621,22 +621,33 @@ all 1,348 samples with valid high and all 8 with the acknowledge high.
      - Revision A
      - Revision B
    * - ``core_clk`` (3,526 sinks, 16 of them SRAM pins)
-     - 3.241, 3.395, 3.525, skew 0.284
-     - 2.522, 2.748, 2.835, skew 0.314
+     - 2.799, 3.062, 3.171, skew 0.372
+     - 2.511, 2.761, 2.827, skew 0.316
    * - ``link_clk`` (5,652 sinks)
-     - 3.226, 3.297, 3.428, skew 0.202
-     - 1.944, 1.998, 2.097, skew 0.153
+     - 3.260, 3.421, 3.621, skew 0.361
+     - 2.872, 2.932, 3.011, skew 0.139
    * - ``reg_clk`` (63 sinks)
-     - 1.838, 1.840, 1.846, skew 0.008
-     - 1.239, 1.263, 1.309, skew 0.070
+     - 1.734, 1.834, 1.854, skew 0.120
+     - 1.396, 1.402, 1.408, skew 0.012
 
 Every clock of both revisions meets its skew target at every corner, and every
-insertion delay is within 4.0 ns. ``core_clk`` skew is 0.180 ns (A) and 0.182 ns
-(B) at the typical corner and 0.141 and 0.137 ns at the fast one. The worst
-clock slew at the slow corner was 0.395, 0.434 and 0.301 ns (A) and 0.522, 0.366
-and 0.310 ns (B) on ``core_clk``, ``link_clk`` and ``reg_clk``. The antenna
-check of the SRAM clock pins found no violation in either revision (run record
-*Closure*, Antennas).
+insertion delay is within 4.0 ns, so ``check-clocks-a`` and ``check-clocks-b``
+pass in both modes (21 checks each). ``core_clk`` skew is 0.249 ns (A) and
+0.209 ns (B) at the typical corner and 0.187 and 0.158 ns at the fast one. The
+worst clock slew at the slow corner was 0.453, 0.500 and 0.309 ns (A) and 0.440,
+0.389 and 0.382 ns (B) on ``core_clk``, ``link_clk`` and ``reg_clk``. The
+antenna check of the SRAM clock pins found no violation in either revision (run
+record *Closure*, Antennas).
+
+The check reads the flow's own extraction, which reads clock nets lighter than
+sign-off's parasitics (run record *Parasitics of the flow against sign-off*).
+The same script on sign-off's parasitics of the slow corner, run once by hand
+on the release layouts and not part of ``make signoff``, gave revision A
+``core_clk`` 3.332 to 3.677 ns (skew 0.345), ``link_clk`` 3.682 to 4.184 ns
+(skew 0.502) and ``reg_clk`` 2.030 to 2.169 ns, and revision B 2.918 to 3.261,
+3.263 to 3.482 and 1.657 to 1.675 ns. Every skew stays within its target there,
+but A's latest ``link_clk`` sink is 0.184 ns over the 4.0 ns insertion limit.
+This is listed as open in *Integration notes*, section Open items.
 
 Self-tests
 ~~~~~~~~~~

@@ -191,7 +191,7 @@ capacity. Cells are placed cells without taps and fill.
      -
      -
      -
-   * - closure run 9: skew bound 0.15 ns, the layouts of the release run
+   * - closure run 9: skew bound 0.15 ns, the layouts of the first release run
      - ``closure.rst``
      - GDS; slack, electrical and antenna of sign-off
      - +0.450 (A), +0.294 (B), sign-off
@@ -200,12 +200,51 @@ capacity. Cells are placed cells without taps and fill.
      -
      -
      -
-   * - release run: make signoff on commit a9b6d8f
+   * - first release run: make signoff on commit a9b6d8f
      - ``signoff_release.rst``
-     - whole sign-off of both revisions, SIGNOFF PASS; own checks pass
+     - whole sign-off of both revisions, SIGNOFF PASS; own checks pass; the
+       views' budget check failed
      - +0.450 (A), +0.294 (B)
      - 0
      - +0.108 (A), +0.080 (B)
      -
      - 0 (A), 0 (B)
      - 39,611 (A), 39,961 (B)
+   * - closure run 10: port cells beside their pins, reader region released
+     - ``closure.rst``
+     - GDS; slack, electrical and antenna of sign-off
+     - +0.604 (A), +1.392 (B), sign-off
+     - 0
+     - +0.059 (A), +0.055 (B), sign-off
+     -
+     -
+     -
+   * - second release run: make signoff on commit 9180186
+     - ``signoff_release.rst``
+     - whole sign-off of both revisions, SIGNOFF PASS; own clock check of A
+       failed; views pass
+     - +0.604 (A), +1.392 (B)
+     - 0
+     - +0.059 (A), +0.055 (B)
+     -
+     - 0 (A), 0 (B)
+     - 38,899 (A), 39,024 (B)
+   * - closure runs 11 to 13: strong clock cells, hold repaired after routing
+     - ``closure.rst``
+     - GDS; slack, electrical and antenna of sign-off
+     - +0.764 (A), +0.981 (B), sign-off
+     - 0
+     - +0.083 (A), +0.048 (B), sign-off
+     -
+     -
+     -
+   * - release run: make signoff and make views on commit cbf68c0
+     - ``signoff_release.rst``
+     - whole sign-off of both revisions, SIGNOFF PASS; own checks pass; views
+       pass
+     - +0.764 (A), +0.981 (B)
+     - 0
+     - +0.083 (A), +0.048 (B)
+     -
+     - 0 (A), 0 (B)
+     - 39,257 (A), 38,785 (B)

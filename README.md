@@ -22,49 +22,54 @@ cover them are in [doc/design_review.rst](doc/design_review.rst), the test plan 
 ## Status
 
 Both revisions are **signed off**: the release run ended `SIGNOFF PASS` for
-revision A and for revision B, from one netlist, and every own check of the
-layouts passed (scan shift through all 11 chains, four-state simulation, clock
-trees, antenna ratios at the SRAM clock pins, latency, floorplan and pins). The
-closure that led there is recorded in [runs/closure.rst](runs/closure.rst).
+revision A and for revision B, from one netlist; every own check of the layouts
+passed (scan shift through all 11 chains, four-state simulation, clock trees,
+antenna ratios at the SRAM clock pins, latency, floorplan and pins); and
+`make views` built all seven hand-off views of both revisions, each read back and
+checked against its layout, with the checks passing. The closure that led there
+is recorded in [runs/closure.rst](runs/closure.rst).
 
-The figures below come from the release run: `make signoff` on a clean checkout
-of commit a9b6d8f with an empty build folder, on 2026-12-25 (run record
-[runs/signoff_release.rst](runs/signoff_release.rst)).
+The figures below come from the release run: `make signoff` and then
+`make views` on a clean checkout of commit cbf68c0 with an empty build folder,
+on 2026-12-26 (run record [runs/signoff_release.rst](runs/signoff_release.rst)).
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Core clock, setup | 75 MHz (13.333 ns), ss 1.60 V 100 C | WNS +0.450 ns (func), +3.156 ns (shift), TNS 0 | WNS +0.294 ns (func), +3.067 ns (shift), TNS 0 |
-| Hold | 50 ps uncertainty, every corner | worst +0.108 ns (func, ff), +0.108 ns (shift, ff) | worst +0.080 ns (func, ff), +0.110 ns (shift, ff) |
-| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | met | met |
-| Static IR drop | 3% per rail | 0.29% (5.15 mV) | 0.29% (5.18 mV) |
+| Core clock, setup | 75 MHz (13.333 ns), ss 1.60 V 100 C | WNS +0.764 ns (func), +3.191 ns (shift), TNS 0 | WNS +0.981 ns (func), +3.060 ns (shift), TNS 0 |
+| Hold | 50 ps uncertainty, every corner | worst +0.083 ns (func, ff), +0.096 ns (shift, ff) | worst +0.048 ns (func, ff), +0.120 ns (shift, ff) |
+| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | met (worst slew 0.487 ns) | met (worst slew 0.458 ns) |
+| Static IR drop | 3% per rail | 0.28% (5.10 mV) | 0.28% (5.13 mV) |
 | DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | 0 markers, LVS pass, 0 antenna nets |
 | Register comparison and equivalence with the RTL | every register and output | 9186 of 9186 registers proved, 100 of 100 outputs; equivalence pass | 9186 of 9186 registers proved, 100 of 100 outputs; equivalence pass |
 | Outline | L-shaped, 1.1:1, notch 35% x 40%; die at most 7,032,000 um2 (A), 6,260,000 um2 (B) | 2,782.5 x 2,526.9 um, 7,031,145 um2 | 2,782.5 x 2,249.4 um, 6,259,157 um2 |
 | Starting utilization | 44% (A), 48% (B) | 44.0% | 48.0% |
-| Planned size | about 38,000 placed cells (estimate), corrected to about 40,000 | 39,611 placed, 451 of them spare cells | 39,961 placed, 440 spare |
+| Planned size | about 38,000 placed cells (estimate), corrected to about 39,000 | 39,257 placed, 451 of them spare cells | 38,785 placed, 440 spare |
 | Line throughput | 1,024 core cycles a line | 1,024 (bench, workload run) | 1,024 |
 | Line latency | at most 6 core cycles | 5 (`make latency`) | 5 |
-| Clock trees (own check) | skew within 3% of each period | core 0.284 ns at ss | core 0.314 ns at ss |
+| Clock trees (own check) | skew within 3% of each period | core 0.372 ns at ss (limit 0.40), on the flow's extraction | core 0.316 ns at ss |
 | Scan (own check) | chains in one domain, at most 1,100 flops | 11 chains (6 x 942, 2 x 878, 2 x 877, 1 x 63), all shift | the same chains, all shift |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, pins, each checked (models within 20 ps of flat timing) | all seven written, every check passes; model arcs within 8.7 ps | all seven written, every check passes; within 5.4 ps |
 
-Open: the budget check of the timing views misses its 20 ps tolerance at the
-slow corner on one pin of each revision (hold through the model reads 23.7 ps
-better than flat timing on `link_data[197]` in A, 24.9 ps on `scan_in[10]` in B),
-because the long wire from each pin to its input buffer cannot be carried by a
-Liberty pin; the cure, input buffers beside their pins, needs a new layout. So
-`make views` ends with an error, although every port meets its budget through the
-models. Also open: the share of the 3% static drop between the chip grid and the
-block is not agreed, scan capture has no timing mode of its own, and metal
-density and fill are not checked ([doc/integration.rst](doc/integration.rst),
-Open items).
+Open ([doc/integration.rst](doc/integration.rst), Open items): the share of the
+3% static drop between the chip grid and the block is not agreed; the met5 straps
+above the notch end 1.6 um short of the notch edge; scan capture has no timing
+mode of its own; metal density and fill are not checked; and the own clock check
+reads the flow's extraction, on which every tree passes, while on sign-off's
+parasitics revision A's latest `link_clk` sink arrives at 4.184 ns at the slow
+corner, over the check's own 4.0 ns insertion limit (sign-off sets none). In
+the bench, one mutant (the FIFO read-lap compare) survives and one branch (the
+reader's start without a credit) is not covered
+([doc/verification.rst](doc/verification.rst)).
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its release run was made on commit a9b6d8f on
-2026-12-25; the tagged commit adds only the records of that run. Verdicts:
-SIGNOFF PASS for revision A and SIGNOFF PASS for revision B. The views' budget-check miss and the other items above stay open. The
-changes are listed in [CHANGES.rst](CHANGES.rst).
+Release 1.0 is tagged `v1.0`. Its release run was made on commit cbf68c0 on
+2026-12-26; the tagged commit adds only the records of that run and the
+documents that quote it. Verdicts: SIGNOFF PASS for revision A and SIGNOFF PASS
+for revision B, all 14 steps of `make signoff` passed, and `make views` passed on
+both revisions. The items above stay open. The changes are listed in
+[CHANGES.rst](CHANGES.rst).
 
 ## RTL freeze
 
@@ -105,7 +110,7 @@ The test command is `make ci` (`.ci/run` calls it). It runs, and counts:
 sign-off of each in turn, then the own checks of the layouts: scan shift through
 every chain, the four-state simulation, the clock trees, the antenna ratios at
 the SRAM clock pins with the open checker, the latency, and revision B's pins
-against A's. It runs outside CI and took 1 h 8 min in the release run.
+against A's. It runs outside CI and took 1 h 10 min in the release run.
 
 ## Hand-off views
 
@@ -117,7 +122,7 @@ with and without supply pins (`roa_X.v`, `roa_X_pg.v`), the pin table
 a timing model (`roa_X_CORNER.lib`) and the standalone constraints of each mode
 (`roa_X_MODE_CORNER.sdc`). `make views-a` and `make views-b` do one revision, and
 `make views-selftest` runs each view check on its deliberately edited inputs. The
-views are never committed.
+views are never committed. `make -j4 views` took 16 min in the release run.
 
 `build/` holds every result. Make it a link to a cache folder if you want results
 to outlive the checkout. Each stage saves its database, and make rebuilds only
