@@ -17,6 +17,10 @@ define LAYOUT_VIEWS_RULES
 LAYOUT_VIEWS_$(1) = $(VIEWS_DIR)/roa_$(2)
 LAYOUT_VIEWS_FILES_$(1) = $$(addprefix $$(LAYOUT_VIEWS_$(1))/roa_$(2),.gds .lef .v _pg.v _pins.csv _pins.rst)
 
+# Without a routed layout, say which command builds it
+$$(RESULTS_$(1))/6_final.def $$(RESULTS_$(1))/6_final.odb:
+	@echo "views: $$@ is missing, so build the routed layouts with make layout first"; exit 1
+
 $$(LAYOUT_VIEWS_$(1))/roa_$(2).gds: $$(RESULTS_$(1))/6_final.def
 	@test -f $$(FLOW_$(1))/roa_$(2).gds -a ! $$(FLOW_$(1))/roa_$(2).gds -ot $$< \
 	  || { echo "views: $$(FLOW_$(1))/roa_$(2).gds is missing or older than $$<, so run make gds-$(2) first"; exit 1; }
