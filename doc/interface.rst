@@ -195,17 +195,21 @@ and ignore writes. Addresses not listed read 0 and ignore writes.
      - ``LINK_ENABLE``
      - RW
      - ``0x0000FFFF``
-     - bit i enables link i; takes effect at link i's next start marker
+     - bit i enables link i; takes effect at link i's next start marker for the
+       data path, and at once for the setting of ``LOCK_LOST`` bit i (release 1.1)
    * - ``0x02``
      - ``LINK_LOCK``
      - RO
      - 0
-     - bit i is link i's synchronized lock status
+     - bit i is link i's synchronized lock status, whether the link is enabled
+       or not
    * - ``0x03``
      - ``LOCK_LOST``
      - W1C
      - 0
-     - bit i is set when link i's lock status falls
+     - bit i is set when link i's lock status falls while ``LINK_ENABLE`` bit i
+       is 1 (the value before any write in that cycle); a disabled link never
+       sets it (release 1.1)
    * - ``0x04``
      - ``OVERFLOW``
      - W1C
@@ -268,6 +272,15 @@ Requests that meet
    * - ``LINK_ENABLE`` write in the middle of a line
      - the current line is unchanged; link i joins or leaves at its next start
        marker after the bit reaches the link domain (three link cycles)
+   * - ``LINK_ENABLE`` write and a fall of link i's lock status in one core cycle
+     - the value of ``LINK_ENABLE`` bit i before the write decides: if it was 1,
+       ``LOCK_LOST`` bit i is set; if it was 0, it is not (release 1.1)
+   * - ``LINK_ENABLE`` bit i cleared while link i is in the line in progress, and
+       link i then loses lock in that line
+     - the line is abandoned and counted in ``ABANDON_COUNT``; wrong tags of link
+       i in that line still set ``TAG_ERROR`` bit i; ``LOCK_LOST`` bit i is not
+       set, since the link is disabled (release 1.1). Mask links between frames,
+       or read ``ABANDON_COUNT``
    * - ``OFFSETi`` write in the middle of a line
      - the current line keeps the old offset; the next line uses the new one if the
        write came before its position 0 was popped
@@ -282,13 +295,17 @@ Requests that meet
      - always on different halves; the order is free
    * - ``link_rst_n`` in the middle of a transfer
      - the line in progress is abandoned and counted; a line already full in a
-       half is sent; output resumes at the next SOF line
+       half is sent; output resumes at the next SOF line; ``LOCK_LOST`` is set
+       for every link that was locked and is enabled, not for a disabled one
+       (release 1.1)
    * - ``core_rst_n`` in the middle of a transfer
      - ``m_axis_tvalid`` falls at once; the line being sent is lost; output resumes
        at the next SOF line; a register access whose acknowledge has not yet
        left the core domain is carried out again after the core domain leaves
        reset and then acknowledged; an acknowledge already in the synchronizer
-       still reaches ``reg_ack``, in the first three register cycles of the reset
+       still reaches ``reg_ack``, in the first three register cycles of the reset;
+       ``LINK_ENABLE`` returns to ``0xFFFF``, so a masked link sets its
+       ``LOCK_LOST`` bit again at its next lock fall until software masks it again
    * - ``reg_rst_n`` in the middle of an access
      - ``reg_ack`` falls; an access that already reached the core domain is
        carried out with its own address and data, and is not acknowledged; the

@@ -456,8 +456,29 @@ Line sequencer:
   the pipeline when a line is abandoned. ``TAG_ERROR_COUNT`` increments one cycle
   after the ``TAG_ERROR`` bit is set.
 - ``OVERFLOW`` bit i is set when link i's flush request arrives with the overflow
-  cause. ``LOCK_LOST`` bit i is set when link i's synchronized lock status falls,
-  which includes every locked link at a link reset.
+  cause.
+- ``LOCK_LOST`` bit i is set when link i's synchronized lock status falls while
+  ``LINK_ENABLE`` bit i is 1. The enable that counts is the register's value in
+  the core domain at the edge where the fall is seen, as held before any write
+  in that cycle: a write that clears or sets the bit in the same core cycle as
+  the fall does not change the outcome for that fall. A disabled link never sets
+  its ``LOCK_LOST`` bit, however often it locks and loses lock, so that a masked
+  readout IC is not reported on every frame. ``LINK_LOCK`` still shows every
+  link's lock status, enabled or not, so software can watch a masked IC recover.
+  (Changed in release 1.1; release 1.0 set the bit for disabled links too.)
+- A link reset sets ``LOCK_LOST`` for every link that was locked and is enabled;
+  a disabled link's bit is not set.
+- A core reset restores ``LINK_ENABLE`` to ``0xFFFF``, so after it a masked IC
+  sets its ``LOCK_LOST`` bit again at its next lock fall, until software clears
+  its enable bit again.
+- A disabled link leaves the line in progress only at its next start marker. If
+  software clears its enable bit while the link is in the release set of the
+  line in progress, and the link then loses lock before that line ends, the line
+  is abandoned and counted in ``ABANDON_COUNT``, and wrong tags of that link in
+  that line still set its ``TAG_ERROR`` bit, but its ``LOCK_LOST`` bit stays 0.
+  Software that masks a link should do so between frames, or read
+  ``ABANDON_COUNT`` to see such a loss. In steady state a disabled link is in no
+  release set, so it sets neither ``OVERFLOW`` nor ``TAG_ERROR``.
 
 Raster reader and AXI4-Stream:
 
