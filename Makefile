@@ -9,10 +9,11 @@ include tests/checks.mk
 include tools/measure.mk
 include tools/views.mk
 include tools/views_timing.mk
+include eco/eco.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci signoff function bench coverage mutants unit-fifo latency resets flow equivalence check early picture
+.PHONY: ci signoff function function-eco1 bench coverage mutants unit-fifo latency resets flow equivalence check early picture
 
 # Run the testbench on the RTL for both revisions
 bench:
@@ -26,6 +27,11 @@ mutants:
 # Measure the testbench's line and branch coverage of the RTL
 coverage:
 	signoff run signoff/roa_a.toml --only coverage --out $(SIGNOFF_OUT)/coverage_a
+
+# Run the testbench, coverage and mutants on the RTL copy with change 1, and the testbench for B
+function-eco1: eco1-src
+	signoff run signoff/roa_a_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_a_eco1
+	signoff run signoff/roa_b_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_b_eco1
 
 # Run the testbench, coverage and mutants in one pass for revision A, and the testbench for B
 function:
