@@ -64,14 +64,14 @@ reader's start without a credit) is not covered
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its release run was made on commit cbf68c0 on
-2026-12-26; the tagged commit adds the records of that run, the documents that
-quote it, and a message that names `make layout` when `make views` finds no
-routed layout. No flow or constraint file changed, nor any rule that builds a
-layout or a view. Verdicts: SIGNOFF PASS for revision A and SIGNOFF PASS
-for revision B, all 14 steps of `make signoff` passed, and `make views` passed on
-both revisions. The items above stay open. The changes are listed in
-[CHANGES.rst](CHANGES.rst).
+Release 1.0 is commit 97a3ef3. Its release run was made on commit cbf68c0 on
+2026-12-26. Commit 97a3ef3 adds to it the records of that run, the documents
+that quote it, and a message that names `make layout` when `make views` finds
+no routed layout. Between the two commits no flow or constraint file changed,
+nor any rule that builds a layout or a view. Verdicts: SIGNOFF PASS for
+revision A and SIGNOFF PASS for revision B, all 14 steps of `make signoff`
+passed, and `make views` passed on both revisions. The items above stay open.
+The changes are listed in [CHANGES.rst](CHANGES.rst).
 
 ## RTL freeze
 
