@@ -10,6 +10,7 @@ include tools/measure.mk
 include tools/views.mk
 include tools/views_timing.mk
 include eco/eco.mk
+include tools/eco1.mk
 
 SIGNOFF_OUT := build/signoff
 

@@ -18,3 +18,27 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*)
 	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --fuzz=0 < $$patch || exit 1; \
 	done
 	touch $@
+
+# Hold the rebuilt start of the change to the released layout, by the checksums of the release run's build
+.PHONY: eco1-start-a eco1-start-b eco1-start-selftest eco1-released-checksums
+ECO1_CHECKSUMS ?= eco/released.sha256
+
+eco1-start-a eco1-start-b: eco1-start-%:
+	@echo "eco1: checking the rebuilt layout of revision $* against the released one"
+	@grep -v '^#' $(ECO1_CHECKSUMS) | grep ' build/flow_$*/' | sha256sum --strict -c - \
+	  || { echo "eco1: the rebuilt layout of revision $* is not the released one"; exit 1; }
+
+# The case gives revision A's database a wrong checksum: the check must fail on it
+eco1-start-selftest:
+	@if $(MAKE) --no-print-directory eco1-start-a ECO1_CHECKSUMS=tests/cases/eco/wrong_a.sha256; then \
+	  echo "eco1 self-test: the wrong checksum passed"; exit 1; \
+	fi
+	@echo "eco1 self-test: the wrong checksum fails the check, as it must"
+
+# Write the checksums from a build of the release commit, given as RELEASE_BUILD=FOLDER (the folder that holds build/)
+eco1-released-checksums:
+	@test -n "$(RELEASE_BUILD)" || { echo "eco1: give RELEASE_BUILD=FOLDER"; exit 1; }
+	{ echo "# Checksums of the released layouts of release 1.0, from the release run's build of commit cbf68c0"; \
+	  echo "# (sha256sum of each file, written by make eco1-released-checksums); the GDS carries its write time, so the"; \
+	  echo "# database and DEF stand for it"; \
+	  cd $(RELEASE_BUILD) && sha256sum build/flow_{a,b}/results/sky130hd/roa/base/6_final.{odb,def}; } > eco/released.sha256

@@ -4,8 +4,8 @@ design = "eco/roa_eco1.json"
 
 [files]
 synth = "build/eco1/synth/roa.v"
-def = "build/eco1/roa_b/roa_b_eco1.def"
-gds = "build/eco1/roa_b/roa_b_eco1.gds"
+def = "build/flow_b/results/sky130hd/roa/eco1/6_final.def"
+gds = "build/flow_b/roa_b_eco1.gds"
 
 # The change rewires spare cells of the released layout and touches metal and via layers only
 [frozen]
