@@ -38,10 +38,10 @@
       "+test=workload",
       "+test=gaps +seed=2",
       "+test=skew +seed=3",
-      "+test=lockloss +seed=4",
+      "+test=lockloss_pauses +seed=4",
       "+test=packet +seed=5",
       "+test=tags +seed=6",
-      "+test=overrun +seed=7",
+      "+test=overrun_stall +seed=7",
       "+test=enable +seed=8",
       "+test=linkreset +seed=9",
       "+test=resets +seed=10",
