@@ -17,14 +17,14 @@ for edit in tests/cases/xprop/*.sed; do
   mkdir -p "$build/$name"
   cp -r rtl "$build/$name/rtl"
   sed -f "$edit" "$file" > "$build/$name/$file"
-  echo "xprop self-test: $name, expecting $expect to be unknown"
+  echo "xprop self-test: $name, expecting $expect to fail"
   if cmp -s "$file" "$build/$name/$file"; then
     echo "xprop self-test: $name changes nothing in $file"
     failed=$((failed + 1))
   elif tests/xprop/run.sh "$build/$name" "$build/$name/rtl" > "$build/$name.log" 2>&1; then
     echo "xprop self-test: $name passed the check"
     failed=$((failed + 1))
-  elif ! grep -q "^xprop: $expect unknown in .*: FAIL$" "$build/$name.log"; then
+  elif ! grep -q "^xprop: $expect[ :].*: FAIL$" "$build/$name.log"; then
     echo "xprop self-test: $name failed, but not on $expect"
     grep 'FAIL' "$build/$name.log"
     failed=$((failed + 1))

@@ -40,6 +40,7 @@ module xprop_tb;
   logic [7:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   logic [10:0] scan_in = '0;
+  logic test_mode = 1'b0;
   wire [63:0] m_axis_tdata;
   wire m_axis_tvalid;
   wire m_axis_tlast;
@@ -67,11 +68,22 @@ module xprop_tb;
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata),
     .reg_ack(reg_ack),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // Reset nets that test_mode switches between the pins and the synchronizers
+  localparam int RESET_NETS = 7;
+  wire [RESET_NETS-1:0] reset_nets = {dut.core_rst_sync_n, dut.link_rst_sync_n, dut.reg_rst_sync_n,
+                                      dut.core_running, dut.link_running, dut.fifo_write_rst_n,
+                                      dut.fifo_read_rst_n};
+  bit counting_moves = 1'b0;
+  int reset_moves = 0;
+  always @(reset_nets) begin
+    if (counting_moves) reset_moves++;
+  end
 
   // Checks, counted by output
   bit checking = 1'b0;
@@ -144,6 +156,12 @@ module xprop_tb;
     link_word_count++;
   end
 
+  // Every link sends its framing words and the SOF line again
+  task automatic restart_links();
+    @(posedge link_clk);
+    link_word_count = 0;
+  endtask
+
   // Wait at most 400 register cycles for the acknowledge to reach a level
   int lost_accesses = 0;
   task automatic wait_ack(input logic level, input logic [7:0] address);
@@ -163,6 +181,7 @@ module xprop_tb;
   endtask
 
   // One register access, four-phase, from the register side
+  logic [31:0] read_value;
   task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data);
     @(posedge reg_clk);
     #1;
@@ -171,6 +190,7 @@ module xprop_tb;
     reg_wdata <= data;
     reg_req <= 1'b1;
     wait_ack(1'b1, address);
+    read_value = reg_rdata;
     @(posedge reg_clk);
     #1;
     reg_req <= 1'b0;
@@ -189,6 +209,16 @@ module xprop_tb;
     #3000;
   endtask
 
+  // Change test_mode and return how many reset nets moved with it
+  task automatic set_test_mode(input logic value, output int moved);
+    logic [RESET_NETS-1:0] previous;
+    previous = reset_nets;
+    test_mode = value;
+    #0.1;
+    moved = $countones(previous ^ reset_nets);
+    $display("xprop: test_mode to %b at %0t, %0d of %0d reset nets moved", value, $realtime, moved, RESET_NETS);
+  endtask
+
   // Stop a run that hangs
   initial begin
     #400000;
@@ -201,6 +231,12 @@ module xprop_tb;
     int seed;
     int failed;
     int passed;
+    int moved;
+    int broken_moves;
+    bit held_asserted;
+    int beats_before;
+    logic [31:0] lines_before;
+    logic [31:0] lines_after;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 0);
@@ -237,6 +273,60 @@ module xprop_tb;
     pulse(reg_rst_n, "register reset");
     access(1'b0, 8'h02, 32'h0);
 
+    // Raise test_mode 1 ns after the resets are released, against the rule, while the synchronizers still
+    // hold the resets. Without delays no pulse can show, but each reset net must follow test_mode at once.
+    $display("xprop: test_mode raised 1 ns after the resets are released, against the rule");
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #RESET_LENGTH;
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #1;
+    set_test_mode(1'b1, broken_moves);
+    #400;
+    set_test_mode(1'b0, moved);
+    broken_moves += moved;
+    #3000;
+
+    // Change test_mode only while every reset is asserted
+    $display("xprop: test_mode raised and lowered while every reset is asserted");
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #RESET_LENGTH;
+    held_asserted = reset_nets == '0;
+    reset_moves = 0;
+    counting_moves = 1'b1;
+    set_test_mode(1'b1, moved);
+    #RESET_LENGTH;
+    held_asserted &= reset_nets == '0;
+    set_test_mode(1'b0, moved);
+    #RESET_LENGTH;
+    held_asserted &= reset_nets == '0;
+    counting_moves = 1'b0;
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    restart_links();
+
+    // Read the line count before and after the next line
+    access(1'b0, 8'h08, 32'h0);
+    lines_before = read_value;
+    beats_before = beats;
+    fork
+      wait (beats >= beats_before + 1024);
+      #120000;
+    join_any
+    disable fork;
+    #1000;
+    access(1'b0, 8'h08, 32'h0);
+    lines_after = read_value;
+    $display("xprop: %0d beats out after the test_mode changes, line count %0d, then %0d", beats - beats_before,
+             lines_before, lines_after);
+    access(1'b0, 8'h00, 32'h0);
+
     // Report each output
     passed = 0;
     failed = 0;
@@ -252,6 +342,29 @@ module xprop_tb;
     if (lost_accesses != 0) begin
       failed++;
       $display("xprop: %0d register accesses not completed: FAIL", lost_accesses);
+    end
+    if (broken_moves == 0) begin
+      failed++;
+      $display("xprop: test_mode out of reset: no reset net moved with it, expected some: FAIL");
+    end else begin
+      passed++;
+      $display("xprop: test_mode out of reset: %0d reset net changes with it, as expected: pass", broken_moves);
+    end
+    if (!held_asserted || reset_moves != 0) begin
+      failed++;
+      $display("xprop: test_mode under reset: %0d reset net events, held asserted %b: FAIL", reset_moves,
+               held_asserted);
+    end else begin
+      passed++;
+      $display("xprop: test_mode under reset: all %0d reset nets held asserted and still: pass", RESET_NETS);
+    end
+    if (lines_before !== 32'd0 || lines_after !== 32'd1 || beats - beats_before < 1024) begin
+      failed++;
+      $display("xprop: line after test_mode under reset: %0d beats, line count %0d then %0d: FAIL",
+               beats - beats_before, lines_before, lines_after);
+    end else begin
+      passed++;
+      $display("xprop: line after test_mode under reset: 1024 beats, line count 0 then 1: pass");
     end
     if (beats == 0 || acks == 0) begin
       failed++;
