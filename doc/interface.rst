@@ -118,7 +118,8 @@ Ports
      - chain's clock
      - scan chain outputs; 0 in the RTL, which has no chains
 
-In functional mode ``test_mode`` and ``scan_en`` must be held at 0.
+In functional mode ``test_mode`` and ``scan_en`` must be held at 0. ``test_mode``
+may change only while all three reset pins are asserted (section Test mode).
 
 Links
 -----
@@ -312,3 +313,30 @@ Requests that meet
        next request is taken once the core domain's acknowledge has fallen
    * - all three resets together
      - the block returns to its reset state; output resumes at the next SOF line
+   * - ``test_mode`` changes while a reset pin is released
+     - not defined; see section Test mode
+
+Test mode
+---------
+
+``test_mode`` chooses, for each asynchronous reset inside the block, between the
+reset pin and that pin's synchronizer. You may change it only while
+``core_rst_n``, ``link_rst_n`` and ``reg_rst_n`` are all asserted. Both inputs of
+every such choice are then in reset, so no reset inside the block moves and no
+register is disturbed. Keep the three resets asserted for at least their minimum
+lengths (*Integration notes*, section Resets) after the change, with the clocks
+running, and release them as in functional mode.
+
+A change of ``test_mode`` while any reset pin is released leaves the block in an
+undefined state until all three resets have been asserted together for their
+minimum lengths, for two reasons:
+
+- The change reaches the asynchronous resets of the deskew FIFOs' registers,
+  their synchronizers included, along two paths that act against each other.
+  Depending on cell and wire delays, such a reset pin can see a pulse, which
+  clears some registers and not others, for example one FIFO pointer and not the
+  pointer it is compared with.
+- A domain whose synchronizer still holds its reset, in the two clock edges
+  after a release or with a value that a scan pattern left in it, enters or
+  leaves reset at the edge of ``test_mode`` instead of at an edge of its own
+  clock.
