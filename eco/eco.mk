@@ -1,6 +1,7 @@
 # Change 1 of release 1.1: LOCK_LOST set only for enabled links
 
 ECO1_DIR := build/eco1
+upper = $(subst a,A,$(subst b,B,$(1)))
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 
@@ -42,3 +43,34 @@ eco1-released-checksums:
 	  echo "# (sha256sum of each file, written by make eco1-released-checksums); the GDS carries its write time, so the"; \
 	  echo "# database and DEF stand for it"; \
 	  cd $(RELEASE_BUILD) && sha256sum build/flow_{a,b}/results/sky130hd/roa/base/6_final.{odb,def}; } > eco/released.sha256
+
+# Own checks of the changed layouts, as made for the released ones
+.PHONY: eco1-checks scan-sim-a-eco1 scan-sim-b-eco1 check-antennas-a-eco1 check-antennas-b-eco1 \
+  check-floorplan-a-eco1 check-floorplan-b-eco1 check-floorplan-eco1-selftest
+
+eco1-checks: scan-sim-a-eco1 scan-sim-b-eco1 check-antennas-a-eco1 check-antennas-b-eco1 \
+  check-floorplan-a-eco1 check-floorplan-b-eco1
+
+# Shift through every chain of each changed netlist, in the order of the stitched one
+scan-sim-a-eco1:
+	tests/scan/run.sh $(RESULTS_A_ECO1)/6_final.v $(SCAN_NETLIST) $(CHECKS_DIR)/scan_a_eco1
+
+scan-sim-b-eco1:
+	tests/scan/run.sh $(RESULTS_B_ECO1)/6_final.v $(SCAN_NETLIST) $(CHECKS_DIR)/scan_b_eco1
+
+# Antenna ratios at the SRAM clock pins of each changed layout
+check-antennas-a-eco1 check-antennas-b-eco1: check-antennas-%-eco1:
+	@mkdir -p $(CHECKS_DIR)/antennas
+	@$(call CHECK_ANTENNAS,$(CHECKS_DIR)/antennas/$*_eco1.log,$(RESULTS_$(call upper,$*)_ECO1)/6_final.def,$(CHECKS_DIR)/antennas/$*_eco1.rpt); \
+	status=$$?; grep -E '^antennas: |^Error' $(CHECKS_DIR)/antennas/$*_eco1.log; exit $$status
+
+# Outline, pins and scan targets of each changed layout; B's pins against A's
+check-floorplan-a-eco1:
+	$(CHECK_FLOORPLAN) --routed --revision a --def $(RESULTS_A_ECO1)/6_final.def
+
+check-floorplan-b-eco1:
+	$(CHECK_FLOORPLAN) --routed --revision b --def $(RESULTS_B_ECO1)/6_final.def --reference $(RESULTS_A_ECO1)/6_final.def
+
+# The case puts a signal wire into the notch of the changed layout of A: the check must fail on it
+check-floorplan-eco1-selftest:
+	$(CHECK_FLOORPLAN) --routed --revision a --def $(RESULTS_A_ECO1)/6_final.def --self-test tests/cases/floorplan_routed

@@ -111,7 +111,7 @@ def read_def(path):
     with open(path) as source:
         lines = source.read().split("\n")
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(),
-              "special_points": [], "blockages": [], "net_layers": set()}
+              "special_points": [], "blockages": [], "net_layers": set(), "wires": []}
     sections = {}
     for index, line in enumerate(lines):
         words = line.split()
@@ -154,6 +154,14 @@ def read_def(path):
         design["nets"][name] = connections
         for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", statement):
             design["net_layers"].add(layer)
+        # Keep each wire's bounding box, with a repeated coordinate written as *
+        for piece in re.split(r" (?:ROUTED|NEW) ", statement)[1:]:
+            xs, ys = [], []
+            for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", piece):
+                xs.append(int(x) if x != "*" else xs[-1])
+                ys.append(int(y) if y != "*" else ys[-1])
+            if xs:
+                design["wires"].append((name, (min(xs), min(ys), max(xs), max(ys))))
 
     for statement in def_statements(lines, sections.get("SPECIALNETS", len(lines))):
         # Straps and rails are wires of two points; via landings come as fills and single points.
@@ -323,6 +331,14 @@ class Check:
             if overlaps(point * 2, inner):
                 self.fail("keep-outs", "supply wire at %s crosses the notch" % (point,))
                 break
+        # The flow removes the routing blockages once the layout is routed, so a routed layout must show
+        # that no signal wire entered the notch instead
+        if self.args.routed:
+            for name, box in self.design["wires"]:
+                if overlaps(box, inner):
+                    self.fail("keep-outs", "wire of net %s crosses the notch" % name)
+                    break
+            return
         kinds = {kind for kind, rect in self.design["blockages"] if inside(self.notch, rect)}
         for kind in ("placement", "met1", "met2", "met3", "met4", "met5"):
             if kind not in kinds:
@@ -624,6 +640,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--reference")
     parser.add_argument("--floorplan", action="store_true", help="cells may be unplaced")
+    parser.add_argument("--routed", action="store_true", help="the routing blockages are removed")
     parser.add_argument("--self-test")
     args = parser.parse_args()
     for path in [args.def_file, args.outline, args.netlist, args.flow_config] + args.lef:
