@@ -74,3 +74,12 @@ check-floorplan-b-eco1:
 # The case puts a signal wire into the notch of the changed layout of A: the check must fail on it
 check-floorplan-eco1-selftest:
 	$(CHECK_FLOORPLAN) --routed --revision a --def $(RESULTS_A_ECO1)/6_final.def --self-test tests/cases/floorplan_routed
+
+# Pictures of the region of change 1 on each changed layout, with its nets and rewired spares highlighted
+.PHONY: picture-a-eco1 picture-b-eco1
+picture-a-eco1 picture-b-eco1: picture-%-eco1:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_$(call upper,$*)_ECO1)/6_final.def PICTURE_PNG=$(FLOW_$(call upper,$*))/eco1_$*.png \
+	  openroad -gui -exit eco/picture.tcl > $(FLOW_$(call upper,$*))/picture_eco1.log 2>&1 \
+	  || { tail $(FLOW_$(call upper,$*))/picture_eco1.log; exit 1; }
+	grep "^picture:" $(FLOW_$(call upper,$*))/picture_eco1.log
+	convert $(FLOW_$(call upper,$*))/eco1_$*.png -resize 50% -colors 32 runs/eco1_$*.png

@@ -56,29 +56,33 @@ proc strength {inst} {
   return 1
 }
 
-# Each link's enable as the flop gives it, and as the buffers and inverters right behind the flop give it
+# Each link's enable as the flop gives it, and as every buffer and inverter of its fan-out tree gives it
+proc buffered_copies {net polarity} {
+  set copies {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] || ![regexp {__(clk)?(buf|inv)_\d+$} $master -> clock kind]} {
+      continue
+    }
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set copy_polarity [expr {$kind eq "buf" ? $polarity : !$polarity}]
+        lappend copies [dict create net [$pin getNet] polarity $copy_polarity strength [strength [$iterm getInst]] \
+          driver [[$iterm getInst] getName]]
+        lappend copies {*}[buffered_copies [$pin getNet] $copy_polarity]
+      }
+    }
+  }
+  return $copies
+}
+
 foreach inst [$block getInsts] {
   if {![regexp {^u_regs\.link_enable_q\\\[(\d+)\\\]} [$inst getName] -> link] || ![dict exists $links $link]} {
     continue
   }
   set enable_net [[$inst findITerm Q] getNet]
   set sources [list [dict create net $enable_net polarity 1 strength [strength $inst] driver [$inst getName]]]
-  foreach iterm [$enable_net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isOutputSignal] || ![regexp {__(clk)?(buf|inv)_\d+$} $master -> clock kind]} {
-      continue
-    }
-    set output ""
-    foreach pin [[$iterm getInst] getITerms] {
-      if {[$pin isOutputSignal]} {
-        set output [$pin getNet]
-      }
-    }
-    if {$output ne "" && $output ne "NULL"} {
-      lappend sources [dict create net $output polarity [expr {$kind eq "buf"}] strength [strength [$iterm getInst]] \
-        driver [[$iterm getInst] getName]]
-    }
-  }
+  lappend sources {*}[buffered_copies $enable_net 1]
   dict set links $link enable_flop $inst
   dict set links $link enable_net $enable_net
   dict set links $link enable_sources $sources
@@ -141,8 +145,8 @@ proc reach {place net} {
 }
 
 # Plan a slot for a link: the new wire from the lock flop, from the best enable source and to the loads.
-# Each length counts in proportion to the load it puts on its driver, squared, so that one long net on a
-# weak driver counts for more than two short ones; slew and antenna ratio grow with length.
+# Each length counts in proportion to the load it puts on its driver (a spare drives the loads at twice
+# a flop's strength), since slew grows with it. The plan's reach is its longest such length.
 proc plan_slot {slot data dbu} {
   set place [dict get $slot place]
   set locked_leg [distance $place [iterm_point [[dict get $data flop] findITerm Q]]]
@@ -161,8 +165,13 @@ proc plan_slot {slot data dbu} {
       set best [dict create source $source leg $leg load $load]
     }
   }
-  set cost [expr {(double($locked_leg) / $dbu) ** 2 + ([dict get $best load] / $dbu) ** 2 + (double($output_leg) / 2 / $dbu) ** 2}]
-  dict create cost $cost locked_leg $locked_leg enable_leg [dict get $best leg] source [dict get $best source] output_leg $output_leg
+  set unit [expr {100.0 * $dbu}]
+  set loads [list [expr {$locked_leg / $unit}] [expr {[dict get $best load] / $unit}] [expr {$output_leg / 2 / $unit}]]
+  set cost 0.0
+  foreach load $loads {
+    set cost [expr {$cost + $load ** 2}]
+  }
+  dict create cost $cost reach [tcl::mathfunc::max {*}$loads] locked_leg $locked_leg enable_leg [dict get $best leg] source [dict get $best source] output_leg $output_leg
 }
 
 # Cost of every slot for every link
@@ -241,20 +250,46 @@ proc assign {rows columns cost} {
   return $result
 }
 
+# Least total cost of the plans whose reach is within a bound; a plan over it costs so much that it is
+# taken only where no assignment avoids it
 set link_names [lsort -integer [dict keys $links]]
-set cost {}
-for {set row 0} {$row < [llength $link_names]} {incr row} {
-  for {set column 0} {$column < [llength $slots]} {incr column} {
-    dict set cost $row,$column [dict get $plans [lindex $link_names $row],$column cost]
+proc assign_within {bound} {
+  upvar link_names link_names slots slots plans plans
+  set cost {}
+  for {set row 0} {$row < [llength $link_names]} {incr row} {
+    for {set column 0} {$column < [llength $slots]} {incr column} {
+      set plan [dict get $plans [lindex $link_names $row],$column]
+      dict set cost $row,$column [expr {[dict get $plan reach] <= $bound ? [dict get $plan cost] : 1e9}]
+    }
+  }
+  set chosen {}
+  set reach 0.0
+  dict for {row column} [assign [llength $link_names] [llength $slots] $cost] {
+    set link [lindex $link_names $row]
+    dict set chosen $link $column
+    set reach [expr {max($reach, [dict get $plans $link,$column reach])}]
+  }
+  list $chosen $reach
+}
+
+# Find the least bound on the reach for which every link has a plan, then the least total cost within it
+set bounds [lsort -real -unique [lmap {key plan} $plans { dict get $plan reach }]]
+set low 0
+set high [expr {[llength $bounds] - 1}]
+while {$low < $high} {
+  set middle [expr {($low + $high) / 2}]
+  lassign [assign_within [lindex $bounds $middle]] chosen reach
+  if {$reach <= [lindex $bounds $middle]} {
+    set high $middle
+  } else {
+    set low [expr {$middle + 1}]
   }
 }
-set chosen {}
-dict for {row column} [assign [llength $link_names] [llength $slots] $cost] {
-  dict set chosen [lindex $link_names $row] $column
-}
+lassign [assign_within [lindex $bounds $low]] chosen reach
 if {[dict size $chosen] != [dict size $links]} {
   error "eco1: only [dict size $chosen] links were given a spare slot"
 }
+note $report [format "eco1: longest new wire on one driver, scaled by its strength: %.1f um" [expr {$reach * 100}]]
 
 if {[llength [lsort -unique [dict values $chosen]]] != [dict size $chosen]} {
   error "eco1: two links were given one spare slot"
