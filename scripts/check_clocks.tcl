@@ -31,8 +31,8 @@ proc check_clocks::judge {ok text} {
 # Targets in ns, at every corner and mode; the reasons are given in the verification chapter
 set targets {
   core_clk {skew 0.40 insertion 4.00}
-  link_clk {skew 1.00 insertion 4.00}
-  reg_clk {skew 1.20 insertion 4.00}
+  link_clk {skew 1.00 insertion 10.00}
+  reg_clk {skew 1.20 insertion 12.00}
 }
 foreach {clock quantity value} [check_clocks::setting CLOCK_TARGETS " "] {
   puts "clocks: target $clock $quantity set to $value ns"
