@@ -41,7 +41,7 @@ foreach {clock quantity value} [check_clocks::setting CLOCK_TARGETS " "] {
 
 set mode [check_clocks::setting CLOCK_MODE]
 set files {}
-foreach name {CLOCK_DEF CLOCK_SPEF CLOCK_SRAM_LEF CLOCK_SRAM_LIB CLOCK_SDC} {
+foreach name {CLOCK_DEF CLOCK_SRAM_LEF CLOCK_SRAM_LIB CLOCK_SDC} {
   set file [check_clocks::setting $name]
   if {![file exists $file]} {
     error "check_clocks: $name names $file, which does not exist"
@@ -50,19 +50,54 @@ foreach name {CLOCK_DEF CLOCK_SPEF CLOCK_SRAM_LEF CLOCK_SRAM_LIB CLOCK_SDC} {
 }
 set started [clock seconds]
 
+# Find sign-off's parasitics of each corner, named by the corner's library
+set signoff_run [check_clocks::setting CLOCK_SIGNOFF]
+set corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+set parasitics {}
+dict for {corner library} $corners {
+  set spef [file join $signoff_run parasitics $library.spef]
+  check_clocks::judge [file exists $spef] "$mode $corner parasitics from sign-off, $spef"
+  dict set parasitics $corner $spef
+}
+
+# Accept them only from the sign-off run that read this DEF, whose record lists it by checksum.
+# Parasitics left from an earlier layout would otherwise go unnoticed.
+package require json
+set record [file join $signoff_run report.json]
+set digest [lindex [exec sha256sum [dict get $files CLOCK_DEF]] 0]
+set inputs {}
+if {[file exists $record]} {
+  set channel [open $record]
+  set report [json::json2dict [read $channel]]
+  close $channel
+  if {[dict exists $report inputs]} {
+    set inputs [dict get $report inputs]
+  }
+}
+check_clocks::judge [expr {$digest in [dict values $inputs]}] \
+  "$mode sign-off record $record lists the DEF read here (sha256 [string range $digest 0 11])"
+if {$check_clocks::failed} {
+  puts "$check_clocks::passed passed, $check_clocks::failed failed"
+  exit 1
+}
+
 # Read the layout with the cells of each corner; the SRAM has a typical view only
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef [dict get $files CLOCK_SRAM_LEF]
-set corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 define_corners {*}[dict keys $corners]
 dict for {corner library} $corners {
   read_liberty -corner $corner $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$library.lib
   read_liberty -corner $corner [dict get $files CLOCK_SRAM_LIB]
 }
 read_def [dict get $files CLOCK_DEF]
-read_spef [dict get $files CLOCK_SPEF]
+
+# Give each corner its own parasitics
+dict for {corner spef} $parasitics {
+  puts "clocks: reading $spef for the $corner corner"
+  read_spef -corner $corner $spef
+}
 
 # Record every slew limit on clock paths while the constraints are read
 rename set_max_transition check_clocks::sdc_max_transition
@@ -176,6 +211,24 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     }
   }
   puts "clocks: $mode $clock: [llength $tree] tree pins, [llength $sinks] sinks of which [llength $srams] SRAM clock pins"
+
+  # Require wire on every net of the tree at every corner. A net missing from the parasitics would
+  # otherwise be timed as a bare pin load.
+  set port [get_name [get_property [get_clocks $clock] sources]]
+  set nets [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+  foreach pin $tree {
+    if {[get_property $pin direction] eq "output"} {
+      lappend nets [get_nets -of_objects $pin]
+    }
+  }
+  foreach corner [dict keys $corners] {
+    set scene [sta::find_scenes $corner]
+    set bare 0
+    foreach net $nets {
+      incr bare [expr {[$net wire_capacitance $scene max] <= 0.0}]
+    }
+    check_clocks::judge [expr {$bare == 0}] "$mode $corner $clock: wires on all [llength $nets] nets of the tree ($bare without)"
+  }
   if {![llength $sinks]} {
     check_clocks::judge 0 "$mode $clock reaches no sink"
     continue

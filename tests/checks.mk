@@ -2,16 +2,25 @@
 
 CHECKS_DIR := build/checks
 
-# Final netlist, layout and parasitics of each revision
+# Final netlist and layout of each revision
 FINAL_NETLIST_A ?= $(RESULTS_A)/6_final.v
 FINAL_NETLIST_B ?= $(RESULTS_B)/6_final.v
 FINAL_DEF_A ?= $(RESULTS_A)/6_final.def
 FINAL_DEF_B ?= $(RESULTS_B)/6_final.def
-FINAL_SPEF_A ?= $(RESULTS_A)/6_final.spef
-FINAL_SPEF_B ?= $(RESULTS_B)/6_final.spef
+
+# Changed layouts of release 1.1
+FINAL_DEF_A_ECO1 ?= build/eco1/roa_a/roa_a_eco1.def
+FINAL_DEF_B_ECO1 ?= build/eco1/roa_b/roa_b_eco1.def
+
+# Sign-off run of each layout, whose parasitics the clock check reads
+SIGNOFF_RUN_A ?= build/signoff/roa_a
+SIGNOFF_RUN_B ?= build/signoff/roa_b
+SIGNOFF_RUN_A_ECO1 ?= build/signoff/roa_a_eco1
+SIGNOFF_RUN_B_ECO1 ?= build/signoff/roa_b_eco1
 
 .PHONY: checks checks-selftest scan-sim-a scan-sim-b scan-sim-selftest xprop xprop-selftest \
-  check-clocks-a check-clocks-b check-clocks-selftest check-antennas-a check-antennas-b check-antennas-selftest
+  check-clocks-a check-clocks-b check-clocks-a-eco1 check-clocks-b-eco1 check-clocks-selftest \
+  check-antennas-a check-antennas-b check-antennas-selftest
 
 checks: scan-sim-a scan-sim-b xprop check-clocks-a check-clocks-b check-antennas-a check-antennas-b
 checks-selftest: scan-sim-selftest xprop-selftest check-clocks-selftest check-antennas-selftest
@@ -33,29 +42,30 @@ xprop:
 xprop-selftest:
 	tests/xprop/selftest.sh $(CHECKS_DIR)/xprop_selftest
 
-# Measure the clock trees in each mode at every corner: LOG, DEF, SPEF, MODE, then more settings
-CHECK_CLOCKS = CLOCK_DEF=$(2) CLOCK_SPEF=$(3) CLOCK_MODE=$(4) CLOCK_SDC=constraints/roa_$(4).sdc \
+# Measure the clock trees in each mode at every corner: LOG, DEF, SIGN-OFF RUN, MODE, then more settings
+CHECK_CLOCKS = CLOCK_DEF=$(2) CLOCK_SIGNOFF=$(3) CLOCK_MODE=$(4) CLOCK_SDC=constraints/roa_$(4).sdc \
   CLOCK_SRAM_LEF=$(SRAM_LEF) CLOCK_SRAM_LIB=$(SRAM_LIB) $(5) \
   openroad -no_splash -threads 4 -exit scripts/check_clocks.tcl 2>&1 | tee $(1) \
   | grep --line-buffered -E '^clocks: |^Error|^[0-9]+ passed, [0-9]+ failed$$'; test $${PIPESTATUS[0]} -eq 0
 
-check-clocks-a:
-	@mkdir -p $(CHECKS_DIR)/clocks_a
+# Both modes of one layout: target, layout suffix
+define CHECK_CLOCKS_LAYOUT
+check-clocks-$(1):
+	@mkdir -p $$(CHECKS_DIR)/clocks_$(1)
 	@failed=0; \
 	for mode in func shift; do \
-	  $(call CHECK_CLOCKS,$(CHECKS_DIR)/clocks_a/$$mode.log,$(FINAL_DEF_A),$(FINAL_SPEF_A),$$mode) || failed=1; \
+	  $$(call CHECK_CLOCKS,$$(CHECKS_DIR)/clocks_$(1)/$$$$mode.log,$$(FINAL_DEF_$(2)),$$(SIGNOFF_RUN_$(2)),$$$$mode) || failed=1; \
 	done; \
-	exit $$failed
+	exit $$$$failed
+endef
+$(eval $(call CHECK_CLOCKS_LAYOUT,a,A))
+$(eval $(call CHECK_CLOCKS_LAYOUT,b,B))
+$(eval $(call CHECK_CLOCKS_LAYOUT,a-eco1,A_ECO1))
+$(eval $(call CHECK_CLOCKS_LAYOUT,b-eco1,B_ECO1))
 
-check-clocks-b:
-	@mkdir -p $(CHECKS_DIR)/clocks_b
-	@failed=0; \
-	for mode in func shift; do \
-	  $(call CHECK_CLOCKS,$(CHECKS_DIR)/clocks_b/$$mode.log,$(FINAL_DEF_B),$(FINAL_SPEF_B),$$mode) || failed=1; \
-	done; \
-	exit $$failed
-
-# Each case tightens a target or adds a constraint, and must fail where it names
+# Each case tightens a target, adds a constraint or spoils sign-off's files, and must fail where it names.
+# A parasitics case reads a copy of the sign-off run made of links, less the files that it leaves out
+# and with the files that it writes.
 check-clocks-selftest:
 	@mkdir -p $(CHECKS_DIR)/clocks_selftest
 	@passed=0; failed=0; \
@@ -63,10 +73,25 @@ check-clocks-selftest:
 	  name=$$(basename $$case); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  settings="CLOCK_TARGETS=$$(sed -n 's/^# targets: //p' $$case)"; \
-	  case $$case in *.sdc) settings="CLOCK_EXTRA_SDC=$$case";; esac; \
+	  run=$(SIGNOFF_RUN_A); \
+	  case $$case in \
+	    *.sdc) settings="CLOCK_EXTRA_SDC=$$case";; \
+	    *.parasitics) \
+	      run=$(CHECKS_DIR)/clocks_selftest/$$name.run; \
+	      rm -rf $$run; mkdir -p $$run/parasitics; \
+	      for file in $(abspath $(SIGNOFF_RUN_A))/report.json $(abspath $(SIGNOFF_RUN_A))/parasitics/*.spef; do \
+	        relative=$${file#$(abspath $(SIGNOFF_RUN_A))/}; \
+	        if grep -qx "# without: $$relative" $$case; then continue; fi; \
+	        if grep -q "^# file $$relative: " $$case; then \
+	          sed -n "s|^# file $$relative: ||p" $$case > $$run/$$relative; \
+	        else \
+	          ln -s $$file $$run/$$relative; \
+	        fi; \
+	      done;; \
+	  esac; \
 	  log=$(CHECKS_DIR)/clocks_selftest/$$name.log; \
 	  echo "clocks self-test: $$name, expecting $$expect to fail"; \
-	  if { $(call CHECK_CLOCKS,$$log,$(FINAL_DEF_A),$(FINAL_SPEF_A),func,env "$$settings"); } > /dev/null; then \
+	  if { $(call CHECK_CLOCKS,$$log,$(FINAL_DEF_A),$$run,func,env "$$settings"); } > /dev/null; then \
 	    echo "clocks self-test: $$name passed the check"; failed=$$((failed + 1)); \
 	  elif ! grep -q "^clocks: .*$$expect.*: FAIL$$" $$log; then \
 	    echo "clocks self-test: $$name failed, but not on $$expect"; failed=$$((failed + 1)); \
