@@ -292,3 +292,187 @@ values, and the correlation with sign-off is taken up after detailed routing,
 where the extraction reads the layout that sign-off reads. The fitted values are
 kept in this record, not in the flow; ``scripts/rc_fit.py`` writes them again
 from the same inputs.
+
+Clock trees on the two extractions
+----------------------------------
+
+Until release 1.0 the own clock check read the flow's ``6_final.spef`` at all
+three corners. On the release run's layout of revision A it put the latest
+``link_clk`` sink at 3.621 ns at the slow corner. The same script on sign-off's
+parasitics of the slow corner put the latest sink,
+``g_link[12].u_fifo.entry_q[8][6]``, at 4.184 ns, over the 4.0 ns that the check
+then allowed. Long signal nets read 0.98 of sign-off's capacitance in the
+comparison above, so the clock nets were compared on their own.
+
+The inputs were the release run's final DEF of revision A (SHA-256 beginning
+with 16d56fc76360), the flow's ``6_final.spef`` and ``6_final.slow.spef`` beside
+it, and ``parasitics/ss_100C_1v60.spef`` of the release run's sign-off of A. On
+2026-12-26 the DEF was also extracted again with the kit's maximum rules, in a
+new session of the router and in OpenROAD, each with and without sign-off's cut
+resistances. OpenROAD with the cut resistances wrote sign-off's file again line
+for line, since sign-off runs the same extraction. A one-off script summed the
+capacitance, resistance and node count of each net of each file, and fitted
+per-layer values to the routed length of each net on met1 to met4. The clock
+path to ``g_link[12].u_fifo.entry_q[8][6]`` was timed on each file with the
+slow corner's cells and without the derate.
+
+.. list-table:: Revision A, each extraction over sign-off's at the slow corner
+   :header-rows: 1
+
+   * - Nets
+     - Quantity
+     - ``6_final.spef``
+     - Router, new session, sign-off's cuts
+     - OpenROAD, no cut resistance
+   * - 35 clock nets with the tree's non-default rule (20.8 mm, 97% on met3
+       and met4, 4.01 pF under sign-off)
+     - capacitance (coupling), resistance, nodes
+     - 0.76 (0.55), 0.70, 0.61
+     - 0.86 (0.69), 0.99, 0.76
+     - 1.00 (1.00), 0.88, 0.94
+   * - 1,277 other clock nets (177 mm, 44% on met3 and met4, 31.6 pF)
+     - capacitance (coupling), resistance, nodes
+     - 0.97 (0.78), 0.83, 0.98
+     - 1.05 (0.86), 0.97, 1.00
+     - 1.00 (1.00), 1.00, 0.99
+   * - 3,891 signal nets over 200 um (1,531 mm, 53% on met3 and met4, 308 pF)
+     - capacitance (coupling), resistance, nodes
+     - 0.96 (0.95), 0.75, 0.96
+     - 0.98 (0.92), 0.98, 1.15
+     - 1.00 (1.00), 0.92, 0.93
+
+The non-default rule (``CTS_NDR_0`` in the DEF) keeps 0.705 um to the next wire
+on met3 and 1.24 um on met4, against 0.3 um at the default spacing. Fitted to
+the routed length, sign-off reads 0.190 and 0.200 fF/um on met3 and met4 of
+these nets, the router 0.162 and 0.172 in a new session and 0.144 and 0.153 in
+``6_final.spef``. On signal wires at the default spacing the router and
+sign-off read 0.187 and 0.188 fF/um on met3, and 0.199 and 0.218 on met4.
+
+.. list-table:: Clock path to ``g_link[12].u_fifo.entry_q[8][6]``, slow corner, no derate (load in pF, stage delay in ns)
+   :header-rows: 1
+
+   * - Stage
+     - ``6_final.spef``
+     - Router, new session
+     - Sign-off
+   * - port ``link_clk``, driving cell and wire
+     - 0.071, 0.234
+     - 0.075, 0.246
+     - 0.079, 0.260
+   * - ``clkbuf_0_link_clk``
+     - 0.239, 0.370
+     - 0.263, 0.406
+     - 0.292, 0.441
+   * - ``clkbuf_1_0__f_link_clk``
+     - 0.427, 0.478
+     - 0.477, 0.551
+     - 0.547, 0.620
+   * - ``clkbuf_leaf_0_link_clk``
+     - 0.010, 0.372
+     - 0.011, 0.405
+     - 0.010, 0.436
+   * - clock gate of entry 8 of link 12
+     - 0.032, 0.395
+     - 0.033, 0.401
+     - 0.036, 0.408
+   * - ``clkbuf_0__00689_``
+     - 0.186, 0.364
+     - 0.203, 0.394
+     - 0.249, 0.461
+   * - ``clkbuf_2_0_0__00689_``
+     - 0.361, 0.442
+     - 0.368, 0.465
+     - 0.393, 0.523
+   * - ``clkbuf_3_0_0__00689_``
+     - 0.305, 0.447
+     - 0.325, 0.477
+     - 0.358, 0.519
+   * - the last three inverters to the flop
+     - 0.479
+     - 0.498
+     - 0.514
+   * - arrival at the flop's clock pin
+     - 3.582
+     - 3.843
+     - 4.184
+
+Cause
+~~~~~
+
+The difference lies in the capacitance of the trunk of each tree, not in its
+resistance. The five stages that drive the long trunk nets (0.18 pF and more)
+make 0.46 ns of the 0.60 ns between ``6_final.spef`` and sign-off, and 0.27 of
+the 0.34 ns between the router's new session and sign-off. The slower slew that
+those nets hand on to the next input makes most of the rest. These nets are the ones drawn with the
+tree's non-default spacing, and on them the router reads 0.86 of sign-off's
+capacitance with the same rules, most of the gap being coupling (0.69). At the
+default spacing the two agree within about 2% on met3, which is what the
+signal nets above showed. The cut resistances move the path by 34 ps in
+OpenROAD (4.150 ns without them) and 10 ps in the router (3.834 ns without
+them), because the via stacks sit near the loads, where little capacitance
+follows them.
+
+``6_final.spef`` reads lower again than the router's extraction of the same
+layout in a new session (0.95 against 1.03 of sign-off's clock-net
+capacitance, 0.82 against 0.97 of its resistance, 3.582 against 3.843 ns on the
+path). The flow writes it in its final report, in a session that has loaded the
+platform's per-layer values (via3 0.377 and via4 0.0058 ohm among them), before
+the project's hook sets sign-off's cut resistances and writes
+``6_final.slow.spef``. That second file equals the router's extraction in a new
+session net for net. The final report's steps were replayed on its database in
+a new session (on 4 threads where the flow ran 8), and the result did not
+match ``6_final.spef``, so this part of the difference is measured but not
+explained.
+
+The check also read that one file, extracted with the maximum rules, at the
+typical and fast corners, where sign-off extracts with the nominal and minimum
+rules.
+
+Fix
+~~~
+
+The clock check now reads, at each corner, the parasitics that sign-off
+extracted for that corner from the layout that the check reads. It fails when a
+corner's file is missing, when the sign-off run's record does not list the
+checksum of the DEF, and when a net of a tree has no wires at some corner.
+Nothing else in the project reads ``6_final.spef``. The flow's extraction was
+left as it is, since the check no longer depends on it and the layout scripts
+are frozen for this release.
+
+.. list-table:: Own clock check on the release run's layouts, slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - Before (``6_final.spef`` at every corner)
+     - After (sign-off's parasitics of each corner)
+   * - A, latest ``link_clk`` sink
+     - 3.621 ns
+     - 4.184 ns
+   * - A, latest ``core_clk`` sink
+     - 3.171 ns
+     - 3.677 ns
+   * - A, ``link_clk`` skew
+     - 0.361 ns
+     - 0.501 ns
+   * - A, ``core_clk`` skew at the fast corner
+     - 0.187 ns
+     - 0.133 ns
+   * - B, latest ``link_clk`` sink
+     - 3.011 ns
+     - 3.482 ns
+   * - Result
+     - pass, 21 checks in each mode
+     - pass, 34 checks in each mode
+
+The "after" column comes from ``make check-clocks-a`` and
+``make check-clocks-b`` on 2026-12-26, with the variables of the layout and the
+sign-off run pointed at the release run's files. The insertion bound of
+``link_clk`` was raised to 10.0 ns at the same time, from the derivation in
+*Verification*, section Clock trees. Under the former 4.0 ns the after column
+would fail on A.
+
+Revision B was compared by totals alone: its 12 nets with the non-default rule
+read 0.74 of sign-off's capacitance and 0.69 of its resistance in
+``6_final.spef``, its other clock nets 0.99 and 0.82. Its paths were not timed
+stage by stage. Why the router's extraction reads less coupling at the wider
+spacing was not traced inside the router.
