@@ -400,13 +400,32 @@ control logic. Its survivors are discussed under Surviving mutants.
 ``tests/latency/run.sh`` prints ``FIGURE line_latency 5`` for every line,
 against the limit of 6.
 
-From random starts (Verilator with ``+verilator+rand+reset+2`` and
-``+verilator+seed+`` 77, 154, 231 and 308), all twelve runs pass at 77 and 231.
-At 154 and 308 every run stops at 19 ns, during the power-up reset, on a
-pointer assertion of ``rtl/roa_deskew_fifo.sv``, and passes when assertions
-are left out (``+verilator+noassert``). ``tests/reset/run.sh`` fails all nine
-cases for the same reason: the FIFO assertions fail at 6.7 and 19.4 ns, inside
-the power-up reset, while every case still ends with ``BENCH PASS``.
+From random starts, the twelve runs of ``design.json`` all pass in Verilator
+with ``+verilator+rand+reset+2`` and ``+verilator+seed+`` 77, 154, 231 and 308,
+48 runs in all, built as under Running the testbench from commit 227da3c on
+2026-12-26. ``make resets`` (``tests/reset/run.sh``) passed all nine cases on
+the same commit and day, ending ``9 passed, 0 failed`` after 8 s. Each case
+gave the same outcome from all three start states:
+
+.. list-table:: Reset cases from random start states (``make resets``, commit 227da3c)
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Outcome from starts 1, 2 and 3
+   * - ``resets``
+     - 493 us
+     - pass; 6 sent, 1 dropped, 1 abandoned
+   * - ``resetsweep``
+     - 582 us
+     - pass; 8 sent, 4 abandoned
+   * - ``linkreset``
+     - 468 us
+     - pass; 7 sent, 1 dropped, 2 abandoned
+
+The FIFO pointer assertions, which had stopped these runs inside the power-up
+reset, are held off while their FIFO side is in reset since the RTL freeze
+(commit 085a821).
 
 Surviving mutants
 -----------------
