@@ -9,8 +9,8 @@ FINAL_DEF_A ?= $(RESULTS_A)/6_final.def
 FINAL_DEF_B ?= $(RESULTS_B)/6_final.def
 
 # Changed layouts of release 1.1
-FINAL_DEF_A_ECO1 ?= build/eco1/roa_a/roa_a_eco1.def
-FINAL_DEF_B_ECO1 ?= build/eco1/roa_b/roa_b_eco1.def
+FINAL_DEF_A_ECO1 ?= $(RESULTS_A_ECO1)/6_final.def
+FINAL_DEF_B_ECO1 ?= $(RESULTS_B_ECO1)/6_final.def
 
 # Sign-off run of each layout, whose parasitics the clock check reads
 SIGNOFF_RUN_A ?= build/signoff/roa_a
