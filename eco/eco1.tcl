@@ -308,6 +308,89 @@ set places_before [cell_places $block]
 # Open the incremental global route before any connection changes
 global_route -start_incremental
 
+# Give a lock flop whose new wire would still be long a spare buffer near it as a repeater, where one
+# shortens its longest wire per driver strength by a fifth or more; the flop then drives only the wire to
+# the buffer
+set repeat_from [expr {180 * $dbu}]
+set buffers {}
+foreach tie [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_tie$} [$tie getName] -> prefix]} {
+    foreach copy {0 1} {
+      set buffer [free_spare $block ${prefix}_buf_$copy]
+      if {$buffer ne ""} {
+        lappend buffers $buffer
+      }
+    }
+  }
+}
+set candidates {}
+foreach link [lsort -integer [dict keys $chosen]] {
+  if {[dict get $plans $link,[dict get $chosen $link] locked_leg] > $repeat_from} {
+    lappend candidates $link
+  }
+}
+
+# Reach of each candidate through each buffer, and without one; the least bound on the longest reach is
+# found as for the slots, each candidate having a column of its own for going without a buffer
+set options [concat $buffers [lmap link $candidates { list none $link }]]
+set reaches {}
+for {set row 0} {$row < [llength $candidates]} {incr row} {
+  set link [lindex $candidates $row]
+  set flop_place [iterm_point [[dict get $links $link flop] findITerm Q]]
+  set slot_place [dict get [lindex $slots [dict get $chosen $link]] place]
+  set leg [distance $flop_place $slot_place]
+  for {set column 0} {$column < [llength $options]} {incr column} {
+    set option [lindex $options $column]
+    if {[lindex $option 0] eq "none"} {
+      set reach [expr {[lindex $option 1] == $link ? double($leg) : 1e12}]
+    } else {
+      set place [center $option]
+      set reach [expr {max([distance $flop_place $place], double([distance $place $slot_place]) / [strength $option])}]
+      if {$reach > 0.8 * $leg} {
+        set reach 1e12
+      }
+    }
+    dict set reaches $row,$column [expr {$reach / $dbu}]
+  }
+}
+proc repeat_within {bound} {
+  upvar candidates candidates options options reaches reaches
+  set cost {}
+  dict for {key reach} $reaches {
+    dict set cost $key [expr {$reach <= $bound ? $reach : 1e9}]
+  }
+  set worst 0.0
+  set result {}
+  dict for {row column} [assign [llength $candidates] [llength $options] $cost] {
+    set worst [expr {max($worst, [dict get $reaches $row,$column])}]
+    dict set result [lindex $candidates $row] [lindex $options $column]
+  }
+  list $result $worst
+}
+set repeaters {}
+if {[llength $candidates]} {
+  set bounds [lsort -real -unique [lmap {key reach} $reaches { expr {$reach < 1e9 ? $reach : [continue]} }]]
+  set low 0
+  set high [expr {[llength $bounds] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    lassign [repeat_within [lindex $bounds $middle]] result worst
+    if {$worst <= [lindex $bounds $middle]} {
+      set high $middle
+    } else {
+      set low [expr {$middle + 1}]
+    }
+  }
+  lassign [repeat_within [lindex $bounds $low]] result worst
+  dict for {link option} $result {
+    if {[lindex $option 0] ne "none"} {
+      dict set repeaters $link $option
+    }
+  }
+  note $report [format "eco1: %d lock wires over %.0f um, %d of them repeated; longest lock wire per driver strength %.1f um" \
+    [llength $candidates] [expr {$repeat_from / $dbu}] [dict size $repeaters] $worst]
+}
+
 # Rewire each chosen slot
 set touched {}
 foreach link [lsort -integer [dict keys $chosen]] {
@@ -330,13 +413,32 @@ foreach link [lsort -integer [dict keys $chosen]] {
   $tie_net setDoNotTouch 0
   lappend touched $locked_net $enable_net $tie_net
 
+  # Repeat the lock through a spare buffer where one was chosen
+  set lock_input $locked_net
+  set repeat_text ""
+  if {[dict exists $repeaters $link]} {
+    set buffer [dict get $repeaters $link]
+    set buffer_tie [[$buffer findITerm A] getNet]
+    $buffer setDoNotTouch 0
+    $buffer_tie setDoNotTouch 0
+    set lock_input [odb::dbNet_create $block "eco1_lock_repeat_$link"]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $locked_net
+    [$buffer findITerm X] connect $lock_input
+    lappend touched $buffer_tie $lock_input
+    set flop_place [iterm_point [[dict get $data flop] findITerm Q]]
+    set repeat_text [format "; lock repeated by %s, %.1f um from the flop and %.1f um from the AND" [$buffer getName] \
+      [expr {double([distance $flop_place [center $buffer]]) / $dbu}] \
+      [expr {double([distance [center $buffer] [dict get $slot place]]) / $dbu}]]
+  }
+
   # Make the AND; a mux takes the enable either way round, its other data input staying tied low
   set output_net [odb::dbNet_create $block "eco1_lock_lost_enable_$link"]
   if {[dict get $slot kind] eq "mux"} {
     set mux [lindex $cells 0]
     set data_pin [expr {[dict get $source polarity] ? "A1" : "A0"}]
     [$mux findITerm $data_pin] disconnect
-    [$mux findITerm $data_pin] connect $locked_net
+    [$mux findITerm $data_pin] connect $lock_input
     [$mux findITerm S] disconnect
     [$mux findITerm S] connect $enable_net
     [$mux findITerm X] connect $output_net
@@ -344,7 +446,7 @@ foreach link [lsort -integer [dict keys $chosen]] {
     lassign $cells nand inv
     set middle_net [odb::dbNet_create $block "eco1_lock_lost_enable_${link}_n"]
     [$nand findITerm A] disconnect
-    [$nand findITerm A] connect $locked_net
+    [$nand findITerm A] connect $lock_input
     [$nand findITerm B] disconnect
     [$nand findITerm B] connect $enable_net
     [$nand findITerm Y] connect $middle_net
@@ -369,15 +471,20 @@ foreach link [lsort -integer [dict keys $chosen]] {
     $link [dict get $slot kind] [join [lmap cell $cells { $cell getName }] ,] [dict get $slot tile] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double([dict get $plan locked_leg]) / $dbu}] \
     [dict get $source driver] [expr {[dict get $source polarity] ? "true" : "inverted"}] \
-    [expr {double([dict get $plan enable_leg]) / $dbu}] [expr {double([dict get $plan output_leg]) / $dbu}]]
+    [expr {double([dict get $plan enable_leg]) / $dbu}] [expr {double([dict get $plan output_leg]) / $dbu}]]$repeat_text
   puts $report "eco1: link $link: functional loads moved: [join $loads {, }]; scan loads kept: [join $scan_loads {, }]"
 }
 
-# Route each lock flop's net at twice the spacing, since the flop drives the longest new wire and its
-# slew grows with the coupling to neighbours
+# Route each lock flop's net and each repeated lock at twice the spacing, since these weak drivers carry
+# the longest new wires and their slew grows with the coupling to neighbours
 create_ndr -name eco1_spaced -spacing *2
 dict for {link data} $links {
   assign_ndr -ndr eco1_spaced -net [[dict get $data net] getName]
+}
+foreach net [$block getNets] {
+  if {[string match eco1_lock_repeat_* [$net getName]]} {
+    assign_ndr -ndr eco1_spaced -net [$net getName]
+  }
 }
 
 # Drop the old wires of every touched net, so that each is routed again whole
