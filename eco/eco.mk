@@ -48,7 +48,7 @@ eco1-released-checksums:
 .PHONY: eco1-checks scan-sim-a-eco1 scan-sim-b-eco1 check-antennas-a-eco1 check-antennas-b-eco1 \
   check-floorplan-a-eco1 check-floorplan-b-eco1 check-floorplan-eco1-selftest
 
-eco1-checks: scan-sim-a-eco1 scan-sim-b-eco1 check-antennas-a-eco1 check-antennas-b-eco1 \
+eco1-checks: scan-sim-a-eco1 scan-sim-b-eco1 check-antennas-a-eco1 check-antennas-b-eco1 xprop-eco1 latency-eco1 \
   check-floorplan-a-eco1 check-floorplan-b-eco1
 
 # Shift through every chain of each changed netlist, in the order of the stitched one
@@ -83,3 +83,26 @@ picture-a-eco1 picture-b-eco1: picture-%-eco1:
 	  || { tail $(FLOW_$(call upper,$*))/picture_eco1.log; exit 1; }
 	grep "^picture:" $(FLOW_$(call upper,$*))/picture_eco1.log
 	convert $(FLOW_$(call upper,$*))/eco1_$*.png -resize 50% -colors 32 runs/eco1_$*.png
+
+# Worst setup paths at the slow corner and hold paths at the fast one through the new nets, on sign-off's
+# layout and parasitics of each changed layout
+.PHONY: eco1-paths-a eco1-paths-b
+eco1-paths-a eco1-paths-b: eco1-paths-%:
+	@mkdir -p $(ECO1_DIR)
+	@for pair in max:ss_100C_1v60 min:ff_n40C_1v95; do \
+	  check=$${pair%%:*}; corner=$${pair#*:}; \
+	  PATHS_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib PATHS_SRAM_LIB=$(SRAM_LIB) \
+	  PATHS_ODB=build/signoff/roa_$*_eco1/layout/final.odb PATHS_SPEF=build/signoff/roa_$*_eco1/parasitics/$$corner.spef \
+	  PATHS_SDC=constraints/roa_func.sdc PATHS_CHECK=$$check PATHS_CORNER=$$corner \
+	  openroad -no_splash -threads 2 -exit eco/paths.tcl > $(ECO1_DIR)/paths_$*_$$check.rpt 2>&1 \
+	  || { tail $(ECO1_DIR)/paths_$*_$$check.rpt; exit 1; }; \
+	  grep "^paths:" $(ECO1_DIR)/paths_$*_$$check.rpt; \
+	done
+
+# Four-state run and line latency on the RTL copy with change 1
+.PHONY: xprop-eco1 latency-eco1
+xprop-eco1: eco1-src
+	tests/xprop/run.sh $(CHECKS_DIR)/xprop_eco1 $(ECO1_SRC)/rtl
+
+latency-eco1: eco1-src
+	tests/latency/run.sh eco/roa_eco1.json build/bench/latency_eco1
