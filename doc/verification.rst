@@ -482,7 +482,12 @@ What is not checked
 
 The counters are not run up to their wrap from 0xFFFFFFFF. ``scan_en`` stays
 at 0, and ``test_mode`` is raised only for the reset bypass sweep, with no
-traffic. The bench runs the RTL's own ``DESKEW_DEPTH``, since it
+traffic. That sweep changes ``test_mode`` while all three resets are released,
+which the interface specification does not allow. A simulation
+without delays shows no pulse there, so the sweep still tests the bypass, but
+it is no sequence for a tester. The four-state simulation checks the allowed
+sequence. No run simulates the pulse itself, which depends on the netlist's
+delays. The bench runs the RTL's own ``DESKEW_DEPTH``, since it
 overrides no parameter. The clocks keep a fixed ratio, with phase steps of the
 link clock but no frequency offset. The exact length of a register access is
 not checked, since the interface specification leaves it open.
@@ -556,6 +561,25 @@ before every rising edge of their clock and must never be unknown.
 ``m_axis_tdata`` must be known while ``m_axis_tvalid`` is high, and
 ``reg_rdata`` while ``reg_ack`` is high. A run that sees no beat or no
 acknowledge fails, so that the data checks cannot pass unexercised.
+
+The run then changes ``test_mode``, once against the rule of the interface
+specification (section Test mode) and once as it requires. The checks watch
+the seven reset nets that ``test_mode`` switches between the pins and the
+synchronizers: the three synchronized resets, the two that show each of the
+core and link domains whether the other is in reset, and the write and read
+resets of the FIFOs.
+
+- Against the rule, ``test_mode`` rises 1 ns after all three resets are
+  released, while the synchronizers still hold them, and falls 400 ns later. A
+  simulation without delays cannot show the pulse that the netlist's delays can
+  give, but it shows the other disturbance: the reset nets follow ``test_mode``
+  at once instead of the synchronizers. This check expects the disturbance and
+  fails when no reset net moves.
+- Under the rule, all three resets are asserted for 200 ns, ``test_mode`` rises,
+  falls 200 ns later, and the resets are released 200 ns after that. The seven
+  nets must stay asserted, with no event at all, from the first change to the
+  release. The links then send their SOF line again. ``LINE_COUNT`` must read 0
+  after the release and 1 after the line, and all 1,024 beats must leave.
 
 Clock trees
 ~~~~~~~~~~~
@@ -675,6 +699,16 @@ chains. The four-state simulation passed its seven checks: no control output was
 unknown in 4,715 core and 1,572 register samples, and the data was known in
 all 1,348 samples with valid high and all 8 with the acknowledge high.
 
+The cases that change ``test_mode`` came after the release run and bring the
+four-state simulation to ten checks. ``tests/xprop/run.sh``, the script of
+``make xprop``, passed all ten on commit 8bd94f4 on 2026-12-26. Against the
+rule, all 7 reset nets moved when ``test_mode`` rose and none when it fell.
+Under the rule, none moved at either change and none had an event, and the next
+line left whole with ``LINE_COUNT`` 0 before it and 1 after it. No control
+output was unknown in 9,173 core and 3,058 register samples, and the data was
+known in all 2,735 samples with valid high and all 14 with the acknowledge
+high.
+
 The clock figures come from a later run of the check on the same layouts. On
 2026-12-26 ``make check-clocks-a`` and ``make check-clocks-b`` were run with
 ``FINAL_DEF_A``, ``FINAL_DEF_B``, ``SIGNOFF_RUN_A`` and ``SIGNOFF_RUN_B``
@@ -733,7 +767,18 @@ Self-tests
      - ``reg_ack`` unknown in every sample
    * - ``xprop/valid_without_reset``
      - ``out_valid_q`` left out of the core reset, in a copy of the RTL
-     - ``m_axis_tvalid`` unknown in 6,836 of 9,959 samples
+     - ``m_axis_tvalid`` unknown in 6,837 of 14,423 samples
+   * - ``xprop/bypass_removed``
+     - the reset synchronizers' test-mode bypass taken out, in a copy of the
+       RTL
+     - the case against the rule (no reset net moves with ``test_mode``)
+   * - ``xprop/bypass_released``
+     - the bypass releases the reset whatever the pin, in a copy of the RTL
+     - the case under the rule (3 events on the reset nets, which do not stay
+       asserted)
+   * - ``xprop/counts_without_reset``
+     - the event counters left out of the core reset, in a copy of the RTL
+     - the line after the case under the rule (``LINE_COUNT`` unknown)
    * - ``clocks/tight_skew``
      - ``reg_clk`` skew held to 5 ps
      - ``reg_clk`` skew at every corner
