@@ -6,7 +6,29 @@ the stage each run reached and its main figures. Setup figures are the worst
 ``core_clk`` setup slack at the slow corner, hold the worst hold slack at the
 fast corner over all clocks, both from the flow's own timing unless the row says
 sign-off. Overflow is global-route overflow in tracks against the reserved
-capacity. Cells are placed cells without taps and fill.
+capacity, as the last total in the global router's log of the global-route
+step (``5_1_grt.log``). Where the repairs after the global route reroute
+incrementally without giving a new total, that is the total of the router's
+final congestion report. Where an incremental route left the die too crowded
+and all nets were routed anew, it is the total of that new route. Cells are
+placed cells without taps and fill.
+
+The overflow up to closure run 1, and that of the release run, were read from
+the report of the run itself or from its run record. For the runs whose logs are
+gone, the figure marked "rebuilt" comes from a rebuild at the run's commit. A
+rebuild is the same flow at the same commit, up to global route, in a checkout
+of its own, with the thread count of synthesis and layout pinned at 4
+(``make grt-a grt-b PNR_THREADS=4 SYNTH_THREADS=4``, on 2026-12-26). Two
+rebuilds repeat a figure of the original run: that of the release run's flow (commit 026ece1)
+gave its 8,835 and 7,548 tracks exactly, on 4 threads against 8, and that of
+routing run 9 (commit 4a386e1) gave the incremental overflow of 1,731 before the
+new route that *Parasitics of the flow against sign-off* records. The rebuild of
+commit 896094f, whose flow up to global route is that of closure runs 1 and 2,
+gave 8,921 and 7,855 tracks against the 7,189 and 5,944 that *Closure* records
+for run 1. That difference was not explained, so read the rebuilt figures
+against each other rather than against those of run 1 and earlier. Runs that had
+no commit of their own were not rebuilt. Rows that route nothing of their own
+have no figure.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +111,7 @@ capacity. Cells are placed cells without taps and fill.
      -
      -
      -
-     -
+     - 5,563 (routing run 5)
      - 0
      -
    * - sign-off of A on run 9 (both revisions built from one netlist, B run 8)
@@ -98,7 +120,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.684 (sign-off)
      - 0
      - +0.006 (sign-off)
-     -
+     - 8,182 (routed anew), rebuilt at 4a386e1
      - 0
      - 43,864, 509,984 um2
    * - sign-off of B on run 8
@@ -107,7 +129,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.363 (sign-off)
      - 0
      - +0.033 (sign-off)
-     -
+     - 8,865, rebuilt at 4a386e1
      - 4
      - 44,131
    * - parasitics of the flow against sign-off, on A's run 9
@@ -134,7 +156,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.684 (sign-off)
      - 0
      - +0.044 (sign-off)
-     -
+     - 8,921 (A), 7,855 (B), rebuilt at 896094f
      -
      -
    * - closure run 3: fitted wire values for the estimates (dropped)
@@ -143,7 +165,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.323 (sign-off)
      - 0
      - +0.052 (sign-off)
-     -
+     - not rebuilt: the fitted values were never committed
      -
      -
    * - closure run 4: fitted capacitance, the kit rules' resistance (dropped)
@@ -152,7 +174,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.080 (A), -0.150 (B), flow
      -
      -
-     -
+     - not rebuilt: the fitted values were never committed
      -
      -
    * - closure run 5: platform values again, slew margin 20%
@@ -161,7 +183,8 @@ capacity. Cells are placed cells without taps and fill.
      - +0.080 (flow)
      - 0
      -
-     -
+     - not rebuilt: no commit of its own; up to global route the flow of runs 2
+       and 6
      -
      -
    * - closure run 6: setup margin 0.25 ns after routing
@@ -170,7 +193,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.390 (sign-off)
      - 0
      - +0.044 (sign-off)
-     -
+     - 8,921 (A), 7,855 (B), rebuilt at 9129da9
      -
      -
    * - closure run 7: hidden cuts kept from the router
@@ -179,7 +202,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.560 (flow)
      - 0
      -
-     -
+     - 8,921 (A), 7,855 (B), rebuilt at a5ef406
      -
      -
    * - closure run 8: SRAM clock nets on met1 to met3
@@ -188,7 +211,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.301 (sign-off)
      - 0
      - +0.059 (sign-off)
-     -
+     - 10,109 (A, routed anew), 8,211 (B), rebuilt at f98ba05
      -
      -
    * - closure run 9: skew bound 0.15 ns, the layouts of the first release run
@@ -197,7 +220,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.450 (A), +0.294 (B), sign-off
      - 0
      - +0.108 (A), +0.080 (B), sign-off
-     -
+     - 8,682 (A), 7,859 (B), rebuilt at a9b6d8f
      -
      -
    * - first release run: make signoff on commit a9b6d8f
@@ -207,7 +230,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.450 (A), +0.294 (B)
      - 0
      - +0.108 (A), +0.080 (B)
-     -
+     - 8,682 (A), 7,859 (B), rebuilt at a9b6d8f
      - 0 (A), 0 (B)
      - 39,611 (A), 39,961 (B)
    * - closure run 10: port cells beside their pins, reader region released
@@ -216,7 +239,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.604 (A), +1.392 (B), sign-off
      - 0
      - +0.059 (A), +0.055 (B), sign-off
-     -
+     - 9,368 (A), 7,687 (B), rebuilt at 9180186
      -
      -
    * - second release run: make signoff on commit 9180186
@@ -226,7 +249,7 @@ capacity. Cells are placed cells without taps and fill.
      - +0.604 (A), +1.392 (B)
      - 0
      - +0.059 (A), +0.055 (B)
-     -
+     - 9,368 (A), 7,687 (B), rebuilt at 9180186
      - 0 (A), 0 (B)
      - 38,899 (A), 39,024 (B)
    * - closure runs 11 to 13: strong clock cells, hold repaired after routing
@@ -235,7 +258,8 @@ capacity. Cells are placed cells without taps and fill.
      - +0.764 (A), +0.981 (B), sign-off
      - 0
      - +0.083 (A), +0.048 (B), sign-off
-     -
+     - 8,835 (A), 7,548 (B), run 13 rebuilt at 026ece1; runs 11 and 12 have no
+       commit of their own
      -
      -
    * - release run: make signoff and make views on commit cbf68c0
@@ -245,6 +269,6 @@ capacity. Cells are placed cells without taps and fill.
      - +0.764 (A), +0.981 (B)
      - 0
      - +0.083 (A), +0.048 (B)
-     -
+     - 8,835 (A), 7,548 (B)
      - 0 (A), 0 (B)
      - 39,257 (A), 38,785 (B)
