@@ -66,9 +66,12 @@ You run the twelve runs as the sign-off bench check::
 
     signoff run signoff/roa_a.toml --only design,bench
 
-The runs are listed in the ``bench`` entry of ``design.json``. To build one by
-hand, pass the RTL files of ``design.json``, a copy of the kit's SRAM model with
-``VERBOSE = 0`` and ``tb/models/sky130_fd_sc_hd__sdlclkp_1.v`` to Verilator::
+The runs are listed in the ``bench`` entry of ``design.json``. Sign-off takes
+at most twelve runs, so the list runs ``lockloss`` and ``overrun`` only as the
+first parts of ``lockloss_pauses`` and ``overrun_stall``. Each of the two can
+still be run alone by hand. To build one by hand, pass the RTL files of
+``design.json``, a copy of the kit's SRAM model with ``VERBOSE = 0`` and
+``tb/models/sky130_fd_sc_hd__sdlclkp_1.v`` to Verilator::
 
     verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
       --top-module roa_tb SRAM_MODEL tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
@@ -139,6 +142,15 @@ specification (I) or a design review finding.
      - The first line completes, the second is abandoned by the 4,096-cycle
        pop timeout
      - S Popping; L1
+   * - ``lockloss_pauses``
+     - The ``lockloss`` run, then an SOF line in which link 14 trails the
+       other links by two words and ``link_clk`` stops for 100 core cycles at
+       14 payload words, ``DESKEW_DEPTH + 1`` words apart. Each stop leaves the
+       FIFO of link 14 empty at another address while the other FIFOs hold
+       words.
+     - Every beat of the line and of the next one, no overflow, no abandon,
+       ``LINE_COUNT`` 2
+     - S Deskew FIFO, Popping; I Links
    * - ``packet``
      - A word added at position 301, one removed at 650, one added at 1,021
      - The model decides each outcome from the aligner's checks: the first
@@ -171,6 +183,15 @@ specification (I) or a design review finding.
        next frame starts with TUSER; ``OVERRUN_COUNT`` 2, ``LINE_COUNT`` 5,
        ``FRAME_COUNT`` 2
      - S Ping-pong halves; I Requests that meet; L2
+   * - ``overrun_stall``
+     - The ``overrun`` run, then an SOF line held by ``m_axis_tready`` low
+       until the next line is full. The first line then leaves with
+       ``m_axis_tready`` high, and from beat 1,012 on high for one cycle in
+       four, so that the reader issues the line's last read with its last
+       credit and starts the next line with none.
+     - Both lines and a third leave whole and in order, beats stable while
+       waiting, no overrun, ``LINE_COUNT`` 3
+     - S Raster reader, Ping-pong halves; I AXI4-Stream master; O2
    * - ``enable``
      - Links start sending at different times: 0 to 7 at once, 8 to 11 in
        line 0, 12, 13 and 15 in line 1; link 14 starts eight framing words
@@ -327,8 +348,14 @@ below, or refuses the case as open and no run uses it.
 Results
 -------
 
-The table gives each run as ``design.json`` lists it, built by Verilator 5.046
-and run on one thread with ``+period_ns=13.333``.
+The figures of this section come from one sign-off run of commit 227da3c on
+2026-12-26::
+
+    signoff run signoff/roa_a.toml --only lock,design,bench,coverage,mutants \
+      -j 3 --out build/bench_cases/function_a
+
+The table gives each run as ``design.json`` lists it, built there by Verilator
+5.046 and run on one thread with ``+period_ns=13.333``.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +367,7 @@ and run on one thread with ``+period_ns=13.333``.
      - Outcome
    * - ``+test=workload``
      - 444 us
-     - 1.1 s
+     - 0.7 s
      - pass; 12 lines sent, ``FIGURE line_cycles 1024``
    * - ``+test=gaps +seed=2``
      - 246 us
@@ -348,35 +375,35 @@ and run on one thread with ``+period_ns=13.333``.
      - pass; 6 lines sent
    * - ``+test=skew +seed=3``
      - 602 us
-     - 1.5 s
+     - 1.6 s
      - pass; 11 sent, 2 abandoned by overflow, 2 dropped
-   * - ``+test=lockloss +seed=4``
-     - 655 us
-     - 1.5 s
-     - pass; 8 sent, 3 abandoned, 3 dropped
+   * - ``+test=lockloss_pauses +seed=4``
+     - 767 us
+     - 1.8 s
+     - pass; 10 sent, 3 abandoned, 3 dropped
    * - ``+test=packet +seed=5``
      - 1,262 us
-     - 2.5 s
+     - 2.3 s
      - pass; 12 sent, 4 abandoned, 2 dropped, 17 lines never released
    * - ``+test=tags +seed=6``
      - 171 us
-     - 0.4 s
+     - 0.5 s
      - pass; 4 sent
-   * - ``+test=overrun +seed=7``
-     - 341 us
-     - 0.7 s
-     - pass; 5 sent, 4 dropped, 2 overruns
+   * - ``+test=overrun_stall +seed=7``
+     - 487 us
+     - 1.2 s
+     - pass; 8 sent, 4 dropped, 2 overruns
    * - ``+test=enable +seed=8``
      - 445 us
-     - 0.7 s
+     - 0.9 s
      - pass; 12 sent
    * - ``+test=linkreset +seed=9``
-     - 340 us
+     - 468 us
      - 0.7 s
-     - pass; 5 sent, 2 abandoned, 1 dropped
+     - pass; 7 sent, 2 abandoned, 1 dropped
    * - ``+test=resets +seed=10``
-     - 482 us
-     - 1.1 s
+     - 493 us
+     - 0.8 s
      - pass; 6 sent, 1 abandoned, 1 dropped
    * - ``+test=resetsweep +seed=11``
      - 582 us
@@ -384,18 +411,42 @@ and run on one thread with ``+period_ns=13.333``.
      - pass; 8 sent, 4 abandoned, 4 lost in core resets
    * - ``+test=registers +seed=12``
      - 351 us
-     - 0.6 s
+     - 0.8 s
      - pass; 7 sent, reads and writes race on offsets 5 and 6 of the tag
        error, 6 and 7 of its count
 
-The twelve runs take about 15 s together (sign-off's ``rtl_simulation_s``
-14.8 in ``build/mut/bench``). The sign-off bench run passed with
-``bench_line_cycles`` 1,024. Coverage (``build/mut/cov``) is 99.6% of lines
-and 99.6% of branches. The one uncovered branch is the raster reader's start
-while it holds no credit, which needs ``m_axis_tready`` to fall within the
-last six beats of a line while the other half is full. The mutant run
-``build/mut/run2`` caught 28 of 30 mutants over all modules and 18 of 20 in
-control logic. Its survivors are discussed under Surviving mutants.
+In that run the twelve runs took 13.3 s together (``rtl_simulation_s``), and
+the bench check passed with ``bench_line_cycles`` 1,024. Its coverage and
+mutant checks passed as follows, against the earlier runs ``build/mut/cov`` and
+``build/mut/run2`` of the list without ``lockloss_pauses`` and
+``overrun_stall``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Earlier list
+     - Current list
+   * - lines covered
+     - 546 of 548 (99.6%)
+     - 548 of 548 (100%)
+   * - branches covered
+     - 238 of 239 (99.6%)
+     - 239 of 239 (100%)
+   * - mutants caught, all modules
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+   * - mutants caught, control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+
+The branch that the earlier list missed is the raster reader's start while it
+holds no credit. ``overrun_stall`` reaches it. A copy of the RTL with that
+branch emptied, built by hand from the same commit, fails ``overrun_stall`` at
+beat 0 of the line that waited full, while ``overrun`` and ``gaps`` still
+pass. The mutant that the current list catches in addition is the read-lap
+compare of link 14's FIFO, caught by ``lockloss_pauses``. The survivors are
+discussed under Surviving mutants.
 
 ``tests/latency/run.sh`` prints ``FIGURE line_latency 5`` for every line,
 against the limit of 6.
@@ -431,8 +482,9 @@ Surviving mutants
 -----------------
 
 The mutant draw of ``signoff run signoff/roa_a.toml --only mutants --out
-build/mut/run1`` left six survivors. Two are caught by the cases added since,
-and four are left, for the reasons below.
+build/mut/run1`` left six survivors. Three are caught by the cases added since,
+and three are left, for the reasons below. The run under Results draws the same
+mutants.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +499,19 @@ and four are left, for the reasons below.
      - Caught by the ``linkreset`` run: the word sampled on the synchronizer's
        last edge counts, link 15 locks one word early and sends the first line
        alone.
+   * - ``g_link[14].u_fifo`` read lap turning one address early
+     - Caught by the ``lockloss_pauses`` run. The read pointer shows the wrong
+       lap only while it rests on the last address (13), so a run reaches the
+       mutant only when the reader waits there, empty, which needs the writes
+       of link 14 to stop on address 13. A whole line moves the pointers by
+       1,024 words, two addresses at a depth of 14, a lock loss stops on a tag
+       position (an even count), a link or core reset returns both pointers to
+       0, and the overflows of the ``skew`` run stop on addresses 2 and 8. The
+       run stops ``link_clk`` instead, once at each address, with link 14 two
+       words behind the other links. At address 13 the mutant reads the empty
+       FIFO as holding words, the sequencer pops a stale entry together with
+       the other links' words, and neither that line nor the next one leaves
+       (``2 lines still due``).
    * - ``g_link[10].u_aligner.state_q`` never reset
      - Not observable. The lock flag is reset, and an unlocked aligner loads
        the idle state on every edge, so the state is idle after the first link
@@ -460,14 +525,6 @@ and four are left, for the reasons below.
        cycle sits behind the asynchronous crossing of the core reset into the
        link domain, which the specification leaves open. The model refuses
        start markers this close to a core reset.
-   * - ``g_link[14].u_fifo`` read lap turning one address early
-     - The read pointer shows the wrong lap only while it rests on the last
-       address (13). A run reaches it only when the reader waits there, empty,
-       which needs the writes to stop on an odd count. Every line carries
-       1,024 words, a lock loss stops on a tag position (an even count), and
-       the overflows of the ``skew`` run stop on addresses 2 and 8. No run
-       steers an overflow's stopping count, which depends on the phase of the
-       pointer crossings, so this mutant stays open.
    * - ``u_reg_port`` loads the held address on every edge
      - Not observable with the bench's clocks. The core domain carries out an
        access at most three core cycles after the request is taken, which is
