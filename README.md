@@ -57,10 +57,9 @@ above the notch end 1.6 um short of the notch edge; scan capture has no timing
 mode of its own; metal density and fill are not checked; and the own clock check
 reads the flow's extraction, on which every tree passes, while on sign-off's
 parasitics revision A's latest `link_clk` sink arrives at 4.184 ns at the slow
-corner, over the check's own 4.0 ns insertion limit (sign-off sets none). In
-the bench, one mutant (the FIFO read-lap compare) survives and one branch (the
-reader's start without a credit) is not covered
-([doc/verification.rst](doc/verification.rst)).
+corner, over the check's own 4.0 ns insertion limit (sign-off sets none). The
+bench covers every line and branch of the RTL, and three mutants survive for the
+reasons given in [doc/verification.rst](doc/verification.rst).
 
 ## Release 1.0
 
