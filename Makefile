@@ -7,10 +7,10 @@ include tools/synth.mk
 include tools/pnr.mk
 include tests/checks.mk
 include tools/measure.mk
-include tools/views.mk
-include tools/views_timing.mk
 include eco/eco.mk
 include tools/eco1.mk
+include tools/views.mk
+include tools/views_timing.mk
 
 SIGNOFF_OUT := build/signoff
 
