@@ -8,28 +8,54 @@ LAYOUT_VIEWS_CASES = tests/cases/views
 # Keep the shared reader module from leaving compiled copies in the checkout
 LAYOUT_VIEWS_PYTHON = python3 -B
 
-.PHONY: views-layout-a views-layout-b views-layout-check-a views-layout-check-b views-selftest-layout
+.PHONY: views-layout-a views-layout-b views-layout-check-a views-layout-check-b views-selftest-layout \
+  views-layout-a-eco1 views-layout-b-eco1 views-layout-check-a-eco1 views-layout-check-b-eco1
 
-# GDS, LEF abstract, netlists and pin table of one revision: letter in capitals, then in lower case.
-# The views are taken from the routed layout as it stands, and never start the layout flow again,
-# so that they can be written from the chosen run after later runs were tried.
+# Released layouts
+LAYOUT_VIEWS_SOURCE_A = $(RESULTS_A)/6_final.def
+LAYOUT_VIEWS_SOURCE_B = $(RESULTS_B)/6_final.def
+LAYOUT_VIEWS_GDS_A = $(FLOW_A)/roa_a.gds
+LAYOUT_VIEWS_GDS_B = $(FLOW_B)/roa_b.gds
+LAYOUT_VIEWS_BUILD_A = gds-a
+LAYOUT_VIEWS_BUILD_B = gds-b
+LAYOUT_VIEWS_NAME_A = A
+LAYOUT_VIEWS_NAME_B = B
+
+# Without a routed layout, say which command builds it
+$(RESULTS_A)/6_final.def $(RESULTS_A)/6_final.odb $(RESULTS_B)/6_final.def $(RESULTS_B)/6_final.odb:
+	@echo "views: $@ is missing, so build the routed layouts with make layout first"; exit 1
+
+# Changed layouts of change 1. Their DEF has a rule of its own that reruns the change, so their views
+# are remade after the database, which has none, and read the DEF beside it.
+LAYOUT_VIEWS_SOURCE_A_ECO1 = $(RESULTS_A_ECO1)/6_final.odb
+LAYOUT_VIEWS_SOURCE_B_ECO1 = $(RESULTS_B_ECO1)/6_final.odb
+LAYOUT_VIEWS_GDS_A_ECO1 = $(FLOW_A)/roa_a_eco1.gds
+LAYOUT_VIEWS_GDS_B_ECO1 = $(FLOW_B)/roa_b_eco1.gds
+LAYOUT_VIEWS_BUILD_A_ECO1 = eco1-a
+LAYOUT_VIEWS_BUILD_B_ECO1 = eco1-b
+LAYOUT_VIEWS_NAME_A_ECO1 = A with change 1
+LAYOUT_VIEWS_NAME_B_ECO1 = B with change 1
+
+$(RESULTS_A_ECO1)/6_final.odb $(RESULTS_B_ECO1)/6_final.odb:
+	@echo "views: $@ is missing, so build the changed layouts with make eco1-layout first"; exit 1
+
+# GDS, LEF abstract, netlists and pin table of one layout: layout key (A, A_ECO1), file stem (a, a_eco1),
+# outline revision (a or b). The views are taken from the routed layout as it stands, and never start
+# the layout flow again, so that they can be written from the chosen run after later runs were tried.
 define LAYOUT_VIEWS_RULES
 LAYOUT_VIEWS_$(1) = $(VIEWS_DIR)/roa_$(2)
 LAYOUT_VIEWS_FILES_$(1) = $$(addprefix $$(LAYOUT_VIEWS_$(1))/roa_$(2),.gds .lef .v _pg.v _pins.csv _pins.rst)
 
-# Without a routed layout, say which command builds it
-$$(RESULTS_$(1))/6_final.def $$(RESULTS_$(1))/6_final.odb:
-	@echo "views: $$@ is missing, so build the routed layouts with make layout first"; exit 1
-
-$$(LAYOUT_VIEWS_$(1))/roa_$(2).gds: $$(RESULTS_$(1))/6_final.def
-	@test -f $$(FLOW_$(1))/roa_$(2).gds -a ! $$(FLOW_$(1))/roa_$(2).gds -ot $$< \
-	  || { echo "views: $$(FLOW_$(1))/roa_$(2).gds is missing or older than $$<, so run make gds-$(2) first"; exit 1; }
+$$(LAYOUT_VIEWS_$(1))/roa_$(2).gds: $$(LAYOUT_VIEWS_SOURCE_$(1))
+	@test -f $$(LAYOUT_VIEWS_GDS_$(1)) -a ! $$(LAYOUT_VIEWS_GDS_$(1)) -ot $$< \
+	  || { echo "views: $$(LAYOUT_VIEWS_GDS_$(1)) is missing or older than $$<," \
+	    "so run make $$(LAYOUT_VIEWS_BUILD_$(1)) first"; exit 1; }
 	mkdir -p $$(dir $$@)
-	cp $$(FLOW_$(1))/roa_$(2).gds $$@
+	cp $$(LAYOUT_VIEWS_GDS_$(1)) $$@
 
-$$(LAYOUT_VIEWS_$(1))/roa_$(2).lef: $$(RESULTS_$(1))/6_final.def scripts/views/write_lef.py $(LAYOUT_VIEWS_LIBRARY)
+$$(LAYOUT_VIEWS_$(1))/roa_$(2).lef: $$(LAYOUT_VIEWS_SOURCE_$(1)) scripts/views/write_lef.py $(LAYOUT_VIEWS_LIBRARY)
 	mkdir -p $$(dir $$@)
-	$(LAYOUT_VIEWS_PYTHON) scripts/views/write_lef.py --def $$< --output $$@
+	$(LAYOUT_VIEWS_PYTHON) scripts/views/write_lef.py --def $$(RESULTS_$(1))/6_final.def --output $$@
 
 $$(LAYOUT_VIEWS_$(1))/roa_$(2).v $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pg.v &: $$(RESULTS_$(1))/6_final.odb \
   flow/views/netlist.tcl
@@ -40,30 +66,33 @@ $$(LAYOUT_VIEWS_$(1))/roa_$(2).v $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pg.v &: $$(RESUL
 	  || { tail $$(LAYOUT_VIEWS_$(1))/netlist.log; exit 1; }
 	grep "^netlist views:" $$(LAYOUT_VIEWS_$(1))/netlist.log
 
-$$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.csv $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.rst &: $$(RESULTS_$(1))/6_final.def \
+$$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.csv $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.rst &: $$(LAYOUT_VIEWS_SOURCE_$(1)) \
   scripts/views/pin_table.py $(LAYOUT_VIEWS_LIBRARY)
 	mkdir -p $$(LAYOUT_VIEWS_$(1))
-	$(LAYOUT_VIEWS_PYTHON) scripts/views/pin_table.py --def $$< --csv $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.csv \
-	  --rst $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.rst --title "Pins of outline revision $(1)"
+	$(LAYOUT_VIEWS_PYTHON) scripts/views/pin_table.py --def $$(RESULTS_$(1))/6_final.def \
+	  --csv $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.csv --rst $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.rst \
+	  --title "Pins of outline revision $$(LAYOUT_VIEWS_NAME_$(1))"
 
-views-layout-$(2): $$(LAYOUT_VIEWS_FILES_$(1))
+views-layout-$(subst _,-,$(2)): $$(LAYOUT_VIEWS_FILES_$(1))
 
 # Run every check, and fail at the end if one failed
-views-layout-check-$(2): $$(LAYOUT_VIEWS_FILES_$(1)) $$(LAYOUT_VIEWS_A)/roa_a_pins.csv
+views-layout-check-$(subst _,-,$(2)): $$(LAYOUT_VIEWS_FILES_$(1)) $$(LAYOUT_VIEWS_A)/roa_a_pins.csv
 	@failed=0; \
 	$(LAYOUT_VIEWS_PYTHON) scripts/views/check_lef.py --lef $$(LAYOUT_VIEWS_$(1))/roa_$(2).lef \
-	  --def $$(RESULTS_$(1))/6_final.def --outline $(LAYOUT_VIEWS_OUTLINE) --revision $(2) \
+	  --def $$(RESULTS_$(1))/6_final.def --outline $(LAYOUT_VIEWS_OUTLINE) --revision $(3) \
 	  --tech-lef $(LAYOUT_VIEWS_TECH_LEF) || failed=1; \
 	$(LAYOUT_VIEWS_PYTHON) scripts/views/check_gds.py --gds $$(LAYOUT_VIEWS_$(1))/roa_$(2).gds \
 	  --def $$(RESULTS_$(1))/6_final.def || failed=1; \
 	$(LAYOUT_VIEWS_PYTHON) scripts/views/check_pins.py --table $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.csv \
-	  --lef $$(LAYOUT_VIEWS_$(1))/roa_$(2).lef --outline $(LAYOUT_VIEWS_OUTLINE) --revision $(2) \
-	  $(if $(filter b,$(2)),--reference $$(LAYOUT_VIEWS_A)/roa_a_pins.csv) || failed=1; \
-	test $$$$failed -eq 0 && echo "views of revision $(1): all checks pass" \
-	  || { echo "views of revision $(1): FAIL"; exit 1; }
+	  --lef $$(LAYOUT_VIEWS_$(1))/roa_$(2).lef --outline $(LAYOUT_VIEWS_OUTLINE) --revision $(3) \
+	  $(if $(filter b,$(3)),--reference $$(LAYOUT_VIEWS_A)/roa_a_pins.csv) || failed=1; \
+	test $$$$failed -eq 0 && echo "views of revision $$(LAYOUT_VIEWS_NAME_$(1)): all checks pass" \
+	  || { echo "views of revision $$(LAYOUT_VIEWS_NAME_$(1)): FAIL"; exit 1; }
 endef
-$(eval $(call LAYOUT_VIEWS_RULES,A,a))
-$(eval $(call LAYOUT_VIEWS_RULES,B,b))
+$(eval $(call LAYOUT_VIEWS_RULES,A,a,a))
+$(eval $(call LAYOUT_VIEWS_RULES,B,b,b))
+$(eval $(call LAYOUT_VIEWS_RULES,A_ECO1,a_eco1,a))
+$(eval $(call LAYOUT_VIEWS_RULES,B_ECO1,b_eco1,b))
 
 # Each check on its edited inputs: the LEF, GDS and pin cases on revision A, the strip and
 # revision cases on B

@@ -21,15 +21,17 @@ VIEWS_LEFS = $(ORFS_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(ORFS_PLATFORM_DIR)/
 VIEWS_LOG_CLEAN = ! grep -E '^Error|^Warning.* not found' $(1) | head -5 | grep . \
   || { echo "timing views: see $(1)"; exit 1; }
 
-.PHONY: views-timing-a views-timing-b views-timing-check-a views-timing-check-b views-selftest-timing
+.PHONY: views-timing-a views-timing-b views-timing-check-a views-timing-check-b views-selftest-timing \
+  views-timing-a-eco1 views-timing-b-eco1 views-timing-check-a-eco1 views-timing-check-b-eco1
 
-# Files of one revision and corner: letter in capitals, letter in lower case, corner
+# Files of one layout and corner: layout key (A, A_ECO1), file stem (a, a_eco1), corner
 define TIMING_CORNER
 # Parasitics, extracted from the DEF by OpenROAD as sign-off extracts them. The slow corner's run also
 # writes the netlist that the checks time, so that its names are those of the parasitics.
-$$(TIMING_$(1))/roa_$(2)_$(3).spef: $$(RESULTS_$(1))/6_final.def flow/views/timing_spef.tcl $(SRAM_LEF)
+$$(TIMING_$(1))/roa_$(2)_$(3).spef: $$(LAYOUT_VIEWS_SOURCE_$(1)) flow/views/timing_spef.tcl $(SRAM_LEF)
 	mkdir -p $$(TIMING_WORK_$(1))
-	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$$< VIEWS_RULES=$(VIEWS_RCX_RULES).$(VIEWS_RCX_$(3)).calibre VIEWS_SPEF=$$@ \
+	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$$(RESULTS_$(1))/6_final.def \
+	  VIEWS_RULES=$(VIEWS_RCX_RULES).$(VIEWS_RCX_$(3)).calibre VIEWS_SPEF=$$@ \
 	  $(if $(filter ss_100C_1v60,$(3)),VIEWS_NETLIST=$$(TIMING_WORK_$(1))/roa_$(2)_flat.v) \
 	  openroad -no_splash -threads 1 -exit flow/views/timing_spef.tcl > $$(TIMING_WORK_$(1))/spef_$(3).log 2>&1 \
 	  || { tail $$(TIMING_WORK_$(1))/spef_$(3).log; exit 1; }
@@ -41,8 +43,8 @@ $$(TIMING_$(1))/roa_$(2)_$(3).spef: $$(RESULTS_$(1))/6_final.def flow/views/timi
 $$(TIMING_$(1))/roa_$(2)_%_$(3).sdc: $$(TIMING_WORK_$(1))/roa_$(2)_flat.v $$(TIMING_$(1))/roa_$(2)_$(3).spef \
   constraints/roa_%.sdc $(wildcard constraints/*.sdc) flow/views/timing_sdc.tcl
 	VIEWS_CELL_LIB=$(VIEWS_CELL_LIBS)$(3).lib VIEWS_SRAM_LIB=$(SRAM_LIB) VIEWS_NETLIST=$$< VIEWS_SPEF=$$(word 2,$$^) \
-	  VIEWS_MODE=$$* VIEWS_MODE_SDC=$(ROA_ROOT)/constraints/roa_$$*.sdc VIEWS_CORNER=$(3) VIEWS_REVISION=$(1) \
-	  VIEWS_SDC=$$@ ROA_CONSTRAINTS=$(ROA_ROOT)/constraints \
+	  VIEWS_MODE=$$* VIEWS_MODE_SDC=$(ROA_ROOT)/constraints/roa_$$*.sdc VIEWS_CORNER=$(3) \
+	  VIEWS_REVISION="$$(LAYOUT_VIEWS_NAME_$(1))" VIEWS_SDC=$$@ ROA_CONSTRAINTS=$(ROA_ROOT)/constraints \
 	  sta -no_splash -exit flow/views/timing_sdc.tcl > $$(TIMING_WORK_$(1))/sdc_$$*_$(3).log 2>&1 \
 	  || { tail $$(TIMING_WORK_$(1))/sdc_$$*_$(3).log; exit 1; }
 	$$(call VIEWS_LOG_CLEAN,$$(TIMING_WORK_$(1))/sdc_$$*_$(3).log)
@@ -89,7 +91,7 @@ $$(TIMING_WORK_$(1))/references_%_$(3).tsv $$(TIMING_WORK_$(1))/port_slack_%_$(3
 	test -f $$@
 endef
 
-# Worst slack run: letters, corner, mode, kind of constraints, constraints file
+# Worst slack run: layout key, file stem, corner, mode, kind of constraints, constraints file
 define TIMING_WNS
 	VIEWS_CELL_LIB=$(VIEWS_CELL_LIBS)$(3).lib VIEWS_SRAM_LIB=$(SRAM_LIB) \
 	  VIEWS_NETLIST=$(TIMING_WORK_$(1))/roa_$(2)_flat.v VIEWS_SPEF=$(TIMING_$(1))/roa_$(2)_$(3).spef \
@@ -102,7 +104,7 @@ define TIMING_WNS
 	$(call VIEWS_LOG_CLEAN,$(TIMING_WORK_$(1))/wns_$(4)_$(3)_$(5).log)
 endef
 
-# Views and checks of one revision: letter in capitals, then in lower case
+# Views and checks of one layout: layout key (A, A_ECO1), file stem (a, a_eco1)
 define TIMING_VIEWS
 TIMING_$(1) = $(VIEWS_DIR)/roa_$(2)
 TIMING_WORK_$(1) = $(VIEWS_DIR)/roa_$(2)/timing
@@ -121,10 +123,10 @@ $$(foreach corner,$(VIEWS_CORNERS),$$(eval $$(call TIMING_CORNER,$(1),$(2),$$(co
 $$(TIMING_WORK_$(1))/roa_$(2)_flat.v: $$(TIMING_$(1))/roa_$(2)_ss_100C_1v60.spef
 	test -f $$@
 
-views-timing-$(2): $$(TIMING_FILES_$(1))
+views-timing-$(subst _,-,$(2)): $$(TIMING_FILES_$(1))
 
 # Run every check, and fail at the end if one failed
-views-timing-check-$(2): $$(TIMING_CHECK_INPUTS_$(1))
+views-timing-check-$(subst _,-,$(2)): $$(TIMING_CHECK_INPUTS_$(1))
 	@failed=0; \
 	for corner in $(VIEWS_CHECK_CORNERS); do \
 	  python3 scripts/views/timing_ports.py --model $$(TIMING_$(1))/roa_$(2)_$$$${corner}.lib \
@@ -142,12 +144,14 @@ views-timing-check-$(2): $$(TIMING_CHECK_INPUTS_$(1))
 	      $$(TIMING_WORK_$(1))/wns_$$$${mode}_$$(corner)_original.tsv \
 	      $$(TIMING_WORK_$(1))/wns_$$$${mode}_$$(corner)_standalone.tsv) || failed=1; \
 	done; \
-	test $$$$failed -eq 0 && echo "timing views of revision $(1): all checks pass" \
-	  || { echo "timing views of revision $(1): FAIL"; exit 1; }
+	test $$$$failed -eq 0 && echo "timing views of revision $$(LAYOUT_VIEWS_NAME_$(1)): all checks pass" \
+	  || { echo "timing views of revision $$(LAYOUT_VIEWS_NAME_$(1)): FAIL"; exit 1; }
 endef
 
 $(eval $(call TIMING_VIEWS,A,a))
 $(eval $(call TIMING_VIEWS,B,b))
+$(eval $(call TIMING_VIEWS,A_ECO1,a_eco1))
+$(eval $(call TIMING_VIEWS,B_ECO1,b_eco1))
 
 # Each check on its edited inputs, on revision A at the slow corner
 VIEWS_SELFTEST_CORNER = ss_100C_1v60
