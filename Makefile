@@ -94,15 +94,22 @@ SIGNOFF_STEPS := layout signoff-a signoff-b scan-sim-a scan-sim-b xprop check-cl
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# Hand-off views of both revisions from their routed layouts, each read back and checked
-.PHONY: views views-a views-b views-selftest
+# Hand-off views of both revisions from their routed layouts, and of both changed layouts of change 1,
+# each read back and checked
+.PHONY: views views-a views-b views-a-eco1 views-b-eco1 views-selftest
 views-a: views-layout-a views-timing-a
 	$(MAKE) --no-print-directory views-layout-check-a views-timing-check-a
 
 views-b: views-layout-b views-timing-b
 	$(MAKE) --no-print-directory views-layout-check-b views-timing-check-b
 
-views: views-a views-b
+views-a-eco1: views-layout-a-eco1 views-timing-a-eco1
+	$(MAKE) --no-print-directory views-layout-check-a-eco1 views-timing-check-a-eco1
+
+views-b-eco1: views-layout-b-eco1 views-timing-b-eco1
+	$(MAKE) --no-print-directory views-layout-check-b-eco1 views-timing-check-b-eco1
+
+views: views-a views-b views-a-eco1 views-b-eco1
 
 # Each view check on its deliberately edited inputs
 views-selftest: views-selftest-layout views-selftest-timing
