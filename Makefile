@@ -82,14 +82,24 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function unit-fifo latency resets flow equivalence check early
+CI_STEPS := function function-eco1 unit-fifo latency resets flow equivalence check early
 
 ci:
 	$(call run_steps,$(CI_STEPS))
 
-# Build both revisions to GDS, run the whole sign-off on each, one after the other, and the own checks
+# Change 1 on both released layouts: the start checked against the released checksums, the changed
+# layouts, the whole sign-off of each, and the own checks of the changed layouts
+ECO1_STEPS := eco1-start-a eco1-start-b eco1-start-selftest eco1-layout signoff-a-eco1 signoff-b-eco1 \
+  scan-sim-a-eco1 scan-sim-b-eco1 xprop-eco1 check-clocks-a-eco1 check-clocks-b-eco1 check-clocks-selftest \
+  check-antennas-a-eco1 check-antennas-b-eco1 latency-eco1 check-floorplan-a-eco1 check-floorplan-b-eco1 \
+  check-floorplan-eco1-selftest eco1-paths-a eco1-paths-b
+
+# Build both revisions to GDS, run the whole sign-off on each, one after the other, and the own checks;
+# then change 1 on both
 SIGNOFF_STEPS := layout signoff-a signoff-b scan-sim-a scan-sim-b xprop check-clocks-a check-clocks-b \
-  check-antennas-a check-antennas-b check-antennas-selftest latency check-floorplan check-floorplan-b
+  check-antennas-a check-antennas-b check-antennas-selftest latency check-floorplan check-floorplan-b \
+  $(ECO1_STEPS)
+
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
