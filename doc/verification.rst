@@ -281,6 +281,38 @@ specification (I) or a design review finding.
        a read that misses it must go with a write that keeps it (the set wins,
        the counter holds 1)
      - I Requests that meet
+   * - ``enable_masked``
+     - Release 1.1 only. The ``enable`` run, then a masked link loses lock
+       in a line, in a gap beside an enabled neighbor that loses lock too, and
+       in a line again, where it is enabled while unlocked
+     - ``LOCK_LOST`` shows the neighbor alone, ``LINK_LOCK`` follows both
+       links, nothing is abandoned, the link joins the next frame
+     - I Registers; E4
+   * -
+     - A link masked at position 300 of a line of its release set, with a
+       wrong reset tag at channel 110, loses lock at position 600
+     - ``ABANDON_COUNT`` 1, ``TAG_ERROR`` of that link, ``LOCK_LOST`` 0
+     - I Requests that meet; E3
+   * - ``linkreset_masked``
+     - Release 1.1 only. The ``linkreset`` run, then a link reset in a line
+       with one link masked, and one between lines with every link enabled
+     - ``LOCK_LOST`` of every link but the masked one, then 0xFFFF
+     - I Requests that meet; E4
+   * - ``resets_masked``
+     - Release 1.1 only. The ``resets`` run, then a masked link loses lock,
+       a core reset follows, and the link loses lock again
+     - ``LOCK_LOST`` 0 before the reset, ``LINK_ENABLE`` 0xFFFF after it,
+       the bit set by the second fall
+     - I Requests that meet; E4
+   * - ``registers_meeting``
+     - Release 1.1 only. The ``registers`` run, then one link loses lock on
+       framing words once per access. Reads narrow the core cycle in which a
+       fall sets ``LOCK_LOST``, and a clear of the bit keeps it in that cycle
+       and removes it one cycle later. ``LINK_ENABLE`` is then cleared and set
+       one cycle before, in and one cycle after that cycle
+     - The enable before the write decides: a clear in the cycle of the fall
+       still sets the bit, a set in it does not
+     - I Requests that meet; E4
 
 The ``registers`` run finds the race without reaching inside the block. It
 first narrows, with reads, the offset at which a read first sees the update,
