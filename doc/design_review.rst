@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading concrete cases through it.
 Each finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Findings L1 to B5 come from
-the first review of the plan, and R1 and R2 from a second one. The last column
+the first review of the plan, R1 and R2 from a second one, and E1 to E6 from the
+review of change 1 of release 1.1 (``LOCK_LOST`` set only for enabled links). The last column
 names the bench run (``+test=NAME`` of the top-level testbench), own script or
 sign-off check, and says where it is still missing.
 
@@ -136,3 +137,69 @@ sign-off check, and says where it is still missing.
      - The channel comes from the word position, not the tag. On a wrong tag
        the pixel is written as zero and counted, and the line completes.
      - bench ``tags`` (link 15, channel 255 among others): pass
+   * - E1
+     - A first version of change 1 let output resume at the next line after a
+       lost one. Lines carry no index, so frame k would leave with line 100
+       missing and lines 101 onward one row up, and a lost SOF line would join
+       two frames. It would also undo L2.
+     - high
+     - Withdrawn. Change 1 masks ``LOCK_LOST`` by ``LINK_ENABLE`` instead, and
+       the output rules of L2 stand.
+     - no test: the version was never built
+   * - E2
+     - An AND on the whole output net of ``locked_q`` would also gate the scan
+       input (``SCD``) of the next flop of its chain, so scan shift breaks and
+       the register comparison fails.
+     - medium
+     - Only the functional load of each lock flop (the inverter in front of
+       the set logic) moves to the AND's output; the scan load stays on the
+       flop's own net.
+     - ``make scan-sim-a-eco1 scan-sim-b-eco1``: all 11 chains shift through
+       both changed netlists; sign-off's register comparison and equivalence
+       of both changed layouts pass
+   * - E3
+     - Software masks link 7 in the middle of an SOF line. The link stays in
+       that line until its next start marker, loses lock, and the line is
+       abandoned, but ``LOCK_LOST[7]`` stays 0, while wrong tags of the link in
+       that line still set ``TAG_ERROR[7]``.
+     - medium
+     - The gate stays on ``LINK_ENABLE`` alone (16 gates). The interface
+       specification states the case and tells software to mask between
+       frames or to read ``ABANDON_COUNT``.
+     - bench ``enable_masked``: a link masked in the line in progress loses
+       lock; ``ABANDON_COUNT``, ``LOCK_LOST`` and ``TAG_ERROR`` match the model
+   * - E4
+     - The plan promised that every locked link sets ``LOCK_LOST`` at a link
+       reset, which a disabled one no longer does. A ``LINK_ENABLE`` write and a
+       lock fall in one core cycle are a new meeting. A core reset restores
+       ``LINK_ENABLE`` to ``0xFFFF``, so a masked IC is reported again.
+     - low
+     - The specification's ``LOCK_LOST`` rule, the register rows and the table
+       of requests that meet are restated: the enable before the write
+       decides, a disabled link sets nothing at a link reset, and a core reset
+       unmasks every link.
+     - bench ``registers_meeting`` (the enable written in the cycle of a lock
+       fall, both ways), ``linkreset_masked`` (link reset with one link
+       disabled) and ``resets_masked`` (a core reset unmasks the link)
+   * - E5
+     - An ``except`` in the sign-off configuration's frozen table for the used
+       spares would let a moved or resized spare pass the base-layer check.
+     - low
+     - No ``except``. The changed layouts keep base layers, clock tree, pins,
+       pin order and outline, with own targets of 0 cells added, removed,
+       moved and resized.
+     - sign-off's frozen check and goals on both changed layouts
+       (``signoff/roa_a_eco1.toml``, ``roa_b_eco1.toml``)
+   * - E6
+     - Each cluster makes at most three ANDs, so 16 links need six clusters
+       within reach, and long new wires can break the slew limit or the
+       antenna rule, which a metal-only change cannot mend with a diode.
+     - low
+     - The script plans the slots cluster by cluster on each revision by the
+       longest new wire per driver strength, repeats long lock wires through
+       spare buffers, routes the lock nets at twice the spacing, and lets the
+       router cure antennas by metal bridges only. The rebuilt start is checked
+       against the released checksums before the change.
+     - run record *Change 1 on the released layouts* (spares and distances);
+       sign-off's electrical and antenna checks on both changed layouts;
+       ``make eco1-start-a eco1-start-b``
