@@ -14,7 +14,7 @@ include tools/views_timing.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci signoff function function-eco1 bench coverage mutants unit-fifo latency resets flow equivalence check early picture
+.PHONY: ci signoff function function-eco1 bench bench-eco1 coverage mutants unit-fifo latency resets flow equivalence check early picture
 
 # Run the testbench on the RTL for both revisions
 bench:
@@ -28,6 +28,11 @@ mutants:
 # Measure the testbench's line and branch coverage of the RTL
 coverage:
 	signoff run signoff/roa_a.toml --only coverage --out $(SIGNOFF_OUT)/coverage_a
+
+# Run the testbench on the RTL copy with change 1 for both revisions
+bench-eco1: eco1-src
+	signoff run signoff/roa_a_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_a_eco1
+	signoff run signoff/roa_b_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_b_eco1
 
 # Run the testbench, coverage and mutants on the RTL copy with change 1, and the testbench for B
 function-eco1: eco1-src
@@ -82,7 +87,7 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function function-eco1 unit-fifo latency resets flow equivalence check early
+CI_STEPS := function bench-eco1 unit-fifo latency resets flow equivalence check early
 
 ci:
 	$(call run_steps,$(CI_STEPS))
