@@ -29,10 +29,10 @@ mutants:
 coverage:
 	signoff run signoff/roa_a.toml --only coverage --out $(SIGNOFF_OUT)/coverage_a
 
-# Run the testbench on the RTL copy with change 1 for both revisions
+# Run the testbench on the RTL copy with change 1; revision B's configuration runs the same bench in its
+# whole sign-off and in make function-eco1
 bench-eco1: eco1-src
 	signoff run signoff/roa_a_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_a_eco1
-	signoff run signoff/roa_b_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_b_eco1
 
 # Run the testbench, coverage and mutants on the RTL copy with change 1, and the testbench for B
 function-eco1: eco1-src
