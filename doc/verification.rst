@@ -361,7 +361,8 @@ below, or refuses the case as open and no run uses it.
   whether tags of a dropped line set ``TAG_ERROR``, is left open.
 - A link reset outside a line is followed by an SOF line in every run, since
   the specification says only that output resumes at the next SOF line.
-- A link reset sets ``LOCK_LOST`` for every link that was locked.
+- A link reset sets ``LOCK_LOST`` for every link that was locked and is
+  enabled (in release 1.0, for every link that was locked).
 - ``reg_ack`` may still rise in the first three register cycles of a core
   reset, for an access carried out before the reset whose acknowledge was in
   the synchronizer.
@@ -610,7 +611,7 @@ also reads the parasitics of the revision's sign-off run.
      - 130 s
    * - ``check-clocks-a-eco1``, ``check-clocks-b-eco1``
      - clock trees of the revision's layout with change 1, both modes
-     - not yet run
+     - 130 s
    * - ``scan-sim-selftest``, ``xprop-selftest``, ``check-clocks-selftest``
      - the bad inputs of ``tests/cases/scan``, ``xprop`` and ``clocks``
      - 210, 2 and 240 s
@@ -836,6 +837,45 @@ latest ``link_clk`` sink arrived at 3.621 ns. The run record *Parasitics of the
 flow against sign-off*, section Clock trees on the two extractions, gives the
 cause of the difference.
 
+Checks of change 1
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs the same checks on both layouts with change 1, and a few
+of their own (``eco/eco.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``eco1-start-a``, ``eco1-start-b``
+     - the rebuilt database and DEF of the revision have the released layout's
+       checksums (``eco/released.sha256``), before change 1 is made on them
+   * - ``scan-sim-a-eco1``, ``scan-sim-b-eco1``
+     - scan shift of the changed netlist, in the order of the stitched one
+       (design review E2)
+   * - ``check-clocks-a-eco1``, ``check-clocks-b-eco1``
+     - clock trees of the changed layout on its sign-off run's parasitics
+   * - ``check-antennas-a-eco1``, ``check-antennas-b-eco1``
+     - antenna ratios at the SRAM clock pins of the changed layout
+   * - ``check-floorplan-a-eco1``, ``check-floorplan-b-eco1``
+     - the floorplan check on the changed layout's routed DEF, in which the
+       flow has removed the notch's routing blockages: the check then looks for
+       signal wire in the notch instead; B's pins against A's
+   * - ``xprop-eco1``, ``latency-eco1``
+     - four-state simulation and line latency of the RTL copy with change 1
+   * - ``eco1-paths-a``, ``eco1-paths-b``
+     - worst setup path at the slow corner and hold path at the fast corner
+       through each new net, on sign-off's layout and parasitics
+
+In the release 1.1 run (run record *Sign-off of release 1.1*) every one passed:
+the start check found both rebuilt layouts equal to the released ones, all 11
+chains shifted through both changed netlists, both clock checks passed 34 of
+34 in each mode, no SRAM clock pin broke the antenna ratio, the four-state run
+passed 10 of 10, the latency was 5 core cycles, both floorplan checks passed,
+and the worst paths through the new nets had +9.158 ns of setup (A) and +0.409
+ns of hold (B).
+
 Self-tests
 ~~~~~~~~~~
 
@@ -886,6 +926,12 @@ Self-tests
    * - ``clocks/reset_net_only``
      - parasitics of the fast corner that hold only ``core_rst_n``
      - wires at the fast corner on every net of each tree
+   * - ``eco/wrong_a.sha256``
+     - revision A's released database given a wrong checksum
+     - the start check of change 1
+   * - ``floorplan_routed/wire_in_notch.sed``
+     - a signal wire put into the notch of revision A's changed layout
+     - the floorplan check in its routed mode (keep-outs)
    * - ``antenna/sram_clock_via3.def``
      - one routed SRAM clock net of revision A's closure run 6, whose pin is
        reached by a via3 under a long met4 wire

@@ -272,3 +272,23 @@ have no figure.
      - 8,835 (A), 7,548 (B)
      - 0 (A), 0 (B)
      - 39,257 (A), 38,785 (B)
+   * - change 1 on the released layouts, trial runs and the release 1.1 run
+     - ``eco1.rst``
+     - metal-only change on both revisions; sign-off of each changed layout,
+       SIGNOFF PASS
+     - +0.762 (A), +0.984 (B), sign-off
+     - 0
+     - +0.083 (A), +0.048 (B), sign-off
+     - 26 (A), 82 (B) over the reserved capacity after the incremental route
+     - 0 (A), 0 (B)
+     - 39,257 (A), 38,785 (B), no cell added, removed, moved or resized
+   * - release 1.1 run: make signoff and make views on commit f614674
+     - ``signoff_release_1_1.rst``
+     - whole sign-off of both revisions and both changed layouts, SIGNOFF PASS
+       on all four; own checks pass; views pass
+     - +0.764 (A), +0.981 (B); +0.762, +0.984 with change 1
+     - 0
+     - +0.083 (A), +0.048 (B); the same with change 1
+     - 8,835 (A), 7,548 (B); 26 and 82 with change 1
+     - 0 (A), 0 (B); 0 and 0 with change 1
+     - 39,257 (A), 38,785 (B)

@@ -13,6 +13,20 @@ roa_a,setup_slack_ns,0.763764
 roa_a,synth_cells,26897
 roa_a,timed_endpoints,47854
 roa_a,wire_length_um,2.87838e+06
+roa_a_eco1,bench_line_cycles,1024
+roa_a_eco1,cell_area_um2,489567
+roa_a_eco1,core_area_um2,6.91989e+06
+roa_a_eco1,die_area_um2,7.03114e+06
+roa_a_eco1,excepted_endpoints,15494
+roa_a_eco1,exceptions,34
+roa_a_eco1,hold_slack_ns,0.082747
+roa_a_eco1,max_delays_ns,91.666
+roa_a_eco1,period_ns,13.333
+roa_a_eco1,power_mw,107.755
+roa_a_eco1,setup_slack_ns,0.762032
+roa_a_eco1,synth_cells,26961
+roa_a_eco1,timed_endpoints,47854
+roa_a_eco1,wire_length_um,2.88743e+06
 roa_b,bench_line_cycles,1024
 roa_b,cell_area_um2,481638
 roa_b,core_area_um2,6.15352e+06
@@ -27,3 +41,17 @@ roa_b,setup_slack_ns,0.980755
 roa_b,synth_cells,26897
 roa_b,timed_endpoints,47841
 roa_b,wire_length_um,2.8112e+06
+roa_b_eco1,bench_line_cycles,1024
+roa_b_eco1,cell_area_um2,481638
+roa_b_eco1,core_area_um2,6.15352e+06
+roa_b_eco1,die_area_um2,6.25916e+06
+roa_b_eco1,excepted_endpoints,15468
+roa_b_eco1,exceptions,34
+roa_b_eco1,hold_slack_ns,0.047734
+roa_b_eco1,max_delays_ns,91.666
+roa_b_eco1,period_ns,13.333
+roa_b_eco1,power_mw,106.707
+roa_b_eco1,setup_slack_ns,0.983572
+roa_b_eco1,synth_cells,26961
+roa_b_eco1,timed_endpoints,47841
+roa_b_eco1,wire_length_um,2.82005e+06
