@@ -42,11 +42,11 @@
       "+test=packet +seed=5",
       "+test=tags +seed=6",
       "+test=overrun_stall +seed=7",
-      "+test=enable +seed=8",
-      "+test=linkreset +seed=9",
-      "+test=resets +seed=10",
+      "+test=enable_masked +seed=8",
+      "+test=linkreset_masked +seed=9",
+      "+test=resets_masked +seed=10",
       "+test=resetsweep +seed=11",
-      "+test=registers +seed=12"
+      "+test=registers_meeting +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
