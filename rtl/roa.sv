@@ -246,6 +246,7 @@ module roa #(
             .clk         (core_clk),
             .rst_n       (core_rst_sync_n),
             .test_mode   (test_mode),
+            .scan_en     (scan_en),
             .write_enable(write_enable[k]),
             .write_addr  (write_addr[k]),
             .write_pixel (write_pixel[k]),

@@ -4,6 +4,7 @@ module roa_bank (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        write_enable,
     input  logic [8:0]  write_addr,
     input  logic [15:0] write_pixel,
@@ -41,7 +42,9 @@ module roa_bank (
 
     roa_sram_512x32 u_sram (
         .clk         (clk),
+        .rst_n       (rst_n),
         .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .write_enable(write_enable_q),
         .write_addr  (write_addr_q),
         .write_data  ({write_pixel_q, write_pixel_q}),
