@@ -7,14 +7,13 @@ include tools/synth.mk
 include tools/pnr.mk
 include tests/checks.mk
 include tools/measure.mk
-include eco/eco.mk
-include tools/eco1.mk
 include tools/views.mk
 include tools/views_timing.mk
+include scripts/release.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci signoff function function-eco1 bench bench-eco1 coverage mutants unit-fifo latency resets flow equivalence check early picture
+.PHONY: ci signoff function bench coverage mutants unit-fifo latency resets flow equivalence check early picture
 
 # Run the testbench on the RTL for both revisions
 bench:
@@ -28,16 +27,6 @@ mutants:
 # Measure the testbench's line and branch coverage of the RTL
 coverage:
 	signoff run signoff/roa_a.toml --only coverage --out $(SIGNOFF_OUT)/coverage_a
-
-# Run the testbench on the RTL copy with change 1; revision B's configuration runs the same bench in its
-# whole sign-off and in make function-eco1
-bench-eco1: eco1-src
-	signoff run signoff/roa_a_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_a_eco1
-
-# Run the testbench, coverage and mutants on the RTL copy with change 1, and the testbench for B
-function-eco1: eco1-src
-	signoff run signoff/roa_a_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_a_eco1
-	signoff run signoff/roa_b_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_b_eco1
 
 # Run the testbench, coverage and mutants in one pass for revision A, and the testbench for B
 function:
@@ -87,44 +76,28 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function bench-eco1 unit-fifo latency resets flow equivalence check early
+CI_STEPS := function unit-fifo latency resets sram-clock sram-clock-selftest flow equivalence check early
 
 ci:
 	$(call run_steps,$(CI_STEPS))
 
-# Change 1 on both released layouts: the start checked against the released checksums, the changed
-# layouts, the whole sign-off of each, and the own checks of the changed layouts
-ECO1_STEPS := eco1-start-a eco1-start-b eco1-start-selftest eco1-layout signoff-a-eco1 signoff-b-eco1 \
-  scan-sim-a-eco1 scan-sim-b-eco1 xprop-eco1 check-clocks-a-eco1 check-clocks-b-eco1 check-clocks-selftest \
-  check-antennas-a-eco1 check-antennas-b-eco1 latency-eco1 check-floorplan-a-eco1 check-floorplan-b-eco1 \
-  check-floorplan-eco1-selftest eco1-paths-a eco1-paths-b
-
-# Build both revisions to GDS, run the whole sign-off on each, one after the other, and the own checks;
-# then change 1 on both
-SIGNOFF_STEPS := layout signoff-a signoff-b scan-sim-a scan-sim-b xprop check-clocks-a check-clocks-b \
-  check-antennas-a check-antennas-b check-antennas-selftest latency check-floorplan check-floorplan-b \
-  $(ECO1_STEPS)
-
+# Build both revisions to GDS, run the whole sign-off on each, one after the other, and the own checks
+SIGNOFF_STEPS := layout signoff-a signoff-b scan-sim-a scan-sim-b xprop sram-clock check-clocks-a check-clocks-b \
+  check-clocks-selftest check-antennas-a check-antennas-b check-antennas-selftest latency check-floorplan \
+  check-floorplan-b check-floorplan-routed check-floorplan-routed-selftest
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# Hand-off views of both revisions from their routed layouts, and of both changed layouts of change 1,
-# each read back and checked
-.PHONY: views views-a views-b views-a-eco1 views-b-eco1 views-selftest
+# Hand-off views of both revisions from their routed layouts, each read back and checked
+.PHONY: views views-a views-b views-selftest
 views-a: views-layout-a views-timing-a
 	$(MAKE) --no-print-directory views-layout-check-a views-timing-check-a
 
 views-b: views-layout-b views-timing-b
 	$(MAKE) --no-print-directory views-layout-check-b views-timing-check-b
 
-views-a-eco1: views-layout-a-eco1 views-timing-a-eco1
-	$(MAKE) --no-print-directory views-layout-check-a-eco1 views-timing-check-a-eco1
-
-views-b-eco1: views-layout-b-eco1 views-timing-b-eco1
-	$(MAKE) --no-print-directory views-layout-check-b-eco1 views-timing-check-b-eco1
-
-views: views-a views-b views-a-eco1 views-b-eco1
+views: views-a views-b
 
 # Each view check on its deliberately edited inputs
 views-selftest: views-selftest-layout views-selftest-timing
