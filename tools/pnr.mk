@@ -108,6 +108,16 @@ check-floorplan: $(RESULTS_A)/3_place.odb
 check-floorplan-b: $(RESULTS_B)/2_floorplan.odb
 	$(CHECK_FLOORPLAN) --revision b --floorplan --def $(RESULTS_B)/2_floorplan.def --reference $(RESULTS_A)/3_place.def
 
+# Outline, pins and scan targets of each routed layout, B's pins against A's; the case puts a signal wire
+# into the notch of A, and the check must fail on it
+.PHONY: check-floorplan-routed check-floorplan-routed-selftest
+check-floorplan-routed: $(RESULTS_A)/6_final.gds $(RESULTS_B)/6_final.gds
+	$(CHECK_FLOORPLAN) --routed --revision a --def $(RESULTS_A)/6_final.def
+	$(CHECK_FLOORPLAN) --routed --revision b --def $(RESULTS_B)/6_final.def --reference $(RESULTS_A)/6_final.def
+
+check-floorplan-routed-selftest: $(RESULTS_A)/6_final.gds
+	$(CHECK_FLOORPLAN) --routed --revision a --def $(RESULTS_A)/6_final.def --self-test tests/cases/floorplan_routed
+
 early-a: $(RESULTS_A)/3_place.odb
 	signoff run signoff/roa_a.toml --early $(RESULTS_A)/3_place.def
 

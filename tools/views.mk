@@ -8,8 +8,7 @@ LAYOUT_VIEWS_CASES = tests/cases/views
 # Keep the shared reader module from leaving compiled copies in the checkout
 LAYOUT_VIEWS_PYTHON = python3 -B
 
-.PHONY: views-layout-a views-layout-b views-layout-check-a views-layout-check-b views-selftest-layout \
-  views-layout-a-eco1 views-layout-b-eco1 views-layout-check-a-eco1 views-layout-check-b-eco1
+.PHONY: views-layout-a views-layout-b views-layout-check-a views-layout-check-b views-selftest-layout
 
 # Released layouts
 LAYOUT_VIEWS_SOURCE_A = $(RESULTS_A)/6_final.def
@@ -25,21 +24,7 @@ LAYOUT_VIEWS_NAME_B = B
 $(RESULTS_A)/6_final.def $(RESULTS_A)/6_final.odb $(RESULTS_B)/6_final.def $(RESULTS_B)/6_final.odb:
 	@echo "views: $@ is missing, so build the routed layouts with make layout first"; exit 1
 
-# Changed layouts of change 1. Their DEF has a rule of its own that reruns the change, so their views
-# are remade after the database, which has none, and read the DEF beside it.
-LAYOUT_VIEWS_SOURCE_A_ECO1 = $(RESULTS_A_ECO1)/6_final.odb
-LAYOUT_VIEWS_SOURCE_B_ECO1 = $(RESULTS_B_ECO1)/6_final.odb
-LAYOUT_VIEWS_GDS_A_ECO1 = $(FLOW_A)/roa_a_eco1.gds
-LAYOUT_VIEWS_GDS_B_ECO1 = $(FLOW_B)/roa_b_eco1.gds
-LAYOUT_VIEWS_BUILD_A_ECO1 = eco1-a
-LAYOUT_VIEWS_BUILD_B_ECO1 = eco1-b
-LAYOUT_VIEWS_NAME_A_ECO1 = A with change 1
-LAYOUT_VIEWS_NAME_B_ECO1 = B with change 1
-
-$(RESULTS_A_ECO1)/6_final.odb $(RESULTS_B_ECO1)/6_final.odb:
-	@echo "views: $@ is missing, so build the changed layouts with make eco1-layout first"; exit 1
-
-# GDS, LEF abstract, netlists and pin table of one layout: layout key (A, A_ECO1), file stem (a, a_eco1),
+# GDS, LEF abstract, netlists and pin table of one layout: layout key (A, B), file stem (a, b),
 # outline revision (a or b). The views are taken from the routed layout as it stands, and never start
 # the layout flow again, so that they can be written from the chosen run after later runs were tried.
 define LAYOUT_VIEWS_RULES
@@ -91,8 +76,6 @@ views-layout-check-$(subst _,-,$(2)): $$(LAYOUT_VIEWS_FILES_$(1)) $$(LAYOUT_VIEW
 endef
 $(eval $(call LAYOUT_VIEWS_RULES,A,a,a))
 $(eval $(call LAYOUT_VIEWS_RULES,B,b,b))
-$(eval $(call LAYOUT_VIEWS_RULES,A_ECO1,a_eco1,a))
-$(eval $(call LAYOUT_VIEWS_RULES,B_ECO1,b_eco1,b))
 
 # Each check on its edited inputs: the LEF, GDS and pin cases on revision A, the strip and
 # revision cases on B

@@ -21,10 +21,9 @@ VIEWS_LEFS = $(ORFS_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(ORFS_PLATFORM_DIR)/
 VIEWS_LOG_CLEAN = ! grep -E '^Error|^Warning.* not found' $(1) | head -5 | grep . \
   || { echo "timing views: see $(1)"; exit 1; }
 
-.PHONY: views-timing-a views-timing-b views-timing-check-a views-timing-check-b views-selftest-timing \
-  views-timing-a-eco1 views-timing-b-eco1 views-timing-check-a-eco1 views-timing-check-b-eco1
+.PHONY: views-timing-a views-timing-b views-timing-check-a views-timing-check-b views-selftest-timing
 
-# Files of one layout and corner: layout key (A, A_ECO1), file stem (a, a_eco1), corner
+# Files of one layout and corner: layout key (A, B), file stem (a, b), corner
 define TIMING_CORNER
 # Parasitics, extracted from the DEF by OpenROAD as sign-off extracts them. The slow corner's run also
 # writes the netlist that the checks time, so that its names are those of the parasitics.
@@ -104,7 +103,7 @@ define TIMING_WNS
 	$(call VIEWS_LOG_CLEAN,$(TIMING_WORK_$(1))/wns_$(4)_$(3)_$(5).log)
 endef
 
-# Views and checks of one layout: layout key (A, A_ECO1), file stem (a, a_eco1)
+# Views and checks of one layout: layout key (A, B), file stem (a, b)
 define TIMING_VIEWS
 TIMING_$(1) = $(VIEWS_DIR)/roa_$(2)
 TIMING_WORK_$(1) = $(VIEWS_DIR)/roa_$(2)/timing
@@ -150,8 +149,6 @@ endef
 
 $(eval $(call TIMING_VIEWS,A,a))
 $(eval $(call TIMING_VIEWS,B,b))
-$(eval $(call TIMING_VIEWS,A_ECO1,a_eco1))
-$(eval $(call TIMING_VIEWS,B_ECO1,b_eco1))
 
 # Each check on its edited inputs, on revision A at the slow corner
 VIEWS_SELFTEST_CORNER = ss_100C_1v60
