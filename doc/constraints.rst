@@ -1,10 +1,11 @@
 Constraints
 ===========
 
-The block has three clocks that are mutually asynchronous, and two timing
-modes: ``func`` for normal operation and ``shift`` for scan shift. Each mode has
-its own file in ``constraints/``, and both read the same shared files, so a
-crossing or a port is constrained alike in every mode.
+The block has three clocks that are mutually asynchronous, and three timing
+modes: ``func`` for normal operation, ``shift`` for scan shift and ``capture``
+for the scan capture cycles between shifts. Each mode has its own file in
+``constraints/``, and all of them read the same crossing bounds, so a crossing
+is constrained alike in every mode.
 
 .. list-table:: Files
    :header-rows: 1
@@ -15,14 +16,17 @@ crossing or a port is constrained alike in every mode.
      - functional clocks, test ports held off, scan ports
    * - ``roa_shift.sdc``
      - shift clocks, test ports held on, scan ports by chain
+   * - ``roa_capture.sdc``
+     - capture clocks, ``test_mode`` on and ``scan_en`` off, port and reset
+       budgets of the tester
    * - ``roa_common.sdc``
      - derates, drivers, loads, slew limit, clock crossings
    * - ``roa_ports.sdc``
      - port budgets of the links, the AXI4-Stream master, the register port and
-       the resets
+       the resets in ``func`` and ``shift``
 
-Synthesis, the layout flow and sign-off all read ``roa_func.sdc``; sign-off also
-reads ``roa_shift.sdc``. A mode file finds the shared files in its own folder.
+Synthesis, the layout flow and sign-off all read ``roa_func.sdc``. Sign-off also
+reads ``roa_shift.sdc`` and ``roa_capture.sdc``. A mode file finds the shared files in its own folder.
 When a flow copies the mode file elsewhere, set the environment variable
 ``ROA_CONSTRAINTS`` to the ``constraints/`` folder, or the read stops at the
 first ``source``.
@@ -35,7 +39,7 @@ Clocks
 
    * - Clock
      - ``func`` period
-     - ``shift`` period
+     - ``shift`` and ``capture`` period
      - Setup uncertainty (``func``)
      - Hold uncertainty
    * - ``core_clk``
@@ -54,11 +58,13 @@ Clocks
      - 1.20 ns
      - 0.05 ns
 
-Setup uncertainty is 3% of each period; in ``shift`` every clock gets 1.20 ns.
-No clock groups are declared in ``func``, although the clocks are
-asynchronous. A clock group would remove every check between the clocks, and
-each crossing must keep a bound (see Crossings). In ``shift`` the tester drives
-the three clock pins from one 25 MHz edge, so the clocks are timed together.
+Setup uncertainty is 3% of each period. In ``shift`` and ``capture`` every clock
+gets 1.20 ns. No clock groups are declared in any mode, although the clocks are
+asynchronous in ``func``. A clock group would remove every check between the
+clocks, and each crossing must keep a bound (see Crossings). In ``shift`` the
+tester drives the three clock pins from one 25 MHz edge, so the clocks are
+timed together. In ``capture`` it pulses one clock pin in a cycle (see Scan
+capture).
 
 All cell and net delays are derated by 5%, early and late. The SRAM has a
 typical view only, so its delays are derated by 10%, and figures that depend on
@@ -67,8 +73,23 @@ its timing are estimates.
 Modes
 -----
 
-``test_mode`` and ``scan_en`` are held by case analysis: both at 0 in ``func``,
-both at 1 in ``shift``.
+``test_mode`` and ``scan_en`` are held by case analysis.
+
+.. list-table:: Case analysis
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 0
+     - 0
+   * - ``shift``
+     - 1
+     - 1
+   * - ``capture``
+     - 1
+     - 0
 
 In ``func``, holding ``test_mode`` at 0 removes the reset bypass and the SRAM
 deselect, so each reset reaches only its synchronizer. Holding ``scan_en`` at 0
@@ -80,6 +101,12 @@ times ``func``.
 In ``shift``, ``test_mode`` at 1 connects the reset pins straight to the
 registers and deselects the SRAMs, and ``scan_en`` at 1 opens every clock gate
 and turns every register into a shift stage.
+
+In ``capture``, ``test_mode`` at 1 again connects the reset pins to the
+registers and deselects the SRAMs, while ``scan_en`` at 0 gives every register
+its functional input and every clock gate its own enable. The data paths are
+those of ``func``, timed at 40 ns, and the reset pins are timed to every
+register that they reach.
 
 Drivers and loads
 -----------------
@@ -229,15 +256,193 @@ The bounds on the synchronizers end at their D pins, so the reset pins of the
 same registers keep their recovery and removal checks. In ``shift`` the same
 bounds stand with the 40 ns periods.
 
+Scan capture
+------------
+
+In a capture cycle the tester pulses one of the three clock pins and holds the
+other two low, at the same point of its 40 ns cycle as in ``shift``. A pattern
+that carries data across a crossing pulses the sending domain in one capture
+cycle and the receiving domain in a later one. The two ends of a crossing are
+therefore never clocked in the same cycle, and ``roa_capture.sdc`` keeps the
+crossing bounds of ``roa_common.sdc`` as they stand in ``func``, at 40 ns and
+with no hold check. The sequence of a pattern is given in the interface
+specification, section Scan shift and capture.
+
+The three clocks are not pulsed together because their trees reach the
+registers at different times. At the slow corner the mean arrival is 3.568 ns
+for ``core_clk``, 3.803 ns for ``link_clk`` and 2.154 ns for ``reg_clk``
+(sign-off's figures in the trial run below), so the register tree is about
+1.4 ns ahead of the core tree. Pulsed together, every crossing would need a
+hold check between two trees, and the test below misses it on 83 crossing
+endpoints at the fast corner and 13 at the slow corner. Each of them would need
+hold buffers on a path whose only job in ``func`` is to cross asynchronously,
+and patterns over several capture cycles reach the same faults.
+
+.. list-table:: Insertion delay in capture, early to late with the 5% derate (release 1.1 layout of revision A, trial run parasitics)
+   :header-rows: 1
+
+   * - Clock
+     - ss, 1.60 V, 100 C
+     - ff, 1.95 V, -40 C
+   * - ``core_clk``
+     - 3.165 to 3.860 ns
+     - 1.191 to 1.456 ns
+   * - ``link_clk``
+     - 3.498 to 4.393 ns
+     - 1.268 to 1.598 ns
+   * - ``reg_clk``
+     - 1.929 to 2.277 ns
+     - 0.743 to 0.880 ns
+
+The test read ``roa_capture.sdc`` with the hold cuts of the crossing bounds
+taken out, on the same layout and parasitics, and timed hold from the registers
+of each clock to the other clocks. At the slow corner 13 endpoints from
+``reg_clk`` into ``core_clk`` missed, by up to 0.535 ns at the first stage of
+``u_reg_port.u_req_sync``. At the fast corner 71 endpoints from ``reg_clk``
+into ``core_clk`` missed, by up to 0.281 ns, and 12 read pointer synchronizer
+stages from ``core_clk`` into ``link_clk``, by up to 0.023 ns.
+
+Port budgets in capture
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester applies the inputs after the last shift edge, holds them past the
+capture pulse, and reads the outputs before the next edge. Every port is timed
+against the clock of its own port registers, or of its chain for the scan
+ports, from the mean clock arrival as in ``func``. Each gets 40% of the 40 ns
+cycle outside the block, the share that the register port and the scan ports
+have in ``func`` and ``shift``, so one tester timing serves every pin. The
+minimum of 0 keeps the hold check of every input and output.
+
+.. list-table:: Port budgets in ``capture``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``link_data``
+     - ``link_clk``
+     - 16.0 ns, 0
+     -
+   * - ``m_axis_tready``
+     - ``core_clk``
+     - 16.0 ns, 0
+     -
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - ``core_clk``
+     -
+     - 16.0 ns, 0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 16.0 ns, 0
+     -
+   * - ``reg_rdata``, ``reg_ack``
+     - ``reg_clk``
+     -
+     - 16.0 ns, 0
+   * - ``core_rst_n``, ``link_rst_n``, ``reg_rst_n``
+     - own domain
+     - 16.0 ns, 0
+     -
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 16.0 ns, 0
+     - 16.0 ns, 0
+
+The sign-off configuration holds these budgets for ``capture``.
+
+Resets in capture
+~~~~~~~~~~~~~~~~~
+
+``test_mode`` connects each reset pin straight to the reset and set pins of its
+domain, and ``core_rst_n`` and ``link_rst_n`` to both sides of every FIFO as
+well. The tester changes a reset together with the functional inputs, so each
+reset pin gets the input budget of the table against its own clock. No false
+path or delay bound is set on a reset pin in this mode, so recovery and removal
+are checked at every register that it reaches. Where a reset reaches the other
+domain's side of a FIFO, it is timed against that domain's clock, because every
+clock pin pulses at the same point of the tester cycle. In the trial run the
+crossings check found 2,800 such pins behind ``core_rst_n`` (2,334 on
+``core_clk``, 466 on ``link_clk``) and 2,085 behind ``link_rst_n`` (1,618 on
+``link_clk``, 467 on ``core_clk``). The sign-off configuration lists these two
+resets as a crossing of their own in ``capture``, because the reset crossing
+scheme of ``func`` expects the synchronizers that test mode bypasses.
+
+The removal check at the first stage of ``u_link_reset_sync`` fails on release
+1.1's layout (see Trial run below), because that layout was repaired in
+``func`` alone, where this path has no hold check. The layout flow must repair
+hold in ``capture`` as it does in ``func``.
+
+Trial run
+~~~~~~~~~
+
+Sign-off's timing checks (sdc, constrained, exceptions, slack, corners, clocks
+and crossings) were run with ``roa_capture.sdc`` on the routed layout of
+revision A from release 1.1, which the layout flow had repaired in ``func``
+only. Every check passed except slack, which failed on one removal endpoint
+in ``capture`` at every corner. Every ``func`` and ``shift`` slack of that run
+is the same as in the release 1.1 run, endpoint by endpoint.
+
+.. list-table:: Worst slack in ``capture`` (trial run, release 1.1 layout of revision A)
+   :header-rows: 1
+
+   * - Check
+     - ss, 1.60 V, 100 C
+     - tt, 1.80 V, 25 C
+     - ff, 1.95 V, -40 C
+     - Worst path at ss
+   * - setup
+     - 3.191 ns
+     - 4.129 ns
+     - 4.462 ns
+     - ``g_link[14].u_fifo.wr_gray_q[4]`` to its synchronizer (5 ns bound)
+   * - hold
+     - 0.464 ns
+     - 0.175 ns
+     - 0.083 ns
+     - ``link_data[174]`` to ``g_link[10].u_aligner.current_q[14]``
+   * - recovery
+     - 7.994 ns
+     - 14.702 ns
+     - 17.487 ns
+     - ``core_rst_n`` to ``u_reg_port.u_req_sync.sync_q``
+   * - removal
+     - -0.249 ns
+     - -0.110 ns
+     - -0.059 ns
+     - ``link_rst_n`` to ``u_link_reset_sync.u_sync.meta_q``, 1 of 3,962
+       endpoints
+   * - output setup
+     - 18.168 ns
+     - 20.337 ns
+     - 21.213 ns
+     - ``g_link[9].u_fifo.entry_q[0][13]`` to ``scan_out[3]``
+   * - output hold
+     - 1.132 ns
+     - 0.602 ns
+     - 0.388 ns
+     - ``u_reader.out_data_q[34]`` to ``m_axis_tdata[34]``
+
+The removal miss comes from a short path at the slow corner. ``link_rst_n``
+reaches the reset pin of the synchronizer's first stage 0.90 ns after the
+budget's reference, the early clock arrival at the register nearest the mean
+(3.613 ns). The flop's own clock arrives late at 4.051 ns, and its removal time
+is 0.66 ns. About 0.3 ns of delay on that branch of the reset net clears it,
+and every recovery check of the mode has more than 7 ns to spare.
+
 Exceptions
 ----------
 
-The constraints hold 30 path exceptions, 26 of them in ``func`` and 30 in
-``shift``, and two case analysis settings in each mode. There are no multicycle
+The constraints hold 30 path exceptions, 26 of them in ``func``, 30 in
+``shift`` and 20 in ``capture``, and two case analysis settings in each mode.
+``roa_capture.sdc`` adds no exception of its own. There are no multicycle
 paths, minimum delays, clock groups or disabled arcs. The table lists each
 exception with the endpoints that it covers on the routed layout of revision A,
 routing run 9, which had the last whole sign-off (see the run record *Sign-off
-of revision A*).
+of revision A*). The ``capture`` column was counted on release 1.1's layout of
+revision A, which predates the mode. On that layout ``func`` gives the counts
+of the ``func`` column, except 3,981 for ``test_mode`` and 9,452 for
+``scan_en``.
 
 An endpoint counts for an exception when a timed path that the exception's
 ``-from``, ``-through`` and ``-to`` objects select ends there. The delay bounds
@@ -247,17 +452,19 @@ cover the same endpoints, so they share a row. A case analysis setting removes
 every path from the held port, and its row counts the endpoints that the port
 reaches.
 
-.. list-table:: Exceptions and the endpoints they cover (revision A, routing run 9)
+.. list-table:: Exceptions and the endpoints they cover (revision A, routing run 9; ``capture`` on release 1.1)
    :header-rows: 1
-   :widths: 20 20 7 7 46
+   :widths: 18 18 7 7 7 43
 
    * - Exception
      - Covers
      - ``func``
      - ``shift``
+     - ``capture``
      - Why the count is right
    * - FIFO write pointer, 5 ns bound and hold cut (``roa_common.sdc``)
      - ``*u_fifo.wr_gray_q*`` to D of ``*u_wr_gray_sync.meta_q*``
+     - 80
      - 80
      - 80
      - 16 links x 5 pointer bits. The pointer counts over 2 x 14 = 28 states,
@@ -266,9 +473,11 @@ reaches.
      - ``*u_fifo.rd_gray_q*`` to D of ``*u_rd_gray_sync.meta_q*``
      - 80
      - 80
+     - 80
      - 16 links x 5 pointer bits.
    * - FIFO storage, one core period and hold cut
      - ``*u_fifo.entry_q*`` to ``core_clk``
+     - 360
      - 360
      - 360
      - The 4,032 entry bits (16 links x 14 entries x 18 bits) reach the core
@@ -282,12 +491,14 @@ reaches.
        ``core_clk``
      - 65
      - 66
+     - 66
      - 16 links x 4 synchronizers (active, lock, flush request and flush cause)
-       and the register request. In ``shift`` the reset bypass connects
+       and the register request. In ``shift`` and ``capture`` the reset bypass connects
        ``link_rst_n``, which is timed on ``link_clk``, to the first stage of
        ``u_link_reset_seen_sync``, which adds one.
    * - Synchronizers into ``link_clk``
      - ``core_clk`` and ``reg_clk`` to D of the first stages on ``link_clk``
+     - 32
      - 32
      - 32
      - 16 links x 2 synchronizers (link enable and flush acknowledge).
@@ -295,21 +506,25 @@ reaches.
      - ``core_clk`` and ``link_clk`` to D of the first stages on ``reg_clk``
      - 1
      - 1
+     - 1
      - The register acknowledge.
    * - Core reset into the link domain
      - ``u_core_reset_sync.*`` to ``link_clk``
      - 2
      - 0
+     - 0
      - The reset pins of the two flops of ``u_core_running_sync``. In ``shift``
-       the bypass feeds them from ``core_rst_n`` directly, so no path starts at
-       the synchronizer.
+       and ``capture`` the bypass feeds them from ``core_rst_n`` directly, so no
+       path starts at the synchronizer.
    * - Link reset into the core domain
      - ``u_link_reset_sync.*`` to ``core_clk``
      - 2
      - 0
+     - 0
      - The reset pins of the two flops of ``u_link_running_sync``, as above.
    * - Register port fields
      - ``u_reg_port.*`` on ``reg_clk`` to ``core_clk``
+     - 513
      - 513
      - 513
      - The held address, data and write enable decide the 480 writable or
@@ -321,12 +536,14 @@ reaches.
      - ``u_reg_port.*`` on ``core_clk`` to ``reg_clk``
      - 33
      - 33
+     - 33
      - The 32 bits of ``reg_rdata_q`` and the first stage of the acknowledge
        synchronizer, also covered above.
    * - ``core_rst_n``, one core period and hold cut (``roa_ports.sdc``)
      - from the pin
      - 4
      - 2,800
+     -
      - In ``func`` the pin reaches the two flops of ``u_core_reset_sync`` and the
        test inputs of two bypass multiplexers, where the held ``test_mode`` ends
        the path. In ``shift`` the bypass connects it to every asynchronous reset
@@ -338,6 +555,7 @@ reaches.
      - from the pin
      - 4
      - 2,085
+     -
      - In ``func`` the two flops of ``u_link_reset_sync`` and two bypass
        multiplexer inputs. In ``shift`` the 16 aligners (16 x 72 = 1,152), both
        sides of the FIFOs (928), the four flops of ``u_link_reset_sync`` and
@@ -347,6 +565,7 @@ reaches.
      - from the pin
      - 3
      - 6
+     -
      - In ``func`` the two flops of ``u_reg_reset_sync`` and one bypass
        multiplexer input. In ``shift`` those two flops, the request and
        acknowledge flops, and the two flops of the acknowledge synchronizer.
@@ -354,6 +573,7 @@ reaches.
      - from ``link_data``, ``m_axis_tready`` and the register port inputs
      -
      - 539
+     -
      - 256 aligner input flops (one per link bit), 81 reader pins behind
        ``m_axis_tready`` (64 data enables and 17 control flops), 52 register
        port pins (the data and enable pins of the 8 address, 16 write data and
@@ -363,20 +583,23 @@ reaches.
      - to the AXI4-Stream and register port outputs
      -
      - 100
+     -
      - The output ports themselves: 64 + 3 AXI4-Stream and 32 + 1 register
        port.
-   * - ``test_mode`` held at 0 (``func``) or 1 (``shift``)
+   * - ``test_mode`` held at 0 (``func``) or 1 (``shift``, ``capture``)
      - every path from ``test_mode``
      - 3,991
      - 3,991
+     - 3,981
      - 3,956 asynchronous reset and set pins behind the bypass multiplexers,
        the 16 SRAM chip selects, the D pin of the first stage of
        ``u_link_reset_seen_sync``, and 18 antenna diodes and antenna load
        buffers on the net.
-   * - ``scan_en`` held at 0 (``func``) or 1 (``shift``)
+   * - ``scan_en`` held at 0 (``func``, ``capture``) or 1 (``shift``)
      - every path from ``scan_en``
      - 9,451
      - 9,451
+     - 9,452
      - The scan enables of the 9,225 scan flops and of the 224 FIFO entry clock
        gates (16 x 14), and 2 antenna diodes.
 
@@ -386,7 +609,11 @@ exceptions, so the rows give 2 x 1,179 = 2,358 such counts in ``func`` and
 2 x 6,695 = 13,390 in ``shift``, the 15,748 that sign-off reports, against
 23,926 and 24,055 timed endpoints (47,981). Counted once, 1,177 endpoints carry
 an exception in ``func``, 4.9% of those timed. In ``shift`` 5,764 do (24%), most
-of them the reset and set pins that the bypass puts on the reset ports.
+of them the reset and set pins that the bypass puts on the reset ports. In
+``capture`` the rows give 2 x 1,165 = 2,330 counts, and 1,163 of 23,905 timed
+endpoints carry an exception (4.9%), because the reset pins keep their
+recovery and removal checks there. In the trial run sign-off reported 17,824
+counts over the three modes, the release 1.1 run's 15,494 and these 2,330.
 
 Revision B (routing run 8) gives the same counts, except where antenna diodes
 differ: its functional inputs reach 466 endpoints (77 diodes), and the held
@@ -459,8 +686,11 @@ once, on a netlist in which the read pointer synchronizers had been removed.
 Each mode's constraints leave ``check_setup`` clean on the synthesized
 netlist, and every path between two clocks falls under one of the bounds above.
 The early sign-off run passes its sdc, constrained and exceptions checks on a
-stitched netlist and on a placed layout (run record First synthesis). It needs these
-entries in the sign-off configuration, beside the specification's port limits:
+stitched netlist and on a placed layout (run record First synthesis). The
+``capture`` constraints have so far been read only on release 1.1's routed
+layout, where the same three checks passed (Scan capture, Trial run). The early
+run needs these entries in the sign-off configuration, beside the
+specification's port limits:
 
 .. code-block:: toml
 

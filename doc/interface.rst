@@ -120,6 +120,7 @@ Ports
 
 In functional mode ``test_mode`` and ``scan_en`` must be held at 0. ``test_mode``
 may change only while all three reset pins are asserted (section Test mode).
+Scan test is described in section Scan shift and capture.
 
 Links
 -----
@@ -340,3 +341,73 @@ minimum lengths, for two reasons:
   after a release or with a value that a scan pattern left in it, enters or
   leaves reset at the edge of ``test_mode`` instead of at an edge of its own
   clock.
+
+Scan shift and capture
+----------------------
+
+With ``test_mode`` at 1 the tester loads and unloads the scan chains in shift
+cycles and lets the logic respond in capture cycles between them. Both run at
+25 MHz. Every cycle is 40 ns long, and a clock pin that pulses does so at the
+same point of the cycle in both kinds, so shift and capture cycles can follow
+each other in any order that the steps below allow.
+
+.. list-table:: Pins in scan test
+   :header-rows: 1
+
+   * - Pin
+     - Shift cycle
+     - Capture cycle
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``core_clk``, ``link_clk``, ``reg_clk``
+     - all three pulse together
+     - one of them pulses; the other two stay low for the whole cycle
+   * - ``core_rst_n``, ``link_rst_n``, ``reg_rst_n``
+     - high
+     - set by the pattern; each may be asserted or released
+   * - ``link_data``, ``m_axis_tready``, ``reg_req``, ``reg_we``, ``reg_addr``,
+       ``reg_wdata``
+     - not taken
+     - set by the pattern and held past the pulse
+   * - ``scan_in``
+     - next bit of each chain
+     - bit for the first shift edge after the capture cycles
+   * - ``scan_out``
+     - last flop of each chain, read before each shift edge
+     - bit captured by the last flop of each chain, read before the next edge
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+       ``reg_rdata``, ``reg_ack``
+     - not read
+     - read before the next edge
+
+A pattern is applied in these steps:
+
+1. Shift the pattern in with ``scan_en`` at 1 and the resets high, pulsing the
+   three clock pins together once for each flop of the longest chain.
+2. Lower ``scan_en`` in a cycle in which no clock pin pulses.
+3. Run one or more capture cycles. In each, apply the functional inputs and the
+   resets that the pattern needs, pulse one clock pin, and read the outputs.
+   The order of the domains is free, and a domain may be pulsed in several
+   cycles. To carry a value across a crossing between domains, pulse the
+   sending domain in one cycle and the receiving domain in a later one.
+4. Raise the resets, then raise ``scan_en`` in a cycle in which no clock pin
+   pulses, and shift the response out while the next pattern shifts in.
+
+``scan_en`` is constant in each timing mode, so its own paths to the scan flops
+and clock gates are not timed. A cycle with no pulse gives it a whole period to
+settle before the next edge.
+
+In a capture cycle each reset pin reaches the reset and set pins of its domain
+directly, because ``test_mode`` bypasses the synchronizers. ``core_rst_n`` and
+``link_rst_n`` also reach both sides of every deskew FIFO. An asserted reset
+clears those registers at once, without a clock. A release is timed like a
+functional input against every clock that the reset reaches, so it holds for a
+pulse of any clock pin at the end of the same cycle. Release every reset before
+the next shift cycle.
+
+The times within a cycle at which the tester may change the inputs and must read
+the outputs are given in *Integration notes*, section Scan.

@@ -13,6 +13,10 @@ sdc = ["constraints/roa_func.sdc"]
 name = "shift"
 sdc = ["constraints/roa_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/roa_capture.sdc"]
+
 # Port drivers and loads
 [[timing.port]]
 name = "*"
@@ -39,6 +43,45 @@ input_ns = [0.0, 16.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# Capture: the tester applies inputs after the last shift edge, holds them past the capture pulse and strobes
+# outputs before the next shift edge, with 40% of its 40 ns cycle each way
+[[timing.port]]
+name = "link_data*"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "link_rst_n"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
 output_ns = [0.0, 16.0]
 
 # SRAM address and mask pins
@@ -169,6 +212,12 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset_sync.u_sync.sync_q", "u_link_reset_sync.u_sync.sync_q"]
 reason = "the core and link resets also reset the other domain's side of the FIFOs through a reset synchronizer in that domain's clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n", "link_rst_n"]
+reason = "in capture test_mode bypasses the reset synchronizers, so the core and link resets reach both sides of the FIFOs, and the link reset the core domain's synchronizer of it, straight from the pin; the tester changes a reset only with the other inputs, and the constraints time its recovery and removal against every clock that it reaches"
 
 [[crossing]]
 scheme = "qualified"
