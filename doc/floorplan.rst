@@ -288,10 +288,11 @@ count from. The trees are built from strong clock cells only (``clkbuf_8``,
 had used to balance a branch (``clkbuf_2``, ``clkbuf_4``) slowed by 0.33 ns once
 routed: revision A's ``core_clk`` tree then read 0.463 ns of skew and 4.02 ns of
 insertion at the slow corner in one build, over its 0.40 ns and 4.0 ns targets
-(run record *Closure*, Clock trees). Branches behind the FIFO entry clock gates are balanced against the
-rest of the tree. The 16 SRAM clock pins and the read-capture registers beside
-them are sinks of the ``core_clk`` tree like every other register, and sign-off
-holds the port registers and macros to their skew limits.
+(run record *Closure*, Clock trees). Branches behind the FIFO entry clock gates
+and the SRAM port gates are balanced against the rest of the tree: the tree
+builder counts the delay of each gate into the arrival at the pins behind it,
+so the SRAM clock pins, not the gate inputs, are balanced to the registers.
+Sign-off holds the port registers and macros to their skew limits.
 
 After the tree the constraints are read again with the tree marked as built, so
 every port delay counts from the mean arrival at its registers. Setup and hold
@@ -348,6 +349,42 @@ Checks of the routed layout.
 The SRAM clock pins ``clk0`` are on each macro's west edge and ``clk1`` on its
 read edge near the east end. Each has a diode beside it, and the nets into them
 are routed on met1 to met3 (run record *Closure*, Antennas).
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+The macro's view charges 13.8 pJ on every edge of ``clk0`` and ``clk1``,
+whether the port is selected or not. With both ports of all eight banks on the
+free-running core clock, that was 33.1 mW of the 67.7 mW that the cells and
+macros drew in the workload run of release 1.1 on revision A (run record
+*Power*). From release 1.2 each port is clocked through a clock gate of its
+own (``u_write_gate`` and ``u_read_gate`` in each ``roa_sram_512x32``), which
+passes:
+
+* the edge at which the port samples an access: port 0 on the registered write
+  enable, port 1 on the read enable;
+* the edge after every such edge;
+* every edge while the core reset is asserted.
+
+The macro stores the select at the rising edge and drives the wordline from the
+inverted clock and that stored select. A clock that stopped low after an access
+would therefore hold the accessed row open until the port's next access, and a
+write on port 0 could then meet port 1's open row. The edge after each access
+loads a deselect, as the free-running clock did, and the open gates during
+reset leave every macro deselected from power-up. An assertion in the wrapper
+checks in every simulation that each selected edge of a port is followed by
+another edge of that port. In ``test_mode`` both ports stay deselected, and in
+scan shift ``scan_en`` holds the gates open.
+
+The gate enables take the same edges as the selects, so the read-capture
+registers take the data at the same edge as before and the line latency stays
+at 5 cycles.
+
+The flow puts each port gate at the nearest row point to its macro pin, after
+global placement, so that the gate drives only a few micrometres of wire. Once
+the tree is built, each gate is given the smallest drive
+(``sdlclkp_1``, ``_2`` or ``_4``) whose edge at the pin is at most 0.15 ns at the
+slow corner by the flow's estimate. The gates are in ``flow/sram_gates.tcl``.
 
 Scan chains
 -----------

@@ -465,7 +465,9 @@ Line sequencer:
   its ``LOCK_LOST`` bit, however often it locks and loses lock, so that a masked
   readout IC is not reported on every frame. ``LINK_LOCK`` still shows every
   link's lock status, enabled or not, so software can watch a masked IC recover.
-  (Changed in release 1.1; release 1.0 set the bit for disabled links too.)
+  (Changed in release 1.1 as a metal-only change of the release 1.0 layouts, and
+  in the base layers from release 1.2; release 1.0 set the bit for disabled
+  links too.)
 - A link reset sets ``LOCK_LOST`` for every link that was locked and is enabled;
   a disabled link's bit is not set.
 - A core reset restores ``LINK_ENABLE`` to ``0xFFFF``, so after it a masked IC
@@ -513,5 +515,7 @@ flops, none ending on a synchronizer's
 first stage. Scan is stitched on the synthesized netlist, so both outline
 revisions share it. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with their
 test enable on ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed
-and the SRAMs are deselected. The RTL declares the scan ports and ties
+and the SRAMs are deselected. Each SRAM port is clocked through a gate of its
+own, which opens only for its accesses (see *Floorplan and clocking*, SRAM port
+clocks). The RTL declares the scan ports and ties
 ``scan_out`` low until the chains are stitched.

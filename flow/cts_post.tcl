@@ -1,9 +1,8 @@
 # Timing repair behind the clock tree
 
-# Read the constraints again, so that the port budgets count from the built tree's mean arrival
-set ::clock_tree_built 1
-source $::env(ROA_SDC)
-set_propagated_clock [all_clocks]
+# Read the constraints of every mode again, so that the port budgets count from the built tree's mean arrival
+source $::env(ROA_ROOT)/flow/timing.tcl
+time_all_modes
 
 # Put a diode beside each SRAM clock pin. Antenna repair leaves clock nets alone, and a leaf that reaches
 # a clock pin on met4 broke the side-area ratio in one revision.
@@ -31,6 +30,11 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells clock_diode_*]
 puts "clock diodes: $diodes at SRAM clock pins"
 
+# Size the SRAM port gates on the built tree's edges. The aim leaves room for the routed clock wires, which
+# read up to 1.6 times the estimated load.
+source $::env(ROA_ROOT)/flow/sram_gates.tcl
+size_sram_gates 0.15
+
 # Repair setup and hold at both corners, then legalize
 estimate_parasitics -placement
 repair_timing_helper
@@ -38,7 +42,6 @@ detailed_placement
 check_placement -verbose
 
 # Report the tree and the slack by group
-source $::env(ROA_ROOT)/flow/timing.tcl
 check_constraints_behind_tree $::env(REPORTS_DIR)/4_check_setup.rpt
 report_clock_skew -digits 3 > $::env(REPORTS_DIR)/4_clock_skew.rpt
 report_slack_table $::env(REPORTS_DIR)/4_cts_timing.rpt

@@ -72,6 +72,18 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 0} {
     continue
   }
+
+  # Give an input one port buffer again where the timing-driven placer split it or took it out
+  # Once the scan enable also fed the SRAM port gates, the placer split its port buffer in two, and took the
+  # port buffer of one scan input out. One buffer at the pin then drives what they drove.
+  if {$direction eq "INPUT" && ([llength $iterms] > 1
+      || ![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net
+    puts "port cells: $name met [llength $iterms] cell pins, now one port buffer ahead of them"
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+  }
   if {[llength $iterms] != 1} {
     error "port cells: $name has [llength $iterms] cell pins on its net, where buffering left one"
   }
@@ -96,3 +108,7 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch $kept_nets
 puts "port cells: $moved placed beside their pins, farthest moved [format %.1f $longest] um; $moved port nets kept from repair"
+
+# SRAM port clock gates beside their macro pins
+source $::env(ROA_ROOT)/flow/sram_gates.tcl
+place_sram_gates $rows

@@ -4,6 +4,7 @@
 # Hold comes last: the repair of the held nets resizes the port buffers of short input paths, which took
 # 0.27 ns of hold from the link data inputs at the fast corner after an earlier hold repair.
 source $::env(ROA_ROOT)/flow/timing.tcl
+time_all_modes
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_held_nets

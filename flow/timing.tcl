@@ -130,3 +130,23 @@ proc read_kit_parasitics {prefix} {
     read_spef -corner $corner $prefix.$corner.spef
   }
 }
+
+proc time_all_modes {} {
+  # Time the shift and capture modes beside the functional one, at both corners, so that repair keeps
+  # every mode. The functional constraints are read again under their own mode name, because the first
+  # mode named takes the place of the session's default one and drops what it held. Capture times the
+  # reset ports' recovery and removal through the synchronizer bypass, which the functional mode leaves
+  # to the synchronizers.
+  set ::clock_tree_built 1
+  set constraints [file dirname $::env(ROA_SDC)]
+  read_sdc -mode func $::env(ROA_SDC)
+  set_propagated_clock [all_clocks]
+  foreach mode {shift capture} {
+    read_sdc -mode $mode [file join $constraints roa_$mode.sdc]
+    set_propagated_clock [all_clocks]
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+  }
+  set_mode func
+  puts "modes: func, shift and capture timed at the slow and fast corners"
+}
