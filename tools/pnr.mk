@@ -30,8 +30,9 @@ ORFS_B = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) DESIGN_CONFIG=$(ROA_ROOT)
   WORK_HOME=$(FLOW_B) ROA_NETLIST=$(SCAN_NETLIST) \
   -o $(RESULTS_B)/1_2_yosys.v -o $(RESULTS_B)/1_2_yosys.sdc
 
-# Fail on constraints that name objects which do not exist, or whose objects the flow removed
-SDC_MISS = ! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|is dropped|are left out)' $(1) \
+# Fail on constraints that name objects which do not exist, or whose objects the flow removed. STA-3451
+# says that the session's default mode gave way to the named modes that the repair times.
+SDC_MISS = ! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|is dropped|are left out)' $(1) | grep -v 'STA-3451' \
   || { echo "constraints name missing objects"; exit 1; }
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(FLOW_A)/outline.mk --netlist $(abspath $(ROA_NETLIST)) \
