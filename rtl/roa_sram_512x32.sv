@@ -118,10 +118,8 @@ module roa_sram_512x32 (
             read_edges_seen_q <= read_edges_q;
             write_owed_q <= write_edge_now && write_edge_selected_q;
             read_owed_q <= read_edge_now && read_edge_selected_q;
-            assert (!(write_owed_q && !write_edge_now))
-                else $error("SRAM port 0 clock stopped after a selected edge");
-            assert (!(read_owed_q && !read_edge_now))
-                else $error("SRAM port 1 clock stopped after a selected edge");
+            assert (!(write_owed_q && !write_edge_now));
+            assert (!(read_owed_q && !read_edge_now));
         end
     end
 
