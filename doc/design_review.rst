@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reading concrete cases through it.
 Each finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Findings L1 to B5 come from
-the first review of the plan, R1 and R2 from a second one, and E1 to E6 from the
-review of change 1 of release 1.1 (``LOCK_LOST`` set only for enabled links). The last column
+the first review of the plan, R1 and R2 from a second one, E1 to E6 from the
+review of change 1 of release 1.1 (``LOCK_LOST`` set only for enabled links), and
+P1 to P4 from the review of release 1.2 (SRAM port clock gates, the capture
+mode and metal fill). The last column
 names the bench run (``+test=NAME`` of the top-level testbench), own script or
 sign-off check, and says where it is still missing.
 
@@ -203,3 +205,55 @@ sign-off check, and says where it is still missing.
      - run record *Change 1 on the released layouts* (spares and distances);
        sign-off's electrical and antenna checks on both changed layouts;
        ``make eco1-start-a eco1-start-b``
+   * - P1
+     - A port clock that stops low after an access leaves the macro's last row
+       open, since the macro drives the wordline from the inverted clock and
+       the select stored at the last edge. Half 0 drains with every bank read
+       at address 255 last, the next line is abandoned on a lock loss, SOL
+       lines are dropped, and the SOF line's writes reach address 255 of every
+       bank on port 0 while port 1's wordline on that row is still on. The
+       same follows a core reset after half 0 drained, and power-up, if the
+       gates stay shut through reset. The macro's model acts on edges only, so
+       no simulation of it shows the open row.
+     - high
+     - Each port gate also passes the edge after every access, which loads a
+       deselect, and stays open while the core reset is asserted.
+     - RTL assertion in ``roa_sram_512x32`` (each selected port edge is followed
+       by another edge of that port), on in every bench run on the RTL and on
+       both netlists; own simulation ``make sram-clock`` of the failing
+       sequence, after a core reset and from power-up, with the assertion and
+       an independent wordline monitor; ``make sram-clock-selftest``: wrapper
+       copies without the trailing edge or without the reset term fail
+   * - P2
+     - The power estimate of the plan used half the line period. A workload
+       line takes 2,585 to 2,605 core cycles, so the eight macros draw about
+       8 mW after gating with the trailing edge, not 10. A goal of 88 mW would
+       pass four write-port gates stuck open (about 86 mW).
+     - medium
+     - The goal is 84 mW on both revisions, at the whole workload run at the
+       typical corner, with 5 mW counted for each SRAM.
+     - sign-off's ``power_mw`` on both revisions in the release run; run record
+       *Power*: breakdown by unit and by kind before and after
+   * - P3
+     - A gate of drive 1 at each SRAM clock pin, with no tree below it, delays
+       the SRAM pins by about 0.39 ns at the slow corner against 0.345 ns of
+       core-clock skew already used of 0.40 ns, and its edge reaches 150 ps at
+       the typical corner at about 14 fF.
+     - medium
+     - The flow puts each port gate beside its macro pin, sizes it for the load
+       that it drives there, and the tree builder balances the tree to the SRAM
+       pins behind the gates.
+     - own clock check on both layouts, every mode and corner: each SRAM clock
+       pin behind a gate of its own, skew over all sinks with the SRAM pins,
+       rising edge at each SRAM pin at most 0.15 ns at the typical corner;
+       sign-off's clocks and electrical checks
+   * - P4
+     - Metal fill as planned could not be checked. The kit's density deck flags
+       only more than 60% metal over the whole layout, the main deck reads
+       drawing layers only, fill drawn in the GDS alone is missing from the
+       extraction behind timing, IR and the hand-off parasitics, and fill over
+       the bounding box would land in the notch.
+     - medium
+     - No fill in this release. Metal fill is the chip's step on the merged
+       GDS, kept out of the notch.
+     - no run; *Integration notes*, Metal fill

@@ -343,6 +343,114 @@ a reset start with the first reset after power-up, because a flip-flop that
 starts in its reset state sees no reset edge and clears only at its first
 clock edge.
 
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+Each SRAM port is clocked through its own gate in its access cycles, in the
+cycle after each of them, and throughout a core reset. The macro loads the
+select at the rising edge of a port clock and drives the wordline of that row
+from the inverted clock, so a port clock that stops after an access would leave
+the row on until the port's next access (design review P1). The kit's Verilog
+model acts only on edges and cannot show this, so two checks cover it.
+
+The wrapper ``roa_sram_512x32`` holds an assertion that every selected port
+edge is followed by another edge of that port clock in the next core cycle. It
+is on in every simulation of the RTL, the testbench included. Its flops are
+reset with the core, so it does not judge the edges during a core reset.
+
+``tests/sram_clock/run.sh`` (``make sram-clock``) runs its own bench in four
+states with that assertion on. A monitor on the pins ``clk0``, ``csb0``,
+``addr0``, ``clk1``, ``csb1`` and ``addr1`` of every macro follows, for each
+port, the row (``addr[8:2]``) stored at the port's last rising edge if the port
+was selected there, and takes it as on until the port's next rising edge.
+Before its first clean edge a port may hold any row. At every falling edge of
+``core_clk`` the monitor fails when a port had no edge in the cycle while its
+row is on, or when both ports of a macro may have the same row on.
+
+Each case starts from power-up, with all three resets asserted for 200 ns and
+the clocks running. The links are aligned, ``m_axis_tready`` is high, and every
+line that must leave is checked beat by beat. Each case must also reach
+address 255 of every bank on port 0 with no read since power-up or since half 0
+last drained, the number of times given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Case
+     - Sequence
+     - Also checked
+   * - ``powerup``
+     - SOF line 0 writes half 0 before any read, then an SOL line follows
+     - both lines leave whole; address 255 reached once
+   * - ``abandon``
+     - SOF line 0 fills half 0, which drains with every bank reading address
+       255 last. SOL line 1 is abandoned when link 5 sends four wrong tags from
+       word 700, SOL lines 2 and 3 are dropped, and SOF line 4 writes half 0.
+     - lines 0, 4 and 5 leave whole; ``ABANDON_COUNT`` 1; address 255 reached
+       twice
+   * - ``reset``
+     - A core reset starts 1 ns after the edge of the last reads of half 0,
+       before the ports' next edge. SOF line 3 then writes half 0. A second
+       core reset comes 40 cycles after line 3 has drained, and SOF line 6
+       writes half 0.
+     - line 0 is cut by the reset, lines 3 and 6 leave whole; address 255
+       reached three times
+
+``tests/sram_clock/selftest.sh`` (``make sram-clock-selftest``) runs the same
+cases on copies of the RTL in which sed has removed one term of the gate
+enables, and fails unless the checks named below catch each copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Term removed
+     - Caught by
+   * - ``no_trailing_cycle``
+     - ``write_trail_q`` and ``read_trail_q``
+     - the monitor and the assertion in every case; in ``abandon`` the read
+       port, stopped on row 63, meets line 4's writes
+   * - ``no_write_trailing_cycle``
+     - ``write_trail_q``
+     - the monitor and the assertion in every case
+   * - ``gates_shut_in_reset``
+     - ``!rst_n``
+     - the monitor alone: every port is still unknown after the power-up
+       reset, and in ``reset`` the read ports of the last reads stay on row 63
+       until line 3 writes it
+
+On 2026-12-26 ``make sram-clock`` passed all three cases (``3 passed, 0
+failed``, 2 s). No port clock stopped with a row on, no two ports met on one
+row, and the assertion never failed. Each port had 15 edges during the
+power-up reset. ``make sram-clock-selftest`` passed its three copies. Both run
+in ``make ci``.
+
+On the same day the testbench, coverage and mutants were run on this RTL::
+
+    signoff run signoff/roa_a.toml --only lock,design,bench,coverage,mutants \
+      -j 4 --out build/signoff/function_a12
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - lines covered
+     - 575 of 575 (100%)
+   * - branches covered
+     - 246 of 246 (100%)
+   * - mutants caught, all modules
+     - 28 of 30 (93.3%)
+   * - mutants caught, control logic
+     - 18 of 20 (90%)
+
+One mutant of that draw falls in the new gating (see Surviving mutants). Not
+run: ``make sram-clock`` in Verilator, revision B's configuration, a
+gate-level simulation of the gated ports, ``test_mode`` and ``scan_en`` through
+the gates, and any simulation of the macro's own circuit. The monitor models
+the wordline from the behaviour described above, at the macro's pins.
+
 Readings of the specification
 -----------------------------
 
@@ -558,6 +666,16 @@ mutants.
        cycle sits behind the asynchronous crossing of the core reset into the
        link domain, which the specification leaves open. The model refuses
        start markers this close to a core reset.
+   * - ``g_bank[7]``: ``write_trail_q`` held at 0 in the write gate's enable
+     - Not seen by the testbench's checks, caught by the wrapper's assertion
+       and by ``make sram-clock``. The SRAM's model writes only on edges, so a
+       missing trailing edge changes no data, and sign-off simulates its
+       mutants without assertions. The ``workload`` run of the testbench with
+       the same term removed from every bank ends ``BENCH PASS`` with 24,576
+       failures of the assertion and a failing exit status, and the
+       ``no_write_trailing_cycle`` copy of ``make sram-clock-selftest`` is
+       caught by the monitor and the assertion. Drawn in the run
+       ``function_a12`` of this release (see SRAM port clocks).
    * - ``u_reg_port`` loads the held address on every edge
      - Not observable with the bench's clocks. The core domain carries out an
        access at most three core cycles after the request is taken, which is
@@ -688,11 +806,14 @@ earlier layout would otherwise be read without notice. It also fails when a net
 of a tree has no parasitics at some corner.
 
 The check walks each clock's tree from its port through buffers, inverters and
-clock gates, and takes as sinks every register clock pin and SRAM clock pin.
-The insertion delay of a sink is its nominal arrival, midway between the early
-and late arrivals of the 5% derate. Skew is the spread of the insertion delay
-over all sinks of a clock at one corner. The targets hold at every corner and
-in both modes.
+clock gates, and takes as sinks every register clock pin and SRAM clock pin,
+so the pins behind the FIFO entry gates and the SRAM port gates are sinks like
+any other. The insertion delay of a sink is its nominal arrival, midway between
+the early and late arrivals of the 5% derate. Skew is the spread of the
+insertion delay over all sinks of a clock at one corner. The targets hold at
+every corner and in all three modes. The check also requires each SRAM clock
+pin to be driven by a clock gate whose only other load is the pin's diode, and
+holds the rising edge at every SRAM clock pin to its own target.
 
 The layout and the sign-off run are make variables of ``tests/checks.mk``, so
 you can point a target at another layout on the command line (for example
@@ -710,12 +831,6 @@ you can point a target at another layout on the command line (for example
    * - ``check-clocks-b``
      - ``FINAL_DEF_B``, ``6_final.def`` of the flow's results for B
      - ``SIGNOFF_RUN_B``, ``build/signoff/roa_b``
-   * - ``check-clocks-a-eco1``
-     - ``FINAL_DEF_A_ECO1``, ``build/eco1/roa_a/roa_a_eco1.def``
-     - ``SIGNOFF_RUN_A_ECO1``, ``build/signoff/roa_a_eco1``
-   * - ``check-clocks-b-eco1``
-     - ``FINAL_DEF_B_ECO1``, ``build/eco1/roa_b/roa_b_eco1.def``
-     - ``SIGNOFF_RUN_B_ECO1``, ``build/signoff/roa_b_eco1``
 
 .. list-table::
    :header-rows: 1
@@ -741,6 +856,12 @@ you can point a target at another layout on the command line (for example
        uncertainty (0.40, 1.00 and 1.20 ns). The shift mode gives every clock
        1.20 ns, and the check holds the functional bounds there as well, since
        they are the tighter ones.
+   * - rising edge at each SRAM clock pin, behind its port gate
+     - 0.15 ns at the typical corner
+     - Sign-off holds the register clock pins to 150 ps at the typical
+       corner, and the tree is built for that (a slew aim of 0.2 ns at the
+       slow corner). A port gate of small drive with a long wire to its pin
+       would exceed it, so the SRAM clock pins are held to the same edge.
    * - slew at every pin of a tree
      - the constraints' limit on clock paths
      - Only checked where the constraints set one (``set_max_transition

@@ -29,11 +29,13 @@ proc check_clocks::judge {ok text} {
 }
 
 # Targets in ns, at every corner and mode; the reasons are given in the verification chapter
+# (sram_slew: the rising edge at each SRAM clock pin, behind its port gate, at the typical corner)
 set targets {
-  core_clk {skew 0.40 insertion 4.00}
+  core_clk {skew 0.40 insertion 4.00 sram_slew 0.15}
   link_clk {skew 1.00 insertion 10.00}
   reg_clk {skew 1.20 insertion 12.00}
 }
+set sram_slew_corner typical
 foreach {clock quantity value} [check_clocks::setting CLOCK_TARGETS " "] {
   puts "clocks: target $clock $quantity set to $value ns"
   dict set targets $clock $quantity $value
@@ -212,6 +214,22 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   }
   puts "clocks: $mode $clock: [llength $tree] tree pins, [llength $sinks] sinks of which [llength $srams] SRAM clock pins"
 
+  # Require a port gate of its own ahead of every SRAM clock pin
+  set ungated {}
+  foreach pin $srams {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set gate [expr {[llength $drivers] == 1 ? [get_property [get_cells -of_objects $drivers] ref_name] : ""}]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set clock_loads [lsearch -all -inline -not [lmap load $loads { get_property [get_cells -of_objects $load] ref_name }] *__diode_*]
+    if {![string match *__sdlclkp_* $gate] || [llength $clock_loads] != 1} {
+      lappend ungated [get_full_name $pin]
+    }
+  }
+  if {[llength $srams]} {
+    check_clocks::judge [expr {![llength $ungated]}] \
+      "$mode $clock: each of [llength $srams] SRAM clock pins behind a port gate of its own ([llength $ungated] not: [lrange $ungated 0 3])"
+  }
+
   # Require wire on every net of the tree at every corner. A net missing from the parasitics would
   # otherwise be timed as a bare pin load.
   set port [get_name [get_property [get_clocks $clock] sources]]
@@ -295,6 +313,26 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         }
       }
     }
+    # Slew at the SRAM clock pins behind their gates
+    if {[llength $srams]} {
+      set sram_worst 0.0
+      set sram_worst_pin ""
+      foreach pin $srams {
+        set slew [[lindex [$pin vertices] 0] slew_scenes_string rise $scene max 0 4]
+        if {$slew > $sram_worst} {
+          set sram_worst $slew
+          set sram_worst_pin [get_full_name $pin]
+        }
+      }
+      set text [format "%s %s %s: SRAM clock pins, worst rising slew %.3f ns at %s" $mode $corner $clock $sram_worst $sram_worst_pin]
+      if {$corner eq $sram_slew_corner} {
+        set sram_limit [dict get $targets $clock sram_slew]
+        check_clocks::judge [expr {$sram_worst <= $sram_limit}] [format "%s, at most %.3f" $text $sram_limit]
+      } else {
+        puts "clocks: $text"
+      }
+    }
+
     set text [format "%s %s %s: worst slew %.3f ns at %s" $mode $corner $clock $worst $worst_pin]
     if {$limit eq ""} {
       puts "clocks: $text, no limit on clock paths in the constraints"

@@ -8,18 +8,13 @@ FINAL_NETLIST_B ?= $(RESULTS_B)/6_final.v
 FINAL_DEF_A ?= $(RESULTS_A)/6_final.def
 FINAL_DEF_B ?= $(RESULTS_B)/6_final.def
 
-# Changed layouts of release 1.1
-FINAL_DEF_A_ECO1 ?= $(RESULTS_A_ECO1)/6_final.def
-FINAL_DEF_B_ECO1 ?= $(RESULTS_B_ECO1)/6_final.def
-
 # Sign-off run of each layout, whose parasitics the clock check reads
 SIGNOFF_RUN_A ?= build/signoff/roa_a
 SIGNOFF_RUN_B ?= build/signoff/roa_b
-SIGNOFF_RUN_A_ECO1 ?= build/signoff/roa_a_eco1
-SIGNOFF_RUN_B_ECO1 ?= build/signoff/roa_b_eco1
 
 .PHONY: checks checks-selftest scan-sim-a scan-sim-b scan-sim-selftest xprop xprop-selftest \
-  check-clocks-a check-clocks-b check-clocks-a-eco1 check-clocks-b-eco1 check-clocks-selftest \
+  sram-clock sram-clock-selftest \
+  check-clocks-a check-clocks-b check-clocks-selftest \
   check-antennas-a check-antennas-b check-antennas-selftest
 
 checks: scan-sim-a scan-sim-b xprop check-clocks-a check-clocks-b check-antennas-a check-antennas-b
@@ -42,26 +37,34 @@ xprop:
 xprop-selftest:
 	tests/xprop/selftest.sh $(CHECKS_DIR)/xprop_selftest
 
+# Follow every SRAM port clock through a drained half, an abandoned line, core resets and power-up
+SRAM_CLOCK_DIR := build/sram_clock
+
+sram-clock:
+	tests/sram_clock/run.sh $(SRAM_CLOCK_DIR)/rtl
+
+# Each wrapper copy leaves out one term of the gate enables, and must be caught by the checks that it names
+sram-clock-selftest:
+	tests/sram_clock/selftest.sh $(SRAM_CLOCK_DIR)/selftest
+
 # Measure the clock trees in each mode at every corner: LOG, DEF, SIGN-OFF RUN, MODE, then more settings
 CHECK_CLOCKS = CLOCK_DEF=$(2) CLOCK_SIGNOFF=$(3) CLOCK_MODE=$(4) CLOCK_SDC=constraints/roa_$(4).sdc \
   CLOCK_SRAM_LEF=$(SRAM_LEF) CLOCK_SRAM_LIB=$(SRAM_LIB) $(5) \
   openroad -no_splash -threads 4 -exit scripts/check_clocks.tcl 2>&1 | tee $(1) \
   | grep --line-buffered -E '^clocks: |^Error|^[0-9]+ passed, [0-9]+ failed$$'; test $${PIPESTATUS[0]} -eq 0
 
-# Both modes of one layout: target, layout suffix
+# Every mode of one layout: target, layout suffix
 define CHECK_CLOCKS_LAYOUT
 check-clocks-$(1):
 	@mkdir -p $$(CHECKS_DIR)/clocks_$(1)
 	@failed=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  $$(call CHECK_CLOCKS,$$(CHECKS_DIR)/clocks_$(1)/$$$$mode.log,$$(FINAL_DEF_$(2)),$$(SIGNOFF_RUN_$(2)),$$$$mode) || failed=1; \
 	done; \
 	exit $$$$failed
 endef
 $(eval $(call CHECK_CLOCKS_LAYOUT,a,A))
 $(eval $(call CHECK_CLOCKS_LAYOUT,b,B))
-$(eval $(call CHECK_CLOCKS_LAYOUT,a-eco1,A_ECO1))
-$(eval $(call CHECK_CLOCKS_LAYOUT,b-eco1,B_ECO1))
 
 # Each case tightens a target, adds a constraint or spoils sign-off's files, and must fail where it names.
 # A parasitics case reads a copy of the sign-off run made of links, less the files that it leaves out
