@@ -5,6 +5,8 @@ LAYOUT_VIEWS_OUTLINE = $(FLOW_A)/outline.mk
 LAYOUT_VIEWS_TECH_LEF = $(ORFS_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 LAYOUT_VIEWS_LIBRARY = scripts/views/layout_files.py
 LAYOUT_VIEWS_CASES = tests/cases/views
+# Pin tables of the released layouts, which every later layout must keep
+LAYOUT_VIEWS_RELEASED_PINS = doc/pins
 # Keep the shared reader module from leaving compiled copies in the checkout
 LAYOUT_VIEWS_PYTHON = python3 -B
 
@@ -71,6 +73,11 @@ views-layout-check-$(subst _,-,$(2)): $$(LAYOUT_VIEWS_FILES_$(1)) $$(LAYOUT_VIEW
 	$(LAYOUT_VIEWS_PYTHON) scripts/views/check_pins.py --table $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.csv \
 	  --lef $$(LAYOUT_VIEWS_$(1))/roa_$(2).lef --outline $(LAYOUT_VIEWS_OUTLINE) --revision $(3) \
 	  $(if $(filter b,$(3)),--reference $$(LAYOUT_VIEWS_A)/roa_a_pins.csv) || failed=1; \
+	if cmp -s $$(LAYOUT_VIEWS_$(1))/roa_$(2)_pins.rst $(LAYOUT_VIEWS_RELEASED_PINS)_$(3).rst; then \
+	  echo "views: pin table of revision $$(LAYOUT_VIEWS_NAME_$(1)) equals the released one, $(LAYOUT_VIEWS_RELEASED_PINS)_$(3).rst"; \
+	else \
+	  echo "views: pin table of revision $$(LAYOUT_VIEWS_NAME_$(1)) differs from the released one, $(LAYOUT_VIEWS_RELEASED_PINS)_$(3).rst: FAIL"; failed=1; \
+	fi; \
 	test $$$$failed -eq 0 && echo "views of revision $$(LAYOUT_VIEWS_NAME_$(1)): all checks pass" \
 	  || { echo "views of revision $$(LAYOUT_VIEWS_NAME_$(1)): FAIL"; exit 1; }
 endef
@@ -95,5 +102,10 @@ views-selftest-layout: $(LAYOUT_VIEWS_FILES_A) $(LAYOUT_VIEWS_FILES_B)
 	$(LAYOUT_VIEWS_PYTHON) scripts/views/check_pins.py --table $(LAYOUT_VIEWS_B)/roa_b_pins.csv \
 	  --lef $(LAYOUT_VIEWS_B)/roa_b.lef --outline $(LAYOUT_VIEWS_OUTLINE) --revision b --reference $(LAYOUT_VIEWS_A)/roa_a_pins.csv \
 	  --self-test $(LAYOUT_VIEWS_CASES) || failed=1; \
+	if cmp -s $(LAYOUT_VIEWS_A)/roa_a_pins.rst $(LAYOUT_VIEWS_RELEASED_PINS)_b.rst; then \
+	  echo "views self-test: revision A's pin table equals revision B's released one"; failed=1; \
+	else \
+	  echo "views self-test: revision A's pin table against revision B's released one fails, as it must"; \
+	fi; \
 	test $$failed -eq 0 && echo "views self-test: every check fails on its cases" \
 	  || { echo "views self-test: FAIL"; exit 1; }
