@@ -174,13 +174,21 @@ picture-$(2): $$(FLOW_$(1))/roa_$(2).gds
 	  openroad -gui -exit flow/picture.tcl > $$(FLOW_$(1))/picture.log 2>&1 || { tail $$(FLOW_$(1))/picture.log; exit 1; }
 	convert $$(FLOW_$(1))/route_$(2).png -resize 50% -colors 16 runs/route_$(2).png
 
+# Picture of bank 0, and its write and read port clock gates beside their macro pins
+picture-bank-$(2): $$(FLOW_$(1))/roa_$(2).gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$(RESULTS_$(1))/6_final.def PICTURE_PNG=$$(FLOW_$(1))/bank_$(2).png PICTURE_BANK=0 \
+	  openroad -gui -exit flow/picture_bank.tcl > $$(FLOW_$(1))/picture_bank.log 2>&1 || { tail $$(FLOW_$(1))/picture_bank.log; exit 1; }
+	grep '^picture:' $$(FLOW_$(1))/picture_bank.log
+	convert \( $$(FLOW_$(1))/bank_$(2)_bank.png -resize x600 \) \( $$(FLOW_$(1))/bank_$(2)_clk0.png -resize x600 \) \
+	  \( $$(FLOW_$(1))/bank_$(2)_clk1.png -resize x600 \) -bordercolor white -border 4 +append -colors 32 runs/bank_$(2).png
+
 signoff-$(2): $$(FLOW_$(1))/roa_$(2).gds
 	signoff run signoff/roa_$(2).toml -j $(PNR_THREADS) --record --out build/signoff/roa_$(2)
 endef
 $(eval $(call LAYOUT_STAGES,A,a))
 $(eval $(call LAYOUT_STAGES,B,b))
 
-.PHONY: cts-a grt-a route-a gds-a picture-a signoff-a cts-b grt-b route-b gds-b picture-b signoff-b layout
+.PHONY: cts-a grt-a route-a gds-a picture-a picture-bank-a signoff-a cts-b grt-b route-b gds-b picture-b picture-bank-b signoff-b layout
 
 # Both revisions to GDS
 layout: gds-a gds-b
