@@ -75,7 +75,7 @@ $(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(ROA_SDC) $(wildcard constraints/*
 # Files of the stages after placement, which leave the floorplan and placement as they are
 LAYOUT_FILES = flow/layout.mk flow/timing.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_pre.tcl flow/route_post.tcl \
   flow/detail_pre.tcl flow/detail_post.tcl flow/fill_post.tcl flow/final_post.tcl
-PLACE_FILES = $(filter-out $(LAYOUT_FILES) flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk))
+PLACE_FILES = $(filter-out $(LAYOUT_FILES) flow/picture%.tcl,$(wildcard flow/*.tcl flow/*.mk))
 
 $(RESULTS_A)/2_floorplan.odb: $(RESULTS_A)/1_2_yosys.v $(PLACE_FILES)
 	rm -f $(RESULTS_A)/2_* $(RESULTS_A)/3_*
