@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading concrete cases through it.
 Each finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Findings L1 to B5 come from
 the first review of the plan, R1 and R2 from a second one, E1 to E6 from the
-review of change 1 of release 1.1 (``LOCK_LOST`` set only for enabled links), and
+review of change 1 of release 1.1 (``LOCK_LOST`` set only for enabled links), whose
+layout targets and checks ran in release 1.1 and are rebuilt from its commit, and
 P1 to P4 from the review of release 1.2 (SRAM port clock gates, the capture
 mode and metal fill). The last column
 names the bench run (``+test=NAME`` of the top-level testbench), own script or
@@ -156,8 +157,8 @@ sign-off check, and says where it is still missing.
      - Only the functional load of each lock flop (the inverter in front of
        the set logic) moves to the AND's output; the scan load stays on the
        flop's own net.
-     - ``make scan-sim-a-eco1 scan-sim-b-eco1``: all 11 chains shift through
-       both changed netlists; sign-off's register comparison and equivalence
+     - release 1.1's ``make scan-sim-a-eco1 scan-sim-b-eco1``: all 11 chains
+       shift through both changed netlists; sign-off's register comparison and equivalence
        of both changed layouts pass
    * - E3
      - Software masks link 7 in the middle of an SOF line. The link stays in
@@ -190,8 +191,8 @@ sign-off check, and says where it is still missing.
      - No ``except``. The changed layouts keep base layers, clock tree, pins,
        pin order and outline, with own targets of 0 cells added, removed,
        moved and resized.
-     - sign-off's frozen check and goals on both changed layouts
-       (``signoff/roa_a_eco1.toml``, ``roa_b_eco1.toml``)
+     - sign-off's frozen check and goals on both changed layouts in release
+       1.1 (its ``signoff/roa_a_eco1.toml`` and ``roa_b_eco1.toml``)
    * - E6
      - Each cluster makes at most three ANDs, so 16 links need six clusters
        within reach, and long new wires can break the slew limit or the
@@ -204,7 +205,7 @@ sign-off check, and says where it is still missing.
        against the released checksums before the change.
      - run record *Change 1 on the released layouts* (spares and distances);
        sign-off's electrical and antenna checks on both changed layouts;
-       ``make eco1-start-a eco1-start-b``
+       release 1.1's ``make eco1-start-a eco1-start-b``
    * - P1
      - A port clock that stops low after an access leaves the macro's last row
        open, since the macro drives the wordline from the inverted clock and

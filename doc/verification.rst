@@ -724,12 +724,15 @@ also reads the parasitics of the revision's sign-off run.
    * - ``xprop``
      - four-state simulation of the RTL
      - 1 s
+   * - ``sram-clock``
+     - SRAM port clocks of the RTL through the failing sequence of finding P1
+     - 2 s
    * - ``check-clocks-a``, ``check-clocks-b``
-     - clock trees of the revision's final layout, both modes
-     - 130 s
-   * - ``check-clocks-a-eco1``, ``check-clocks-b-eco1``
-     - clock trees of the revision's layout with change 1, both modes
-     - 130 s
+     - clock trees of the revision's final layout, all three modes
+     - 200 s
+   * - ``check-floorplan-routed``
+     - outline, pins and scan targets of both routed layouts, B's pins against A's
+     -
    * - ``scan-sim-selftest``, ``xprop-selftest``, ``check-clocks-selftest``
      - the bad inputs of ``tests/cases/scan``, ``xprop`` and ``clocks``
      - 210, 2 and 240 s
@@ -958,44 +961,20 @@ latest ``link_clk`` sink arrived at 3.621 ns. The run record *Parasitics of the
 flow against sign-off*, section Clock trees on the two extractions, gives the
 cause of the difference.
 
-Checks of change 1
-~~~~~~~~~~~~~~~~~~
+Routed outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs the same checks on both layouts with change 1, and a few
-of their own (``eco/eco.mk``):
+``make check-floorplan-routed`` runs the floorplan check on the routed DEF of
+each revision. The flow has removed the notch's routing blockages there, so the
+check looks for signal wire in the notch instead, and holds B's pins to A's.
+``make check-floorplan-routed-selftest`` puts a signal wire into the notch of
+A, and the check must fail on it. Both run in ``make signoff``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Check
-   * - ``eco1-start-a``, ``eco1-start-b``
-     - the rebuilt database and DEF of the revision have the released layout's
-       checksums (``eco/released.sha256``), before change 1 is made on them
-   * - ``scan-sim-a-eco1``, ``scan-sim-b-eco1``
-     - scan shift of the changed netlist, in the order of the stitched one
-       (design review E2)
-   * - ``check-clocks-a-eco1``, ``check-clocks-b-eco1``
-     - clock trees of the changed layout on its sign-off run's parasitics
-   * - ``check-antennas-a-eco1``, ``check-antennas-b-eco1``
-     - antenna ratios at the SRAM clock pins of the changed layout
-   * - ``check-floorplan-a-eco1``, ``check-floorplan-b-eco1``
-     - the floorplan check on the changed layout's routed DEF, in which the
-       flow has removed the notch's routing blockages: the check then looks for
-       signal wire in the notch instead; B's pins against A's
-   * - ``xprop-eco1``, ``latency-eco1``
-     - four-state simulation and line latency of the RTL copy with change 1
-   * - ``eco1-paths-a``, ``eco1-paths-b``
-     - worst setup path at the slow corner and hold path at the fast corner
-       through each new net, on sign-off's layout and parasitics
-
-In the release 1.1 run (run record *Sign-off of release 1.1*) every one passed:
-the start check found both rebuilt layouts equal to the released ones, all 11
-chains shifted through both changed netlists, both clock checks passed 34 of
-34 in each mode, no SRAM clock pin broke the antenna ratio, the four-state run
-passed 10 of 10, the latency was 5 core cycles, both floorplan checks passed,
-and the worst paths through the new nets had +9.158 ns of setup (A) and +0.409
-ns of hold (B).
+The checks of release 1.1's layouts with change 1 (the start check against the
+released checksums, scan shift, clock trees, antennas, floorplan, four-state
+simulation, latency and the paths through the new nets) ran in the release 1.1
+run (run record *Sign-off of release 1.1*) and are rebuilt from that release's
+commit (README, Rebuilding a release).
 
 Self-tests
 ~~~~~~~~~~
@@ -1047,11 +1026,18 @@ Self-tests
    * - ``clocks/reset_net_only``
      - parasitics of the fast corner that hold only ``core_rst_n``
      - wires at the fast corner on every net of each tree
+   * - ``clocks/tight_sram_slew``
+     - the rising edge at the SRAM clock pins held to 0.01 ns
+     - SRAM clock pin slew at the typical corner
+   * - release 1.1's layout of revision A, by hand on 2026-12-26
+     - SRAM clock pins on the tree with no port gate
+     - 16 of 16 SRAM clock pins not behind a port gate of their own
+       (``35 passed, 1 failed`` in ``func``)
    * - ``eco/wrong_a.sha256``
      - revision A's released database given a wrong checksum
-     - the start check of change 1
+     - the rebuild check of a release (``make release-check-selftest``)
    * - ``floorplan_routed/wire_in_notch.sed``
-     - a signal wire put into the notch of revision A's changed layout
+     - a signal wire put into the notch of revision A's routed layout
      - the floorplan check in its routed mode (keep-outs)
    * - ``antenna/sram_clock_via3.def``
      - one routed SRAM clock net of revision A's closure run 6, whose pin is
