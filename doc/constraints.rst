@@ -370,8 +370,13 @@ scheme of ``func`` expects the synchronizers that test mode bypasses.
 
 The removal check at the first stage of ``u_link_reset_sync`` fails on release
 1.1's layout (see Trial run below), because that layout was repaired in
-``func`` alone, where this path has no hold check. The layout flow must repair
-hold in ``capture`` as it does in ``func``.
+``func`` alone, where this path has no hold check. From release 1.2 the repair
+behind the tree and on global routes times ``func``, ``shift`` and ``capture``
+together at the slow and fast corners (``time_all_modes`` in
+``flow/timing.tcl``), so it adds the delay there. In the release 1.2 run the
+worst removal slack in ``capture`` was +0.147 ns (A) and +0.225 ns (B) at the
+fast corner, and every ``capture`` check passed at every corner (run record
+*Sign-off of release 1.2*, Capture mode).
 
 Trial run
 ~~~~~~~~~

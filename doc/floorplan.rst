@@ -305,7 +305,7 @@ The nets of ``scan_en`` and ``test_mode``, which are held constant by case
 analysis in both modes and so left alone by ordinary repair, get their own
 buffer trees before the clock tree is built.
 
-.. list-table:: Clock trees of the release run (slow corner, as built by the tree builder, before routing)
+.. list-table:: Clock trees of the release 1.2 run (slow corner, as built by the tree builder, before routing)
    :header-rows: 1
 
    * - Clock
@@ -318,30 +318,30 @@ buffer trees before the clock tree is built.
    * - ``link_clk``
      - south-west corner
      - 5,652 (with 224 clock gates)
-     - 3.35 to 3.41
-     - 59
-     - 2.98 to 3.06
-     - 76
+     - 3.23 to 3.31
+     - 88
+     - 2.61 to 2.68
+     - 70
    * - ``core_clk``
      - between the array and the reader
-     - 3,526 (with 16 SRAM clock pins)
-     - 2.92 to 3.12
-     - 200
-     - 2.73 to 2.86
-     - 136
+     - 3,542 (16 SRAM clock pins behind their port gates)
+     - 2.80 to 2.87
+     - 73
+     - 3.03 to 3.09
+     - 61
    * - ``reg_clk``
      - west of ``core_clk``, below the channel beside the notch
      - 63
-     - 1.93 to 1.95
-     - 18
-     - 1.46 to 1.47
-     - 4
+     - 1.65 to 1.66
+     - 2
+     - 1.92 to 1.94
+     - 19
 
 The figures are the tree builder's own, from the tree step's log of each
-revision. Revision A's ``core_clk`` tree came out at 200 ps by that estimate,
-over the 0.15 ns bound, which the builder accepted against the allowance that
-it keeps for later steps; the routed tree is what the own clock check and
-sign-off judge.
+revision. The routed tree is what the own clock check and sign-off judge. In
+the release 1.2 run every SRAM port gate stood 6.6 to 9.4 um from its macro pin
+and took ``sdlclkp_2`` in both revisions, and the own check read the SRAM clock
+pins of ``core_clk`` within the registers' spread at every corner.
 
 The routed trees and their skew at every corner are in *Verification*, section
 Checks of the routed layout.

@@ -292,3 +292,32 @@ have no figure.
      - 8,835 (A), 7,548 (B); 26 and 82 with change 1
      - 0 (A), 0 (B); 0 and 0 with change 1
      - 39,257 (A), 38,785 (B)
+   * - power breakdown of release 1.1, and release 1.2 beside it
+     - ``power.rst``
+     - no run of its own; the sign-off folders of both release runs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rebuild of release 1.1 from its commit
+     - ``release_rebuild.rst``
+     - layouts of both revisions and both changed layouts; checksums equal the
+       released ones
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.2 run: make signoff and make views on commit 8048dee
+     - ``signoff_release_1_2.rst``
+     - whole sign-off of both revisions, SIGNOFF PASS; own checks pass; views
+       pass
+     - +0.843 (A), +0.793 (B), sign-off
+     - 0
+     - +0.092 (A), +0.103 (B), sign-off
+     - 3,741 (A), 8,270 (B)
+     - 0 (A), 0 (B)
+     - 39,705 (A), 39,477 (B)

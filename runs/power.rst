@@ -1,12 +1,13 @@
-Power breakdown of release 1.1
-==============================
+Power
+=====
 
 Sign-off measured 107.74 mW on revision A and 106.69 mW on revision B in the
 release 1.1 run (commit f614674, ``make signoff`` on 2026-12-26), at the
 workload run of the testbench, typical corner (``tt_025C_1v80``), mode
 ``func``. Release 1.2 must reach at most 84 mW on both revisions at the same
 run and corner. This record divides the release run's figures by unit and by
-kind, and ranks the steps that can recover the difference.
+kind, ranks the steps that can recover the difference, and sets release 1.2's
+figures beside them (section Release 1.2 against release 1.1).
 
 Of each figure, 40 mW is fixed. Sign-off adds the locked 5 mW per SRAM of the
 limits' ``[power]`` table to its own result, once for each of the eight macros,
@@ -441,6 +442,321 @@ large item. Other switching on nets is 6.46 / 6.37 mW and inside cells
 2.97 / 2.88 mW, spread over every unit, and leakage is 0.14 mW. The fixed
 40 mW cannot be recovered.
 
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 gates each SRAM port clock (step 1 of the plan above). Sign-off
+measured 82.65 mW on revision A and 82.66 mW on revision B in the release 1.2
+run (commit 8048dee, ``make signoff`` on 2026-12-26), at the same workload run,
+corner and mode, against 84 mW. The tables compare the two release runs and were
+printed by::
+
+   python3 scripts/power_breakdown.py A-1.1=REL11/build/signoff/roa_a A-1.2=REL12/build/signoff/roa_a \
+     B-1.1=REL11/build/signoff/roa_b B-1.2=REL12/build/signoff/roa_b
+
+where ``REL11`` and ``REL12`` are the checkouts of the two release runs.
+
+.. list-table:: Power by unit, release 1.1 against release 1.2, workload run, typical corner
+   :header-rows: 1
+
+   * - Unit
+     - A-1.1 (mW)
+     - A-1.1 (%)
+     - A-1.2 (mW)
+     - A-1.2 (%)
+     - B-1.1 (mW)
+     - B-1.1 (%)
+     - B-1.2 (mW)
+     - B-1.2 (%)
+   * - word aligners (``g_link[*].u_aligner``)
+     - 3.83
+     - 5.7
+     - 3.85
+     - 9.0
+     - 3.72
+     - 5.6
+     - 3.78
+     - 8.9
+   * - deskew FIFOs and their clock gates (``g_link[*].u_fifo``)
+     - 4.43
+     - 6.5
+     - 4.30
+     - 10.1
+     - 4.38
+     - 6.6
+     - 4.34
+     - 10.2
+   * - CDS subtractors (``g_link[*].u_cds``)
+     - 6.11
+     - 9.0
+     - 6.03
+     - 14.1
+     - 6.20
+     - 9.3
+     - 6.19
+     - 14.5
+   * - write crossbar (``u_xbar``)
+     - 1.24
+     - 1.8
+     - 1.24
+     - 2.9
+     - 1.24
+     - 1.9
+     - 1.22
+     - 2.9
+   * - banks, SRAM port 0 (write)
+     - 16.57
+     - 24.5
+     - 4.69
+     - 11.0
+     - 16.57
+     - 24.8
+     - 4.70
+     - 11.0
+   * - banks, SRAM port 1 (read)
+     - 16.60
+     - 24.5
+     - 3.19
+     - 7.5
+     - 16.60
+     - 24.9
+     - 3.18
+     - 7.5
+   * - banks, other logic and SRAM leakage
+     - 3.17
+     - 4.7
+     - 3.07
+     - 7.2
+     - 3.10
+     - 4.6
+     - 3.20
+     - 7.5
+   * - raster reader (``u_reader``)
+     - 3.01
+     - 4.5
+     - 3.07
+     - 7.2
+     - 2.96
+     - 4.4
+     - 3.03
+     - 7.1
+   * - line sequencer (``u_line_seq``)
+     - 0.73
+     - 1.1
+     - 0.71
+     - 1.7
+     - 0.77
+     - 1.1
+     - 0.73
+     - 1.7
+   * - registers and register port (``u_regs``, ``u_reg_port``)
+     - 2.01
+     - 3.0
+     - 2.02
+     - 4.7
+     - 2.01
+     - 3.0
+     - 2.02
+     - 4.7
+   * - reset and status synchronizers
+     - 0.03
+     - 0.0
+     - 0.03
+     - 0.1
+     - 0.03
+     - 0.0
+     - 0.03
+     - 0.1
+   * - scan and test
+     - 0.10
+     - 0.1
+     - 0.05
+     - 0.1
+     - 0.09
+     - 0.1
+     - 0.08
+     - 0.2
+   * - clock tree (cells added by the tree builder)
+     - 9.91
+     - 14.6
+     - 10.40
+     - 24.4
+     - 9.03
+     - 13.5
+     - 10.16
+     - 23.8
+   * - repair and port buffers
+     - 0.00
+     - 0.0
+     - 0.00
+     - 0.0
+     - 0.00
+     - 0.0
+     - 0.00
+     - 0.0
+   * - spare, tap, fill and diode cells
+     - 0.00
+     - 0.0
+     - 0.00
+     - 0.0
+     - 0.00
+     - 0.0
+     - 0.00
+     - 0.0
+   * - total of the power table
+     - 67.74
+     - 100.0
+     - 42.65
+     - 100.0
+     - 66.69
+     - 100.0
+     - 42.66
+     - 100.0
+
+.. list-table:: Power by kind, release 1.1 against release 1.2, workload run, typical corner
+   :header-rows: 1
+
+   * - Kind
+     - A-1.1 (mW)
+     - A-1.1 (%)
+     - A-1.2 (mW)
+     - A-1.2 (%)
+     - B-1.1 (mW)
+     - B-1.1 (%)
+     - B-1.2 (mW)
+     - B-1.2 (%)
+   * - SRAM clock pins
+     - 33.14
+     - 48.9
+     - 7.67
+     - 18.0
+     - 33.14
+     - 49.7
+     - 7.67
+     - 18.0
+   * - clock tree buffers and gates
+     - 10.16
+     - 15.0
+     - 10.71
+     - 25.1
+     - 9.28
+     - 13.9
+     - 10.47
+     - 24.5
+   * - register clock pins
+     - 14.87
+     - 21.9
+     - 14.92
+     - 35.0
+     - 14.88
+     - 22.3
+     - 14.93
+     - 35.0
+   * - other switching, inside cells
+     - 2.97
+     - 4.4
+     - 2.96
+     - 6.9
+     - 2.88
+     - 4.3
+     - 2.93
+     - 6.9
+   * - other switching, on nets
+     - 6.46
+     - 9.5
+     - 6.24
+     - 14.6
+     - 6.37
+     - 9.5
+     - 6.52
+     - 15.3
+   * - leakage
+     - 0.14
+     - 0.2
+     - 0.14
+     - 0.3
+     - 0.14
+     - 0.2
+     - 0.14
+     - 0.3
+   * - total of the power table
+     - 67.74
+     - 100.0
+     - 42.65
+     - 100.0
+     - 66.69
+     - 100.0
+     - 42.66
+     - 100.0
+   * - fixed SRAM allowance
+     - 40.00
+     - 
+     - 40.00
+     - 
+     - 40.00
+     - 
+     - 40.00
+     - 
+   * - sign-off figure ``power_mw``
+     - 107.74
+     - 
+     - 82.65
+     - 
+     - 106.69
+     - 
+     - 82.66
+     -
+
+The SRAM clock pins fell from 33.14 to 7.67 mW on both revisions, as the
+ports are now clocked only in the cycles in which they sample, the cycle after
+each and the core reset. Port 0 was selected 18.45% and port 1 9.23% of the
+time in both runs, so the bench's activity is the same. The 16 gates themselves
+draw 0.05 mW. The clock trees cost more: 10.71 against 10.16 mW on A and 10.47
+against 9.28 mW on B, by kind. The tree builder built each tree anew for the new
+netlist and placement, and now reaches the 16 gate inputs about one gate delay
+ahead of the registers, so that the SRAM pins behind the gates are balanced.
+A's tree has 328 cells of ``clkbuf_16`` and 181 of ``clkbuf_8``, against 74 and
+505 in release 1.1, and B's 195 and 205, against 259 and 74. Which of the
+builder's choices cost the extra power was not traced.
+Register clock pins and other switching hardly changed: the RTL added 16
+trailing-cycle flops and no other logic.
+
+The review's estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+The review estimated 82 mW on A and 81 mW on B with the trailing cycle, from
+about 8 mW of SRAM clock power after gating (design review P2). The SRAM figure
+matched: 7.67 mW measured, 7.65 mW by the estimate of the section above. The
+totals came out 0.65 mW higher on A and 1.66 mW higher on B, because the
+estimate held the rest of the table at release 1.1's figures, while the new
+trees cost 0.55 mW more on A and 1.19 mW more on B, as shown above. The review
+also expected B about 1 mW below A, as in release 1.1; in release 1.2 the two
+are within 0.02 mW.
+
+Recovery after the gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the gates the goal is met on both revisions, with 1.35 mW to spare on A
+and 1.34 mW on B. The largest items left are the register clock pins
+(14.92 mW on A), the clock tree (10.71 mW on A) and the SRAM clock pins. Two
+flow-level steps were tried on trial layouts, and neither gained:
+
+* Downsizing on global routes (``repair_timing -recover_power 100`` with a setup
+  margin of 0.4 ns, in a session on revision B's global-route database) changed
+  no cell that mattered: the cell area fell by 221 um2 of 2,814,619 and the
+  flow's own power estimate stayed at 72.6 mW. The repair already gives each
+  cell the smallest drive that meets its slew and setup margin.
+* Area recovery in the repair after detailed routing (the first round of the
+  routed repair with recovery on, revision B) changed no cell either, with the
+  worst setup slack at +0.662 ns against the 0.25 ns margin plus 1% of the
+  period. The setting was not kept.
+
+Step 2 of the plan, gating the clocks of the core-clock register groups that
+seldom load, would act on up to 8.54 mW of register clock pins. It is an RTL
+change of some twenty gates whose enables the bench would have to cover, and it
+was not made in this release: the goal was met without it, and the bench is
+locked for this release. It stays the next step if more margin is needed.
+
 What was run and what was not
 -----------------------------
 
@@ -469,7 +785,11 @@ differs from sign-off's 67.742 mW``), and a copy of the script that left the
 SRAM leakage out of the unit table failed its own sum (``table sums to 67.6003
 mW, power table 67.7421 mW``).
 
-No sign-off or layout was run for this record. Other corners and modes, and the
+No sign-off or layout was run for the release 1.1 breakdown. The release 1.2
+columns come from the release 1.2 run's sign-off folders; the script ran on all
+four folders on 2026-12-26 with one clock-only power run per layout. The two
+recovery trials ran on trial layouts of the development build, not on the
+released ones. Other corners and modes, and the
 layouts with change 1 (107.75 and 106.71 mW in the same run), were not divided.
 Glitch power is not in sign-off's figure, because the activity comes from a run
 without cell delays. The SRAM figures rest on the macro's Liberty alone, so

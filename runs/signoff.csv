@@ -1,18 +1,18 @@
 name,figure,value
 roa_a,bench_line_cycles,1024
-roa_a,cell_area_um2,489567
+roa_a,cell_area_um2,490975
 roa_a,core_area_um2,6.91989e+06
 roa_a,die_area_um2,7.03114e+06
-roa_a,excepted_endpoints,15494
-roa_a,exceptions,34
-roa_a,hold_slack_ns,0.083178
+roa_a,excepted_endpoints,17896
+roa_a,exceptions,36
+roa_a,hold_slack_ns,0.092142
 roa_a,max_delays_ns,91.666
 roa_a,period_ns,13.333
-roa_a,power_mw,107.742
-roa_a,setup_slack_ns,0.763764
-roa_a,synth_cells,26897
-roa_a,timed_endpoints,47854
-roa_a,wire_length_um,2.87838e+06
+roa_a,power_mw,82.6457
+roa_a,setup_slack_ns,0.842606
+roa_a,synth_cells,26904
+roa_a,timed_endpoints,71955
+roa_a,wire_length_um,2.80904e+06
 roa_a_eco1,bench_line_cycles,1024
 roa_a_eco1,cell_area_um2,489567
 roa_a_eco1,core_area_um2,6.91989e+06
@@ -28,19 +28,19 @@ roa_a_eco1,synth_cells,26961
 roa_a_eco1,timed_endpoints,47854
 roa_a_eco1,wire_length_um,2.88743e+06
 roa_b,bench_line_cycles,1024
-roa_b,cell_area_um2,481638
+roa_b,cell_area_um2,487309
 roa_b,core_area_um2,6.15352e+06
 roa_b,die_area_um2,6.25916e+06
-roa_b,excepted_endpoints,15468
-roa_b,exceptions,34
-roa_b,hold_slack_ns,0.047765
+roa_b,excepted_endpoints,17866
+roa_b,exceptions,36
+roa_b,hold_slack_ns,0.102704
 roa_b,max_delays_ns,91.666
 roa_b,period_ns,13.333
-roa_b,power_mw,106.689
-roa_b,setup_slack_ns,0.980755
-roa_b,synth_cells,26897
-roa_b,timed_endpoints,47841
-roa_b,wire_length_um,2.8112e+06
+roa_b,power_mw,82.658
+roa_b,setup_slack_ns,0.7933
+roa_b,synth_cells,26904
+roa_b,timed_endpoints,71940
+roa_b,wire_length_um,2.82689e+06
 roa_b_eco1,bench_line_cycles,1024
 roa_b_eco1,cell_area_um2,481638
 roa_b_eco1,core_area_um2,6.15352e+06

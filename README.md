@@ -21,64 +21,77 @@ cover them are in [doc/design_review.rst](doc/design_review.rst), the test plan 
 
 ## Status
 
-Release 1.1 is **signed off**: its release run ended `SIGNOFF PASS` for both
-released layouts (revisions A and B, unchanged since release 1.0) and for both
-layouts with change 1, a metal-only change that sets `LOCK_LOST` only for
-enabled links. Sign-off's frozen check shows the base layers, clock trees, pins
-and outline of both changed layouts unchanged, with no cell added, removed,
-moved or resized. Every own check passed on all four layouts (scan shift
-through all 11 chains, four-state simulation, clock trees, antenna ratios at
-the SRAM clock pins, latency, floorplan and pins), and `make views` built and
-checked the seven hand-off views of each. The change is recorded in
-[runs/eco1.rst](runs/eco1.rst), and the closure that led to release 1.0 in
-[runs/closure.rst](runs/closure.rst).
+Release 1.2 is **signed off**: its release run ended `SIGNOFF PASS` for both
+revisions, A and B, laid out again from one new netlist on the released
+floorplans. The netlist carries change 1 in the RTL, a clock gate on each SRAM
+port, and the scan capture mode `capture`, which sign-off times at every corner.
+Every own check passed on both layouts (scan shift through all 11 chains, the
+four-state simulation, the SRAM port clock simulation, clock trees with the
+SRAM pins behind their gates, antenna ratios at the SRAM clock pins, latency,
+floorplan, pins and the routed outline), and `make views` built and checked the
+seven hand-off views of each, with pin tables equal to the released ones. The
+power at the workload is broken down by unit and kind, before and after, in
+[runs/power.rst](runs/power.rst), and [runs/bank_a.png](runs/bank_a.png) shows
+bank 0 of revision A with its two port gates beside their macro pins.
 
-The figures below come from the release 1.1 run: `make signoff` and `make views`
-on a clean checkout of commit f614674 with an empty build folder, on 2026-12-26
-(run record [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)).
+The figures below come from the release 1.2 run: `make signoff` and `make views`
+on a clean checkout of commit 8048dee with an empty build folder, on
+2026-12-26 (run record [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)).
 
-| Target | Specification | A | A, change 1 | B | B, change 1 |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Core clock, setup | 75 MHz (13.333 ns), ss 1.60 V 100 C | WNS +0.764 ns (func), +3.191 ns (shift), TNS 0 | +0.762 ns, +3.191 ns, TNS 0 | +0.981 ns, +3.060 ns, TNS 0 | +0.984 ns, +3.060 ns, TNS 0 |
-| Hold | 50 ps uncertainty, every corner | worst +0.083 ns (func, ff), +0.096 ns (shift, ff) | +0.083 ns, +0.096 ns | +0.048 ns, +0.120 ns | +0.048 ns, +0.120 ns |
-| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
-| Static IR drop | 3% per rail | 0.28% (5.10 mV) | 0.28% (5.10 mV) | 0.28% (5.13 mV) | 0.28% (5.13 mV) |
-| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Register comparison and equivalence with the RTL | every register and output | 9186 of 9186 registers, 100 of 100 outputs; equivalence pass | the same, against the RTL with change 1 | the same | the same |
-| Base layers of change 1 | metal only: 0 cells added, removed, moved, resized | | 0, 0, 0, 0; base layers, clock tree, pins, pin order, outline unchanged | | 0, 0, 0, 0; unchanged |
-| Outline | L-shaped, 1.1:1, notch 35% x 40%; die at most 7,032,000 um2 (A), 6,260,000 um2 (B) | 2,782.5 x 2,526.9 um, 7,031,145 um2 | the same | 2,782.5 x 2,249.4 um, 6,259,157 um2 | the same |
-| Starting utilization | 44% (A), 48% (B) | 44.0% | the same | 48.0% | the same |
-| Planned size | about 38,000 placed cells (estimate), corrected to about 39,000 | 39,257 placed, 451 of them spare cells | 39,257; 28 spares in use | 38,785 placed, 440 spare | 38,785; 32 spares in use |
-| Line throughput | 1,024 core cycles a line | 1,024 (bench, workload run) | 1,024 | 1,024 | 1,024 |
-| Line latency | at most 6 core cycles | 5 (`make latency`) | 5 (`make latency-eco1`) | 5 | 5 |
-| Clock trees (own check) | skew within 3% of each period | core 0.345 ns at ss (limit 0.40), on sign-off's parasitics | core 0.345 ns | core 0.342 ns | core 0.356 ns |
-| Scan (own check) | chains in one domain, at most 1,100 flops | 11 chains (6 x 942, 2 x 878, 2 x 877, 1 x 63), all shift | all 11 shift | all 11 shift | all 11 shift |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, pins, each checked (models within 20 ps of flat timing) | all seven, every check passes; model arcs within 8.7 ps | within 9.5 ps | within 5.4 ps | within 5.4 ps |
+| Target | Specification | A | B |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Core clock, setup | 75 MHz (13.333 ns), ss 1.60 V 100 C | WNS +0.843 ns (func), +3.250 ns (shift and capture), TNS 0 | WNS +0.793 ns, +2.969 ns, TNS 0 |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.092 ns (func, shift and capture, ff) | worst +0.103 ns (func, capture), +0.127 ns (shift) |
+| Power at the workload run | at most 84 mW (typical corner, 5 mW counted per SRAM) | release 1.1: 107.7 mW; release 1.2: 82.65 mW | release 1.1: 106.7 mW; release 1.2: 82.66 mW |
+| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over | 0 pins over |
+| Static IR drop | 3% per rail | 0.20% (3.56 mV) | 0.20% (3.61 mV) |
+| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | 0, pass, 0 |
+| Register comparison and equivalence with the RTL | every register and output | 9,218 of 9,218 registers, 100 of 100 outputs; equivalence pass | the same |
+| Outline | L-shaped, 1.1:1, notch 35% x 40%; die at most 7,032,000 um2 (A), 6,260,000 um2 (B) | 2,782.5 x 2,526.9 um, 7,031,145 um2 | 2,782.5 x 2,249.4 um, 6,259,157 um2 |
+| Pins | positions and order of release 1.1 | pin table equal to release 1.1's | equal |
+| Starting utilization | 44% (A), 48% (B) | 44.0% | 48.0% |
+| Planned size | about 38,000 placed cells (estimate), corrected to about 39,000 | 39,705 placed, 407 of them spare cells | 39,477 placed, 418 spare |
+| Line throughput | 1,024 core cycles a line | 1,024 (bench, workload run) | 1,024 |
+| Line latency | at most 6 core cycles | 5 (`make latency`) | 5 |
+| Clock trees (own check) | skew within 3% of each period; SRAM pin edge at most 0.15 ns (tt) | core 0.219 ns at ss (limit 0.40), on sign-off's parasitics; SRAM pins 0.104 ns | core 0.305 ns; SRAM pins 0.096 ns |
+| Scan (own check) | chains in one domain, at most 1,100 flops | 11 chains, all shift | all 11 shift |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, pins, each checked (models within 20 ps of flat timing) | all seven, every check passes; model arcs within 9.4 ps | within 7.5 ps |
 
 Open ([doc/integration.rst](doc/integration.rst), Open items): the share of the
 3% static drop between the chip grid and the block is not agreed; the met5 straps
-above the notch end 1.6 um short of the notch edge; scan capture has no timing
-mode of its own; and metal density and fill are not checked. The bench covers
-every line and branch of the RTL, with and without change 1, and three mutants
-survive for the reasons given in [doc/verification.rst](doc/verification.rst);
-no drawn mutant falls on the line that change 1 alters, which a hand-made
-variant and the release 1.0 RTL test instead.
+above the notch end 1.6 um short of the notch edge; and metal density and fill
+are not checked, since fill is the chip's step on the merged GDS. The bench
+covers every line and branch of the RTL and catches 28 of 30 drawn mutants
+(18 of 20 in control logic). The survivors are listed with their reasons in
+[doc/verification.rst](doc/verification.rst); one of them lies in the SRAM port
+gating, and the wrapper's assertion and `make sram-clock` catch it. The bench is locked for this release: its reset-bypass sweep changes
+`test_mode` with the resets released, and its clocks keep fixed ratios; both stay
+listed there.
+
+## Release 1.2
+
+Release 1.2 is commit 8048dee, on which its release run was made on
+2026-12-26. The commits after it add the records of this run, the documents
+that quote it, and release 1.2's entry in the release table with its
+checksums; no RTL, constraint, layout or sign-off file changed after it.
+Verdicts: SIGNOFF PASS for `roa_a` and SIGNOFF PASS for `roa_b`; all 18 steps
+of `make signoff` passed; and `make views` and `make views-selftest` passed on
+both revisions. The capture protocol, change 1 in
+the base layers and the power are described for a chip team in
+[doc/integration.rst](doc/integration.rst), Release 1.2. The items above stay
+open. The changes are listed in [CHANGES.rst](CHANGES.rst).
 
 ## Release 1.1
 
 Release 1.1 is commit f614674, on which its release run was made on
-2026-12-26. The commits after it add the records of that run and the documents
-that quote it, and run the bench of the changed RTL in `make ci` for revision
-A's configuration only; no RTL, constraint, layout, change or sign-off file
-changed after it. Verdicts: SIGNOFF PASS for `roa_a`, `roa_b`,
-`roa_a_eco1` and SIGNOFF PASS for `roa_b_eco1`; all 34 steps of `make signoff`
-passed; and
-`make views` passed on all four layouts. A chip team takes the changed layouts
-(`build/views/roa_a_eco1`, `roa_b_eco1`); their LEF abstracts and pin tables
-equal release 1.0's. The register rule that changed, and its consequences, are
-in [doc/integration.rst](doc/integration.rst), Release 1.1. The items above stay
-open. The changes are listed in [CHANGES.rst](CHANGES.rst).
+2026-12-26: SIGNOFF PASS for `roa_a`, `roa_b`, `roa_a_eco1` and `roa_b_eco1`,
+all 34 steps of `make signoff` passed, and `make views` passed on all four
+layouts (run record [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)).
+It made change 1 in metal on release 1.0's layouts, and a chip team took the
+changed layouts, whose LEF abstracts and pin tables equal release 1.0's. Its
+power at the workload run was 107.7 mW (A) and 106.7 mW (B) by sign-off's
+figure.
 
 ## Release 1.0
 
@@ -90,6 +103,41 @@ nor any rule that builds a layout or a view. Verdicts: SIGNOFF PASS for
 revision A and SIGNOFF PASS for revision B, all 14 steps of `make signoff`
 passed, and `make views` passed on both revisions. The items above stay open.
 The changes are listed in [CHANGES.rst](CHANGES.rst).
+
+## Rebuilding a release
+
+Each release can be rebuilt from its own commit, in a build folder of its own,
+without touching your working tree. This needs the full history: a shallow
+clone lacks the release commits, and the target stops with a message saying so.
+
+| Release | Commit | Layouts |
+|---|---|---|
+| 1.0 | cbf68c0 (the commit its release run was built from; 97a3ef3 adds only records) | A and B (`make layout`) |
+| 1.1 | f614674 | A and B of release 1.0, unchanged (`make layout`), and both with change 1 (`make eco1-layout`) |
+| 1.2 | 8048dee | A and B (`make layout`), held to `eco/released_1_2.sha256` |
+
+    make release-build RELEASE=1.1 PNR_THREADS=4 SYNTH_THREADS=4
+    make release-check RELEASE=1.1
+    make release-build RELEASE=1.1 RELEASE_TARGET=eco1-layout PNR_THREADS=4 SYNTH_THREADS=4
+
+`make release-build` exports the commit with `git archive` into
+`build/release_NAME/src` and runs `make layout` there, or the target given as
+`RELEASE_TARGET` (for example `signoff` or `views`), with its results in
+`build/release_NAME/src/build`. The sources are exported again on every run.
+The build folder is kept while it holds a build of the same commit, so a second
+target reuses the layouts. Remove `build/release_NAME` to start from an empty
+folder.
+
+`make release-check` compares the databases and DEFs of both rebuilt revisions
+with `eco/released.sha256`, the checksums of release 1.0's layouts, which
+release 1.1 kept (`eco/released_1_2.sha256` for release 1.2, from its release
+run), after checking that the release's own copy of that file
+equals yours. It prints each checksum and fails on any difference or missing
+file. The GDS is not compared because it carries its write time. `make
+release-check-selftest` shows the check failing on a wrong checksum. Release 1.1
+rebuilt on 4 threads gave the released checksums exactly, and its layouts with
+change 1 equal those of its release run byte for byte (run record
+[runs/release_rebuild.rst](runs/release_rebuild.rst)).
 
 ## RTL freeze
 
@@ -117,11 +165,13 @@ The test command is `make ci` (`.ci/run` calls it). It runs, and counts:
 
 - `make function`: the testbench on the RTL for both revisions, with coverage
   and mutants for revision A, through the sign-off command,
-- `make bench-eco1`: the testbench on a copy of the RTL with change 1 applied
-  (`make function-eco1` adds coverage and mutants, outside CI),
 - `make unit-fifo`, `make latency`, `make resets`: the FIFO unit runs at depths 8,
   20 and 24, the line latency measured from the last bank write, and the reset
   cases from random start states,
+- `make sram-clock`, `make sram-clock-selftest`: the SRAM port clocks through a
+  drained half, an abandoned line, core resets and power-up, with a monitor of
+  each macro's open rows, and copies of the RTL without the gates' trailing edge
+  or reset term, which must fail,
 - `make flow`: synthesis, scan swap, floorplan, stitch and global placement of
   revision A, and the floorplan of revision B,
 - `make equivalence`: the stitched netlist proved equal to the RTL,
@@ -130,27 +180,25 @@ The test command is `make ci` (`.ci/run` calls it). It runs, and counts:
 
 `make signoff` builds both revisions to GDS (`make layout`), runs the whole
 sign-off of each in turn, then the own checks of the layouts: scan shift through
-every chain, the four-state simulation, the clock trees, the antenna ratios at
-the SRAM clock pins with the open checker, the latency, and revision B's pins
-against A's. It then checks the rebuilt layouts against the released checksums,
-makes change 1 on both (`make eco1-layout`), runs the whole sign-off of each
-changed layout, and the same own checks on them, with the worst paths through
-the new gates (`make eco1-paths-a eco1-paths-b`). It runs outside CI.
+every chain, the four-state simulation, the SRAM port clock simulation, the
+clock trees in all three modes with the SRAM pins behind their gates and the
+check's self-test, the antenna ratios at the SRAM clock pins with the open
+checker, the latency, revision B's pins against A's, and the outline and pins of
+both routed layouts. It runs outside CI.
 
 ## Hand-off views
 
-After `make signoff` (or `make layout` and `make eco1-layout`), `make -j4 views`
-writes and checks the views of both revisions into `build/views/roa_a` and
-`build/views/roa_b`, and those of both layouts with change 1 (release 1.1) into
-`build/views/roa_a_eco1` and `build/views/roa_b_eco1`: the GDS
+After `make signoff` (or `make layout`), `make -j4 views` writes and checks the
+views of both revisions into `build/views/roa_a` and `build/views/roa_b`: the GDS
 with the SRAMs merged (`roa_X.gds`), the LEF abstract (`roa_X.lef`), the netlist
 with and without supply pins (`roa_X.v`, `roa_X_pg.v`), the pin table
-(`roa_X_pins.csv`, `.rst`), and for each corner the parasitics (`roa_X_CORNER.spef`),
-a timing model (`roa_X_CORNER.lib`) and the standalone constraints of each mode
-(`roa_X_MODE_CORNER.sdc`). `make views-a`, `views-b`, `views-a-eco1` and
-`views-b-eco1` do one layout, and `make views-selftest` runs each view check on
-its deliberately edited inputs. The views are never committed. The LEF macro and
-the Liberty cell are named `roa` in every layout.
+(`roa_X_pins.csv`, `.rst`), which must equal the released one, and for each
+corner the parasitics (`roa_X_CORNER.spef`), a timing model (`roa_X_CORNER.lib`)
+and the standalone constraints of each mode (`roa_X_MODE_CORNER.sdc`, for `func`,
+`shift` and `capture`). `make views-a` and `views-b` do one revision, and `make
+views-selftest` runs each view check on its deliberately edited inputs. The
+views are never committed. The LEF macro and the Liberty cell are named `roa` in
+both revisions.
 
 `build/` holds every result. Make it a link to a cache folder if you want results
 to outlive the checkout. Each stage saves its database, and make rebuilds only
@@ -162,7 +210,7 @@ the stages whose inputs changed.
 rtl/          RTL, one module per file (top roa)
 tb/           reference model and top-level testbench
 tests/        FIFO unit runs, latency, reset and layout checks, check inputs
-constraints/  SDC for the func and shift modes
+constraints/  SDC for the func, shift and capture modes
 flow/         floorplan, macro, pin, grid, scan, placement, routing and view scripts
 scripts/      floorplan, antenna and view checks, measurements
 signoff/      sign-off configurations and the locked limits
