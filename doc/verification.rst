@@ -875,9 +875,40 @@ you can point a target at another layout on the command line (for example
 Results
 ~~~~~~~
 
-The figures below come from the targets above in the release run (run record
-*Sign-off of both revisions, release run*), on the layouts of both revisions
-built from one stitched netlist. Both modes gave the same clock figures.
+In the release 1.2 run (run record *Sign-off of release 1.2*) every target
+above passed on both revisions: 11 of 11 chains shifted (942 flops in chains 0,
+1, 2, 3, 6 and 8, 882 in 4 and 10, 881 in 5 and 7, 63 in 9), the four-state
+simulation passed its ten checks, ``make sram-clock`` its three cases, and the
+clock check 36 of 36 in each of the three modes, which gave the same figures.
+
+.. list-table:: Clock trees at the slow corner on sign-off's parasitics, release 1.2 run (insertion min, mean, max and skew in ns)
+   :header-rows: 1
+
+   * - Clock
+     - Revision A
+     - Revision B
+   * - ``core_clk`` (3,542 sinks, 16 of them SRAM pins behind their gates)
+     - 2.946, 3.062, 3.165, skew 0.219
+     - 3.235, 3.439, 3.541, skew 0.305
+   * - SRAM clock pins of ``core_clk``
+     - 2.958 to 3.165
+     - 3.257 to 3.495
+   * - ``link_clk`` (5,652 sinks)
+     - 3.367, 3.478, 3.732, skew 0.366
+     - 2.862, 2.909, 2.960, skew 0.098
+   * - ``reg_clk`` (63 sinks)
+     - 1.726, 1.731, 1.745, skew 0.019
+     - 2.107, 2.119, 2.126, skew 0.019
+
+The rising edge at the SRAM clock pins was at most 0.104 ns (A) and 0.096 ns
+(B) at the typical corner. The worst slew anywhere in a tree at the slow corner
+was 0.485, 0.528 and 0.434 ns (A) and 0.480, 0.480 and 0.453 ns (B) on
+``core_clk``, ``link_clk`` and ``reg_clk``, at the inputs of the trees' own
+buffers.
+
+The figures below come from the release 1.0 run (run record *Sign-off of both
+revisions, release run*), on the layouts of both revisions built from one
+stitched netlist. Both modes gave the same clock figures.
 
 .. list-table:: Scan chains
    :header-rows: 1
