@@ -115,3 +115,22 @@ sign-off, own checks and views of the rebuilt layouts, and a comparison of the
 GDS, which carries its write time. The change 1 layouts were not built from an
 empty folder but on the first build's layouts, as ``make signoff`` also makes
 them.
+
+Release 1.2
+-----------
+
+After the release 1.2 run, ``make release-build RELEASE=1.2 PNR_THREADS=8
+SYNTH_THREADS=8`` exported commit 8048dee into a build folder of its own and
+ran ``make layout`` there, and ``make release-check RELEASE=1.2`` held the
+rebuilt databases and DEFs of both revisions to ``eco/released_1_2.sha256``,
+the checksums of the release 1.2 run's layouts, on 2026-12-26::
+
+    release 1.2: its eco/released.sha256 equals this checkout's
+    release 1.2: against eco/released_1_2.sha256
+    build/flow_a/results/sky130hd/roa/base/6_final.odb: OK
+    build/flow_a/results/sky130hd/roa/base/6_final.def: OK
+    build/flow_b/results/sky130hd/roa/base/6_final.odb: OK
+    build/flow_b/results/sky130hd/roa/base/6_final.def: OK
+    release 1.2: the rebuilt layouts are the released ones
+
+Sign-off, the own checks and the views were not run on this rebuild.
