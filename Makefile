@@ -10,6 +10,7 @@ include tools/measure.mk
 include tools/views.mk
 include tools/views_timing.mk
 include scripts/release.mk
+include scripts/speed_study.mk
 
 SIGNOFF_OUT := build/signoff
 

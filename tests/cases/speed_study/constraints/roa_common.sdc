@@ -1,0 +1,1 @@
+# Constraints shared by every mode
