@@ -8,6 +8,8 @@ SPEED_REVISIONS := a b
 SPEED_POINTS := 1 2 3 4
 SPEED_LEF_DIR ?= $(FLOW_HOME)/platforms/sky130hd/lef
 SPEED_CELL_LIBS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+# Both revisions read the SRAM view that the flow of revision A copied, as sign-off does
+SPEED_SRAM_LEF ?= $(SPEED_BUILD)/flow_a/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SPEED_SRAM_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SPEED_CASES := tests/cases/speed_study
 
@@ -29,7 +31,7 @@ $(SPEED_DIR)/$(1)/point$(2)_$(3)/summary.rpt: $(SPEED_DIR)/constraints/point$(2)
 	@echo "speed study: revision $(1), point $(2), $(3), $(4)"
 	mkdir -p $(SPEED_DIR)/$(1)
 	SPEED_LEFS="$(SPEED_LEF_DIR)/sky130_fd_sc_hd.tlef $(SPEED_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
-	  $(SPEED_BUILD)/flow_$(1)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	  $(SPEED_SRAM_LEF)" \
 	SPEED_LIBS="$(SPEED_CELL_LIBS)/sky130_fd_sc_hd__$(3).lib $(SPEED_SRAM_LIB)" \
 	SPEED_DEF=$(SPEED_BUILD)/flow_$(1)/results/sky130hd/roa/base/6_final.def \
 	SPEED_SPEF=$(SPEED_BUILD)/signoff/roa_$(1)/parasitics/$(3).spef \
@@ -68,7 +70,7 @@ speed-study-selftest: speed-constraints
 	  || { echo "speed self-test: the generator failed, but not on the missing period"; exit 1; }
 	@echo "speed self-test: the timing script on parasitics of a few nets only"
 	@if SPEED_LEFS="$(SPEED_LEF_DIR)/sky130_fd_sc_hd.tlef $(SPEED_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
-	      $(SPEED_BUILD)/flow_a/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	      $(SPEED_SRAM_LEF)" \
 	    SPEED_LIBS="$(SPEED_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SPEED_SRAM_LIB)" \
 	    SPEED_DEF=$(SPEED_BUILD)/flow_a/results/sky130hd/roa/base/6_final.def SPEED_SPEF=$(SPEED_CASES)/few_nets.spef \
 	    SPEED_SDC=$(SPEED_DIR)/constraints/point3/roa_func.sdc SPEED_SIDE=max SPEED_OUT=$(SPEED_DIR)/selftest/timing \

@@ -20,7 +20,7 @@ PERIODS = {
 }
 SETUP_SHARE = 0.03
 SRAM_DERATE = 1.10
-WORST_LISTED = 3
+WORST_LISTED = 2
 SRAM_SECTIONS = ("read_data", "write_address", "write_data", "write_mask", "write_select", "write_enable",
                  "read_address", "read_select", "pulse_width")
 REPAIR_CELL = re.compile(r"^(rebuffer|load_slew|wire|max_cap|max_length|hold|split|input|output)\d+$")

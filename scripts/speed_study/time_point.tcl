@@ -87,7 +87,7 @@ foreach clock {core_clk link_clk reg_clk} {
 # Write every failing endpoint
 set paths [file join $out paths.rpt]
 report_checks -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0 \
-    -format full -fields {input_pin nets fanout cap} -digits 4 > $paths
+    -format full -fields {input_pin fanout cap} -digits 4 > $paths
 
 # Write the SRAM paths
 set srams [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *]
@@ -108,7 +108,7 @@ foreach {section pins} $sections {
     puts $handle "== section $section"
     close $handle
     report_checks -path_delay $side $option $found -group_path_count 1 -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {input_pin nets fanout cap} -digits 4 >> $sram
+        -format full_clock_expanded -fields {input_pin fanout cap} -digits 4 >> $sram
 }
 set handle [open $sram a]
 puts $handle "== section pulse_width"
