@@ -48,9 +48,10 @@ $(foreach revision,$(SPEED_REVISIONS),$(eval $(call SPEED_RUN,$(revision),3,ff_n
 
 speed-timing: $(SPEED_REPORTS)
 
-# Record the run beside the reports, so that every table names it
+# Record the run beside the reports, so that every table names it. SPEED_BUILD is left out of the
+# command, because it names a folder of this machine.
 speed-tables:
-	@echo "command: make speed-study SPEED_BUILD=$(SPEED_BUILD)" > $(SPEED_DIR)/run.txt
+	@echo "command: make speed-study" > $(SPEED_DIR)/run.txt
 	@echo "commit: $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- scripts constraints || echo ' with changes')" \
 	  >> $(SPEED_DIR)/run.txt
 	@echo "date: $$(date +%F)" >> $(SPEED_DIR)/run.txt
