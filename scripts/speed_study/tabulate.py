@@ -655,7 +655,7 @@ def main():
                  ("leakage", "leakage")]
         for key, label in names:
             rows.append([label] + [f"{power[revision][key]:.2f}" for revision in sorted(power)])
-        out.append(list_table(f"Power table of the release 1.2 workload run at 75 MHz, by what drives it (mW)",
+        out.append(list_table(f"Power table of the release 1.2 workload run at 75 MHz, by what drives it, mW ({caption})",
                               ["Part"] + [revision.upper() for revision in sorted(power)], rows))
         rows = []
         for point in SETUP_POINTS:
@@ -663,7 +663,7 @@ def main():
             for revision in sorted(power):
                 row.append(f"{power_at(power[revision], *PERIODS[point]) + args.allowance:.2f}")
             rows.append(row)
-        out.append(list_table(f"Expected workload power with the {args.allowance:.0f} mW allowance (mW)",
+        out.append(list_table(f"Expected workload power with the {args.allowance:.0f} mW allowance, mW ({caption})",
                               ["Point"] + [revision.upper() for revision in sorted(power)], rows))
 
     with open(args.out, "w") as handle:
