@@ -321,3 +321,12 @@ have no figure.
      - 3,741 (A), 8,270 (B)
      - 0 (A), 0 (B)
      - 39,705 (A), 39,477 (B)
+   * - speed study: release 1.2's layouts at core periods of 12, 11.111 and 10 ns
+     - ``speed_study.rst``
+     - timing only, no layout; ss with sign-off's parasitics, hold at ff
+     - -0.450 (A), -0.500 (B) at 12 ns; -2.390 (A), -2.440 (B) at 10 ns
+     - -12.560 (A), -4.395 (B) at 12 ns; -709.571 (A), -744.280 (B) at 10 ns
+     - +0.092 (A), +0.103 (B) at 10 ns
+     -
+     -
+     -
