@@ -1144,6 +1144,14 @@ every session run again. In each session the failing endpoints added up to the
 timer's TNS within the parser's tolerance (0.01 ns, plus 0.05 ps per endpoint
 for the rounding of the report).
 
+The trial synthesis of the CDS subtractor ran on 2026-12-26 on the RTL of
+release 1.2 (``rtl/roa_cds.sv`` is unchanged since), with the synthesis tool of
+``tools/README.rst`` on that file alone, the slow corner's cell Liberty and the
+technology LEF, and a clock of 13.333, 10 or 8 ns with zero port delays. Its
+netlists were timed in OpenSTA at the slow corner with a 5% late derate and no
+wires. It used none of the project's synthesis settings (kept registers, scan,
+clock gates), so its areas compare with each other and not with the block's.
+
 ``make speed-study-selftest`` shows each script failing on a bad case in
 ``tests/cases/speed_study``, with exit status 1 and these lines::
 
