@@ -69,6 +69,18 @@ gating, and the wrapper's assertion and `make sram-clock` catch it. The bench is
 `test_mode` with the resets released, and its clocks keep fixed ratios; both stay
 listed there.
 
+## Speed study
+
+[runs/speed_study.rst](runs/speed_study.rst) times release 1.2's routed layouts
+of both revisions at core periods of 12, 11.111 and 10 ns, and once with faster
+link and register clocks, on sign-off's slow-corner parasitics. Both revisions
+fail at every point, first on the CDS subtractors, then on paths that cross the
+die: the FIFO to sequencer pop decision, the core reset, the register port and
+the reader. The study estimates about 90 MHz from a new synthesis and layout of
+the same RTL and about 100 MHz with RTL changes that keep the line latency, and
+finds that each of these grades would exceed the 84 mW power target without
+more clock gating. `make speed-study` repeats it on a release build.
+
 ## Release 1.2
 
 Release 1.2 is commit 8048dee, on which its release run was made on
