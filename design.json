@@ -35,12 +35,12 @@
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +clocks=0",
       "+test=gaps +seed=2",
       "+test=skew +seed=3",
       "+test=lockloss_pauses +seed=4",
       "+test=packet +seed=5",
-      "+test=tags +seed=6",
+      "+test=tags_testmode +seed=6",
       "+test=overrun_stall +seed=7",
       "+test=enable_masked +seed=8",
       "+test=linkreset_masked +seed=9",
