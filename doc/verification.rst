@@ -52,7 +52,19 @@ A run fails on any of the following:
   of simulated time (the watchdog).
 
 A failure prints ``BENCH FAIL`` with the time, the expected and the seen value
-through ``$error``, which stops the run. A passing run ends with ``BENCH PASS``.
+through ``$error``. Verilator stops the run at the first ``$error`` or failed
+assertion with exit status 1, so a failing run never reaches its last line. A
+simulator that goes on after an error reaches it, and the last line then counts
+every failure that the testbench knows of: its own checks, the model's and the
+missed edges of the SRAM model's port monitor (``roa_port_monitor::missing_edges``).
+With any failure it prints ``BENCH FAIL: N failures`` and ends through
+``$fatal``, which gives exit status 1 also where ``$finish`` would give 0 (in
+Verilator with ``+verilator+error+limit``). Only a run with no failure prints
+``BENCH PASS``. A failed assertion inside the RTL is not seen by the testbench,
+since it sees the block only at its ports. In Verilator it stops the run. A
+simulator that goes on after it must be told to stop at the first error, or the
+run can end ``BENCH PASS`` with exit status 1. ``tests/reset/run.sh`` therefore
+judges a case by both.
 
 A register read may return the value before or after a hardware event that is
 in flight, within twelve link cycles of the read. Outside such windows a read
@@ -68,21 +80,96 @@ You run the twelve runs as the sign-off bench check::
 
 The runs are listed in the ``bench`` entry of ``design.json``. Sign-off takes
 at most twelve runs, so the list runs ``lockloss`` and ``overrun`` only as the
-first parts of ``lockloss_pauses`` and ``overrun_stall``. Each of the two can
-still be run alone by hand. To build one by hand, pass the RTL files of
-``design.json``, a copy of the kit's SRAM model with ``VERBOSE = 0`` and
-``tb/models/sky130_fd_sc_hd__sdlclkp_1.v`` to Verilator::
+first parts of ``lockloss_pauses`` and ``overrun_stall``, and ``tags`` only as
+the first part of ``tags_testmode``. Each of them can still be run alone by
+hand. To build one by hand, pass the RTL files of ``design.json``, the SRAM
+model ``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv``, whose port monitor
+the testbench reads, and ``tb/models/sky130_fd_sc_hd__sdlclkp_1.v`` to
+Verilator::
 
     verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
-      --top-module roa_tb SRAM_MODEL tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
-      RTL_FILES tb/roa_model.sv tb/roa_tb.sv
+      --top-module roa_tb tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+      tb/models/sky130_fd_sc_hd__sdlclkp_1.v RTL_FILES tb/roa_model.sv tb/roa_tb.sv
     obj_dir/Vroa_tb +test=skew +seed=3
 
-``+test=NAME`` selects a run, ``+seed=N`` its random data, and ``+verbose``
-prints every release with its set of links. ``+period_ns`` sets the core
-period. The link clock runs at 2.5 and the register clock at 3 core periods
-(33.333 and 40 ns within 0.01%), so the relation of the three clocks repeats
-every 15 core cycles, and only the link clock's phase is moved.
+The testbench's C++ takes long to compile with optimization: the build above
+took 18 minutes on four threads, most of it in one file of the testbench. For
+a quick check by hand, verilate with ``--cc --main --exe`` in place of
+``--binary`` and build without optimization, which took 2 minutes; the runs then
+take about four times as long::
+
+    make -C obj_dir -f Vroa_tb.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O0
+
+``+test=NAME`` selects a run, ``+seed=N`` its random data, ``+clocks=N`` its
+clock set, and ``+verbose`` prints every release with its set of links.
+``+period_ns`` sets the nominal core period. The nominal link and register
+periods are 2.5 and 3 core periods (33.333 and 40 ns within 0.01%).
+
+The three clocks are asynchronous in the testbench, as they are in the chip.
+Each runs at its nominal period scaled by an offset of its own, and drifts
+around it by 0.1% along a sine of 20,000 (core), 27,000 (link) and 34,000
+(register) of its cycles. The link clock keeps its phase steps and its stops.
+Without ``+clocks`` a run takes set ``1 + seed % 4``:
+
+.. list-table:: Clock sets (offsets of the period)
+   :header-rows: 1
+
+   * - Set
+     - ``core_clk``
+     - ``link_clk``
+     - ``reg_clk``
+     - Link period in core periods
+     - Register period in core periods
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 2.5
+     - 3
+   * - 1
+     - +0.5%
+     - -1%
+     - -1%
+     - 2.463
+     - 2.955
+   * - 2
+     - -0.5%
+     - +1%
+     - +1%
+     - 2.538
+     - 3.045
+   * - 3
+     - +0.5%
+     - +1%
+     - -1%
+     - 2.512
+     - 2.955
+   * - 4
+     - -0.5%
+     - -1%
+     - +1%
+     - 2.488
+     - 3.045
+
+The offsets take each ratio past its whole relation both ways, so the register
+clock runs both faster and slower than a third of the core clock, and the link
+clock both faster and slower than 2.5 core periods. At 1.5% the phase of the
+register clock against the core clock moves by 0.045 core periods each
+register cycle, and through every phase in 22 register cycles (0.9 us), so every
+run sweeps all phases many times. Set 0 runs the nominal periods without drift.
+The ``workload`` run uses it, so that sign-off sees every clock at its stated
+period and the power figures keep their clocks. The ``resets`` case for the
+register port's held address sets the register clock to 2.955 core periods for
+its own accesses, whatever the run's set.
+
+Where a case needs a fixed relation between two clocks, it makes one by a
+phase step of the link clock. The ``registers`` run's race search and the
+``enable`` probes of ``registers_meeting`` move the link edge of each event to
+0.35 core periods after a core edge before they place the access, and count
+offsets in core edges between that link edge and the access's request edge. The
+race search may move the link edge by one or two more core periods, so that a
+register edge falls on every offset it asks for. A request edge closer than
+0.05 ns to a core edge is never used.
 
 Runs
 ----
@@ -103,7 +190,7 @@ specification (I) or a design review finding.
      - Covers
    * - ``workload``
      - Three frames of four lines, random bit offsets, four offsets rewritten
-       in the middle of line 5
+       in the middle of line 5, at the nominal clocks (set 0)
      - Every beat, TLAST and TUSER, ``LINE_COUNT`` 12, ``FRAME_COUNT`` 3,
        every register; ``FIGURE line_cycles``, which must be 1,024 for every
        line; gives the activity for power
@@ -176,6 +263,24 @@ specification (I) or a design review finding.
        ``TAG_ERROR`` 0x8289, ``TAG_ERROR_COUNT`` 4 (one for channel 100);
        W1C and clear behaviour
      - S CDS subtractor; R2
+   * - ``tags_testmode``
+     - The ``tags`` run, then test mode as a tester uses it. Test mode is
+       entered by the sequence of the integration notes and every capture
+       cycle pulses one clock pin, with ``scan_en`` at 0. The links lock on
+       eight framing words and start a line, which 40 core pulses carry to
+       the SRAM write side. A link reset is then asserted and released with
+       no link edge in it. Then 600 capture cycles pulse the
+       core, link and register clocks in turn with random inputs. Test mode
+       is left through the reset sequence, and two frames of two lines
+       follow.
+     - ``LINK_LOCK`` 0xFFFF after the framing words, 0 after the short link
+       reset and 0xFFFF after eight more, each read in capture cycles; no
+       SRAM port selected while ``test_mode`` is high (the SRAM model's
+       ``roa_port_monitor::selected_edges`` unchanged); ``m_axis_tvalid`` low
+       in every capture cycle; after the exit every beat, ``LINE_COUNT`` 4,
+       ``FRAME_COUNT`` 2, every register
+     - I Test mode, Scan shift and capture; integration notes Test mode and
+       Scan capture
    * - ``overrun``
      - ``m_axis_tready`` low so that SOL line 2 arrives with both halves in
        use, then again so that SOF line 4 does
@@ -250,12 +355,24 @@ specification (I) or a design review finding.
        taken and right
      - I Register port; L5
    * -
-     - A read raised during a core reset, the reset released at three phases
-       a core period apart, once with ``test_mode`` high and once low
-     - The acknowledge comes 0 or 1 register cycles later in functional
-       mode, 2 in total over the three phases (the synchronizer's two core
-       edges are two thirds of a register cycle)
-     - S Resets, Scan and test
+     - A write whose request edge is followed by the next register edge
+       before the third core edge, with the register clock at 2.955 core
+       periods; a register reset between the request's two synchronizer
+       edges, twice
+     - The write is carried out at its own address or not at all, and
+       ``LINK_ENABLE``, which the requester's outputs show during the reset,
+       keeps its value
+     - S Resets; I Register port; L5
+   * -
+     - Test mode entered with all three resets asserted, the resets released
+       in a capture cycle. The core reset is then asserted and released in
+       capture cycles 4, 3, 2, 1 and 0 core pulses before a read of ``ID``,
+       which runs with the register and core clocks pulsed in turn. Test mode
+       is left through the reset sequence.
+     - Every read takes the same number of pulse pairs, since the core domain
+       leaves reset at the release; ``ID`` read right; registers at their
+       reset values afterwards
+     - I Test mode, Scan shift and capture; S Resets
    * - ``resetsweep``
      - Link resets in four lines at link cycles 300 to 303 of a line, then core
        resets in four lines at link cycles 604 to 607, each at 0.1, 0.35, 0.6
@@ -316,10 +433,13 @@ specification (I) or a design review finding.
 
 The ``registers`` run finds the race without reaching inside the block. It
 first narrows, with reads, the offset at which a read first sees the update,
-then repeats a read and a write at that offset and the one before. Because the
-three clocks keep a fixed relation, the same offset gives the same landing
-edge, and the check holds if the read and the write of an access reach the
-register file on the same core edge.
+then repeats a read and a write at that offset and the one before. Each event's
+link edge is moved to one phase of the core clock, and the offset is counted in
+core edges from that link edge to the request edge, so the same offset gives
+the same landing edge under any clock set, and the check holds if the read and
+the write of an access reach the register file on the same core edge. The
+``LINK_ENABLE`` probes of ``registers_meeting`` place their lock falls the same
+way.
 
 Own simulations
 ---------------
@@ -489,7 +609,144 @@ below, or refuses the case as open and no run uses it.
 Results
 -------
 
-The figures of this section come from one sign-off run of commit 227da3c on
+Asynchronous clocks and test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench check of both revisions was run on 2026-12-26 on the testbench of
+commit 7bc4126. Sign-off's configurations did not yet name the SRAM model
+``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv``, which holds the port
+monitor, so the run read copies of ``signoff/roa_a.toml`` and
+``signoff/roa_b.toml`` whose ``[[macro]]`` entry adds that file as its
+``model`` and which are otherwise the same::
+
+    signoff run build/h1/roa_a.toml --only lock,design,bench --out build/h1/bench_a
+    signoff run build/h1/roa_b.toml --only lock,design,bench --out build/h1/bench_b
+    signoff run build/h1/roa_a.toml --only coverage -j 4 --out build/h1/coverage
+
+All twelve runs passed on both, and sign-off saw each clock at its stated
+period in some run (13.33, 33.33 and 40.0 ns in ``workload``, besides 13.27 to
+13.4, 33.0 to 33.67 and 39.61 to 40.4 ns in the others). The runs took 26.3 s
+(A) and 27.6 s (B) together (``rtl_simulation_s``), on a machine that ran both
+checks and the coverage check at once, against 13.3 s for release 1.2's list on
+a quieter one. ``bench_line_cycles`` is 1,024. Coverage stayed at 582 of 582
+lines and 247 of 247 branches (100%).
+
+.. list-table:: Runs of the bench check, revision A
+   :header-rows: 1
+   :widths: 28 8 12 10 42
+
+   * - Run
+     - Clock set
+     - Simulated
+     - Wall time
+     - Outcome
+   * - ``+test=workload +clocks=0``
+     - 0
+     - 444 us
+     - 2.0 s
+     - pass; 12 lines sent, ``FIGURE line_cycles 1024``
+   * - ``+test=gaps +seed=2``
+     - 3
+     - 248 us
+     - 1.1 s
+     - pass; 6 sent
+   * - ``+test=skew +seed=3``
+     - 4
+     - 597 us
+     - 2.2 s
+     - pass; 11 sent, 2 dropped, 2 abandoned
+   * - ``+test=lockloss_pauses +seed=4``
+     - 1
+     - 763 us
+     - 2.8 s
+     - pass; 10 sent, 3 dropped, 3 abandoned
+   * - ``+test=packet +seed=5``
+     - 2
+     - 1,275 us
+     - 3.5 s
+     - pass; 12 sent, 2 dropped, 4 abandoned
+   * - ``+test=tags_testmode +seed=6``
+     - 3
+     - 372 us
+     - 1.4 s
+     - pass; 8 sent, no SRAM port selected in test mode
+   * - ``+test=overrun_stall +seed=7``
+     - 4
+     - 483 us
+     - 1.9 s
+     - pass; 8 sent, 4 dropped, 2 overruns
+   * - ``+test=enable_masked +seed=8``
+     - 1
+     - 984 us
+     - 3.0 s
+     - pass; 24 sent, 1 dropped, 1 abandoned
+   * - ``+test=linkreset_masked +seed=9``
+     - 2
+     - 747 us
+     - 2.5 s
+     - pass; 13 sent, 1 dropped, 3 abandoned
+   * - ``+test=resets_masked +seed=10``
+     - 3
+     - 746 us
+     - 2.8 s
+     - pass; 11 sent, 1 dropped, 1 abandoned; 6 pulse pairs at every
+       distance of the bypass sweep
+   * - ``+test=resetsweep +seed=11``
+     - 4
+     - 577 us
+     - 2.0 s
+     - pass; 8 sent, 4 abandoned
+   * - ``+test=registers_meeting +seed=12``
+     - 1
+     - 493 us
+     - 2.3 s
+     - pass; 9 sent, reads and writes race on offsets 8 and 9 of the tag
+       error, 9 and 10 of its count
+
+All twelve runs of ``design.json`` were also run in every clock set by hand,
+through ``tools/sim_random_start.sh`` with start state 9, 60 runs in all, each
+as ``+test=NAME +seed=N +clocks=K +period_ns=13.333``. All 60 passed. The race
+search of ``registers_meeting`` found the same offsets in every set: a read
+first sees the tag error at offset 9 and its count at offset 10, and at 8 and
+9 a write keeps what a read misses.
+
+The cases were seen to fail on copies of the RTL with one change each, through
+the same script from start state 1, while the unedited RTL passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Copy of the RTL
+     - Run
+     - Outcome
+   * - ``u_core_reset_sync`` given ``!test_mode``
+     - ``resets_masked``
+     - ``a read 0 core pulses after the core reset takes 8 pulse pairs, not
+       6`` (7 after 1 pulse, 6 after 2 to 4); also in Verilator 5.046
+   * - ``addr_q`` of ``u_reg_port`` loaded on every register edge
+     - ``resets_masked``
+     - ``LINK_ENABLE reads 0x00000f00, expected 0x0000ffff``; also in
+       Verilator 5.046
+   * - the SRAM selects without their ``test_mode`` term
+     - ``tags_testmode``
+     - ``32 SRAM port edges selected in test mode``
+   * - ``write_trail_q`` taken out of every write gate's enable, run without
+       assertions as sign-off runs its mutants
+     - ``workload``
+     - ``BENCH FAIL: 24576 failures``, the port monitor's missed edges, exit
+       status 1
+   * - ``state_q`` of every aligner without reset
+     - all twelve
+     - pass
+   * - ``meta_q`` of every FIFO's enable synchronizer without reset
+     - all twelve
+     - pass
+
+Release 1.2
+~~~~~~~~~~~
+
+The figures of this subsection come from one sign-off run of commit 227da3c on
 2026-12-26::
 
     signoff run signoff/roa_a.toml --only lock,design,bench,coverage,mutants \
@@ -623,9 +880,11 @@ Surviving mutants
 -----------------
 
 The mutant draw of ``signoff run signoff/roa_a.toml --only mutants --out
-build/mut/run1`` left six survivors. Three are caught by the cases added since,
-and three are left, for the reasons below. The run under Results draws the same
-mutants.
+build/mut/run1`` left six survivors, and later draws the last two below. The
+table gives the outcome of each with the present testbench. One
+(``g_link[11].u_fifo.u_enable_sync.meta_q``) is still open, and one is argued
+unobservable in full. The copies of the RTL named below are listed under
+Results.
 
 .. list-table::
    :header-rows: 1
@@ -634,8 +893,12 @@ mutants.
    * - Mutant
      - Outcome
    * - ``u_core_reset_sync``, ``test_mode`` select inverted
-     - Caught by the ``resets`` run's bypass sweep: the acknowledge comes
-       earlier in functional mode than in test mode.
+     - Caught by the ``resets`` run's bypass sweep in capture cycles. With
+       the synchronizer in test mode the core domain stays in reset for two
+       more core pulses, so a read started 0 and 1 core pulses after the
+       release takes 8 and 7 pulse pairs instead of 6
+       (``BENCH FAIL ... a read 0 core pulses after the core reset takes 8
+       pulse pairs, not 6``). The unedited RTL takes 6 at every distance.
    * - ``g_link[15].u_aligner.current_q`` never reset
      - Caught by the ``linkreset`` run: the word sampled on the synchronizer's
        last edge counts, link 15 locks one word early and sends the first line
@@ -654,51 +917,84 @@ mutants.
        the other links' words, and neither that line nor the next one leaves
        (``2 lines still due``).
    * - ``g_link[10].u_aligner.state_q`` never reset
-     - Not observable. The lock flag is reset, and an unlocked aligner loads
-       the idle state on every edge, so the state is idle after the first link
-       edge of a reset. The clocks run during reset, and every reset lasts at
-       least six link cycles.
+     - Not observable under any stimulus. The packet state is read only
+       where the lock flag is 1: the lock loss (``lose_lock``) and the bad
+       word count act only in the locked branch, and ``word_valid`` is
+       gated by the flag. Every reset clears the lock flag and the framing
+       word count, and while the flag is 0 each link edge loads the idle
+       state. The flag can rise no earlier than the fifth link edge after
+       a release, so the state is idle for at least four edges before it is
+       read. This holds for a reset of any length, with or without link
+       edges in it. The interface allows both in capture cycles, where a
+       pattern may assert and release a reset in one 40 ns cycle with no
+       link pulse (in functional mode the clocks must run and a reset lasts
+       at least 200 ns). The ``tags_testmode`` run applies that reset while
+       the aligners are in a line, and a copy of the RTL with the state's
+       reset removed from every aligner passes all twelve runs.
    * - ``g_link[11].u_fifo.u_enable_sync.meta_q`` never reset
      - Moves the enable's arrival at the write side one link cycle earlier
-       after a reset of that side. After a link reset the aligner needs four
-       more link cycles to lock, so nothing changes. After a core reset the
-       write side can take a start marker one link cycle sooner, but that
-       cycle sits behind the asynchronous crossing of the core reset into the
-       link domain, which the specification leaves open. The model refuses
-       start markers this close to a core reset.
+       after a reset of that side, so a start marker can be taken one link
+       cycle sooner. After a link reset the aligner is unlocked and needs at
+       least five more link edges to pass a word, so nothing changes. After a
+       core reset the aligner stays locked, and a start marker in the first
+       link cycles after the write side leaves reset is taken one cycle
+       sooner. In functional mode that cycle sits behind the asynchronous
+       crossing of the core reset into the link domain, which the
+       specification leaves open, and the model refuses start markers this
+       close to a core reset. In capture cycles the crossing is bypassed and
+       the cycle is exact, but the interface specification fixes no outcome
+       for a start marker in the first link cycles after a core reset (the
+       enable reaches the link domain in about three link cycles, section
+       Requests that meet), so no check can be derived. This mutant stays
+       open. A copy of the RTL without that reset in every FIFO passes all
+       twelve runs.
    * - ``g_bank[7]``: ``write_trail_q`` held at 0 in the write gate's enable
-     - Not seen by the testbench's checks, caught by the wrapper's assertion
-       and by ``make sram-clock``. The SRAM's model writes only on edges, so a
-       missing trailing edge changes no data, and sign-off simulates its
-       mutants without assertions. The ``workload`` run of the testbench with
-       the same term removed from every bank ends ``BENCH PASS`` with 24,576
-       failures of the assertion and a failing exit status, and the
-       ``no_write_trailing_cycle`` copy of ``make sram-clock-selftest`` is
-       caught by the monitor and the assertion. Drawn in the run
-       ``function_a12`` of this release (see SRAM port clocks).
+     - Caught by the testbench through the SRAM model's port monitor. The
+       SRAM's model writes only on edges, so a missing trailing edge changes
+       no data, and sign-off simulates its mutants without assertions, but the
+       monitor counts every selected port edge that no other edge of its port
+       follows within 1.5 core periods, and the testbench's last line counts
+       those. The ``workload`` run on a copy with the term removed from every
+       bank, without assertions, ends ``BENCH FAIL: 24576 failures`` with exit
+       status 1. The wrapper's assertion and ``make sram-clock`` catch it as
+       before. Drawn in the run ``function_a12`` of release 1.2 (see SRAM port
+       clocks).
    * - ``u_reg_port`` loads the held address on every edge
-     - Not observable with the bench's clocks. The core domain carries out an
-       access at most three core cycles after the request is taken, which is
-       one register cycle, and the requester holds the address until the
-       acknowledge. Only a register reset between the request's two
-       synchronizer edges, with a register clock faster than three core
-       periods, lets the held address change before the access. The bench
-       keeps the three clocks in a fixed ratio.
+     - Caught by the ``resets`` run. With the register clock at 2.955 core
+       periods a register edge can follow the request edge before the third
+       core edge, on which the core domain carries out the access. A register
+       reset between the request's two synchronizer edges changes the
+       requester's outputs to a write of ``LINK_ENABLE``, the mutant loads
+       that address on the next register edge, and the write lands in
+       ``LINK_ENABLE`` (``LINK_ENABLE reads 0x00000f00, expected
+       0x0000ffff``). The unedited RTL writes ``OFFSET8`` with its own data.
 
 What is not checked
 -------------------
 
-The counters are not run up to their wrap from 0xFFFFFFFF. ``scan_en`` stays
-at 0, and ``test_mode`` is raised only for the reset bypass sweep, with no
-traffic. That sweep changes ``test_mode`` while all three resets are released,
-which the interface specification does not allow. A simulation
-without delays shows no pulse there, so the sweep still tests the bypass, but
-it is no sequence for a tester. The four-state simulation checks the allowed
-sequence. No run simulates the pulse itself, which depends on the netlist's
-delays. The bench runs the RTL's own ``DESKEW_DEPTH``, since it
-overrides no parameter. The clocks keep a fixed ratio, with phase steps of the
-link clock but no frequency offset. The exact length of a register access is
-not checked, since the interface specification leaves it open.
+The counters are not run up to their wrap from 0xFFFFFFFF, which takes 2^32
+events. ``scan_en`` stays at 0 in every run, so no shift cycle is simulated, and
+the RTL has no scan chains to shift. The testbench changes ``test_mode`` only
+while all three resets are asserted. The pulse that a change with a reset
+released can give the FIFO resets depends on the netlist's delays, and no run
+simulates it, in the testbench or elsewhere, since a simulation without delays
+cannot show it. In test mode the testbench checks the core reset's bypass, the
+lock of the links, the SRAM selects and ``m_axis_tvalid``, but not the data
+that capture cycles leave in the block's flops. The start of a line in the
+first link cycles after a core reset is not checked (see Surviving mutants).
+The bench runs the RTL's own ``DESKEW_DEPTH``, since it overrides no parameter.
+The exact length of a register access is not checked, since the interface
+specification leaves it open.
+
+The frequency offsets weaken no check. The cases that need a fixed relation
+between two clocks (the race search, the ``LINK_ENABLE`` probes and the held
+address case) make it with a link phase step or a register period of their
+own. The cases that sweep a reset over register cycles or link phases no longer
+meet each relation of the clocks at the same point in every run: which
+register cycle of an access meets which core edge now changes from run to run
+and with the clock set. The seeds of ``design.json`` give every run one clock
+set, so a run sees only one direction of each ratio, and all five sets of every
+run were run by hand (see Results).
 
 Checks of the routed layout
 ---------------------------
