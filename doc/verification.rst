@@ -942,11 +942,15 @@ Results.
        crossing of the core reset into the link domain, which the
        specification leaves open, and the model refuses start markers this
        close to a core reset. In capture cycles the crossing is bypassed and
-       the cycle is exact, but the interface specification fixes no outcome
-       for a start marker in the first link cycles after a core reset (the
-       enable reaches the link domain in about three link cycles, section
-       Requests that meet), so no check can be derived. This mutant stays
-       open. A copy of the RTL without that reset in every FIFO passes all
+       the cycle is exact, but the specification fixes no outcome for a
+       start marker in the first two link cycles after the write side leaves
+       reset. It says that the enable reaches the write side through a
+       synchronizer in the link domain (Write side) and that the write side
+       then waits for the next start marker (Resets), not what that
+       synchronizer holds in reset. The RTL ignores such a marker and the
+       mutant takes it, and both follow the specification, so no check of
+       the testbench can tell them apart. This mutant stays open until the
+       specification fixes the outcome. A copy of the RTL without that reset in every FIFO passes all
        twelve runs.
    * - ``g_bank[7]``: ``write_trail_q`` held at 0 in the write gate's enable
      - Caught by the testbench through the SRAM model's port monitor. The
