@@ -64,7 +64,11 @@ Verilator with ``+verilator+error+limit``). Only a run with no failure prints
 since it sees the block only at its ports. In Verilator it stops the run. A
 simulator that goes on after it must be told to stop at the first error, or the
 run can end ``BENCH PASS`` with exit status 1. ``tests/reset/run.sh`` therefore
-judges a case by both.
+judges a case by both. For example, ``tools/sim_four_state.sh`` with the
+testbench's files, top ``roa_tb``, seed 1 and ``-DFUNCTIONAL +test=gaps +seed=2
++period_ns=13.333`` ends ``BENCH PASS`` with exit status 1 (commit 7bc4126, on
+2026-12-26): the SRAM wrapper's two port assertions fail at time 0 in each of
+the eight banks, on the unknown values before the first reset.
 
 A register read may return the value before or after a hardware event that is
 in flight, within twelve link cycles of the read. Outside such windows a read
