@@ -35,7 +35,7 @@
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
-      "+test=workload +clocks=0",
+      "+test=workload",
       "+test=gaps +seed=2",
       "+test=skew +seed=3",
       "+test=lockloss_pauses +seed=4",
