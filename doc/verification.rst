@@ -113,7 +113,8 @@ The three clocks are asynchronous in the testbench, as they are in the chip.
 Each runs at its nominal period scaled by an offset of its own, and drifts
 around it by 0.1% along a sine of 20,000 (core), 27,000 (link) and 34,000
 (register) of its cycles. The link clock keeps its phase steps and its stops.
-Without ``+clocks`` a run takes set ``1 + seed % 4``:
+Without ``+clocks`` the ``workload`` run takes set 0 and every other run set
+``1 + seed % 4``:
 
 .. list-table:: Clock sets (offsets of the period)
    :header-rows: 1
@@ -162,7 +163,8 @@ register clock against the core clock moves by 0.045 core periods each
 register cycle, and through every phase in 22 register cycles (0.9 us), so every
 run sweeps all phases many times. Set 0 runs the nominal periods without drift.
 The ``workload`` run uses it, so that sign-off sees every clock at its stated
-period and the power figures keep their clocks. The ``resets`` case for the
+period and the power figures keep their clocks, and its run keeps the name
+``test=workload`` that the power settings give. The ``resets`` case for the
 register port's held address sets the register clock to 2.955 core periods for
 its own accesses, whatever the run's set.
 
@@ -617,23 +619,31 @@ Asynchronous clocks and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench check of both revisions was run on 2026-12-26 on the testbench of
-commit 7bc4126. Sign-off's configurations did not yet name the SRAM model
+commit 9dd6ab9. Sign-off's configurations did not yet name the SRAM model
 ``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv``, which holds the port
 monitor, so the run read copies of ``signoff/roa_a.toml`` and
 ``signoff/roa_b.toml`` whose ``[[macro]]`` entry adds that file as its
 ``model`` and which are otherwise the same::
 
-    signoff run build/h1/roa_a.toml --only lock,design,bench --out build/h1/bench_a
-    signoff run build/h1/roa_b.toml --only lock,design,bench --out build/h1/bench_b
-    signoff run build/h1/roa_a.toml --only coverage -j 4 --out build/h1/coverage
+    signoff run build/h1/roa_a.toml --only lock,design,bench --out build/h1/bench_a2
+    signoff run build/h1/roa_b.toml --only lock,design,bench --out build/h1/bench_b2
 
 All twelve runs passed on both, and sign-off saw each clock at its stated
 period in some run (13.33, 33.33 and 40.0 ns in ``workload``, besides 13.27 to
-13.4, 33.0 to 33.67 and 39.61 to 40.4 ns in the others). The runs took 26.3 s
-(A) and 27.6 s (B) together (``rtl_simulation_s``), on a machine that ran both
-checks and the coverage check at once, against 13.3 s for release 1.2's list on
-a quieter one. ``bench_line_cycles`` is 1,024. Coverage stayed at 582 of 582
-lines and 247 of 247 branches (100%).
+13.4, 33.0 to 33.67 and 39.61 to 40.4 ns in the others). The runs took 25.9 s
+(A) and 25.1 s (B) together (``rtl_simulation_s``), with both checks running at
+once, against 13.3 s for the list of commit 227da3c under Release 1.2 below.
+That list simulated 6.3 ms and this one 7.7 ms, and the same simulated time now
+takes about 1.6 times as long, which the clock generators' per-cycle
+arithmetic may explain (not measured apart).
+``bench_line_cycles`` is 1,024.
+
+The coverage check ran on the testbench of commit 7bc4126, which differs only
+in that the ``workload`` run named its clock set itself::
+
+    signoff run build/h1/roa_a.toml --only coverage -j 4 --out build/h1/coverage
+
+It passed with 582 of 582 lines and 247 of 247 branches (100%).
 
 .. list-table:: Runs of the bench check, revision A
    :header-rows: 1
@@ -644,30 +654,30 @@ lines and 247 of 247 branches (100%).
      - Simulated
      - Wall time
      - Outcome
-   * - ``+test=workload +clocks=0``
+   * - ``+test=workload``
      - 0
      - 444 us
-     - 2.0 s
+     - 1.8 s
      - pass; 12 lines sent, ``FIGURE line_cycles 1024``
    * - ``+test=gaps +seed=2``
      - 3
      - 248 us
-     - 1.1 s
+     - 0.7 s
      - pass; 6 sent
    * - ``+test=skew +seed=3``
      - 4
      - 597 us
-     - 2.2 s
+     - 1.9 s
      - pass; 11 sent, 2 dropped, 2 abandoned
    * - ``+test=lockloss_pauses +seed=4``
      - 1
      - 763 us
-     - 2.8 s
+     - 2.5 s
      - pass; 10 sent, 3 dropped, 3 abandoned
    * - ``+test=packet +seed=5``
      - 2
      - 1,275 us
-     - 3.5 s
+     - 3.8 s
      - pass; 12 sent, 2 dropped, 4 abandoned
    * - ``+test=tags_testmode +seed=6``
      - 3
@@ -677,33 +687,33 @@ lines and 247 of 247 branches (100%).
    * - ``+test=overrun_stall +seed=7``
      - 4
      - 483 us
-     - 1.9 s
+     - 2.0 s
      - pass; 8 sent, 4 dropped, 2 overruns
    * - ``+test=enable_masked +seed=8``
      - 1
      - 984 us
-     - 3.0 s
+     - 3.7 s
      - pass; 24 sent, 1 dropped, 1 abandoned
    * - ``+test=linkreset_masked +seed=9``
      - 2
      - 747 us
-     - 2.5 s
+     - 2.8 s
      - pass; 13 sent, 1 dropped, 3 abandoned
    * - ``+test=resets_masked +seed=10``
      - 3
      - 746 us
-     - 2.8 s
+     - 2.6 s
      - pass; 11 sent, 1 dropped, 1 abandoned; 6 pulse pairs at every
        distance of the bypass sweep
    * - ``+test=resetsweep +seed=11``
      - 4
      - 577 us
-     - 2.0 s
+     - 1.2 s
      - pass; 8 sent, 4 abandoned
    * - ``+test=registers_meeting +seed=12``
      - 1
      - 493 us
-     - 2.3 s
+     - 1.6 s
      - pass; 9 sent, reads and writes race on offsets 8 and 9 of the tag
        error, 9 and 10 of its count
 
