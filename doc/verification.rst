@@ -341,8 +341,8 @@ specification (I) or a design review finding.
        second; a word sampled during the reset never counts
      - S Resets, Word aligner
    * - ``resets``
-     - Core reset (200 ns) while line 0 leaves and line 1 fills, with a write
-       to ``OFFSET3`` in flight
+     - Core reset (200 ns) while line 0 leaves and line 1 fills, 5 ns after
+       the request edge of a write to ``OFFSET3``
      - ``m_axis_tvalid`` low during the reset and until the next SOF line; the
        write is carried out after the reset; registers at reset values
      - S Resets; I Requests that meet
@@ -1003,6 +1003,15 @@ first link cycles after a core reset is not checked (see Surviving mutants).
 The bench runs the RTL's own ``DESKEW_DEPTH``, since it overrides no parameter.
 The exact length of a register access is not checked, since the interface
 specification leaves it open.
+
+A write whose acknowledge rises in the first register cycles of a core reset
+was carried out before the reset, which then clears the register. The model
+takes such a write as carried out after the reset, so no run places a core
+reset there on purpose. The ``resets`` case with ``OFFSET3`` used to assert the
+reset on the register edge one cycle after the request, where this outcome and
+the other met in one time step, and under the clock offsets it met the first
+one. Its reset now comes 5 ns after the request edge, before the core domain
+can carry out the write.
 
 The frequency offsets weaken no check. The cases that need a fixed relation
 between two clocks (the race search, the ``LINK_ENABLE`` probes and the held
