@@ -1009,8 +1009,8 @@ was carried out before the reset, which then clears the register. The model
 takes such a write as carried out after the reset, so no run places a core
 reset there on purpose. The ``resets`` case with ``OFFSET3`` used to assert the
 reset on the register edge one cycle after the request, where this outcome and
-the other met in one time step, and under the clock offsets it met the first
-one. Its reset now comes 5 ns after the request edge, before the core domain
+the other met in one time step, and a run of ``resets_masked`` in clock set 3
+met the first one (``OFFSET3 reads 0x00000000, expected 0x00000123``). Its reset now comes 5 ns after the request edge, before the core domain
 can carry out the write.
 
 The frequency offsets weaken no check. The cases that need a fixed relation
