@@ -4,6 +4,8 @@
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # Run-time copy of the kit's abstract with a gate area on each input, which the layout was made with
 lef = "build/flow_a/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+# Own model, which counts each selected port edge and any that no further edge of the port follows in time
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[mode]]
 name = "func"
