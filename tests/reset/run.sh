@@ -1,17 +1,14 @@
 #!/bin/bash
-# Reset cases from random start states
+# Reset cases from random start states: [BUILD_DIR]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/bench/reset
+build=${1:-build/bench/reset}
 mkdir -p "$build"
 
-# Quiet copy of the kit's SRAM model and the file list
-sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
-  "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-  > "$build/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+# File list, with the own SRAM model whose port monitor the testbench reads
 {
-  echo "$build/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+  echo tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
   echo tb/models/sky130_fd_sc_hd__sdlclkp_1.v
   python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"
   echo tb/roa_model.sv
