@@ -2,6 +2,8 @@
 
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
+# Cores for each whole sign-off run, apart from the layout's threads so that the layout repeats exactly
+SIGNOFF_JOBS ?= $(PNR_THREADS)
 ROA_ROOT := $(abspath .)
 # Synthesis output by its own target name, so that make can build it first
 ROA_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/roa.v
@@ -183,7 +185,7 @@ picture-bank-$(2): $$(FLOW_$(1))/roa_$(2).gds
 	  \( $$(FLOW_$(1))/bank_$(2)_clk1.png -resize x600 \) -bordercolor white -border 4 +append -colors 32 runs/bank_$(2).png
 
 signoff-$(2): $$(FLOW_$(1))/roa_$(2).gds
-	signoff run signoff/roa_$(2).toml -j $(PNR_THREADS) --record --out build/signoff/roa_$(2)
+	signoff run signoff/roa_$(2).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/roa_$(2)
 endef
 $(eval $(call LAYOUT_STAGES,A,a))
 $(eval $(call LAYOUT_STAGES,B,b))
