@@ -8,7 +8,8 @@ the first review of the plan, R1 and R2 from a second one, E1 to E6 from the
 review of change 1 of release 1.1 (``LOCK_LOST`` set only for enabled links), whose
 layout targets and checks ran in release 1.1 and are rebuilt from its commit, and
 P1 to P4 from the review of release 1.2 (SRAM port clock gates, the capture
-mode and metal fill). The last column
+mode and metal fill), and V1 to V4 from the testbench gaps that release 1.2's
+verification plan listed. The last column
 names the bench run (``+test=NAME`` of the top-level testbench), own script or
 sign-off check, and says where it is still missing.
 
@@ -258,3 +259,45 @@ sign-off check, and says where it is still missing.
      - No fill in this release. Metal fill is the chip's step on the merged
        GDS, kept out of the notch.
      - no run; *Integration notes*, Metal fill
+   * - V1
+     - The reset-bypass sweep changed ``test_mode`` with the resets released,
+       which the interface does not allow, and no run used test mode as a
+       tester does.
+     - medium
+     - ``test_mode`` changes only while all three resets are held. The
+       ``tags_testmode`` run enters test mode by the sequence of the
+       integration notes, pulses capture cycles of each domain in turn with
+       ``scan_en`` at 0, and leaves through the reset sequence.
+     - bench ``resets_masked`` (bypass sweep in capture cycles) and
+       ``tags_testmode`` (no SRAM port selected in test mode, whole frames
+       after the exit): pass
+   * - V2
+     - The three bench clocks kept whole ratios, so every crossing met the
+       same phases, and the register port's held-address mutant could not be
+       reached.
+     - medium
+     - Each clock has its own frequency offset and a slow drift, in five
+       sets that take both ratios past their whole values both ways. A
+       register reset falls between a request's two synchronizer edges with
+       the register clock faster than three core periods.
+     - every bench run, on clock sets 0 to 4; bench ``resets_masked``
+       catches the held-address mutant
+   * - V3
+     - A missing trailing edge at an SRAM port changes no data in the SRAM
+       model, and sign-off simulates mutants without the RTL's assertions, so
+       the bench could not see it.
+     - medium
+     - The SRAM model watches every port: a selected edge must be followed by
+       another edge within 1.5 core periods, and outside reset and test mode
+       no edge may come without an access in its cycle or the one before. The
+       testbench counts both in its last line.
+     - every bench run; ``make bench-monitor-selftest`` (a wrapper copy
+       without the trailing cycle fails)
+   * - V4
+     - The bench's last line could say ``BENCH PASS`` in a run whose exit
+       status failed.
+     - low
+     - The verdict counts the bench's checks, the model's and the port
+       monitor's, and a failing run ends through ``$fatal``.
+     - every bench run; the four-state run of ``gaps`` by hand still shows
+       ``BENCH PASS`` with exit status 1 (see the verification plan)

@@ -195,12 +195,15 @@ specification (I) or a design review finding.
      - Checks
      - Covers
    * - ``workload``
-     - Three frames of four lines, random bit offsets, four offsets rewritten
-       in the middle of line 5, at the nominal clocks (set 0)
-     - Every beat, TLAST and TUSER, ``LINE_COUNT`` 12, ``FRAME_COUNT`` 3,
-       every register; ``FIGURE line_cycles``, which must be 1,024 for every
-       line; gives the activity for power
-     - S Raster reader; requirement of 1,024 cycles a line; O2
+     - Three frames of four lines, random bit offsets, every ``OFFSET``
+       rewritten in the middle of line 5 (links 1, 5, 9 and 13 first), at the
+       nominal clocks (set 0)
+     - Every beat, TLAST and TUSER, ``LINE_COUNT`` 12, ``FRAME_COUNT`` 3, every
+       register; every link keeps its old offset to the end of line 5;
+       ``FIGURE line_cycles``, which must be 1,024 for every line; gives the
+       activity for power
+     - S Raster reader, CDS subtractor; I Requests that meet; requirement of
+       1,024 cycles a line; O2
    * - ``gaps``
      - Two frames of three lines with ``m_axis_tready`` low for 1 to 8 cycles
        between runs of 1 to 12 high cycles
@@ -269,6 +272,38 @@ specification (I) or a design review finding.
        ``TAG_ERROR`` 0x8289, ``TAG_ERROR_COUNT`` 4 (one for channel 100);
        W1C and clear behaviour
      - S CDS subtractor; R2
+   * -
+     - Four lone bad tags on every link in one SOF line, at payload positions
+       4c, 4c + 10, 4c + 20 and 4c + 30 (c random), each with a header bit or
+       the reset/signal bit wrong
+     - The aligner counts each as one bad check and keeps lock, so the line
+       completes with four zero pixels on every link. ``TAG_ERROR`` 0xFFFF,
+       ``TAG_ERROR_COUNT`` 4, ``LOCK_LOST`` 0, no abandon. The bad checks are
+       five checks apart, so a count of bad checks that a good check fails to
+       clear meets each of its four values at one of them.
+     - S Word aligner; Detailed rules (aligner)
+   * -
+     - Links 0 to 7, then links 8 to 15 in the next line, see 18 random words
+       in their gap, lose lock, relock on their last eight framing words and
+       trail the line by 16 words. Their tags at positions ``DESKEW_DEPTH - 6``
+       to ``DESKEW_DEPTH`` are bad.
+     - The trailing links are not in the release set and store their own copy.
+       The fourth bad check falls on the word after the one that fills the
+       FIFO, and that word is not passed, so the flush is a lock loss and not
+       an overflow: ``OVERFLOW`` 0, ``LOCK_LOST`` 0xFFFF, no abandon, each line
+       leaves with zeros for the trailing links
+     - S Word aligner, Write side; Detailed rules (aligner)
+   * -
+     - In test mode, in capture cycles. Every link loses lock on four bad tags
+       of an SOF line, and the link clock pulses twice more, so that each write
+       side starts its flush on the last link edge. A link reset is then
+       asserted and released with no link edge. The links lock again and send
+       an SOF line with a wrong channel number in the reset tag of channel 0,
+       before the core clock pulses again.
+     - Every write side comes out of the reset idle and takes the line:
+       ``TAG_ERROR`` reads 0xFFFF in capture cycles after 40 core pulses. The
+       run then leaves test mode through the reset sequence.
+     - I Test mode, Scan shift and capture; S Write side
    * - ``tags_testmode``
      - The ``tags`` run, then test mode as a tester uses it. Test mode is
        entered by the sequence of the integration notes and every capture
