@@ -77,7 +77,7 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function unit-fifo latency resets sram-clock sram-clock-selftest flow equivalence check early
+CI_STEPS := function unit-fifo latency resets sram-clock sram-clock-selftest bench-monitor-selftest flow equivalence check early
 
 ci:
 	$(call run_steps,$(CI_STEPS))
