@@ -75,6 +75,77 @@ in flight, within twelve link cycles of the read. Outside such windows a read
 must match the model exactly, and the model takes a value read at a quiet time
 as the only one from then on.
 
+SRAM port monitor
+~~~~~~~~~~~~~~~~~
+
+The testbench, its gate-level runs and the mutant runs simulate the SRAM macro
+with an own model, ``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv``, which
+sign-off takes as the macro's model in place of the kit's. At its pins it
+behaves as the kit's model does. Inputs are loaded at the rising edge of a port
+clock, masked writes and reads act at the falling edge, read data follows 3 ns
+later, and the data output is unknown from 1 ns after every rising edge. The
+twelve runs of the testbench give the same output with either model.
+
+The model also watches every port of every macro, with two rules:
+
+- A rising edge with the select asserted must be followed by another rising
+  edge of the same port clock within 1.5 core periods. The model does not see
+  ``core_clk``, so it takes the period from ``+period_ns``, which sign-off adds
+  to every run. The margin covers the frequency offsets of the testbench's
+  clocks.
+- Outside reset and test mode, a port clock must not rise unless the port was
+  selected at that edge or at the one before. The testbench holds
+  ``roa_port_monitor::gates_open`` high while ``core_rst_n`` is asserted or
+  ``test_mode`` or ``scan_en`` is high, and the rule waits four core periods
+  after it falls, for the core reset's synchronizer. Where no testbench drives
+  the flag it stays high, and the rule is off.
+
+Each miss prints a line that starts with ``port monitor:`` and names the macro,
+the port and the time. The testbench counts both kinds in its last line. If any
+was counted, the model also fails the exit status at the end of the run, so
+that a run is caught even where the last line does not read the counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable of package ``roa_port_monitor``
+     - Counts
+   * - ``selected_edges``
+     - rising port clock edges with the select asserted, over every port of
+       every macro
+   * - ``missing_edges``
+     - selected edges with no further edge of that port within 1.5 core
+       periods
+   * - ``idle_edges``
+     - port clock edges outside reset and test mode with no access at that
+       edge or the one before
+
+You run the self-test of the first rule with ``make bench-monitor-selftest``.
+It builds the testbench with the model and without the RTL's assertions, as
+the mutant runs are built, on a copy of the RTL in which ``write_trail_q`` is
+removed from every write gate. The ``workload`` and ``gaps`` runs must fail
+with missed edges on ``clk0`` alone, and the ``workload`` run of the unedited
+RTL must pass with none. On 2026-12-26 the copy failed with 24,576 and 12,288
+missed edges and ``BENCH FAIL``, and the unedited RTL ended ``BENCH PASS``
+(``3 passed, 0 failed``). The second rule is shown failing by the mutant runs
+of the SRAM read gates held open (see Surviving mutants).
+
+The second rule was first written with an ``always @*`` in the testbench
+driving ``gates_open`` and a process in the model woken by it (commit ecd5e7a).
+Verilator dropped both in the builds of the bench check and of the mutants, so
+the rule was inert there, and the seed 7 draw on that testbench still left the
+two read gates held open. The coverage build kept them, and there the model
+counted the first edges after every core reset, because its four periods
+counted from a time that never moved: the release run started on commit
+6c70579 failed its coverage check with ``workload: 32 SRAM port edges with no
+access in their cycle or the one before`` and was stopped. Commits e1d1380 and
+b020cd3 list the testbench's sensitivity and take the flag's last high time at
+the port edges. The twelve runs then pass on the RTL in the bench and coverage
+builds, and both read gate mutants fail (see Surviving mutants).
+
+Not checked by the monitor: a selected edge within 1.5 core periods of the end
+of a run, and a core period that changes by more than half during a run.
+
 Running the testbench
 ---------------------
 
@@ -1022,12 +1093,118 @@ Results.
        ``LINK_ENABLE`` (``LINK_ENABLE reads 0x00000f00, expected
        0x0000ffff``). The unedited RTL writes ``OFFSET8`` with its own data.
 
+A second draw of the same size, ``signoff run signoff/roa_a.toml --only
+mutants --seed 7 -j 4 --out build/mut13/seed7``, run on the testbench of
+release 1.2 on 2026-12-26, left twelve survivors (4 of 30 over all modules, 8
+of 20 in control logic). Each run named below was repeated on the mutant bench
+of that draw, rebuilt with the new testbench, as ``+test=NAME +seed=N
++period_ns=13.333 +signoff_mutant=NUMBER``. The four mutants argued as not
+observable pass all twelve runs of ``design.json`` there. Mutants 12 and 96 of
+that draw hold an SRAM read gate open; their outcome is given after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Outcome
+   * - 0: ``g_link[8].u_aligner.lose_lock`` with the bad-count compare stuck at
+       1, so that the first bad check unlocks
+     - Caught by the ``tags_testmode`` run. Link 8 loses lock on the first of
+       its lone bad tags, the line is abandoned, and the run fails
+       with ``2 lines still due``.
+   * - 95: ``g_link[10].u_aligner``, a good check no longer clears the count of
+       bad checks
+     - Caught by the ``tags_testmode`` run. The count then rises on every
+       check, good or bad, and wraps. Of the four lone bad tags, five checks
+       apart, one meets it at 3, so link 10 loses lock and the run fails with
+       ``2 lines still due``.
+   * - 20 and 92: ``word_valid_q`` of ``g_link[2].u_aligner`` and
+       ``g_link[7].u_aligner`` no longer held low on the word that breaks lock
+     - Caught by the ``tags_testmode`` run. The mutant passes the word on which
+       the fourth bad check falls. For a link of the release set that word is a
+       tag, which completes no channel, and the flush abandons the line either
+       way. The trailing links of the second ``tags`` row break lock on the
+       word after their FIFO is full, so the mutant writes into a full FIFO and
+       flushes with the overflow cause: ``OVERFLOW reads 0x00000004`` (link 2)
+       and ``0x00000080`` (link 7), expected 0.
+   * - 104: ``g_link[8].u_cds.offset_q`` loaded in every cycle except at the
+       pop of position 0
+     - Caught by the ``workload`` run. The offset follows the register, so the
+       rewrite of ``OFFSET8`` in the middle of line 5 reaches that line: line 5
+       beat 536 (link 8, channels 96 to 99) differs from the model.
+   * - 103: ``g_link[5].u_fifo.flush_stop_q`` never reset
+     - Caught by the ``tags_testmode`` run, in the test-mode row of ``tags``:
+       ``TAG_ERROR reads 0x0000ffdf, expected 0x0000ffff``. The flop loads
+       ``start_flush`` on every link edge, and that signal is 0 in reset, since
+       ``writing_q`` and the enable synchronizer are reset. In functional mode
+       the write side's reset comes through a reset synchronizer in the link
+       clock and holds for at least two link edges, so the flop is cleared in
+       every reset. In test mode the pins reach the write side directly, and a
+       capture cycle can assert and release a reset with no link edge. The
+       mutant then keeps a flush start from the edge before the reset and
+       raises a flush request on the next link edge. The request waits for the
+       core domain, and meanwhile link 5 drops the next line.
+   * - 91: ``g_link[10].u_aligner.frame_start_q`` loaded from start markers
+       while unlocked
+     - Not observable. ``frame_start_q`` is read only as the word type of
+       payload position 0, which leaves the aligner only in the packet state.
+       The aligner enters that state only from idle, on a start marker seen
+       while locked, and the same edge loads ``frame_start_q`` from that marker
+       in the RTL and in the mutant. A value loaded while unlocked is therefore
+       always replaced before it is read. The ``linkreset_masked`` run releases
+       link resets five and six words before an SOF line, so that every
+       aligner, link 10 included, sees a start marker unlocked. All twelve runs
+       pass.
+   * - 98: ``g_link[15].u_cds.tag_error_q`` loaded in every cycle instead of
+       after the signal sample
+     - Not observable. ``tag_error`` is used only in the register file, as
+       ``pixel_valid & tag_error``. ``pixel_valid_q`` is high exactly in the
+       cycle after an edge at which ``signal_ready_q`` is high, and at that
+       edge the mutant loads the same value, ``!tags_good_q``, as the RTL. The
+       ``tags`` case sets tag errors on link 15 in two lines, and all twelve
+       runs pass.
+   * - 101: ``g_link[8].u_cds.base_q`` loaded at every pop instead of at the
+       pop of position 4c + 2
+     - Not observable. ``base_q`` is read only at the edge after the pop of
+       position 4c + 3. The pops of a link carry positions 0 to 1,023 in order,
+       so the last load before that read is the pop of 4c + 3 itself. There the
+       mutant loads ``offset_q - sample_q`` with ``sample_q`` still holding the
+       reset sample of 4c + 1 (it takes the signal sample on the same edge) and
+       ``offset_q`` unchanged since position 0, which is the value that the RTL
+       loaded at 4c + 2. All twelve runs pass.
+   * - 11: test enable of the clock gate of ``g_link[15].u_fifo.g_entry[9]``
+       tied to 0
+     - Not observable at the ports after the exit sequence. The RTL has no scan
+       chains, so ``scan_en`` high only opens every clock gate: each FIFO entry
+       loads the link's current word on every link edge, and the SRAM port
+       clocks run with the SRAMs deselected. The mutant leaves entry 9 of link
+       15 closed. The exit sequence asserts all three resets, which sets every
+       FIFO pointer to zero, and an entry is read only after the synchronized
+       write pointer has passed it, so every entry is written through its own
+       enable before it is read. In test mode ``scan_en`` is high only in shift
+       cycles, in which no output is read, and the state left by a shift is set
+       by the chains of the netlist, which the RTL lacks. The RTL therefore has
+       no specified response to compare in test mode. A run built by hand (not
+       in ``design.json``) entered test mode under reset, held ``scan_en`` high
+       for 40 link cycles while the links sent a line, read six registers
+       unchecked, left test mode and sent three lines: it ended ``BENCH PASS``
+       on the RTL and on the mutant, and the unchecked reads were equal
+       (``TAG_ERROR`` 0xFFFF, ``TAG_ERROR_COUNT`` 11 in both, from the entries
+       that the open gates overwrote). A gate whose test enable is tied low
+       would stop the shift through the entry's flops in the netlist, which the
+       scan shift check would see. That was not run, since the mutant exists in
+       the RTL only.
+
 What is not checked
 -------------------
 
 The counters are not run up to their wrap from 0xFFFFFFFF, which takes 2^32
 events. ``scan_en`` stays at 0 in every run, so no shift cycle is simulated, and
-the RTL has no scan chains to shift. The testbench changes ``test_mode`` only
+the RTL has no scan chains to shift. The capture cycles of ``tags`` and
+``tags_testmode`` keep it at 0 too. A run built by hand raised it in test mode
+with the links sending (see Surviving mutants, the FIFO entry gate of link
+15). The testbench changes ``test_mode`` only
 while all three resets are asserted. The pulse that a change with a reset
 released can give the FIFO resets depends on the netlist's delays, and no run
 simulates it, in the testbench or elsewhere, since a simulation without delays
