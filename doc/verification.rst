@@ -1100,7 +1100,8 @@ of 20 in control logic). Each run named below was repeated on the mutant bench
 of that draw, rebuilt with the new testbench, as ``+test=NAME +seed=N
 +period_ns=13.333 +signoff_mutant=NUMBER``. The four mutants argued as not
 observable pass all twelve runs of ``design.json`` there. Mutants 12 and 96 of
-that draw hold an SRAM read gate open; their outcome is given after the table.
+that draw hold an SRAM read gate open; their outcome, and that of the whole
+draw on the final testbench, follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -1195,6 +1196,36 @@ that draw hold an SRAM read gate open; their outcome is given after the table.
        would stop the shift through the entry's flops in the netlist, which the
        scan shift check would see. That was not run, since the mutant exists in
        the RTL only.
+
+The same draw on the release 1.3 testbench, ``signoff run signoff/roa_a.toml
+--only mutants --seed 7 -j 3 --out build/mut13/seed7_fix2`` on commit b020cd3
+(2026-12-27), caught 28 of 30 over all modules and 17 of 20 in control logic.
+Mutants 12 and 96, which hold the read gate of bank 6 and of bank 0 open, are
+caught by the SRAM model's second rule in every run (``workload``: ``BENCH
+FAIL: 27122 failures``, port edges with no access). Its survivors are the four
+argued above (11, 91, 98, 101) and one miss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Outcome
+   * - 3: ``u_core_reset_sync`` with ``test_mode`` stuck at 1 in its output
+       select, so that the core reset bypasses the synchronizer in functional
+       mode as well
+     - Not caught, a miss of this testbench. In test mode the mutant acts as
+       the RTL. In functional mode the core domain leaves reset at the release
+       of ``core_rst_n`` instead of two core edges later. The release 1.2
+       testbench caught it with a sweep of the reset release over three core
+       phases in functional mode, counting the register cycles to the
+       acknowledge of a read raised during the reset. The release 1.3 sweep
+       runs in capture cycles with ``test_mode`` high, which catches the
+       inverted select of the standard draw but not this one, and no run
+       now times the release in functional mode. The draw on the release 1.2
+       testbench (``build/mut13/seed7``) caught it. A check of the functional
+       release, for example the acknowledge of a read raised during the reset
+       at a fixed clock set, is the next step.
 
 What is not checked
 -------------------
