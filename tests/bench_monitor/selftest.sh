@@ -29,7 +29,7 @@ build_bench() {
   files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s|rtl/|$rtl_dir/|g")
   echo "bench_monitor self-test: building the testbench on $rtl_dir"
   verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
-    --top-module roa_tb -j 4 --build-jobs 4 -Mdir "$build/$name/obj" \
+    --top-module roa_tb -j 4 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir "$build/$name/obj" \
     tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_fd_sc_hd__sdlclkp_1.v $files \
     tb/roa_model.sv tb/roa_tb.sv > "$build/$name/build.log" 2>&1
 }
@@ -37,8 +37,14 @@ build_bench() {
 passed=0
 failed=0
 mkdir -p "$build/unedited"
-build_bench unedited rtl || { echo "bench_monitor self-test: build failed, see $build/unedited/build.log"; failed=$((failed + 1)); }
-build_bench no_write_trailing_cycle "$build/no_write_trailing_cycle/rtl" \
+
+# Build both copies side by side, without optimisation, since one generated file takes half an hour at -Os
+build_bench unedited rtl &
+unedited_build=$!
+build_bench no_write_trailing_cycle "$build/no_write_trailing_cycle/rtl" &
+edited_build=$!
+wait $unedited_build || { echo "bench_monitor self-test: build failed, see $build/unedited/build.log"; failed=$((failed + 1)); }
+wait $edited_build \
   || { echo "bench_monitor self-test: build failed, see $build/no_write_trailing_cycle/build.log"; failed=$((failed + 1)); }
 
 # Run one case: copy, plusargs, expected outcome (pass or caught)
