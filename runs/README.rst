@@ -321,6 +321,17 @@ have no figure.
      - 3,741 (A), 8,270 (B)
      - 0 (A), 0 (B)
      - 39,705 (A), 39,477 (B)
+   * - release 1.3 run: make signoff and make views on commit b020cd3
+     - ``signoff_release_1_3.rst``
+     - release 1.2's layouts rebuilt to their checksums; whole sign-off of both
+       revisions with the release 1.3 testbench, SIGNOFF PASS; own checks
+       pass; views pass
+     - +0.843 (A), +0.793 (B), sign-off
+     - 0
+     - +0.092 (A), +0.103 (B), sign-off
+     - 3,741 (A), 8,270 (B)
+     - 0 (A), 0 (B)
+     - 39,705 (A), 39,477 (B)
    * - speed study: release 1.2's layouts at core periods of 12, 11.111 and 10 ns
      - ``speed_study.rst``
      - timing only, no layout; ss with sign-off's parasitics, hold at ff

@@ -8,7 +8,7 @@ roa_a,exceptions,36
 roa_a,hold_slack_ns,0.092142
 roa_a,max_delays_ns,91.666
 roa_a,period_ns,13.333
-roa_a,power_mw,82.6457
+roa_a,power_mw,82.6374
 roa_a,setup_slack_ns,0.842606
 roa_a,synth_cells,26904
 roa_a,timed_endpoints,71955
@@ -36,7 +36,7 @@ roa_b,exceptions,36
 roa_b,hold_slack_ns,0.102704
 roa_b,max_delays_ns,91.666
 roa_b,period_ns,13.333
-roa_b,power_mw,82.658
+roa_b,power_mw,82.6434
 roa_b,setup_slack_ns,0.7933
 roa_b,synth_cells,26904
 roa_b,timed_endpoints,71940

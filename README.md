@@ -21,19 +21,24 @@ cover them are in [doc/design_review.rst](doc/design_review.rst), the test plan 
 
 ## Status
 
-Release 1.2 is **signed off**: its release run ended `SIGNOFF PASS` for both
-revisions, A and B, laid out again from one new netlist on the released
-floorplans. The netlist carries change 1 in the RTL, a clock gate on each SRAM
-port, and the scan capture mode `capture`, which sign-off times at every corner.
+Release 1.3 is **signed off**: its release run ended `SIGNOFF PASS` for both
+revisions, A and B, with the testbench of this release on release 1.2's design.
+No RTL, constraint or layout file changed, and both layouts rebuilt byte for
+byte to release 1.2's checksums. The testbench now runs its clocks with
+frequency offsets and drift, uses test mode only as the integration notes tell
+a tester to, and watches every SRAM port through its own model of the macro.
 Every own check passed on both layouts (scan shift through all 11 chains, the
 four-state simulation, the SRAM port clock simulation, clock trees with the
 SRAM pins behind their gates, antenna ratios at the SRAM clock pins, latency,
 floorplan, pins and the routed outline), and `make views` built and checked the
 seven hand-off views of each, with pin tables equal to the released ones. The
-power at the workload is broken down by unit and kind, before and after, in
+power at the workload is broken down by unit and kind in
 [runs/power.rst](runs/power.rst), and [runs/bank_a.png](runs/bank_a.png) shows
 bank 0 of revision A with its two port gates beside their macro pins.
 
+The layouts and every layout figure below are release 1.2's, which the
+release 1.3 run rebuilt and signed off again
+([runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)).
 The figures below come from the release 1.2 run: `make signoff` and `make views`
 on a clean checkout of commit 8048dee with an empty build folder, on
 2026-12-26 (run record [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)).
@@ -43,7 +48,7 @@ on a clean checkout of commit 8048dee with an empty build folder, on
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Core clock, setup | 75 MHz (13.333 ns), ss 1.60 V 100 C | WNS +0.843 ns (func), +3.250 ns (shift and capture), TNS 0 | WNS +0.793 ns, +2.969 ns, TNS 0 |
 | Hold | 50 ps uncertainty, every corner and mode | worst +0.092 ns (func, shift and capture, ff) | worst +0.103 ns (func, capture), +0.127 ns (shift) |
-| Power at the workload run | at most 84 mW (typical corner, 5 mW counted per SRAM) | release 1.1: 107.7 mW; release 1.2: 82.65 mW | release 1.1: 106.7 mW; release 1.2: 82.66 mW |
+| Power at the workload run | at most 84 mW (typical corner, 5 mW counted per SRAM) | release 1.1: 107.7 mW; release 1.2: 82.65 mW; release 1.3: 82.64 mW | release 1.1: 106.7 mW; release 1.2: 82.66 mW; release 1.3: 82.64 mW |
 | Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over | 0 pins over |
 | Static IR drop | 3% per rail | 0.20% (3.56 mV) | 0.20% (3.61 mV) |
 | DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | 0, pass, 0 |
@@ -62,12 +67,14 @@ Open ([doc/integration.rst](doc/integration.rst), Open items): the share of the
 3% static drop between the chip grid and the block is not agreed; the met5 straps
 above the notch end 1.6 um short of the notch edge; and metal density and fill
 are not checked, since fill is the chip's step on the merged GDS. The bench
-covers every line and branch of the RTL and catches 28 of 30 drawn mutants
-(18 of 20 in control logic). The survivors are listed with their reasons in
-[doc/verification.rst](doc/verification.rst); one of them lies in the SRAM port
-gating, and the wrapper's assertion and `make sram-clock` catch it. The bench is locked for this release: its reset-bypass sweep changes
-`test_mode` with the resets released, and its clocks keep fixed ratios; both stay
-listed there.
+covers every line and branch of the RTL. Of the standard mutant draw it
+catches 29 of 30 (19 of 20 in control logic), and of a second draw (seed 7)
+28 of 30 (17 of 20). Of the seven survivors of both draws, five are argued in full as
+unobservable at the ports, one (the enable synchronizer's unreset first stage)
+stays open because the specification leaves its outcome open, and one of the
+second draw (the core reset bypass stuck on in functional mode) is a listed
+miss of this testbench. All are in [doc/verification.rst](doc/verification.rst),
+Surviving mutants.
 
 ## Speed study
 
@@ -80,6 +87,30 @@ the reader. The study estimates about 90 MHz from a new synthesis and layout of
 the same RTL and about 100 MHz with RTL changes that keep the line latency, and
 finds that each of these grades would exceed the 84 mW power target without
 more clock gating. `make speed-study` repeats it on a release build.
+
+## Release 1.3
+
+Release 1.3 is commit b020cd3, on which its release run was made on
+2026-12-27 (run record [runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)).
+The commits after it add the records of this run and the documents that quote
+it; no RTL, constraint, layout, testbench or sign-off file changed after it.
+Verdicts: SIGNOFF PASS for `roa_a` and SIGNOFF PASS for `roa_b`; all 18 steps
+of `make signoff` passed, revision B's sign-off in a second start in the same
+build folder after a compiler process of its first was killed (see the run
+record); `make views` and `make views-selftest` passed on both revisions; and
+both layouts equal release 1.2's checksums (`eco/released_1_2.sha256`). A first release run, on commit 6c70579, was
+stopped after revision A's sign-off failed its coverage check on a fault of
+the new SRAM port monitor, which commits e1d1380 and b020cd3 mend.
+
+The testbench has twelve runs of 8 ms simulated time in all (22.3 s in
+Verilator, `rtl_simulation_s` of the release run). Each run's clock set follows
+its seed: set 0 (nominal, the workload) and four sets with the core clock 0.5%
+and the link and register clocks 1% off in each direction, each with a 0.1%
+drift. It covers 100% of the RTL's lines and branches, catches 29 of 30 mutants
+of the standard draw (19 of 20 in control logic) and 28 of 30 of a second draw
+(17 of 20). The survivors and the items above stay open as listed in
+[doc/verification.rst](doc/verification.rst). The changes are listed in
+[CHANGES.rst](CHANGES.rst).
 
 ## Release 1.2
 
@@ -127,6 +158,7 @@ clone lacks the release commits, and the target stops with a message saying so.
 | 1.0 | cbf68c0 (the commit its release run was built from; 97a3ef3 adds only records) | A and B (`make layout`) |
 | 1.1 | f614674 | A and B of release 1.0, unchanged (`make layout`), and both with change 1 (`make eco1-layout`) |
 | 1.2 | 8048dee | A and B (`make layout`), held to `eco/released_1_2.sha256` |
+| 1.3 | b020cd3 | A and B (`make layout`), release 1.2's layouts, held to `eco/released_1_2.sha256` |
 
     make release-build RELEASE=1.1 PNR_THREADS=4 SYNTH_THREADS=4
     make release-check RELEASE=1.1
