@@ -92,8 +92,9 @@ more clock gating. `make speed-study` repeats it on a release build.
 
 Release 1.3 is commit b020cd3, on which its release run was made on
 2026-12-27 (run record [runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)).
-The commits after it add the records of this run and the documents that quote
-it; no RTL, constraint, layout, testbench or sign-off file changed after it.
+The commits after it add the records of this run, the documents that quote it,
+the release table's entry and a faster build of the monitor's self-test; no RTL,
+constraint, layout, testbench or sign-off file changed after it.
 Verdicts: SIGNOFF PASS for `roa_a` and SIGNOFF PASS for `roa_b`; all 18 steps
 of `make signoff` passed, revision B's sign-off in a second start in the same
 build folder after a compiler process of its first was killed (see the run
