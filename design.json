@@ -18,9 +18,9 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "link_clk", "period_ns": 33.333, "target_ns": 33.333},
-    {"port": "reg_clk", "period_ns": 40, "target_ns": 40}
+    {"port": "core_clk", "period_ns": 10, "target_ns": 10},
+    {"port": "link_clk", "period_ns": 25, "target_ns": 25},
+    {"port": "reg_clk", "period_ns": 30, "target_ns": 30}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -35,18 +35,18 @@
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
-      "+test=workload",
-      "+test=gaps +seed=2",
-      "+test=skew +seed=3",
-      "+test=lockloss_pauses +seed=4",
-      "+test=packet +seed=5",
-      "+test=tags_testmode +seed=6",
-      "+test=overrun_stall +seed=7",
-      "+test=enable_masked +seed=8",
-      "+test=linkreset_masked +seed=9",
-      "+test=resets_masked +seed=10",
-      "+test=resetsweep +seed=11",
-      "+test=registers_meeting +seed=12"
+      "+test=workload +period_ns=10",
+      "+test=gaps +seed=2 +period_ns=10",
+      "+test=skew +seed=3 +period_ns=10",
+      "+test=lockloss_pauses +seed=4 +period_ns=10",
+      "+test=packet +seed=5 +period_ns=10",
+      "+test=tags_testmode +seed=6 +period_ns=10",
+      "+test=overrun_stall +seed=7 +period_ns=10",
+      "+test=enable_masked +seed=8 +period_ns=10",
+      "+test=linkreset_masked +seed=9 +period_ns=10",
+      "+test=resets_masked +seed=10 +period_ns=10",
+      "+test=resetsweep +seed=11 +period_ns=10",
+      "+test=registers_meeting +seed=12 +period_ns=10"
     ]
   },
   "spec": "doc/plan.rst",
