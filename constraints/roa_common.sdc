@@ -51,10 +51,10 @@ set rd_gray [roa_registers *u_fifo.rd_gray_q*]
 set rd_gray_meta [roa_registers *u_rd_gray_sync.meta_q*]
 
 # The Gray pointers cross into the other domain through two-flop synchronizers. The round trip sets the
-# tolerated link skew, so each pointer must reach its first stage within 5 ns whatever the clock phase.
-set_max_delay 5.0 -ignore_clock_latency -from $wr_gray -to [roa_data_pins $wr_gray_meta]
+# tolerated link skew, so each pointer must reach its first stage within 3.75 ns whatever the clock phase.
+set_max_delay 3.75 -ignore_clock_latency -from $wr_gray -to [roa_data_pins $wr_gray_meta]
 set_false_path -hold -from $wr_gray -to [roa_data_pins $wr_gray_meta]
-set_max_delay 5.0 -ignore_clock_latency -from $rd_gray -to [roa_data_pins $rd_gray_meta]
+set_max_delay 3.75 -ignore_clock_latency -from $rd_gray -to [roa_data_pins $rd_gray_meta]
 set_false_path -hold -from $rd_gray -to [roa_data_pins $rd_gray_meta]
 
 # Deskew FIFO storage

@@ -1,20 +1,20 @@
 # Functional mode
 
-set core_period 13.333
-set link_period 33.333
-set reg_period 40.000
+set core_period 10.000
+set link_period 25.000
+set reg_period 30.000
 
 # Clocks
 # The three clocks are mutually asynchronous. No clock groups are declared, because every path between
 # them must keep the bound that the crossing exceptions in roa_common.sdc give it.
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup 0.40 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 create_clock -name link_clk -period $link_period [get_ports link_clk]
-set_clock_uncertainty -setup 1.00 [get_clocks link_clk]
+set_clock_uncertainty -setup 0.75 [get_clocks link_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks link_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
-set_clock_uncertainty -setup 1.20 [get_clocks reg_clk]
+set_clock_uncertainty -setup 0.90 [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 
 # Test mode and scan enable are held off in functional operation. This removes the reset bypass, the
