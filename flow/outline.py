@@ -26,6 +26,10 @@ GCELL = 6.9
 TOP_EDGE_OFFSET = 1.5
 MFG_GRID = 0.005
 
+# Synthesized cell area at RTL freeze, which fixed the outline at the starting utilization. Later netlists
+# are placed in the same outline, so their own area only shows in the utilization that is printed.
+FROZEN_CELL_AREA = 335016.3
+
 
 def read_lef_areas(paths):
     areas = {}
@@ -97,8 +101,11 @@ def main():
     if macros != 8 or cells == 0:
         sys.exit("outline: expected 8 macros and some cells in %s, found %d and %d"
                  % (args.netlist, macros, cells))
+    netlist_cell_area = cell_area
+    cell_area = FROZEN_CELL_AREA
     instance_area = cell_area + macro_area
-    print("outline: %d cells %.0f um2, %d macros %.0f um2" % (cells, cell_area, macros, macro_area))
+    print("outline: netlist %d cells %.0f um2, %d macros %.0f um2; outline from the frozen cell area %.0f um2"
+          % (cells, netlist_cell_area, macros, macro_area, cell_area))
 
     # Solve the die height for the L core area A / 0.44.
     core_target = instance_area / UTIL_A
@@ -155,6 +162,7 @@ def main():
 
     values = [
         ("ROA_CELL_AREA", "%.1f" % cell_area),
+        ("ROA_NETLIST_CELL_AREA", "%.1f" % netlist_cell_area),
         ("ROA_MACRO_AREA", "%.1f" % macro_area),
         ("ROA_DIE_WIDTH", "%.3f" % width),
         ("ROA_DIE_HEIGHT_A", "%.3f" % height),
@@ -187,6 +195,8 @@ def main():
     print("outline: macro columns at x %.2f and %.2f, rows at y %s, channels %s"
           % (column_west, column_east, " ".join("%.2f" % y for y in rows),
              " ".join("%.2f" % c for c in [rows[0] - MARGIN_Y] + [rows[i + 1] - rows[i] - SRAM_HEIGHT for i in range(3)])))
+    print("outline: the netlist fills %.2f%% of A's core and %.2f%% of B's"
+          % (100 * (netlist_cell_area + macro_area) / l_area(core_a), 100 * (netlist_cell_area + macro_area) / l_area(core_b)))
     print("outline: revision B strip %.2f um deep, north edge %.2f, core %.0f um2, util %.2f%%"
           % (strip_depth, north_b, l_area(core_b), 100 * util_b))
 

@@ -296,11 +296,15 @@ class Check:
             placed_area += area
             if master["class"] == "BLOCK":
                 macro_area += area
-        cell_area = read_netlist_area(self.args.netlist, self.masters)
+        # The outline was fixed by the cell area at RTL freeze; a later netlist only raises the fill
+        cell_area = float(self.outline["ROA_CELL_AREA"])
+        netlist_area = read_netlist_area(self.args.netlist, self.masters)
         start = (macro_area + cell_area) / core_area
         target = TARGET_UTIL[self.revision]
-        log("utilization  starting %.2f%% (macros %.0f um2, synthesized cells %.0f um2, L core %.0f um2),"
-            " placed %.2f%%" % (100 * start, macro_area, cell_area, core_area, 100 * placed_area / core_area))
+        log("utilization  starting %.2f%% (macros %.0f um2, cells at RTL freeze %.0f um2, L core %.0f um2),"
+            " this netlist %.2f%% (%.0f um2 of cells), placed %.2f%%"
+            % (100 * start, macro_area, cell_area, core_area, 100 * (macro_area + netlist_area) / core_area,
+               netlist_area, 100 * placed_area / core_area))
         if abs(start - target) > UTIL_TOLERANCE:
             self.fail("utilization", "starting utilization %.2f%% is not %.0f%% +- %.1f"
                       % (100 * start, 100 * target, 100 * UTIL_TOLERANCE))
