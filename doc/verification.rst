@@ -1408,21 +1408,21 @@ you can point a target at another layout on the command line (for example
      - Target
      - Reason
    * - skew of each clock, SRAM clock pins included
-     - 3% of the functional period: 0.40 ns (``core_clk``), 1.00 ns
-       (``link_clk``), 1.20 ns (``reg_clk``)
+     - 3% of the functional period: 0.30 ns (``core_clk``), 0.75 ns
+       (``link_clk``), 0.90 ns (``reg_clk``) at the 100 MHz grade
      - The requirements give each clock a setup uncertainty of 3% of its
        period, which is the allowance for the clock tree that the budgets were
        planned with. The built tree must stay within it. On ``core_clk`` it
        also keeps the SRAM clock pins in step with the capture flops beside
        them, which take the read data half a cycle after the SRAM's clock.
    * - insertion delay of each clock
-     - ten times the clock's setup uncertainty: 4.0 ns (``core_clk``), 10.0 ns
-       (``link_clk``), 12.0 ns (``reg_clk``)
+     - ten times the clock's setup uncertainty: 3.0 ns (``core_clk``), 7.5 ns
+       (``link_clk``), 9.0 ns (``reg_clk``) at the 100 MHz grade
      - The 5% derate makes the launch clock path 5% late and the capture clock
        path 5% early, so a register-to-register path of one clock loses a
        tenth of its unshared clock path. That path is at most the insertion
        delay, and the bound keeps the loss within the clock's setup
-       uncertainty (0.40, 1.00 and 1.20 ns). The shift mode gives every clock
+       uncertainty (0.30, 0.75 and 0.90 ns). The shift mode gives every clock
        1.20 ns, and the check holds the functional bounds there as well, since
        they are the tighter ones.
    * - rising edge at each SRAM clock pin, behind its port gate

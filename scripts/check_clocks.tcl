@@ -31,9 +31,9 @@ proc check_clocks::judge {ok text} {
 # Targets in ns, at every corner and mode; the reasons are given in the verification chapter
 # (sram_slew: the rising edge at each SRAM clock pin, behind its port gate, at the typical corner)
 set targets {
-  core_clk {skew 0.40 insertion 4.00 sram_slew 0.15}
-  link_clk {skew 1.00 insertion 10.00}
-  reg_clk {skew 1.20 insertion 12.00}
+  core_clk {skew 0.30 insertion 3.00 sram_slew 0.15}
+  link_clk {skew 0.75 insertion 7.50}
+  reg_clk {skew 0.90 insertion 9.00}
 }
 set sram_slew_corner typical
 foreach {clock quantity value} [check_clocks::setting CLOCK_TARGETS " "] {
