@@ -12,7 +12,13 @@
 # at the slow corner, against 0.372 and 3.17 ns with this list.
 export PRE_CTS_TCL = $(ROA_ROOT)/flow/cts_pre.tcl
 CTS_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
-export CTS_ARGS = -max_skew 0.15 -max_slew 0.2 -buf_list {$(CTS_CELLS)}
+# No non-default rule on the trunks: the router's extraction reads their wide spacing at 0.76 to 0.86 of
+# sign-off's capacitance, so the flow sized and repaired a tree that sign-off then read slower, while at the
+# default spacing the two agree within 2% and sign-off reads the same capacitance per micron either way.
+# Leaves of up to 32 sinks within 120 um take one level out of the core tree, which has to reach the far
+# corner of the die within 3.0 ns at the slow corner.
+export CTS_ARGS = -max_skew 0.15 -max_slew 0.2 -buf_list {$(CTS_CELLS)} -apply_ndr none -sink_clustering_size 32 \
+  -sink_clustering_max_diameter 120
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROA_ROOT)/flow/cts_post.tcl
 
