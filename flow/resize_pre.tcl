@@ -36,27 +36,8 @@ foreach clock [all_clocks] {
 }
 
 # Rows, for the nearest legal area to a pin
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-proc nearest_row_point {rows x y width height} {
-  set best {}
-  set best_distance {}
-  foreach row $rows {
-    lassign $row x0 y0 x1 y1
-    set cx [expr {min(max($x, $x0), $x1 - $width)}]
-    set cy [expr {min(max($y, $y0), $y1 - $height)}]
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best [list $cx $cy]
-      set best_distance $distance
-    }
-  }
-  return $best
-}
+source $::env(ROA_ROOT)/flow/rows.tcl
+set rows [core_rows]
 
 set moved 0
 set kept_nets {}
@@ -77,7 +58,7 @@ foreach bterm [$block getBTerms] {
   # Once the scan enable also fed the SRAM port gates, the placer split its port buffer in two, and took the
   # port buffer of one scan input out. One buffer at the pin then drives what they drove.
   if {$direction eq "INPUT" && ([llength $iterms] > 1
-      || ![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+      || ![regexp {__(buf|clkbuf|inv|clkinv|bufinv)_\d+$} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
       -buffer_name port_buffer -net_name port_net
     puts "port cells: $name met [llength $iterms] cell pins, now one port buffer ahead of them"
@@ -89,7 +70,7 @@ foreach bterm [$block getBTerms] {
   }
   set inst [[lindex $iterms 0] getInst]
   set master [[$inst getMaster] getName]
-  if {![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master]} {
+  if {![regexp {__(buf|clkbuf|inv|clkinv|bufinv)_\d+$} $master]} {
     error "port cells: $name meets $master, not a buffer or inverter"
   }
   set box [$bterm getBBox]
@@ -112,3 +93,7 @@ puts "port cells: $moved placed beside their pins, farthest moved [format %.1f $
 # SRAM port clock gates beside their macro pins
 source $::env(ROA_ROOT)/flow/sram_gates.tcl
 place_sram_gates $rows
+
+# Free the SRAM read capture flops, which were held at their macro pins through global placement
+source $::env(ROA_ROOT)/flow/capture_flops.tcl
+release_capture_flops

@@ -1,0 +1,29 @@
+# Row points
+
+# Box of every row in database units, and its orientation
+proc core_rows {} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+  }
+  return $rows
+}
+
+# Nearest point of a row at which a cell of the given size fits, for the nearest legal area to a pin, with
+# the row's orientation
+proc nearest_row_point {rows x y width height} {
+  set best {}
+  set best_distance {}
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1 orient
+    set cx [expr {min(max($x, $x0), $x1 - $width)}]
+    set cy [expr {min(max($y, $y0), $y1 - $height)}]
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best [list $cx $cy $orient]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
