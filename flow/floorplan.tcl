@@ -31,8 +31,16 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $reader_box {expr {round($value * $dbu)}}]
 set group [odb::dbGroup_create $region reader]
 set members 0
+proc in_output_stage {name} {
+  foreach pattern $::env(ROA_OUTPUT_STAGE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
-  if {[string match u_reader.* [$inst getName]] && ![string match $::env(ROA_OUTPUT_STAGE) [$inst getName]]} {
+  if {[string match u_reader.* [$inst getName]] && ![in_output_stage [$inst getName]]} {
     $group addInst $inst
     incr members
   }
