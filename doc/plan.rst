@@ -291,6 +291,38 @@ position, the link's ``TAG_ERROR`` bit is set, and ``TAG_ERROR_COUNT`` counts on
 for each channel position at which any link of the set had a wrong tag. The line
 still completes.
 
+The sum takes two core cycles after each sample, through pipeline registers,
+because one 18-bit carry chain does not fit in a 10 ns cycle at the slow corner.
+Each sum is split at bit 8 into a low byte, whose carry is registered, and the
+upper ten bits, so no carry chain is longer than ten bits. The clamp and the tag
+result are applied in the second cycle after the signal sample.
+
+.. list-table:: CDS pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Registers loaded
+   * - R, pop of the reset sample (4c + 1)
+     - ``sample_q`` takes the reset sample
+   * - R + 1
+     - ``base_low_q``: ``offset[7:0] - reset[7:0]`` with its carry
+   * - R + 2
+     - ``base_high_q``: bits 17 to 8 of ``offset - reset``
+   * - S, pop of the signal sample (4c + 3)
+     - ``sample_q`` takes the signal sample
+   * - S + 1
+     - ``sum_low_q``: low byte of ``base + signal`` with its carry, and the
+       channel's tag result
+   * - S + 2
+     - ``pixel_q``: upper bits added and clamped, zero on a wrong tag;
+       ``pixel_valid`` and ``tag_error``
+
+Each stage reads ``sample_q`` before the next sample replaces it, so the
+subtractor is correct for pops in consecutive cycles, although the sequencer pops
+at most every second cycle. The sequencer carries channel, half and write flag
+alongside, so that ``set_valid`` reaches the write crossbar with the pixels at
+S + 2.
+
 Corner turn
 -----------
 

@@ -14,29 +14,33 @@ module roa_cds (
 
     localparam logic [6:0] TAG_HEADER = 7'b1100101;
 
-    logic [15:0]        expected_tag;
-    logic [15:0]        offset_q;
-    logic               tags_good_q;
-    logic [15:0]        sample_q;
-    logic signed [17:0] base_q;
-    logic               signal_ready_q;
-    logic signed [17:0] sum;
-    logic [15:0]        pixel_q;
-    logic               pixel_valid_q;
-    logic               tag_error_q;
+    logic [15:0] expected_tag;
+    logic [15:0] offset_q;
+    logic        tags_good_q;
+    logic [15:0] sample_q;
+    logic        reset_taken_q;
+    logic        base_low_taken_q;
+    logic [8:0]  base_low_q;
+    logic [9:0]  base_high_q;
+    logic        signal_taken_q;
+    logic [8:0]  sum_low_q;
+    logic        sum_ready_q;
+    logic        sum_tags_good_q;
+    logic [9:0]  sum_high;
+    logic [15:0] pixel_q;
+    logic        pixel_valid_q;
+    logic        tag_error_q;
 
     assign expected_tag = {TAG_HEADER, position[1], position[9:2]};
 
     // Take the popped words
-    // The reset sample is taken from the offset when the signal tag is popped, so that the stage after
-    // the signal sample only adds and clamps.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             offset_q <= '0;
             tags_good_q <= 1'b0;
             sample_q <= '0;
-            base_q <= '0;
-            signal_ready_q <= 1'b0;
+            reset_taken_q <= 1'b0;
+            signal_taken_q <= 1'b0;
         end else begin
             if (pop && position == '0) begin
                 offset_q <= offset;
@@ -47,15 +51,48 @@ module roa_cds (
             if (pop && position[0]) begin
                 sample_q <= word;
             end
-            if (pop && position[1:0] == 2'd2) begin
-                base_q <= 18'(signed'(offset_q)) - 18'(signed'({1'b0, sample_q}));
-            end
-            signal_ready_q <= pop && position[1:0] == 2'd3;
+            reset_taken_q <= pop && position[1:0] == 2'd1;
+            signal_taken_q <= pop && position[1:0] == 2'd3;
         end
     end
 
-    // Add the signal sample and clamp
-    assign sum = base_q + 18'(signed'({1'b0, sample_q}));
+    // Subtract the reset sample from the offset, low byte first
+    // Each half of the 18-bit sums has a carry chain of its own and the carry between them is registered,
+    // so that no chain is longer than ten bits. The reset sample stays in sample_q for the two cycles,
+    // because the signal sample comes at least two pops later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            base_low_taken_q <= 1'b0;
+            base_low_q <= '0;
+            base_high_q <= '0;
+        end else begin
+            base_low_taken_q <= reset_taken_q;
+            if (reset_taken_q) begin
+                base_low_q <= {1'b0, offset_q[7:0]} + {1'b0, ~sample_q[7:0]} + 9'd1;
+            end
+            if (base_low_taken_q) begin
+                base_high_q <= {{2{offset_q[15]}}, offset_q[15:8]} + {2'b11, ~sample_q[15:8]} + 10'(base_low_q[8]);
+            end
+        end
+    end
+
+    // Add the signal sample, low byte first
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_ready_q <= 1'b0;
+            sum_low_q <= '0;
+            sum_tags_good_q <= 1'b0;
+        end else begin
+            sum_ready_q <= signal_taken_q;
+            if (signal_taken_q) begin
+                sum_low_q <= {1'b0, base_low_q[7:0]} + {1'b0, sample_q[7:0]};
+                sum_tags_good_q <= tags_good_q;
+            end
+        end
+    end
+
+    // Add the high bytes and clamp
+    assign sum_high = base_high_q + {2'b00, sample_q[15:8]} + 10'(sum_low_q[8]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -63,15 +100,15 @@ module roa_cds (
             pixel_valid_q <= 1'b0;
             tag_error_q <= 1'b0;
         end else begin
-            pixel_valid_q <= signal_ready_q;
-            if (signal_ready_q) begin
-                tag_error_q <= !tags_good_q;
-                if (!tags_good_q || sum[17]) begin
+            pixel_valid_q <= sum_ready_q;
+            if (sum_ready_q) begin
+                tag_error_q <= !sum_tags_good_q;
+                if (!sum_tags_good_q || sum_high[9]) begin
                     pixel_q <= '0;
-                end else if (sum[16]) begin
+                end else if (sum_high[8]) begin
                     pixel_q <= 16'hFFFF;
                 end else begin
-                    pixel_q <= sum[15:0];
+                    pixel_q <= {sum_high[7:0], sum_low_q[7:0]};
                 end
             end
         end

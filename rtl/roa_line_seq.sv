@@ -77,6 +77,10 @@ module roa_line_seq (
     logic              stage2_write_q;
     logic [7:0]        stage2_channel_q;
     logic              stage2_half_q;
+    logic              stage3_valid_q;
+    logic              stage3_write_q;
+    logic [7:0]        stage3_channel_q;
+    logic              stage3_half_q;
     logic              overrun_event_q;
     logic              abandon_event_q;
 
@@ -257,9 +261,11 @@ module roa_line_seq (
         if (!rst_n) begin
             stage1_valid_q <= 1'b0;
             stage2_valid_q <= 1'b0;
+            stage3_valid_q <= 1'b0;
         end else begin
             stage1_valid_q <= line_pop_q && position_q[1:0] == 2'd3 && !abandon;
             stage2_valid_q <= stage1_valid_q && !abandon;
+            stage3_valid_q <= stage2_valid_q;
         end
     end
 
@@ -270,12 +276,15 @@ module roa_line_seq (
         stage1_half_q <= line_half_q;
         stage2_channel_q <= stage1_channel_q;
         stage2_half_q <= stage1_half_q;
+        stage3_write_q <= stage2_write_q;
+        stage3_channel_q <= stage2_channel_q;
+        stage3_half_q <= stage2_half_q;
     end
 
-    assign channel_done = stage2_valid_q;
-    assign set_valid = stage2_valid_q && stage2_write_q;
-    assign set_channel = stage2_channel_q;
-    assign set_half = stage2_half_q;
+    assign channel_done = stage3_valid_q;
+    assign set_valid = stage3_valid_q && stage3_write_q;
+    assign set_channel = stage3_channel_q;
+    assign set_half = stage3_half_q;
 
     // Report overruns and abandoned lines
     always_ff @(posedge clk or negedge rst_n) begin

@@ -203,7 +203,7 @@ module units_tb;
             pop_word(4 * channel + 2, signal_tag);
             pop_word(4 * channel + 3, signal_sample);
             expected_pixel.push_back({wrong, 16'(value)});
-            expected_cycle.push_back(cycle + 2);
+            expected_cycle.push_back(cycle + 3);
         end
         @(negedge clk);
         pop = 1'b0;
