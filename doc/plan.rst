@@ -209,11 +209,50 @@ side returns to idle and waits for the next start marker. Any words of the
 current line that arrive meanwhile are dropped. A flush request carries its cause
 (overflow or not), held stable for the whole handshake.
 
-The round trip from a write, through the write pointer's synchronizer, the pop,
-and back through the read pointer's synchronizer costs at most three words while
-the pointer crossings stay within 5 ns. A link that leads another by S words
-holds at most S + 3 words, so a skew of ``DESKEW_DEPTH - 4`` words leaves one
-entry of margin, and a skew of ``DESKEW_DEPTH - 3`` words or more can overflow.
+Round trip
+~~~~~~~~~~
+
+A link that leads another keeps its lead in its FIFO. Each word of the lagging
+link must cross into the core domain, be popped, and the read pointer must cross
+back before the leading link's FIFO fills. The loop starts at the link edge W that
+writes a word of the lagging link. At 100 MHz core and 40 MHz link clocks it
+takes at most:
+
+.. list-table:: Pointer round trip at 100/40 MHz
+   :header-rows: 1
+
+   * - After W (ns)
+     - Event
+   * - 3.75
+     - ``wr_gray_q`` reaches the first stage of ``u_wr_gray_sync`` (crossing
+       bound)
+   * - 13.75
+     - C1, the first core edge after that, takes it into the first stage
+   * - 23.75
+     - C2, the synchronizer's output shows the word and the FIFO's head is valid
+   * - 33.75
+     - C3, the sequencer's copy of the head takes it
+   * - 43.75
+     - C4, the pop, decided from the copies in the cycle after C3, moves
+       ``rd_gray_q``
+   * - 47.5
+     - ``rd_gray_q`` reaches the first stage of ``u_rd_gray_sync`` (crossing
+       bound)
+
+The first stage of the read pointer's synchronizer therefore takes the pop at
+the second link edge after W, within 50 ns, and the full flag shows it after
+the third. The leading link writes at most three words (at W + 1 to W + 3)
+before it sees the pop, so a link that leads another by S words holds at most
+S + 3 words. A skew of ``DESKEW_DEPTH - 4`` words leaves one entry of margin,
+and a skew of ``DESKEW_DEPTH - 3`` words or more can overflow.
+
+The loop has 2.5 ns of slack, and 0.5 ns with the link clock 1% fast. One more
+core edge in it would cost a word of skew, so the pop moves the read pointer on
+the edge that ends the cycle in which it is decided (see Popping), and each
+pointer crossing is bounded at 3.75 ns. The loop also needs the pop at C4 not to
+be held back by the rule of at most one line pop every second cycle. The lagging
+link's words come every 2.5 core cycles, so the previous pop was at least two
+cycles earlier.
 
 Line sequencer
 --------------
@@ -241,6 +280,17 @@ Popping
 After the release the sequencer pops all FIFOs of the release set together, one
 word per cycle, whenever every one of them holds a word. The 1,024 pops of a line
 carry the payload position 0 to 1,023 to the CDS subtractors.
+
+The sequencer decides from copies of each FIFO's head status, registered beside
+it, so that the wires from the 16 FIFOs end in registers. The copies of the head
+valid flag, the word type and the active flag show each FIFO as it was one cycle
+earlier. The flushing copy is loaded from the FIFO's flush request synchronizer,
+as the FIFO's own flushing flag is, so it is never late. A pop leaves the
+sequencer without a register. The FIFO's read pointer moves, and the CDS
+subtractor takes the popped word, on the edge that ends the cycle in which the
+pop is decided. In the next cycle the copy of that FIFO still shows the popped
+word, so the FIFO is neither popped nor discarded in that cycle. An assertion in
+the RTL checks that no FIFO is popped while its head is not valid.
 
 The line is abandoned when any of these occurs:
 
@@ -471,11 +521,13 @@ Deskew FIFO and write side:
 
 Line sequencer:
 
-- A pop is decided in one cycle and takes effect in the next, so each FIFO is
-  popped at most every second core cycle. This is faster than the link word rate
-  and keeps the three-word round trip.
+- A pop is decided from the copies of the heads and moves the read pointer at
+  the end of the same cycle. Each FIFO is popped at most every second core
+  cycle, which is faster than the link word rate and keeps the three-word round
+  trip.
 - A line is abandoned at the end of the 4,096th consecutive cycle without a pop.
-  A wrong word type is acted on one cycle after its pop.
+  The word types of a pop are compared in the cycle in which it is decided (D),
+  and a wrong type abandons the line in cycle D + 2.
 - After a reset of the core domain the first line goes to half 0.
 - ``OVERRUN_COUNT`` counts only lines dropped because neither half was empty.
   SOL lines dropped by the frame rule, or while waiting for an SOF line after a

@@ -47,6 +47,7 @@ module roa #(
     logic [15:0]       active;
     logic [15:0]       locked_sync;
     logic [15:0]       flushing;
+    logic [15:0]       flush_request;
     logic [15:0]       flush_overflow;
     logic [15:0]       pixel_valid;
     logic [15:0][15:0] pixel;
@@ -179,8 +180,16 @@ module roa #(
             .active         (active[i]),
             .locked_sync    (locked_sync[i]),
             .flushing       (flushing[i]),
+            .flush_request  (flush_request[i]),
             .flush_overflow (flush_overflow[i])
         );
+
+        // Check that the sequencer never pops a FIFO on a stale head
+        always @(posedge core_clk) begin
+            if (fifo_read_rst_n && fifo_pop[i]) begin
+                assert (head_valid[i]);
+            end
+        end
 
         roa_cds u_cds (
             .clk        (core_clk),
@@ -203,7 +212,7 @@ module roa #(
         .head_valid     (head_valid),
         .head_type      (head_type),
         .active         (active),
-        .flushing       (flushing),
+        .flush_request  (flush_request),
         .fifo_pop       (fifo_pop),
         .cds_pop        (cds_pop),
         .position       (position),

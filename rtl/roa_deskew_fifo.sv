@@ -20,6 +20,7 @@ module roa_deskew_fifo #(
     output logic        active,
     output logic        locked_sync,
     output logic        flushing,
+    output logic        flush_request,
     output logic        flush_overflow
 );
 
@@ -274,6 +275,7 @@ module roa_deskew_fifo #(
 
     assign {head_type, head_data} = entry_q[rd_address_q];
     assign flushing = flushing_q;
+    assign flush_request = flush_req_sync;
     assign flush_overflow = flush_cause_sync;
 
     // Check that every pointer step changes exactly one bit

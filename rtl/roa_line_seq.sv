@@ -7,7 +7,7 @@ module roa_line_seq (
     input  logic [15:0]      head_valid,
     input  logic [15:0][1:0] head_type,
     input  logic [15:0]      active,
-    input  logic [15:0]      flushing,
+    input  logic [15:0]      flush_request,
     output logic [15:0]      fifo_pop,
     output logic [15:0]      cds_pop,
     output logic [9:0]       position,
@@ -38,6 +38,11 @@ module roa_line_seq (
     localparam logic [9:0] LAST_POSITION = 10'd1023;
     localparam logic [11:0] IDLE_LIMIT = 12'd4095;
 
+    logic [15:0]       head_valid_q;
+    logic [15:0][1:0]  head_type_q;
+    logic [15:0]       link_active_q;
+    logic [15:0]       link_flushing_q;
+    logic [15:0]       valid;
     logic [15:0]       candidate;
     logic [15:0]       first_word;
     logic              all_sof;
@@ -45,6 +50,7 @@ module roa_line_seq (
     logic              release_line;
     logic [15:0]       discard;
     logic              pop_now;
+    logic [15:0]       pop;
     logic              abandon;
     logic [1:0]        expected_type;
     logic [15:0]       wrong_type;
@@ -62,9 +68,10 @@ module roa_line_seq (
     logic              drop_frame_q;
     logic              last_filled_q;
     logic [9:0]        position_q;
-    logic [15:0]       pop_q;
+    logic [15:0]       popped_q;
     logic              line_pop_q;
     logic [11:0]       idle_count_q;
+    logic              wrong_type_q;
     logic              mismatch_q;
     half_state_t       half_state_q [2];
     logic [1:0][15:0]  half_links_q;
@@ -77,25 +84,39 @@ module roa_line_seq (
     logic              stage2_write_q;
     logic [7:0]        stage2_channel_q;
     logic              stage2_half_q;
-    logic              stage3_valid_q;
-    logic              stage3_write_q;
-    logic [7:0]        stage3_channel_q;
-    logic              stage3_half_q;
     logic              overrun_event_q;
     logic              abandon_event_q;
 
+    // Copy the FIFO heads
+    // The copies show each FIFO as it was one cycle earlier. The flush copy is taken from the FIFO's flush
+    // request synchronizer, the same input as the FIFO's own flushing_q, so it is not late.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid_q <= '0;
+            head_type_q <= '0;
+            link_active_q <= '0;
+            link_flushing_q <= '0;
+        end else begin
+            head_valid_q <= head_valid;
+            head_type_q <= head_type;
+            link_active_q <= active;
+            link_flushing_q <= flush_request;
+        end
+    end
+
     // Find the candidates and their heads
-    assign candidate = active & ~flushing;
+    assign valid = head_valid_q & ~link_flushing_q;
+    assign candidate = link_active_q & ~link_flushing_q;
 
     always_comb begin
         all_sof = 1'b1;
         all_sol = 1'b1;
         for (int i = 0; i < 16; i++) begin
-            first_word[i] = head_valid[i] && head_type[i][1];
-            if (candidate[i] && !(first_word[i] && head_type[i][0])) begin
+            first_word[i] = valid[i] && head_type_q[i][1];
+            if (candidate[i] && !(first_word[i] && head_type_q[i][0])) begin
                 all_sof = 1'b0;
             end
-            if (candidate[i] && !(first_word[i] && !head_type[i][0])) begin
+            if (candidate[i] && !(first_word[i] && !head_type_q[i][0])) begin
                 all_sol = 1'b0;
             end
         end
@@ -105,11 +126,14 @@ module roa_line_seq (
     assign release_line = !line_q && candidate != '0 && (all_sof || all_sol) && !mismatch_q;
 
     // Discard heads that are not first words while no line is in progress
-    // A pop takes effect one cycle after its decision, so a FIFO just popped is skipped for a cycle.
-    assign discard = {16{!line_q}} & candidate & head_valid & ~first_word & ~pop_q;
+    // The copy of a FIFO popped at the last edge still shows the popped word, so that FIFO is skipped for a
+    // cycle.
+    assign discard = {16{!line_q}} & candidate & valid & ~first_word & ~popped_q;
 
     // Pop the release set together when every link of it holds a word
-    assign pop_now = line_q && !line_pop_q && !abandon && (head_valid | ~links_q) == '1;
+    // The pops leave undelayed, and each FIFO's read pointer and its subtractor take them on the next edge.
+    assign pop_now = line_q && !line_pop_q && !abandon && (valid | ~links_q) == '1;
+    assign pop = discard | ({16{pop_now}} & links_q);
 
     // Check the type of every popped word
     always_comb begin
@@ -121,13 +145,13 @@ module roa_line_seq (
             expected_type = 2'b00;
         end
         for (int i = 0; i < 16; i++) begin
-            wrong_type[i] = links_q[i] && head_type[i] != expected_type;
+            wrong_type[i] = links_q[i] && head_type_q[i] != expected_type;
         end
     end
 
     // Abandon the line on a flush, a link reset, a wrong word type or a stall
     assign abandon = mismatch_q
-        || (line_q && (flushing & links_q) != '0)
+        || (line_q && (link_flushing_q & links_q) != '0)
         || (line_q && link_reset_seen)
         || (line_q && !line_pop_q && idle_count_q == IDLE_LIMIT);
 
@@ -174,14 +198,14 @@ module roa_line_seq (
         end
     end
 
-    // Pop the FIFOs one cycle after the decision
+    // Note the pops and step the position after each line pop
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pop_q <= '0;
+            popped_q <= '0;
             line_pop_q <= 1'b0;
             position_q <= '0;
         end else begin
-            pop_q <= discard | ({16{pop_now}} & links_q);
+            popped_q <= pop;
             line_pop_q <= pop_now;
             if (release_line) begin
                 position_q <= '0;
@@ -191,14 +215,16 @@ module roa_line_seq (
         end
     end
 
-    assign fifo_pop = pop_q;
-    assign cds_pop = pop_q & {16{line_pop_q}};
+    assign fifo_pop = pop;
+    assign cds_pop = {16{pop_now}} & links_q;
     assign position = position_q;
 
     // Count cycles without a pop and check the popped types
+    // The types are compared in the cycle of the pop and acted on in the next, as the position is.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             idle_count_q <= '0;
+            wrong_type_q <= 1'b0;
             mismatch_q <= 1'b0;
         end else begin
             if (!line_q || line_pop_q) begin
@@ -206,7 +232,8 @@ module roa_line_seq (
             end else begin
                 idle_count_q <= idle_count_q + 12'd1;
             end
-            mismatch_q <= line_pop_q && !abandon && wrong_type != '0;
+            wrong_type_q <= wrong_type != '0;
+            mismatch_q <= line_pop_q && !abandon && wrong_type_q;
         end
     end
 
@@ -255,17 +282,16 @@ module roa_line_seq (
     assign half_sof = half_sof_q;
 
     // Carry channel, half and write alongside the subtractors
-    // An abandoned line stops the channel in flight, so that words popped from a flushing FIFO give no pixel
-    // and no tag error.
+    // The stages start on the edge after the pop, so the second meets the subtractor's pixel. An abandoned
+    // line stops the channel in flight, so that words popped from a flushing FIFO give no pixel and no tag
+    // error.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_valid_q <= 1'b0;
             stage2_valid_q <= 1'b0;
-            stage3_valid_q <= 1'b0;
         end else begin
             stage1_valid_q <= line_pop_q && position_q[1:0] == 2'd3 && !abandon;
             stage2_valid_q <= stage1_valid_q && !abandon;
-            stage3_valid_q <= stage2_valid_q;
         end
     end
 
@@ -276,15 +302,12 @@ module roa_line_seq (
         stage1_half_q <= line_half_q;
         stage2_channel_q <= stage1_channel_q;
         stage2_half_q <= stage1_half_q;
-        stage3_write_q <= stage2_write_q;
-        stage3_channel_q <= stage2_channel_q;
-        stage3_half_q <= stage2_half_q;
     end
 
-    assign channel_done = stage3_valid_q;
-    assign set_valid = stage3_valid_q && stage3_write_q;
-    assign set_channel = stage3_channel_q;
-    assign set_half = stage3_half_q;
+    assign channel_done = stage2_valid_q;
+    assign set_valid = stage2_valid_q && stage2_write_q;
+    assign set_channel = stage2_channel_q;
+    assign set_half = stage2_half_q;
 
     // Report overruns and abandoned lines
     always_ff @(posedge clk or negedge rst_n) begin

@@ -50,6 +50,7 @@ module fifo_tb;
     logic        active;
     logic        locked_sync;
     logic        flushing;
+    logic        flush_request;
     logic        flush_overflow;
     logic        lag_word_valid = 1'b0;
     logic [15:0] lag_word_data = '0;
@@ -57,6 +58,7 @@ module fifo_tb;
     logic        lag_head_valid;
     logic [15:0] lag_head_data;
     logic [1:0]  lag_head_type;
+    logic        lag_flush_request;
     logic [18:0] history [$];
 
     // Bench state shared by the stimulus and the checker
@@ -84,15 +86,15 @@ module fifo_tb;
     bit          compare_lag = 1'b0;
 
     // Clocks
-    // The link clock wanders by 0.137 ns a cycle, changing direction every 200 cycles, so the phase between
+    // The link clock wanders by 0.1 ns a cycle, changing direction every 200 cycles, so the phase between
     // the clocks sweeps more than one core period back and forth.
     always begin
-        #6.6665 core_clk = !core_clk;
+        #5 core_clk = !core_clk;
     end
 
     always begin
         jitter = $urandom_range(0, 20);
-        link_half = 16.6665 + 0.0685 * drift_sign + 0.001 * (jitter - 10);
+        link_half = 12.5 + 0.05 * drift_sign + 0.001 * (jitter - 10);
         #(link_half) link_clk = !link_clk;
     end
 
@@ -157,6 +159,7 @@ module fifo_tb;
         .active         (active),
         .locked_sync    (locked_sync),
         .flushing       (flushing),
+        .flush_request  (flush_request),
         .flush_overflow (flush_overflow)
     );
 
@@ -216,6 +219,7 @@ module fifo_tb;
         .active         (),
         .locked_sync    (),
         .flushing       (),
+        .flush_request  (lag_flush_request),
         .flush_overflow ()
     );
 
@@ -241,14 +245,33 @@ module fifo_tb;
         return 2'b00;
     endfunction
 
+    // Copy the heads as the sequencer does
+    logic valid_copy = 1'b0;
+    logic lag_valid_copy = 1'b0;
+    logic flushing_copy = 1'b0;
+    logic lag_flushing_copy = 1'b0;
+    logic popped_before = 1'b0;
+    logic pop_from_copies = 1'b0;
+
+    always @(posedge core_clk) begin
+        valid_copy <= head_valid;
+        lag_valid_copy <= lag_head_valid;
+        flushing_copy <= flush_request;
+        lag_flushing_copy <= lag_flush_request;
+        popped_before <= pop;
+    end
+
     // Pop driver
+    // Both links are popped together from the copies, at most every second cycle, and the pop moves the
+    // read pointers on the next edge, as in the block.
     always @(negedge core_clk) begin
+        pop_from_copies = pop_mode == POP_BOTH;
         if (pop_mode == POP_FULL) begin
             pop = 1'b1;
         end else if (pop_mode == POP_RANDOM) begin
             pop = $urandom_range(0, 99) < pop_rate;
         end else if (pop_mode == POP_BOTH) begin
-            pop = head_valid && lag_head_valid;
+            pop = valid_copy && !flushing_copy && lag_valid_copy && !lag_flushing_copy && !popped_before;
         end else begin
             pop = 1'b0;
         end
@@ -268,6 +291,7 @@ module fifo_tb;
     bit  lost = 1'b1;
     int  last_started = -1;
     logic flushing_before = 1'b0;
+    logic request_before = 1'b0;
     logic link_reset_before = 1'b0;
     logic cause_held = 1'b0;
     int  flush_cycles = 0;
@@ -359,6 +383,12 @@ module fifo_tb;
             if (head_valid && (flushing || link_reset_seen)) begin
                 fail("head valid while flushing or in link reset");
             end
+            if (read_rst_n && flushing != request_before) begin
+                fail("flushing does not follow the flush request by one cycle");
+            end
+            if (pop_from_copies && pop && !(head_valid && lag_head_valid)) begin
+                fail("pop on a stale head");
+            end
             if (pop && head_valid) begin
                 take_word();
             end
@@ -367,6 +397,7 @@ module fifo_tb;
             end
             flushing_before = flushing;
         end
+        request_before = read_rst_n && flush_request;
         link_reset_before = link_reset_seen;
     end
 
