@@ -373,6 +373,40 @@ at most every second cycle. The sequencer carries channel, half and write flag
 alongside, so that ``set_valid`` reaches the write crossbar with the pixels at
 S + 2.
 
+Each register group of the subtractor is clocked through a clock gate of its
+own, whose enable is the group's load condition, so that its clock pins toggle
+only in the cycles in which it loads:
+
+.. list-table:: CDS clock gates, one set per link
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_offset_gate``
+     - ``offset_q`` (16)
+     - pop at position 0
+   * - ``u_sample_gate``
+     - ``sample_q`` (16)
+     - pop at an odd position
+   * - ``u_base_low_gate``
+     - ``base_low_q`` (9)
+     - edge R + 1
+   * - ``u_base_high_gate``
+     - ``base_high_q`` (10)
+     - edge R + 2
+   * - ``u_sum_low_gate``
+     - ``sum_low_q`` and the tag result (10)
+     - edge S + 1
+   * - ``u_pixel_gate``
+     - ``pixel_q`` and ``tag_error`` (17)
+     - edge S + 2
+
+A channel takes four pops, ten core cycles at the link word rate. In them the
+sample group loads twice, the other groups once, and the offset group once a
+line, so the 78 gated flops of a link are clocked in about one cycle in ten.
+The gates replace the groups' enable multiplexers.
+
 Corner turn
 -----------
 

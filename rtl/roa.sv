@@ -194,6 +194,7 @@ module roa #(
         roa_cds u_cds (
             .clk        (core_clk),
             .rst_n      (core_rst_sync_n),
+            .scan_en    (scan_en),
             .pop        (cds_pop[i]),
             .position   (position),
             .word       (head_data[i]),

@@ -57,7 +57,7 @@ done
 echo "fifo: building the aligner and CDS testbench"
 if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j $threads --top-module units_tb \
         -Mdir "$build/units" -o units_tb tests/fifo/units_tb.sv rtl/roa_word_aligner.sv rtl/roa_cds.sv \
-        > "$build/units.build.log" 2>&1; then
+        rtl/roa_clock_gate.sv tb/models/sky130_fd_sc_hd__sdlclkp_1.v > "$build/units.build.log" 2>&1; then
     echo "fifo: the aligner and CDS testbench does not build, see $build/units.build.log"
     failed=$((failed + 1))
 else

@@ -132,6 +132,7 @@ module units_tb;
     roa_cds u_cds (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .pop        (pop),
         .position   (position),
         .word       (word),
