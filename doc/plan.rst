@@ -246,13 +246,14 @@ before it sees the pop, so a link that leads another by S words holds at most
 S + 3 words. A skew of ``DESKEW_DEPTH - 4`` words leaves one entry of margin,
 and a skew of ``DESKEW_DEPTH - 3`` words or more can overflow.
 
-The loop has 2.5 ns of slack, and 0.5 ns with the link clock 1% fast. One more
-core edge in it would cost a word of skew, so the pop moves the read pointer on
-the edge that ends the cycle in which it is decided (see Popping), and each
-pointer crossing is bounded at 3.75 ns. The loop also needs the pop at C4 not to
-be held back by the rule of at most one line pop every second cycle. The lagging
-link's words come every 2.5 core cycles, so the previous pop was at least two
-cycles earlier.
+The loop has 2.5 ns of slack at the nominal clocks, and 1.8 ns with the
+testbench's clock set 1 (core 10.05 ns, link 24.75 ns, so 47.7 ns against
+49.5 ns). One more core edge in it would cost a word of skew, so the pop moves
+the read pointer on the edge that ends the cycle in which it is decided (see
+Popping), and each pointer crossing is bounded at 3.75 ns. The loop also needs
+the pop at C4 not to be held back by the rule of at most one line pop every
+second cycle. The lagging link's words come every 2.5 core cycles, so the
+previous pop was at least two cycles earlier.
 
 Line sequencer
 --------------
