@@ -344,9 +344,11 @@ still completes.
 
 The sum takes two core cycles after each sample, through pipeline registers,
 because one 18-bit carry chain does not fit in a 10 ns cycle at the slow corner.
-Each sum is split at bit 8 into a low byte, whose carry is registered, and the
-upper ten bits, so no carry chain is longer than ten bits. The clamp and the tag
-result are applied in the second cycle after the signal sample.
+Each sum is split at bit 8 into a low byte and the upper ten bits, and the carry
+out of the low byte is registered, so no carry chain is longer than ten bits.
+The signal sample is added to both parts of the base in the first cycle after
+its pop. In the second, the low byte's carry is added to the upper bits, and the
+clamp and the tag result are applied.
 
 .. list-table:: CDS pipeline
    :header-rows: 1
@@ -362,10 +364,11 @@ result are applied in the second cycle after the signal sample.
    * - S, pop of the signal sample (4c + 3)
      - ``sample_q`` takes the signal sample
    * - S + 1
-     - ``sum_low_q``: low byte of ``base + signal`` with its carry, and the
+     - ``sum_low_q``: low byte of ``base + signal`` with its carry;
+       ``sum_high_q``: upper bits of ``base + signal`` without that carry; the
        channel's tag result
    * - S + 2
-     - ``pixel_q``: upper bits added and clamped, zero on a wrong tag;
+     - ``pixel_q``: carry added to the upper bits, clamped, zero on a wrong tag;
        ``pixel_valid`` and ``tag_error``
 
 Each stage reads ``sample_q`` before the next sample replaces it, so the
@@ -396,8 +399,8 @@ only in the cycles in which it loads:
    * - ``u_base_high_gate``
      - ``base_high_q`` (10)
      - edge R + 2
-   * - ``u_sum_low_gate``
-     - ``sum_low_q`` and the tag result (10)
+   * - ``u_sum_gate``
+     - ``sum_low_q``, ``sum_high_q`` and the tag result (20)
      - edge S + 1
    * - ``u_pixel_gate``
      - ``pixel_q`` and ``tag_error`` (17)
@@ -405,7 +408,7 @@ only in the cycles in which it loads:
 
 A channel takes four pops, ten core cycles at the link word rate. In them the
 sample group loads twice, the other groups once, and the offset group once a
-line, so the 78 gated flops of a link are clocked in about one cycle in ten.
+line, so the 88 gated flops of a link are clocked in about one cycle in ten.
 The gates replace the groups' enable multiplexers.
 
 Corner turn

@@ -22,7 +22,7 @@ module roa_cds (
     logic        sample_clk;
     logic        base_low_clk;
     logic        base_high_clk;
-    logic        sum_low_clk;
+    logic        sum_clk;
     logic        pixel_clk;
     logic [15:0] offset_q;
     logic        tags_good_q;
@@ -33,6 +33,7 @@ module roa_cds (
     logic [9:0]  base_high_q;
     logic        signal_taken_q;
     logic [8:0]  sum_low_q;
+    logic [9:0]  sum_high_q;
     logic        sum_ready_q;
     logic        sum_tags_good_q;
     logic [9:0]  sum_high;
@@ -73,11 +74,11 @@ module roa_cds (
         .gclk   (base_high_clk)
     );
 
-    roa_clock_gate u_sum_low_gate (
+    roa_clock_gate u_sum_gate (
         .clk    (clk),
         .enable (signal_taken_q),
         .scan_en(scan_en),
-        .gclk   (sum_low_clk)
+        .gclk   (sum_clk)
     );
 
     roa_clock_gate u_pixel_gate (
@@ -125,9 +126,8 @@ module roa_cds (
     end
 
     // Subtract the reset sample from the offset, low byte first
-    // Each half of the 18-bit sums has a carry chain of its own and the carry between them is registered,
-    // so that no chain is longer than ten bits. The reset sample stays in sample_q for the two cycles,
-    // because the signal sample comes at least two pops later.
+    // The carry out of the low byte is registered, so that no carry chain is longer than ten bits. The
+    // reset sample stays in sample_q for both cycles, because the signal sample comes two pops later.
     always_ff @(posedge base_low_clk or negedge rst_n) begin
         if (!rst_n) begin
             base_low_q <= '0;
@@ -144,19 +144,23 @@ module roa_cds (
         end
     end
 
-    // Add the signal sample, low byte first
-    always_ff @(posedge sum_low_clk or negedge rst_n) begin
+    // Add the signal sample to both halves of the base
+    // The carry of the low byte is added to the high bits in the next cycle, with the clamp, so that neither
+    // cycle holds more than one byte of carry chain.
+    always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_low_q <= '0;
+            sum_high_q <= '0;
             sum_tags_good_q <= 1'b0;
         end else begin
             sum_low_q <= {1'b0, base_low_q[7:0]} + {1'b0, sample_q[7:0]};
+            sum_high_q <= base_high_q + {2'b00, sample_q[15:8]};
             sum_tags_good_q <= tags_good_q;
         end
     end
 
-    // Add the high bytes and clamp
-    assign sum_high = base_high_q + {2'b00, sample_q[15:8]} + 10'(sum_low_q[8]);
+    // Carry into the high bits and clamp
+    assign sum_high = sum_high_q + 10'(sum_low_q[8]);
 
     always_ff @(posedge pixel_clk or negedge rst_n) begin
         if (!rst_n) begin
