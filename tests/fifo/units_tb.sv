@@ -132,6 +132,7 @@ module units_tb;
     roa_cds u_cds (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .pop        (pop),
         .position   (position),
         .word       (word),
@@ -203,7 +204,7 @@ module units_tb;
             pop_word(4 * channel + 2, signal_tag);
             pop_word(4 * channel + 3, signal_sample);
             expected_pixel.push_back({wrong, 16'(value)});
-            expected_cycle.push_back(cycle + 2);
+            expected_cycle.push_back(cycle + 3);
         end
         @(negedge clk);
         pop = 1'b0;
