@@ -338,8 +338,9 @@ minimum lengths, for two reasons:
   clears some registers and not others, for example one FIFO pointer and not the
   pointer it is compared with.
 - A domain whose synchronizer still holds its reset, in the two clock edges
-  after a release or with a value that a scan pattern left in it, enters or
-  leaves reset at the edge of ``test_mode`` instead of at an edge of its own
+  after a release (three in the core domain, whose regions have a release flop
+  after the synchronizer) or with a value that a scan pattern left in it, enters
+  or leaves reset at the edge of ``test_mode`` instead of at an edge of its own
   clock.
 
 Scan shift and capture

@@ -367,7 +367,46 @@ Resets
 
 Each reset input is active low, asserted asynchronously and released through a
 two-flop reset synchronizer in its own clock domain. The clocks run during
-reset. In ``test_mode`` the reset synchronizers are bypassed to the reset ports.
+reset.
+
+The core reset then reaches each region of the core domain through a last
+synchronizer stage of its own, the region's release flop. The pin clears it
+together with the two shared stages, and it takes the synchronizer's output,
+so it is released one core edge after the synchronizer. Every region therefore
+leaves reset on the same core edge, and each region's reset net has a whole
+core period to reach its flops.
+
+.. list-table:: Core reset regions
+   :header-rows: 1
+
+   * - Region
+     - Release flop
+     - Resets
+   * - FIFO read sides
+     - ``u_fifo_read_reset``
+     - the core side of every deskew FIFO; the flop is also cleared while the
+       link domain is in reset (``u_link_running_sync``)
+   * - sequencer
+     - ``u_line_seq_reset``
+     - the line sequencer and the synchronizer that shows it a link reset
+   * - CDS
+     - ``u_cds_reset``
+     - the 16 CDS subtractors
+   * - crossbar and banks
+     - ``u_bank_reset``
+     - the write crossbar, the banks and their SRAM port gates
+   * - reader
+     - ``u_reader_reset``
+     - the raster reader with its output FIFO, and the latency assertion
+   * - register file
+     - ``u_regs_reset``
+     - the register file and the core side of the register port
+
+The link domain's copy of the core reset (``u_core_running_sync``) stays on the
+synchronizer's output. It is released in the link clock, at least one link
+period after the synchronizer, so the FIFO write sides still leave reset after
+the read sides. In ``test_mode`` the reset synchronizers and the release flops
+are bypassed to the reset ports, so scan controls every reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -380,28 +419,46 @@ reset. In ``test_mode`` the reset synchronizers are bypassed to the reset ports.
        the FIFO read sides are reset at once and released in the core clock, and
        the sequencer sees the link domain in reset through a synchronizer and
        abandons a line in progress
-     - 200 ns (6 link cycles)
+     - 200 ns (8 link cycles)
    * - ``core_rst_n``
      - read sides, sequencer, CDS, crossbar, reader (``m_axis_tvalid`` low),
        counters and registers return to their reset values; the FIFO write sides
        are reset at once and released in the link clock, and then wait for the
        next start marker; the register port holds its acknowledge low
-     - 200 ns (5 register cycles)
+     - 200 ns (about 6.7 register cycles)
    * - ``reg_rst_n``
      - the register port's request and acknowledge flops return to idle; the held
        address, data and write enable are not reset
-     - 200 ns (5 register cycles)
+     - 200 ns (about 6.7 register cycles)
 
 Each side of a deskew FIFO is reset by the reset of either domain, because
 either reset moves both pointers to zero. The other domain's reset reaches it
 through a reset synchronizer in the side's own clock, so it asserts at once and
 is released on that side's clock, and neither side ever sees the other's pointer
-jump. The minimum lengths cover the slowest synchronizer that must see each
+jump. Both FIFO pointers must be zero in both domains before either side leaves
 reset.
-A two-flop synchronizer in ``reg_clk`` needs up to three register cycles (120 ns)
-to show a level, and in ``link_clk`` up to three link cycles (100 ns). Both FIFO
-pointers must be zero in both domains before either side leaves reset. The
-200 ns figure leaves 80 ns of margin over the slowest case.
+
+The minimum lengths cover the slowest synchronizer that must see each reset. A
+two-flop synchronizer needs up to three cycles of its clock to show a level:
+
+.. list-table:: Time for a reset to be seen
+   :header-rows: 1
+
+   * - Domain
+     - Stages
+     - Time
+   * - ``reg_clk`` (30 ns)
+     - synchronizer
+     - 90 ns
+   * - ``link_clk`` (25 ns)
+     - synchronizer
+     - 75 ns
+   * - ``core_clk`` (10 ns)
+     - synchronizer and region release flop
+     - 40 ns
+
+The 200 ns figure leaves 110 ns of margin over the slowest case, the register
+domain.
 
 After the core domain leaves reset, output resumes at the next SOF line. No port
 accepts a transfer while the logic behind it is in reset: ``m_axis_tvalid`` and
@@ -514,8 +571,8 @@ The block has full scan with muxed-D scan flops in eleven chains (``scan_in[10:0
 flops, none ending on a synchronizer's
 first stage. Scan is stitched on the synthesized netlist, so both outline
 revisions share it. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with their
-test enable on ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed
-and the SRAMs are deselected. Each SRAM port is clocked through a gate of its
-own, which opens only for its accesses (see *Floorplan and clocking*, SRAM port
-clocks). The RTL declares the scan ports and ties
+test enable on ``scan_en``. In ``test_mode`` the reset synchronizers and the core
+reset's release flops are bypassed, and the SRAMs are deselected. Each SRAM port
+is clocked through a gate of its own, which opens only for its accesses (see
+*Floorplan and clocking*, SRAM port clocks). The RTL declares the scan ports and ties
 ``scan_out`` low until the chains are stitched.

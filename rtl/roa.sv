@@ -34,6 +34,11 @@ module roa #(
     logic              link_running;
     logic              fifo_write_rst_n;
     logic              fifo_read_rst_n;
+    logic              line_seq_rst_n;
+    logic              cds_rst_n;
+    logic              bank_rst_n;
+    logic              reader_rst_n;
+    logic              regs_rst_n;
     logic              link_reset_seen;
 
     logic [15:0]       link_enable;
@@ -94,6 +99,7 @@ module roa #(
     roa_reset_sync u_core_reset_sync (
         .clk      (core_clk),
         .rst_in_n (core_rst_n),
+        .d        (1'b1),
         .test_mode(test_mode),
         .rst_out_n(core_rst_sync_n)
     );
@@ -101,6 +107,7 @@ module roa #(
     roa_reset_sync u_link_reset_sync (
         .clk      (link_clk),
         .rst_in_n (link_rst_n),
+        .d        (1'b1),
         .test_mode(test_mode),
         .rst_out_n(link_rst_sync_n)
     );
@@ -108,6 +115,7 @@ module roa #(
     roa_reset_sync u_reg_reset_sync (
         .clk      (reg_clk),
         .rst_in_n (reg_rst_n),
+        .d        (1'b1),
         .test_mode(test_mode),
         .rst_out_n(reg_rst_sync_n)
     );
@@ -116,6 +124,7 @@ module roa #(
     roa_reset_sync u_core_running_sync (
         .clk      (link_clk),
         .rst_in_n (core_rst_sync_n),
+        .d        (1'b1),
         .test_mode(test_mode),
         .rst_out_n(core_running)
     );
@@ -123,6 +132,7 @@ module roa #(
     roa_reset_sync u_link_running_sync (
         .clk      (core_clk),
         .rst_in_n (link_rst_sync_n),
+        .d        (1'b1),
         .test_mode(test_mode),
         .rst_out_n(link_running)
     );
@@ -132,12 +142,76 @@ module roa #(
     // not cleared, by the other domain's reset: the reset asserts at once and
     // is released in the side's own clock, and no pointer jump is ever seen.
     assign fifo_write_rst_n = link_rst_sync_n & core_running;
-    assign fifo_read_rst_n = core_rst_sync_n & link_running;
+
+    // Core reset regions
+    // Each region has a last synchronizer stage of its own, cleared by the pin with the shared stages and
+    // released one edge after them, so that every region leaves reset on the same core edge and no reset
+    // net has to cross the die within a cycle. The FIFO read sides also stay in reset while the link domain
+    // is in reset.
+    roa_reset_sync #(
+        .STAGES(1)
+    ) u_fifo_read_reset (
+        .clk      (core_clk),
+        .rst_in_n (core_rst_n & link_running),
+        .d        (core_rst_sync_n),
+        .test_mode(test_mode),
+        .rst_out_n(fifo_read_rst_n)
+    );
+
+    roa_reset_sync #(
+        .STAGES(1)
+    ) u_line_seq_reset (
+        .clk      (core_clk),
+        .rst_in_n (core_rst_n),
+        .d        (core_rst_sync_n),
+        .test_mode(test_mode),
+        .rst_out_n(line_seq_rst_n)
+    );
+
+    roa_reset_sync #(
+        .STAGES(1)
+    ) u_cds_reset (
+        .clk      (core_clk),
+        .rst_in_n (core_rst_n),
+        .d        (core_rst_sync_n),
+        .test_mode(test_mode),
+        .rst_out_n(cds_rst_n)
+    );
+
+    roa_reset_sync #(
+        .STAGES(1)
+    ) u_bank_reset (
+        .clk      (core_clk),
+        .rst_in_n (core_rst_n),
+        .d        (core_rst_sync_n),
+        .test_mode(test_mode),
+        .rst_out_n(bank_rst_n)
+    );
+
+    roa_reset_sync #(
+        .STAGES(1)
+    ) u_reader_reset (
+        .clk      (core_clk),
+        .rst_in_n (core_rst_n),
+        .d        (core_rst_sync_n),
+        .test_mode(test_mode),
+        .rst_out_n(reader_rst_n)
+    );
+
+    roa_reset_sync #(
+        .STAGES(1)
+    ) u_regs_reset (
+        .clk      (core_clk),
+        .rst_in_n (core_rst_n),
+        .d        (core_rst_sync_n),
+        .test_mode(test_mode),
+        .rst_out_n(regs_rst_n)
+    );
 
     // Tell the sequencer that the link domain is in reset
     roa_sync u_link_reset_seen_sync (
         .clk  (core_clk),
-        .rst_n(core_rst_sync_n),
+        .rst_n(line_seq_rst_n),
         .d    (!link_running),
         .q    (link_reset_seen)
     );
@@ -184,7 +258,7 @@ module roa #(
 
         roa_cds u_cds (
             .clk        (core_clk),
-            .rst_n      (core_rst_sync_n),
+            .rst_n      (cds_rst_n),
             .pop        (cds_pop[i]),
             .position   (position),
             .word       (head_data[i]),
@@ -198,7 +272,7 @@ module roa #(
     // Line sequencer
     roa_line_seq u_line_seq (
         .clk            (core_clk),
-        .rst_n          (core_rst_sync_n),
+        .rst_n          (line_seq_rst_n),
         .link_reset_seen(link_reset_seen),
         .head_valid     (head_valid),
         .head_type      (head_type),
@@ -227,7 +301,7 @@ module roa #(
     // Corner turn
     roa_write_xbar u_xbar (
         .clk            (core_clk),
-        .rst_n          (core_rst_sync_n),
+        .rst_n          (bank_rst_n),
         .pixel_valid    (pixel_valid),
         .pixel          (pixel),
         .set_valid      (set_valid),
@@ -244,7 +318,7 @@ module roa #(
     for (genvar k = 0; k < 8; k++) begin : g_bank
         roa_bank u_bank (
             .clk         (core_clk),
-            .rst_n       (core_rst_sync_n),
+            .rst_n       (bank_rst_n),
             .test_mode   (test_mode),
             .scan_en     (scan_en),
             .write_enable(write_enable[k]),
@@ -261,7 +335,7 @@ module roa #(
 
     roa_raster_reader u_reader (
         .clk            (core_clk),
-        .rst_n          (core_rst_sync_n),
+        .rst_n          (reader_rst_n),
         .read_start     (read_start),
         .read_start_half(read_start_half),
         .half_links     (half_links),
@@ -295,7 +369,7 @@ module roa #(
         .reg_rdata   (reg_rdata),
         .reg_ack     (reg_ack),
         .core_clk    (core_clk),
-        .core_rst_n  (core_rst_sync_n),
+        .core_rst_n  (regs_rst_n),
         .access      (access),
         .access_write(access_write),
         .access_addr (access_addr),
@@ -307,7 +381,7 @@ module roa #(
         .DESKEW_DEPTH(DESKEW_DEPTH)
     ) u_regs (
         .clk           (core_clk),
-        .rst_n         (core_rst_sync_n),
+        .rst_n         (regs_rst_n),
         .access        (access),
         .access_write  (access_write),
         .access_addr   (access_addr),
@@ -333,8 +407,8 @@ module roa #(
     // Check the line latency
     // With the reader idle at E0 and TREADY high, the first beat must transfer by E0 + 6. Only the assertion
     // reads these flops, so synthesis removes them.
-    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-        if (!core_rst_sync_n) begin
+    always_ff @(posedge core_clk or negedge reader_rst_n) begin
+        if (!reader_rst_n) begin
             latency_watch_q <= 1'b0;
             latency_edges_q <= '0;
         end else begin

@@ -222,7 +222,7 @@ reason = "each reset input is asserted asynchronously and released through the r
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_core_reset_sync.u_sync.sync_q", "u_link_reset_sync.u_sync.sync_q"]
+from = ["u_core_reset_sync.g_sync.u_sync.sync_q", "u_link_reset_sync.g_sync.u_sync.sync_q"]
 reason = "the core and link resets also reset the other domain's side of the FIFOs through a reset synchronizer in that domain's clock"
 
 [[crossing]]

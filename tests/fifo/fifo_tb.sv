@@ -107,6 +107,7 @@ module fifo_tb;
     roa_reset_sync u_link_reset_sync (
         .clk      (link_clk),
         .rst_in_n (link_rst_raw_n),
+        .d        (1'b1),
         .test_mode(1'b0),
         .rst_out_n(link_rst_n)
     );
@@ -114,6 +115,7 @@ module fifo_tb;
     roa_reset_sync u_core_reset_sync (
         .clk      (core_clk),
         .rst_in_n (core_rst_raw_n),
+        .d        (1'b1),
         .test_mode(1'b0),
         .rst_out_n(core_rst_n)
     );
@@ -121,6 +123,7 @@ module fifo_tb;
     roa_reset_sync u_core_seen_sync (
         .clk      (link_clk),
         .rst_in_n (core_rst_raw_n),
+        .d        (1'b1),
         .test_mode(1'b0),
         .rst_out_n(core_out_n)
     );
@@ -128,6 +131,7 @@ module fifo_tb;
     roa_reset_sync u_link_seen_sync (
         .clk      (core_clk),
         .rst_in_n (link_rst_raw_n),
+        .d        (1'b1),
         .test_mode(1'b0),
         .rst_out_n(link_out_n)
     );
