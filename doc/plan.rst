@@ -362,6 +362,26 @@ The latency is five edges, against a limit of six. No stage can be added between
 the banks and the port. An assertion in the RTL holds the latency at six or
 less in every simulation, and a separate simulation measures it from E0.
 
+Register file
+-------------
+
+The register file sits in the core domain behind the register port. The port
+holds the address, write data and write enable of an access in ``reg_clk``
+registers while its request is up, and its core side carries out the access on
+the core edge after its request synchronizer shows the request.
+
+The register file decodes the held address into a one-hot select register
+(``select_q``, one bit for each register and for each offset). It loads on every
+core edge while no request is seen and holds while one is. The held address and
+the request leave the register domain on the same edge, and the address reaches
+the core domain within one core period, the bound of that crossing, while the
+request takes at least one more core edge through its synchronizer. The select
+is therefore settled on the edge at which the request is seen, and the read
+multiplexer and the write enables both start from it on the next edge. The read
+and the write of an access happen on that one edge, as in release 1.3, and a
+read returns the value from before a write on the same edge. The select
+register has no reset, like the held fields it decodes.
+
 Resets
 ------
 

@@ -86,6 +86,7 @@ module roa #(
     logic              overrun_event;
     logic              abandon_event;
 
+    logic              request_seen;
     logic              access;
     logic              access_write;
     logic [7:0]        access_addr;
@@ -370,6 +371,7 @@ module roa #(
         .reg_ack     (reg_ack),
         .core_clk    (core_clk),
         .core_rst_n  (regs_rst_n),
+        .request_seen(request_seen),
         .access      (access),
         .access_write(access_write),
         .access_addr (access_addr),
@@ -382,6 +384,7 @@ module roa #(
     ) u_regs (
         .clk           (core_clk),
         .rst_n         (regs_rst_n),
+        .request_seen  (request_seen),
         .access        (access),
         .access_write  (access_write),
         .access_addr   (access_addr),

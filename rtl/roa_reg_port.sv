@@ -11,6 +11,7 @@ module roa_reg_port (
     output logic        reg_ack,
     input  logic        core_clk,
     input  logic        core_rst_n,
+    output logic        request_seen,
     output logic        access,
     output logic        access_write,
     output logic [7:0]  access_addr,
@@ -88,6 +89,7 @@ module roa_reg_port (
     );
 
     // Carry out the access once and acknowledge it until the request falls
+    assign request_seen = req_seen;
     assign access = req_seen && !ack_q;
     assign access_write = we_q;
     assign access_addr = addr_q;

@@ -5,6 +5,7 @@ module roa_regs #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              request_seen,
     input  logic              access,
     input  logic              access_write,
     input  logic [7:0]        access_addr,
@@ -45,6 +46,18 @@ module roa_regs #(
     localparam int ABANDON = 3;
     localparam int TAG = 4;
 
+    localparam int SELECT_ID = 0;
+    localparam int SELECT_LINK_ENABLE = 1;
+    localparam int SELECT_LINK_LOCK = 2;
+    localparam int SELECT_LOCK_LOST = 3;
+    localparam int SELECT_OVERFLOW = 4;
+    localparam int SELECT_TAG_ERROR = 5;
+    localparam int SELECT_COUNT = 6;
+    localparam int SELECT_OFFSET = 11;
+    localparam int SELECTS = 27;
+
+    logic [SELECTS-1:0] select;
+    logic [SELECTS-1:0] select_q;
     logic              write;
     logic [15:0]       lock_lost_set;
     logic [15:0]       overflow_set;
@@ -62,6 +75,35 @@ module roa_regs #(
     logic [4:0][31:0]  count_q;
     logic [15:0][15:0] offset_q;
 
+    // Decode the held address
+    always_comb begin
+        select = '0;
+        select[SELECT_ID] = access_addr == ADDR_ID;
+        select[SELECT_LINK_ENABLE] = access_addr == ADDR_LINK_ENABLE;
+        select[SELECT_LINK_LOCK] = access_addr == ADDR_LINK_LOCK;
+        select[SELECT_LOCK_LOST] = access_addr == ADDR_LOCK_LOST;
+        select[SELECT_OVERFLOW] = access_addr == ADDR_OVERFLOW;
+        select[SELECT_TAG_ERROR] = access_addr == ADDR_TAG_ERROR;
+        select[SELECT_COUNT + LINE] = access_addr == ADDR_LINE_COUNT;
+        select[SELECT_COUNT + FRAME] = access_addr == ADDR_FRAME_COUNT;
+        select[SELECT_COUNT + OVERRUN] = access_addr == ADDR_OVERRUN_COUNT;
+        select[SELECT_COUNT + ABANDON] = access_addr == ADDR_ABANDON_COUNT;
+        select[SELECT_COUNT + TAG] = access_addr == ADDR_TAG_ERROR_COUNT;
+        for (int i = 0; i < 16; i++) begin
+            select[SELECT_OFFSET + i] = access_addr == {ADDR_OFFSET_PAGE, 4'(i)};
+        end
+    end
+
+    // Load the decode while no request is seen
+    // The held address settles a core period before the request synchronizer's output rises, so the select
+    // loaded on that edge is ready for the access on the next. Holding it while the request is seen
+    // qualifies the crossing by that synchronizer.
+    always_ff @(posedge clk) begin
+        if (!request_seen) begin
+            select_q <= select;
+        end
+    end
+
     assign write = access && access_write;
 
     // Link enables and offsets
@@ -70,11 +112,13 @@ module roa_regs #(
             link_enable_q <= 16'hFFFF;
             offset_q <= '0;
         end else if (write) begin
-            if (access_addr == ADDR_LINK_ENABLE) begin
+            if (select_q[SELECT_LINK_ENABLE]) begin
                 link_enable_q <= access_wdata;
             end
-            if (access_addr[7:4] == ADDR_OFFSET_PAGE) begin
-                offset_q[access_addr[3:0]] <= access_wdata;
+            for (int i = 0; i < 16; i++) begin
+                if (select_q[SELECT_OFFSET + i]) begin
+                    offset_q[i] <= access_wdata;
+                end
             end
         end
     end
@@ -106,17 +150,17 @@ module roa_regs #(
             overflow_q <= '0;
             tag_error_q <= '0;
         end else begin
-            if (write && access_addr == ADDR_LOCK_LOST) begin
+            if (write && select_q[SELECT_LOCK_LOST]) begin
                 lock_lost_q <= (lock_lost_q & ~access_wdata) | lock_lost_set;
             end else begin
                 lock_lost_q <= lock_lost_q | lock_lost_set;
             end
-            if (write && access_addr == ADDR_OVERFLOW) begin
+            if (write && select_q[SELECT_OVERFLOW]) begin
                 overflow_q <= (overflow_q & ~access_wdata) | overflow_set;
             end else begin
                 overflow_q <= overflow_q | overflow_set;
             end
-            if (write && access_addr == ADDR_TAG_ERROR) begin
+            if (write && select_q[SELECT_TAG_ERROR]) begin
                 tag_error_q <= (tag_error_q & ~access_wdata) | tag_error_set;
             end else begin
                 tag_error_q <= tag_error_q | tag_error_set;
@@ -141,11 +185,7 @@ module roa_regs #(
     assign count_event[ABANDON] = abandon_event;
     assign count_event[TAG] = tag_event_q;
 
-    assign count_clear[LINE] = write && access_addr == ADDR_LINE_COUNT;
-    assign count_clear[FRAME] = write && access_addr == ADDR_FRAME_COUNT;
-    assign count_clear[OVERRUN] = write && access_addr == ADDR_OVERRUN_COUNT;
-    assign count_clear[ABANDON] = write && access_addr == ADDR_ABANDON_COUNT;
-    assign count_clear[TAG] = write && access_addr == ADDR_TAG_ERROR_COUNT;
+    assign count_clear = {5{write}} & select_q[SELECT_COUNT +: 5];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -161,27 +201,20 @@ module roa_regs #(
         end
     end
 
-    // Read the addressed register
+    // Read the selected register
     always_comb begin
-        read_data = '0;
-        case (access_addr)
-            ADDR_ID: read_data = {ID_TEXT, 8'(DESKEW_DEPTH)};
-            ADDR_LINK_ENABLE: read_data[15:0] = link_enable_q;
-            ADDR_LINK_LOCK: read_data[15:0] = locked;
-            ADDR_LOCK_LOST: read_data[15:0] = lock_lost_q;
-            ADDR_OVERFLOW: read_data[15:0] = overflow_q;
-            ADDR_TAG_ERROR: read_data[15:0] = tag_error_q;
-            ADDR_LINE_COUNT: read_data = count_q[LINE];
-            ADDR_FRAME_COUNT: read_data = count_q[FRAME];
-            ADDR_OVERRUN_COUNT: read_data = count_q[OVERRUN];
-            ADDR_ABANDON_COUNT: read_data = count_q[ABANDON];
-            ADDR_TAG_ERROR_COUNT: read_data = count_q[TAG];
-            default: begin
-                if (access_addr[7:4] == ADDR_OFFSET_PAGE) begin
-                    read_data[15:0] = offset_q[access_addr[3:0]];
-                end
-            end
-        endcase
+        read_data = {32{select_q[SELECT_ID]}} & {ID_TEXT, 8'(DESKEW_DEPTH)};
+        read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_LINK_ENABLE]}} & link_enable_q);
+        read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_LINK_LOCK]}} & locked);
+        read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_LOCK_LOST]}} & lock_lost_q);
+        read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_OVERFLOW]}} & overflow_q);
+        read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_TAG_ERROR]}} & tag_error_q);
+        for (int n = 0; n < 5; n++) begin
+            read_data = read_data | ({32{select_q[SELECT_COUNT + n]}} & count_q[n]);
+        end
+        for (int i = 0; i < 16; i++) begin
+            read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_OFFSET + i]}} & offset_q[i]);
+        end
     end
 
 endmodule
