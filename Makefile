@@ -14,7 +14,7 @@ include scripts/speed_study.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci signoff function bench coverage mutants unit-fifo latency resets flow equivalence check early picture
+.PHONY: ci signoff function bench coverage mutants unit-fifo unit-regs latency resets flow equivalence check early picture
 
 # Run the testbench on the RTL for both revisions
 bench:
@@ -37,6 +37,10 @@ function:
 # Run the deskew FIFO at depths 8, 20 and 24, and the aligner and CDS units
 unit-fifo:
 	tests/fifo/run.sh
+
+# Run the register file's counters across the wrap of their lower halves, and a copy that reads them torn
+unit-regs:
+	tests/regs/run.sh
 
 # Measure the line latency from the last bank write
 latency:
@@ -77,7 +81,7 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function unit-fifo latency resets sram-clock sram-clock-selftest bench-monitor-selftest flow equivalence check early
+CI_STEPS := function unit-fifo unit-regs latency resets sram-clock sram-clock-selftest bench-monitor-selftest flow equivalence check early
 
 ci:
 	$(call run_steps,$(CI_STEPS))

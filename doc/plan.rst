@@ -382,6 +382,19 @@ and the write of an access happen on that one edge, as in release 1.3, and a
 read returns the value from before a write on the same edge. The select
 register has no reset, like the held fields it decodes.
 
+Each 32-bit counter is split at bit 16. The lower half counts the events, and
+its carry out is registered and added to the upper half on the next edge. A
+read in the cycle in which a carry is pending returns the upper half with that
+carry added, which is the sum that the upper half loads on the next edge, so a
+read never returns a torn value (the lower half wrapped and the upper half not
+yet counted). A clearing write clears both halves and the pending carry. An
+assertion in the RTL compares every counter on every edge with a whole 32-bit
+count of the same events and clears. The testbench never counts to 65,536, so
+the unit test of the register file (``make unit-regs``) takes each counter
+across the wrap of its lower half, with reads and clears on the edges around
+it, and shows the assertion failing on a copy that reads the counters without
+the pending carry.
+
 Resets
 ------
 

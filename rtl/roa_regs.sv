@@ -72,7 +72,12 @@ module roa_regs #(
     logic [15:0]       overflow_q;
     logic [15:0]       tag_error_q;
     logic              tag_event_q;
-    logic [4:0][31:0]  count_q;
+    logic [4:0][15:0]  count_low_q;
+    logic [4:0]        carry_q;
+    logic [4:0][15:0]  count_high_q;
+    logic [4:0][15:0]  count_upper;
+    logic [4:0][31:0]  count_value;
+    logic [4:0][31:0]  reference_q;
     logic [15:0][15:0] offset_q;
 
     // Decode the held address
@@ -187,15 +192,57 @@ module roa_regs #(
 
     assign count_clear = {5{write}} & select_q[SELECT_COUNT +: 5];
 
+    // Count the lower halves and register their carries
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count_q <= '0;
+            count_low_q <= '0;
+            carry_q <= '0;
         end else begin
             for (int n = 0; n < 5; n++) begin
                 if (count_clear[n]) begin
-                    count_q[n] <= 32'(count_event[n]);
+                    count_low_q[n] <= 16'(count_event[n]);
                 end else if (count_event[n]) begin
-                    count_q[n] <= count_q[n] + 32'd1;
+                    count_low_q[n] <= count_low_q[n] + 16'd1;
+                end
+                carry_q[n] <= !count_clear[n] && count_event[n] && count_low_q[n] == 16'hFFFF;
+            end
+        end
+    end
+
+    // Add a pending carry to the upper halves
+    // The upper half takes the carry one edge after the lower half wraps. A read in that cycle sees the sum,
+    // so it never returns a torn value.
+    for (genvar n = 0; n < 5; n++) begin : g_count
+        assign count_upper[n] = count_high_q[n] + 16'(carry_q[n]);
+        assign count_value[n] = {count_upper[n], count_low_q[n]};
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_high_q <= '0;
+        end else begin
+            for (int n = 0; n < 5; n++) begin
+                if (count_clear[n]) begin
+                    count_high_q[n] <= '0;
+                end else if (carry_q[n]) begin
+                    count_high_q[n] <= count_upper[n];
+                end
+            end
+        end
+    end
+
+    // Check every counter against a whole 32-bit count
+    // Only the assertion reads the reference, so synthesis removes it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reference_q <= '0;
+        end else begin
+            for (int n = 0; n < 5; n++) begin
+                assert (count_value[n] == reference_q[n]);
+                if (count_clear[n]) begin
+                    reference_q[n] <= 32'(count_event[n]);
+                end else if (count_event[n]) begin
+                    reference_q[n] <= reference_q[n] + 32'd1;
                 end
             end
         end
@@ -210,7 +257,7 @@ module roa_regs #(
         read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_OVERFLOW]}} & overflow_q);
         read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_TAG_ERROR]}} & tag_error_q);
         for (int n = 0; n < 5; n++) begin
-            read_data = read_data | ({32{select_q[SELECT_COUNT + n]}} & count_q[n]);
+            read_data = read_data | ({32{select_q[SELECT_COUNT + n]}} & count_value[n]);
         end
         for (int i = 0; i < 16; i++) begin
             read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_OFFSET + i]}} & offset_q[i]);
