@@ -395,6 +395,29 @@ across the wrap of its lower half, with reads and clears on the edges around
 it, and shows the assertion failing on a copy that reads the counters without
 the pending carry.
 
+The offsets and the counter halves seldom load, so each is clocked through a
+clock gate of its own (``roa_clock_gate``, test enable on ``scan_en``) whose
+enable is exactly its load condition:
+
+.. list-table:: Register clock gates
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Enable
+   * - ``OFFSET0`` to ``OFFSET15``
+     - 16, one per offset
+     - a write to that offset
+   * - lower half of each counter
+     - 5
+     - a clearing write or an event
+   * - upper half of each counter
+     - 5
+     - a clearing write or a pending carry
+
+These 416 flops then take a clock edge only when they load. The link enables,
+the error bits, the select register and the carries stay on the core clock.
+
 Resets
 ------
 

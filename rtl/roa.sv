@@ -384,6 +384,7 @@ module roa #(
     ) u_regs (
         .clk           (core_clk),
         .rst_n         (regs_rst_n),
+        .scan_en       (scan_en),
         .request_seen  (request_seen),
         .access        (access),
         .access_write  (access_write),

@@ -5,6 +5,7 @@ module roa_regs #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic              request_seen,
     input  logic              access,
     input  logic              access_write,
@@ -72,13 +73,16 @@ module roa_regs #(
     logic [15:0]       overflow_q;
     logic [15:0]       tag_error_q;
     logic              tag_event_q;
-    logic [4:0][15:0]  count_low_q;
+    logic [15:0]       count_low_q [5];
     logic [4:0]        carry_q;
-    logic [4:0][15:0]  count_high_q;
+    logic [15:0]       count_high_q [5];
     logic [4:0][15:0]  count_upper;
     logic [4:0][31:0]  count_value;
     logic [4:0][31:0]  reference_q;
-    logic [15:0][15:0] offset_q;
+    logic [4:0]        count_low_clk;
+    logic [4:0]        count_high_clk;
+    logic [15:0]       offset_q [16];
+    logic [15:0]       offset_clk;
 
     // Decode the held address
     always_comb begin
@@ -111,25 +115,36 @@ module roa_regs #(
 
     assign write = access && access_write;
 
-    // Link enables and offsets
+    // Link enables
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             link_enable_q <= 16'hFFFF;
-            offset_q <= '0;
-        end else if (write) begin
-            if (select_q[SELECT_LINK_ENABLE]) begin
-                link_enable_q <= access_wdata;
-            end
-            for (int i = 0; i < 16; i++) begin
-                if (select_q[SELECT_OFFSET + i]) begin
-                    offset_q[i] <= access_wdata;
-                end
-            end
+        end else if (write && select_q[SELECT_LINK_ENABLE]) begin
+            link_enable_q <= access_wdata;
         end
     end
 
     assign link_enable = link_enable_q;
-    assign offset = offset_q;
+
+    // Write each offset through its own clock gate
+    for (genvar i = 0; i < 16; i++) begin : g_offset
+        roa_clock_gate u_gate (
+            .clk    (clk),
+            .enable (write && select_q[SELECT_OFFSET + i]),
+            .scan_en(scan_en),
+            .gclk   (offset_clk[i])
+        );
+
+        always_ff @(posedge offset_clk[i] or negedge rst_n) begin
+            if (!rst_n) begin
+                offset_q[i] <= '0;
+            end else begin
+                offset_q[i] <= access_wdata;
+            end
+        end
+
+        assign offset[i] = offset_q[i];
+    end
 
     // Detect a falling lock and the start of an overflow flush
     always_ff @(posedge clk or negedge rst_n) begin
@@ -192,41 +207,56 @@ module roa_regs #(
 
     assign count_clear = {5{write}} & select_q[SELECT_COUNT +: 5];
 
-    // Count the lower halves and register their carries
+    // Register the carries out of the lower halves
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count_low_q <= '0;
             carry_q <= '0;
         end else begin
             for (int n = 0; n < 5; n++) begin
-                if (count_clear[n]) begin
-                    count_low_q[n] <= 16'(count_event[n]);
-                end else if (count_event[n]) begin
-                    count_low_q[n] <= count_low_q[n] + 16'd1;
-                end
                 carry_q[n] <= !count_clear[n] && count_event[n] && count_low_q[n] == 16'hFFFF;
             end
         end
     end
 
-    // Add a pending carry to the upper halves
-    // The upper half takes the carry one edge after the lower half wraps. A read in that cycle sees the sum,
-    // so it never returns a torn value.
+    // Count in two halves, each clocked through its own gate on the edges on which it loads
     for (genvar n = 0; n < 5; n++) begin : g_count
+        roa_clock_gate u_low_gate (
+            .clk    (clk),
+            .enable (count_clear[n] || count_event[n]),
+            .scan_en(scan_en),
+            .gclk   (count_low_clk[n])
+        );
+
+        always_ff @(posedge count_low_clk[n] or negedge rst_n) begin
+            if (!rst_n) begin
+                count_low_q[n] <= '0;
+            end else if (count_clear[n]) begin
+                count_low_q[n] <= 16'(count_event[n]);
+            end else begin
+                count_low_q[n] <= count_low_q[n] + 16'd1;
+            end
+        end
+
+        // Add a pending carry to the upper half
+        // The upper half takes the carry one edge after the lower half wraps. A read in that cycle sees the
+        // sum, so it never returns a torn value.
         assign count_upper[n] = count_high_q[n] + 16'(carry_q[n]);
         assign count_value[n] = {count_upper[n], count_low_q[n]};
-    end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            count_high_q <= '0;
-        end else begin
-            for (int n = 0; n < 5; n++) begin
-                if (count_clear[n]) begin
-                    count_high_q[n] <= '0;
-                end else if (carry_q[n]) begin
-                    count_high_q[n] <= count_upper[n];
-                end
+        roa_clock_gate u_high_gate (
+            .clk    (clk),
+            .enable (count_clear[n] || carry_q[n]),
+            .scan_en(scan_en),
+            .gclk   (count_high_clk[n])
+        );
+
+        always_ff @(posedge count_high_clk[n] or negedge rst_n) begin
+            if (!rst_n) begin
+                count_high_q[n] <= '0;
+            end else if (count_clear[n]) begin
+                count_high_q[n] <= '0;
+            end else begin
+                count_high_q[n] <= count_upper[n];
             end
         end
     end
