@@ -482,12 +482,107 @@ The latency is five edges, against a limit of six. No stage can be added between
 the banks and the port. An assertion in the RTL holds the latency at six or
 less in every simulation, and a separate simulation measures it from E0.
 
+Register file
+-------------
+
+The register file sits in the core domain behind the register port. The port
+holds the address, write data and write enable of an access in ``reg_clk``
+registers while its request is up, and its core side carries out the access on
+the core edge after its request synchronizer shows the request.
+
+The register file decodes the held address into a one-hot select register
+(``select_q``, one bit for each register and for each offset). It loads on every
+core edge while no request is seen and holds while one is. The held address and
+the request leave the register domain on the same edge, and the address reaches
+the core domain within one core period, the bound of that crossing, while the
+request takes at least one more core edge through its synchronizer. The select
+is therefore settled on the edge at which the request is seen, and the read
+multiplexer and the write enables both start from it on the next edge. The read
+and the write of an access happen on that one edge, as in release 1.3, and a
+read returns the value from before a write on the same edge. The select
+register has no reset, like the held fields it decodes.
+
+Each 32-bit counter is split at bit 16. The lower half counts the events, and
+its carry out is registered and added to the upper half on the next edge. A
+read in the cycle in which a carry is pending returns the upper half with that
+carry added, which is the sum that the upper half loads on the next edge, so a
+read never returns a torn value (the lower half wrapped and the upper half not
+yet counted). A clearing write clears both halves and the pending carry. An
+assertion in the RTL compares every counter on every edge with a whole 32-bit
+count of the same events and clears. The testbench never counts to 65,536, so
+the unit test of the register file (``make unit-regs``) takes each counter
+across the wrap of its lower half, with reads and clears on the edges around
+it, and shows the assertion failing on a copy that reads the counters without
+the pending carry.
+
+The offsets and the counter halves seldom load, so each is clocked through a
+clock gate of its own (``roa_clock_gate``, test enable on ``scan_en``) whose
+enable is exactly its load condition:
+
+.. list-table:: Register clock gates
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Enable
+   * - ``OFFSET0`` to ``OFFSET15``
+     - 16, one per offset
+     - a write to that offset
+   * - lower half of each counter
+     - 5
+     - a clearing write or an event
+   * - upper half of each counter
+     - 5
+     - a clearing write or a pending carry
+
+These 416 flops then take a clock edge only when they load. The link enables,
+the error bits, the select register and the carries stay on the core clock.
+
 Resets
 ------
 
 Each reset input is active low, asserted asynchronously and released through a
 two-flop reset synchronizer in its own clock domain. The clocks run during
-reset. In ``test_mode`` the reset synchronizers are bypassed to the reset ports.
+reset.
+
+The core reset then reaches each region of the core domain through a last
+synchronizer stage of its own, the region's release flop. The pin clears it
+together with the two shared stages, and it takes the synchronizer's output,
+so it is released one core edge after the synchronizer. Every region therefore
+leaves reset on the same core edge, and each region's reset net has a whole
+core period to reach its flops.
+
+.. list-table:: Core reset regions
+   :header-rows: 1
+
+   * - Region
+     - Release flop
+     - Resets
+   * - FIFO read sides
+     - ``u_fifo_read_reset``
+     - the core side of every deskew FIFO; the flop is also cleared while the
+       link domain is in reset (``u_link_running_sync``)
+   * - sequencer
+     - ``u_line_seq_reset``
+     - the line sequencer and the synchronizer that shows it a link reset
+   * - CDS
+     - ``u_cds_reset``
+     - the 16 CDS subtractors
+   * - crossbar and banks
+     - ``u_bank_reset``
+     - the write crossbar, the banks and their SRAM port gates
+   * - reader
+     - ``u_reader_reset``
+     - the raster reader with its output FIFO, and the latency assertion
+   * - register file
+     - ``u_regs_reset``
+     - the register file and the core side of the register port
+
+The link domain's copy of the core reset (``u_core_running_sync``) stays on the
+synchronizer's output. It is released in the link clock, at least one link
+period after the synchronizer, so the FIFO write sides still leave reset after
+the read sides. In ``test_mode`` the reset synchronizers and the release flops
+are bypassed to the reset ports, so scan controls every reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -500,28 +595,46 @@ reset. In ``test_mode`` the reset synchronizers are bypassed to the reset ports.
        the FIFO read sides are reset at once and released in the core clock, and
        the sequencer sees the link domain in reset through a synchronizer and
        abandons a line in progress
-     - 200 ns (6 link cycles)
+     - 200 ns (8 link cycles)
    * - ``core_rst_n``
      - read sides, sequencer, CDS, crossbar, reader (``m_axis_tvalid`` low),
        counters and registers return to their reset values; the FIFO write sides
        are reset at once and released in the link clock, and then wait for the
        next start marker; the register port holds its acknowledge low
-     - 200 ns (5 register cycles)
+     - 200 ns (about 6.7 register cycles)
    * - ``reg_rst_n``
      - the register port's request and acknowledge flops return to idle; the held
        address, data and write enable are not reset
-     - 200 ns (5 register cycles)
+     - 200 ns (about 6.7 register cycles)
 
 Each side of a deskew FIFO is reset by the reset of either domain, because
 either reset moves both pointers to zero. The other domain's reset reaches it
 through a reset synchronizer in the side's own clock, so it asserts at once and
 is released on that side's clock, and neither side ever sees the other's pointer
-jump. The minimum lengths cover the slowest synchronizer that must see each
+jump. Both FIFO pointers must be zero in both domains before either side leaves
 reset.
-A two-flop synchronizer in ``reg_clk`` needs up to three register cycles (120 ns)
-to show a level, and in ``link_clk`` up to three link cycles (100 ns). Both FIFO
-pointers must be zero in both domains before either side leaves reset. The
-200 ns figure leaves 80 ns of margin over the slowest case.
+
+The minimum lengths cover the slowest synchronizer that must see each reset. A
+two-flop synchronizer needs up to three cycles of its clock to show a level:
+
+.. list-table:: Time for a reset to be seen
+   :header-rows: 1
+
+   * - Domain
+     - Stages
+     - Time
+   * - ``reg_clk`` (30 ns)
+     - synchronizer
+     - 90 ns
+   * - ``link_clk`` (25 ns)
+     - synchronizer
+     - 75 ns
+   * - ``core_clk`` (10 ns)
+     - synchronizer and region release flop
+     - 40 ns
+
+The 200 ns figure leaves 110 ns of margin over the slowest case, the register
+domain.
 
 After the core domain leaves reset, output resumes at the next SOF line. No port
 accepts a transfer while the logic behind it is in reset: ``m_axis_tvalid`` and
@@ -636,8 +749,8 @@ The block has full scan with muxed-D scan flops in eleven chains (``scan_in[10:0
 flops, none ending on a synchronizer's
 first stage. Scan is stitched on the synthesized netlist, so both outline
 revisions share it. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with their
-test enable on ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed
-and the SRAMs are deselected. Each SRAM port is clocked through a gate of its
-own, which opens only for its accesses (see *Floorplan and clocking*, SRAM port
-clocks). The RTL declares the scan ports and ties
+test enable on ``scan_en``. In ``test_mode`` the reset synchronizers and the core
+reset's release flops are bypassed, and the SRAMs are deselected. Each SRAM port
+is clocked through a gate of its own, which opens only for its accesses (see
+*Floorplan and clocking*, SRAM port clocks). The RTL declares the scan ports and ties
 ``scan_out`` low until the chains are stitched.

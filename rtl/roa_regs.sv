@@ -5,6 +5,8 @@ module roa_regs #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
+    input  logic              request_seen,
     input  logic              access,
     input  logic              access_write,
     input  logic [7:0]        access_addr,
@@ -45,6 +47,18 @@ module roa_regs #(
     localparam int ABANDON = 3;
     localparam int TAG = 4;
 
+    localparam int SELECT_ID = 0;
+    localparam int SELECT_LINK_ENABLE = 1;
+    localparam int SELECT_LINK_LOCK = 2;
+    localparam int SELECT_LOCK_LOST = 3;
+    localparam int SELECT_OVERFLOW = 4;
+    localparam int SELECT_TAG_ERROR = 5;
+    localparam int SELECT_COUNT = 6;
+    localparam int SELECT_OFFSET = 11;
+    localparam int SELECTS = 27;
+
+    logic [SELECTS-1:0] select;
+    logic [SELECTS-1:0] select_q;
     logic              write;
     logic [15:0]       lock_lost_set;
     logic [15:0]       overflow_set;
@@ -59,28 +73,78 @@ module roa_regs #(
     logic [15:0]       overflow_q;
     logic [15:0]       tag_error_q;
     logic              tag_event_q;
-    logic [4:0][31:0]  count_q;
-    logic [15:0][15:0] offset_q;
+    logic [15:0]       count_low_q [5];
+    logic [4:0]        carry_q;
+    logic [15:0]       count_high_q [5];
+    logic [4:0][15:0]  count_upper;
+    logic [4:0][31:0]  count_value;
+    logic [4:0][31:0]  reference_q;
+    logic [4:0]        count_low_clk;
+    logic [4:0]        count_high_clk;
+    logic [15:0]       offset_q [16];
+    logic [15:0]       offset_clk;
+
+    // Decode the held address
+    always_comb begin
+        select = '0;
+        select[SELECT_ID] = access_addr == ADDR_ID;
+        select[SELECT_LINK_ENABLE] = access_addr == ADDR_LINK_ENABLE;
+        select[SELECT_LINK_LOCK] = access_addr == ADDR_LINK_LOCK;
+        select[SELECT_LOCK_LOST] = access_addr == ADDR_LOCK_LOST;
+        select[SELECT_OVERFLOW] = access_addr == ADDR_OVERFLOW;
+        select[SELECT_TAG_ERROR] = access_addr == ADDR_TAG_ERROR;
+        select[SELECT_COUNT + LINE] = access_addr == ADDR_LINE_COUNT;
+        select[SELECT_COUNT + FRAME] = access_addr == ADDR_FRAME_COUNT;
+        select[SELECT_COUNT + OVERRUN] = access_addr == ADDR_OVERRUN_COUNT;
+        select[SELECT_COUNT + ABANDON] = access_addr == ADDR_ABANDON_COUNT;
+        select[SELECT_COUNT + TAG] = access_addr == ADDR_TAG_ERROR_COUNT;
+        for (int i = 0; i < 16; i++) begin
+            select[SELECT_OFFSET + i] = access_addr == {ADDR_OFFSET_PAGE, 4'(i)};
+        end
+    end
+
+    // Load the decode while no request is seen
+    // The held address settles a core period before the request synchronizer's output rises, so the select
+    // loaded on that edge is ready for the access on the next. Holding it while the request is seen
+    // qualifies the crossing by that synchronizer.
+    always_ff @(posedge clk) begin
+        if (!request_seen) begin
+            select_q <= select;
+        end
+    end
 
     assign write = access && access_write;
 
-    // Link enables and offsets
+    // Link enables
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             link_enable_q <= 16'hFFFF;
-            offset_q <= '0;
-        end else if (write) begin
-            if (access_addr == ADDR_LINK_ENABLE) begin
-                link_enable_q <= access_wdata;
-            end
-            if (access_addr[7:4] == ADDR_OFFSET_PAGE) begin
-                offset_q[access_addr[3:0]] <= access_wdata;
-            end
+        end else if (write && select_q[SELECT_LINK_ENABLE]) begin
+            link_enable_q <= access_wdata;
         end
     end
 
     assign link_enable = link_enable_q;
-    assign offset = offset_q;
+
+    // Write each offset through its own clock gate
+    for (genvar i = 0; i < 16; i++) begin : g_offset
+        roa_clock_gate u_gate (
+            .clk    (clk),
+            .enable (write && select_q[SELECT_OFFSET + i]),
+            .scan_en(scan_en),
+            .gclk   (offset_clk[i])
+        );
+
+        always_ff @(posedge offset_clk[i] or negedge rst_n) begin
+            if (!rst_n) begin
+                offset_q[i] <= '0;
+            end else begin
+                offset_q[i] <= access_wdata;
+            end
+        end
+
+        assign offset[i] = offset_q[i];
+    end
 
     // Detect a falling lock and the start of an overflow flush
     always_ff @(posedge clk or negedge rst_n) begin
@@ -106,17 +170,17 @@ module roa_regs #(
             overflow_q <= '0;
             tag_error_q <= '0;
         end else begin
-            if (write && access_addr == ADDR_LOCK_LOST) begin
+            if (write && select_q[SELECT_LOCK_LOST]) begin
                 lock_lost_q <= (lock_lost_q & ~access_wdata) | lock_lost_set;
             end else begin
                 lock_lost_q <= lock_lost_q | lock_lost_set;
             end
-            if (write && access_addr == ADDR_OVERFLOW) begin
+            if (write && select_q[SELECT_OVERFLOW]) begin
                 overflow_q <= (overflow_q & ~access_wdata) | overflow_set;
             end else begin
                 overflow_q <= overflow_q | overflow_set;
             end
-            if (write && access_addr == ADDR_TAG_ERROR) begin
+            if (write && select_q[SELECT_TAG_ERROR]) begin
                 tag_error_q <= (tag_error_q & ~access_wdata) | tag_error_set;
             end else begin
                 tag_error_q <= tag_error_q | tag_error_set;
@@ -141,47 +205,93 @@ module roa_regs #(
     assign count_event[ABANDON] = abandon_event;
     assign count_event[TAG] = tag_event_q;
 
-    assign count_clear[LINE] = write && access_addr == ADDR_LINE_COUNT;
-    assign count_clear[FRAME] = write && access_addr == ADDR_FRAME_COUNT;
-    assign count_clear[OVERRUN] = write && access_addr == ADDR_OVERRUN_COUNT;
-    assign count_clear[ABANDON] = write && access_addr == ADDR_ABANDON_COUNT;
-    assign count_clear[TAG] = write && access_addr == ADDR_TAG_ERROR_COUNT;
+    assign count_clear = {5{write}} & select_q[SELECT_COUNT +: 5];
 
+    // Register the carries out of the lower halves
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count_q <= '0;
+            carry_q <= '0;
         end else begin
             for (int n = 0; n < 5; n++) begin
+                carry_q[n] <= !count_clear[n] && count_event[n] && count_low_q[n] == 16'hFFFF;
+            end
+        end
+    end
+
+    // Count in two halves, each clocked through its own gate on the edges on which it loads
+    for (genvar n = 0; n < 5; n++) begin : g_count
+        roa_clock_gate u_low_gate (
+            .clk    (clk),
+            .enable (count_clear[n] || count_event[n]),
+            .scan_en(scan_en),
+            .gclk   (count_low_clk[n])
+        );
+
+        always_ff @(posedge count_low_clk[n] or negedge rst_n) begin
+            if (!rst_n) begin
+                count_low_q[n] <= '0;
+            end else if (count_clear[n]) begin
+                count_low_q[n] <= 16'(count_event[n]);
+            end else begin
+                count_low_q[n] <= count_low_q[n] + 16'd1;
+            end
+        end
+
+        // Add a pending carry to the upper half
+        // The upper half takes the carry one edge after the lower half wraps. A read in that cycle sees the
+        // sum, so it never returns a torn value.
+        assign count_upper[n] = count_high_q[n] + 16'(carry_q[n]);
+        assign count_value[n] = {count_upper[n], count_low_q[n]};
+
+        roa_clock_gate u_high_gate (
+            .clk    (clk),
+            .enable (count_clear[n] || carry_q[n]),
+            .scan_en(scan_en),
+            .gclk   (count_high_clk[n])
+        );
+
+        always_ff @(posedge count_high_clk[n] or negedge rst_n) begin
+            if (!rst_n) begin
+                count_high_q[n] <= '0;
+            end else if (count_clear[n]) begin
+                count_high_q[n] <= '0;
+            end else begin
+                count_high_q[n] <= count_upper[n];
+            end
+        end
+    end
+
+    // Check every counter against a whole 32-bit count
+    // Only the assertion reads the reference, so synthesis removes it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reference_q <= '0;
+        end else begin
+            for (int n = 0; n < 5; n++) begin
+                assert (count_value[n] == reference_q[n]);
                 if (count_clear[n]) begin
-                    count_q[n] <= 32'(count_event[n]);
+                    reference_q[n] <= 32'(count_event[n]);
                 end else if (count_event[n]) begin
-                    count_q[n] <= count_q[n] + 32'd1;
+                    reference_q[n] <= reference_q[n] + 32'd1;
                 end
             end
         end
     end
 
-    // Read the addressed register
+    // Read the selected register
     always_comb begin
-        read_data = '0;
-        case (access_addr)
-            ADDR_ID: read_data = {ID_TEXT, 8'(DESKEW_DEPTH)};
-            ADDR_LINK_ENABLE: read_data[15:0] = link_enable_q;
-            ADDR_LINK_LOCK: read_data[15:0] = locked;
-            ADDR_LOCK_LOST: read_data[15:0] = lock_lost_q;
-            ADDR_OVERFLOW: read_data[15:0] = overflow_q;
-            ADDR_TAG_ERROR: read_data[15:0] = tag_error_q;
-            ADDR_LINE_COUNT: read_data = count_q[LINE];
-            ADDR_FRAME_COUNT: read_data = count_q[FRAME];
-            ADDR_OVERRUN_COUNT: read_data = count_q[OVERRUN];
-            ADDR_ABANDON_COUNT: read_data = count_q[ABANDON];
-            ADDR_TAG_ERROR_COUNT: read_data = count_q[TAG];
-            default: begin
-                if (access_addr[7:4] == ADDR_OFFSET_PAGE) begin
-                    read_data[15:0] = offset_q[access_addr[3:0]];
-                end
-            end
-        endcase
+        read_data = {32{select_q[SELECT_ID]}} & {ID_TEXT, 8'(DESKEW_DEPTH)};
+        read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_LINK_ENABLE]}} & link_enable_q);
+        read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_LINK_LOCK]}} & locked);
+        read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_LOCK_LOST]}} & lock_lost_q);
+        read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_OVERFLOW]}} & overflow_q);
+        read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_TAG_ERROR]}} & tag_error_q);
+        for (int n = 0; n < 5; n++) begin
+            read_data = read_data | ({32{select_q[SELECT_COUNT + n]}} & count_value[n]);
+        end
+        for (int i = 0; i < 16; i++) begin
+            read_data[15:0] = read_data[15:0] | ({16{select_q[SELECT_OFFSET + i]}} & offset_q[i]);
+        end
     end
 
 endmodule

@@ -109,6 +109,7 @@ module fifo_tb;
     roa_reset_sync u_link_reset_sync (
         .clk      (link_clk),
         .rst_in_n (link_rst_raw_n),
+        .d        (1'b1),
         .test_mode(1'b0),
         .rst_out_n(link_rst_n)
     );
@@ -116,6 +117,7 @@ module fifo_tb;
     roa_reset_sync u_core_reset_sync (
         .clk      (core_clk),
         .rst_in_n (core_rst_raw_n),
+        .d        (1'b1),
         .test_mode(1'b0),
         .rst_out_n(core_rst_n)
     );
@@ -123,6 +125,7 @@ module fifo_tb;
     roa_reset_sync u_core_seen_sync (
         .clk      (link_clk),
         .rst_in_n (core_rst_raw_n),
+        .d        (1'b1),
         .test_mode(1'b0),
         .rst_out_n(core_out_n)
     );
@@ -130,6 +133,7 @@ module fifo_tb;
     roa_reset_sync u_link_seen_sync (
         .clk      (core_clk),
         .rst_in_n (link_rst_raw_n),
+        .d        (1'b1),
         .test_mode(1'b0),
         .rst_out_n(link_out_n)
     );
