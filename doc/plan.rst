@@ -325,10 +325,30 @@ Raster reader
 -------------
 
 The reader issues one read per cycle while it holds a credit and a line is
-draining. Credits start at six, the depth of the output FIFO, are taken when a
-read is issued and returned when a beat transfers. The output FIFO drives
-AXI4-Stream from registers at the east edge. ``m_axis_tready`` feeds only those
-registers and the credit return, never the SRAM address path.
+draining. The beats that the banks return enter the output FIFO, which holds six
+beats: a two-entry output stage at the east pins and a store of four behind it.
+
+The output stage drives AXI4-Stream. Its entries are written in turn and read in
+turn, and every port output is taken from the entry that the stage's read
+pointer selects, so each output is one multiplexer after a register. The read
+pointer is the only register that ``m_axis_tready`` reaches. It moves on each
+edge at which a beat transfers. The stage entries, the store and the credits
+see the transfer one edge later, from the pointer and a copy of it delayed by
+one edge, so ``m_axis_tready`` never reaches them or the SRAM address path. At
+10 ns, after the 6.0 ns input delay, the 6.7 ns output delay and 0.3 ns of setup
+uncertainty, the block keeps 3.7 ns from ``m_axis_tready`` to the pointer and
+3.0 ns from the clock to the outputs.
+
+A beat from the capture flops goes straight into the next stage entry when that
+entry is free and the store is empty, and into the store otherwise. The stage
+takes one beat per cycle, from the store first, and an entry becomes free on the
+edge after its beat transfers.
+
+Credits start at six. One is taken when a read is issued and returned on the
+edge after its beat transfers, six edges after the issue when
+``m_axis_tready`` is high. Six credits therefore let the reader issue in every
+cycle, and the stage and the store together hold every beat that can be in
+flight while ``m_axis_tready`` is low.
 
 ``m_axis_tlast`` marks beat 1,023 of every line, and ``m_axis_tuser`` beat 0 of an
 SOF line. With ``m_axis_tready`` held high, a line leaves in 1,024 consecutive
@@ -354,13 +374,14 @@ high). With the reader idle and ``m_axis_tready`` high:
    * - E3
      - the capture flops at the SRAM pins take the data
    * - E4
-     - the selected pair enters the output FIFO and ``m_axis_tvalid`` rises
+     - the selected pair enters the output stage and ``m_axis_tvalid`` rises
    * - E5
      - the first beat transfers
 
-The latency is five edges, against a limit of six. No stage can be added between
-the banks and the port. An assertion in the RTL holds the latency at six or
-less in every simulation, and a separate simulation measures it from E0.
+The latency is five edges, against a limit of six. The output stage takes the
+place of the port register, so it adds no edge. No further stage can be added
+between the banks and the port. An assertion in the RTL holds the latency at six
+or less in every simulation, and a separate simulation measures it from E0.
 
 Resets
 ------
@@ -484,11 +505,11 @@ Line sequencer:
 
 Raster reader and AXI4-Stream:
 
-- The output FIFO is the port register plus a five-entry store. ``m_axis_tlast``
-  and ``m_axis_tuser`` may change while ``m_axis_tvalid`` is low.
+- The output FIFO is the two-entry output stage plus a four-entry store.
+  ``m_axis_tlast`` and ``m_axis_tuser`` may change while ``m_axis_tvalid`` is low.
 - Datapath registers have no reset: the pixel holding registers, the bank write
-  registers, the read capture flops, the output store and data, and the held
-  fields and read data of the register port.
+  registers, the read capture flops, the output store, the stage's data, and the
+  held fields and read data of the register port.
 
 Register port:
 

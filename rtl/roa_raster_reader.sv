@@ -27,7 +27,7 @@ module roa_raster_reader (
 
     localparam logic [9:0] LAST_BEAT = 10'd1023;
     localparam logic [2:0] CREDITS = 3'd6;
-    localparam int STORE_DEPTH = 5;
+    localparam int STORE_DEPTH = 4;
 
     typedef struct packed {
         logic        last;
@@ -50,11 +50,14 @@ module roa_raster_reader (
     logic [31:0]       word1;
     beat_t             arriving;
     beat_t             store_head;
-    logic              transfer;
-    logic              head_free;
+    logic              sent;
+    logic [1:0]        held;
+    logic              out_free;
     logic              store_empty;
+    logic              load;
     logic              push;
-    logic              shift;
+    logic              pop;
+    logic              valid;
 
     logic              busy_q;
     logic              half_q;
@@ -67,17 +70,17 @@ module roa_raster_reader (
     logic [2:0]        stage_last_q;
     logic [2:0]        stage_user_q;
     logic [1:0]        stage_half_q;
-    logic              out_valid_q;
-    logic              out_last_q;
-    logic              out_user_q;
-    logic [63:0]       out_data_q;
-    // The store is a plain vector: one RTL reader drops the packed dimension of an array of structs.
-    logic [STORE_DEPTH-1:0][BEAT_WIDTH-1:0] store_q;
-    logic [2:0]        store_read_q;
-    logic [2:0]        store_write_q;
+    logic [1:0]        out_valid_q;
+    logic [1:0]        out_last_q;
+    logic [1:0]        out_user_q;
+    logic [63:0]       out_data_q [2];
+    logic              out_read_q;
+    logic              out_read_delay_q;
+    logic              out_write_q;
+    logic [BEAT_WIDTH-1:0] store_q [STORE_DEPTH];
+    logic [1:0]        store_read_q;
+    logic [1:0]        store_write_q;
     logic [2:0]        store_count_q;
-    logic              line_sent_q;
-    logic              frame_sent_q;
 
     // Issue one beat a cycle while a credit is left
     assign active = busy_q || read_start;
@@ -158,45 +161,86 @@ module roa_raster_reader (
 
     assign arriving = {stage_last_q[2], stage_user_q[2], word1, word0};
 
-    // Keep the head of the output FIFO in the port registers and the rest in a store of five
-    assign transfer = out_valid_q && m_axis_tready;
-    assign head_free = !out_valid_q || m_axis_tready;
-    assign store_empty = store_count_q == '0;
-    assign shift = head_free && !store_empty;
-    assign push = stage_valid_q[2] && !(head_free && store_empty);
+    // Read the output stage at the east pins
+    // The read pointer is the only load of m_axis_tready. Everything else learns of a transfer one edge
+    // later, from the pointer and its delayed copy.
+    assign valid = out_valid_q[out_read_q];
 
-    always_comb begin
-        store_head = store_q[0];
-        for (int e = 1; e < STORE_DEPTH; e++) begin
-            if (store_read_q == 3'(e)) begin
-                store_head = store_q[e];
-            end
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_read_q <= 1'b0;
+        end else begin
+            out_read_q <= out_read_q ^ (m_axis_tready && valid);
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid_q <= 1'b0;
-            out_last_q <= 1'b0;
-            out_user_q <= 1'b0;
-        end else if (head_free) begin
-            out_valid_q <= !store_empty || stage_valid_q[2];
-            out_last_q <= store_empty ? arriving.last : store_head.last;
-            out_user_q <= store_empty ? arriving.user : store_head.user;
+            out_read_delay_q <= 1'b0;
+        end else begin
+            out_read_delay_q <= out_read_q;
+        end
+    end
+
+    assign m_axis_tvalid = valid;
+    assign m_axis_tdata = out_data_q[out_read_q];
+    assign m_axis_tlast = out_last_q[out_read_q];
+    assign m_axis_tuser = out_user_q[out_read_q];
+
+    // Free the entry that transferred at the last edge
+    assign sent = out_read_q != out_read_delay_q;
+
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            held[e] = out_valid_q[e] && !(sent && out_read_delay_q == 1'(e));
+        end
+    end
+
+    // Fill the stage in order, from the store first
+    // Store entries are written only when the stage cannot take the arriving beat, so the store's enables
+    // and count depend on registers alone.
+    assign out_free = !held[out_write_q];
+    assign store_empty = store_count_q == '0;
+    assign load = out_free && (!store_empty || stage_valid_q[2]);
+    assign pop = out_free && !store_empty;
+    assign push = stage_valid_q[2] && !(out_free && store_empty);
+
+    assign store_head = store_q[store_read_q];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid_q <= '0;
+            out_last_q <= '0;
+            out_user_q <= '0;
+            out_write_q <= 1'b0;
+        end else begin
+            for (int e = 0; e < 2; e++) begin
+                if (load && out_write_q == 1'(e)) begin
+                    out_valid_q[e] <= 1'b1;
+                    out_last_q[e] <= store_empty ? arriving.last : store_head.last;
+                    out_user_q[e] <= store_empty ? arriving.user : store_head.user;
+                end else begin
+                    out_valid_q[e] <= held[e];
+                end
+            end
+            if (load) begin
+                out_write_q <= !out_write_q;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (head_free) begin
-            out_data_q <= store_empty ? arriving.data : store_head.data;
+        for (int e = 0; e < 2; e++) begin
+            if (load && out_write_q == 1'(e)) begin
+                out_data_q[e] <= store_empty ? arriving.data : store_head.data;
+            end
         end
     end
 
-    // Write every arriving beat at the tail of the store
-    // The tail only moves when the head does not take the beat, so TREADY never reaches the store's enables.
+    // Keep the beats that the stage cannot take in a store of four
     always_ff @(posedge clk) begin
         for (int e = 0; e < STORE_DEPTH; e++) begin
-            if (stage_valid_q[2] && store_write_q == 3'(e)) begin
+            if (push && store_write_q == 2'(e)) begin
                 store_q[e] <= arriving;
             end
         end
@@ -208,46 +252,33 @@ module roa_raster_reader (
             store_write_q <= '0;
             store_count_q <= '0;
         end else begin
-            if (shift) begin
-                store_read_q <= store_read_q == 3'(STORE_DEPTH - 1) ? '0 : store_read_q + 3'd1;
+            if (pop) begin
+                store_read_q <= store_read_q + 2'd1;
             end
             if (push) begin
-                store_write_q <= store_write_q == 3'(STORE_DEPTH - 1) ? '0 : store_write_q + 3'd1;
+                store_write_q <= store_write_q + 2'd1;
             end
-            store_count_q <= store_count_q + 3'(push) - 3'(shift);
-            assert (!(push && !shift && store_count_q == 3'(STORE_DEPTH)));
+            store_count_q <= store_count_q + 3'(push) - 3'(pop);
+            assert (!(push && !pop && store_count_q == 3'(STORE_DEPTH)));
         end
     end
 
-    assign m_axis_tvalid = out_valid_q;
-    assign m_axis_tdata = out_data_q;
-    assign m_axis_tlast = out_last_q;
-    assign m_axis_tuser = out_user_q;
-
-    // Take a credit at each issue and return it at each transfer
+    // Take a credit at each issue and return it once its beat is seen to transfer
+    // Six credits cover the six edges from an issue to the return of its credit, so every cycle can issue
+    // while TREADY is high, and the stage and store together hold six beats.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             credit_q <= CREDITS;
         end else begin
-            credit_q <= credit_q + 3'(transfer) - 3'(issue);
+            credit_q <= credit_q + 3'(sent) - 3'(issue);
             assert (credit_q <= CREDITS);
         end
     end
 
     assign idle = !busy_q && credit_q == CREDITS;
 
-    // Report lines and frames sent
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            line_sent_q <= 1'b0;
-            frame_sent_q <= 1'b0;
-        end else begin
-            line_sent_q <= transfer && out_last_q;
-            frame_sent_q <= transfer && out_user_q;
-        end
-    end
-
-    assign line_sent = line_sent_q;
-    assign frame_sent = frame_sent_q;
+    // Report lines and frames sent, in the cycle after the transfer
+    assign line_sent = sent && out_last_q[out_read_delay_q];
+    assign frame_sent = sent && out_user_q[out_read_delay_q];
 
 endmodule
