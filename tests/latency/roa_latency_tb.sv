@@ -5,7 +5,7 @@
 module roa_latency_tb;
   import roa_model::*;
 
-  localparam real CORE_PERIOD = 13.333;
+  localparam real CORE_PERIOD = 10.0;
   localparam real LINK_PERIOD = 2.5 * CORE_PERIOD;
   localparam real REG_PERIOD = 3.0 * CORE_PERIOD;
   localparam int LINES = 4;
@@ -24,7 +24,7 @@ module roa_latency_tb;
   logic m_axis_tuser;
   logic reg_ack;
   logic [31:0] reg_rdata;
-  logic [9:0] scan_out;
+  logic [10:0] scan_out;
 
   roa dut (
     .core_clk(core_clk),
@@ -47,7 +47,7 @@ module roa_latency_tb;
     .reg_ack(reg_ack),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(10'b0),
+    .scan_in(11'b0),
     .scan_out(scan_out)
   );
 
