@@ -321,6 +321,28 @@ is the lowest column of the beat. Every beat reads two different banks, and four
 beats in a row read each bank once. Columns of links outside the line's release
 set are sent as zeros.
 
+Each bank captures its read data in flops at the SRAM's ``dout1`` pins and, in
+the next cycle, drives it onto the word-0 or word-1 bus, which is zero while the
+bank is not selected. The buses of the eight banks are ORed along the read
+channels to the reader. Every byte of each bus has a drive flop of its own,
+eight per bank, so that one flop enables 8 bits rather than 32.
+
+.. list-table:: Read capture and drive registers of bank k (``g_bank[k].u_bank``)
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Use
+   * - ``capture_q``
+     - 32
+     - read data, taken at the ``dout1`` pins
+   * - ``word0_drive_q``
+     - 4
+     - bit n enables byte n of the word-0 bus
+   * - ``word1_drive_q``
+     - 4
+     - bit n enables byte n of the word-1 bus
+
 Raster reader
 -------------
 

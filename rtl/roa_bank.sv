@@ -22,7 +22,8 @@ module roa_bank (
     logic        write_upper_q;
     logic [31:0] read_data;
     logic [1:0]  read_select_q;
-    logic [1:0]  drive_q;
+    logic [3:0]  word0_drive_q;
+    logic [3:0]  word1_drive_q;
     logic [31:0] capture_q;
 
     // Register the write next to the macro
@@ -55,13 +56,17 @@ module roa_bank (
     );
 
     // Follow the read to the capture edge
+    // Each byte of each word bus has a drive flop of its own, so that one flop enables 8 bits. The copies
+    // are equal and must stay apart: synthesis keeps every register under its own name.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_select_q <= '0;
-            drive_q <= '0;
+            word0_drive_q <= '0;
+            word1_drive_q <= '0;
         end else begin
             read_select_q <= {read_enable && read_word, read_enable && !read_word};
-            drive_q <= read_select_q;
+            word0_drive_q <= {4{read_select_q[0]}};
+            word1_drive_q <= {4{read_select_q[1]}};
         end
     end
 
@@ -70,8 +75,12 @@ module roa_bank (
         capture_q <= read_data;
     end
 
-    // Drive the word bus of this read
-    assign word0 = drive_q[0] ? capture_q : '0;
-    assign word1 = drive_q[1] ? capture_q : '0;
+    // Drive the word bus of this read, a byte at a time
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            word0[8*b +: 8] = word0_drive_q[b] ? capture_q[8*b +: 8] : '0;
+            word1[8*b +: 8] = word1_drive_q[b] ? capture_q[8*b +: 8] : '0;
+        end
+    end
 
 endmodule
