@@ -310,6 +310,12 @@ links 0 to 7 in one cycle and links 8 to 15 in the next. Pixel sets come at most
 every four cycles, so the crossbar never stalls the pops. The data and mask for
 each bank are selected and registered next to the bank.
 
+The holding registers load only when a pixel set arrives, and the write address,
+pixel and halfword registers of a bank only for a write to that bank. Each of
+these groups is clocked through a clock gate of its own, enabled by the group's
+load condition, to save the clock power of the edges at which it would reload
+the same value.
+
 Read mapping
 ~~~~~~~~~~~~
 
@@ -325,7 +331,9 @@ Each bank captures its read data in flops at the SRAM's ``dout1`` pins and, in
 the next cycle, drives it onto the word-0 or word-1 bus, which is zero while the
 bank is not selected. The buses of the eight banks are ORed along the read
 channels to the reader. Every byte of each bus has a drive flop of its own,
-eight per bank, so that one flop enables 8 bits rather than 32.
+eight per bank, so that one flop enables 8 bits rather than 32. The capture
+flops are clocked through a gate that opens only at the edge after the SRAM
+samples a read of the bank, because the bus is not driven from them otherwise.
 
 .. list-table:: Read capture and drive registers of bank k (``g_bank[k].u_bank``)
    :header-rows: 1
@@ -364,7 +372,9 @@ uncertainty, the block keeps 3.7 ns from ``m_axis_tready`` to the pointer and
 A beat from the capture flops goes straight into the next stage entry when that
 entry is free and the store is empty, and into the store otherwise. The stage
 takes one beat per cycle, from the store first, and an entry becomes free on the
-edge after its beat transfers.
+edge after its beat transfers. Every stage entry and every store entry is
+written through a clock gate of its own that opens only at the edge at which
+the entry loads. While ``m_axis_tready`` stays high, the store is never written.
 
 Credits start at six. One is taken when a read is issued and returned on the
 edge after its beat transfers, six edges after the issue when

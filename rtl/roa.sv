@@ -228,6 +228,7 @@ module roa #(
     roa_write_xbar u_xbar (
         .clk            (core_clk),
         .rst_n          (core_rst_sync_n),
+        .scan_en        (scan_en),
         .pixel_valid    (pixel_valid),
         .pixel          (pixel),
         .set_valid      (set_valid),
@@ -262,6 +263,7 @@ module roa #(
     roa_raster_reader u_reader (
         .clk            (core_clk),
         .rst_n          (core_rst_sync_n),
+        .scan_en        (scan_en),
         .read_start     (read_start),
         .read_start_half(read_start_half),
         .half_links     (half_links),

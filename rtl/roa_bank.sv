@@ -25,6 +25,8 @@ module roa_bank (
     logic [3:0]  word0_drive_q;
     logic [3:0]  word1_drive_q;
     logic [31:0] capture_q;
+    logic        pixel_clk;
+    logic        capture_clk;
 
     // Register the write next to the macro
     always_ff @(posedge clk or negedge rst_n) begin
@@ -35,7 +37,15 @@ module roa_bank (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Load the write fields only for a write
+    roa_clock_gate u_pixel_gate (
+        .clk    (clk),
+        .enable (write_enable),
+        .scan_en(scan_en),
+        .gclk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
         write_addr_q <= write_addr;
         write_pixel_q <= write_pixel;
         write_upper_q <= write_upper;
@@ -70,8 +80,15 @@ module roa_bank (
         end
     end
 
-    // Capture the read data at the macro pins
-    always_ff @(posedge clk) begin
+    // Capture the read data at the macro pins, only after a read
+    roa_clock_gate u_capture_gate (
+        .clk    (clk),
+        .enable (read_select_q != '0),
+        .scan_en(scan_en),
+        .gclk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
         capture_q <= read_data;
     end
 

@@ -3,6 +3,7 @@
 module roa_raster_reader (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic             read_start,
     input  logic             read_start_half,
     input  logic [1:0][15:0] half_links,
@@ -50,6 +51,7 @@ module roa_raster_reader (
     logic [31:0]       word1;
     beat_t             arriving;
     beat_t             store_head;
+    beat_t             out_next;
     logic              sent;
     logic [1:0]        held;
     logic              out_free;
@@ -58,6 +60,8 @@ module roa_raster_reader (
     logic              push;
     logic              pop;
     logic              valid;
+    logic [1:0]        out_clk;
+    logic [STORE_DEPTH-1:0] store_clk;
 
     logic              busy_q;
     logic              half_q;
@@ -71,8 +75,8 @@ module roa_raster_reader (
     logic [2:0]        stage_user_q;
     logic [1:0]        stage_half_q;
     logic [1:0]        out_valid_q;
-    logic [1:0]        out_last_q;
-    logic [1:0]        out_user_q;
+    logic              out_last_q [2];
+    logic              out_user_q [2];
     logic [63:0]       out_data_q [2];
     logic              out_read_q;
     logic              out_read_delay_q;
@@ -206,22 +210,15 @@ module roa_raster_reader (
     assign push = stage_valid_q[2] && !(out_free && store_empty);
 
     assign store_head = store_q[store_read_q];
+    assign out_next = store_empty ? arriving : store_head;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid_q <= '0;
-            out_last_q <= '0;
-            out_user_q <= '0;
             out_write_q <= 1'b0;
         end else begin
             for (int e = 0; e < 2; e++) begin
-                if (load && out_write_q == 1'(e)) begin
-                    out_valid_q[e] <= 1'b1;
-                    out_last_q[e] <= store_empty ? arriving.last : store_head.last;
-                    out_user_q[e] <= store_empty ? arriving.user : store_head.user;
-                end else begin
-                    out_valid_q[e] <= held[e];
-                end
+                out_valid_q[e] <= (load && out_write_q == 1'(e)) || held[e];
             end
             if (load) begin
                 out_write_q <= !out_write_q;
@@ -229,20 +226,41 @@ module roa_raster_reader (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int e = 0; e < 2; e++) begin
-            if (load && out_write_q == 1'(e)) begin
-                out_data_q[e] <= store_empty ? arriving.data : store_head.data;
+    // Write each stage entry through its own clock gate
+    for (genvar e = 0; e < 2; e++) begin : g_out
+        roa_clock_gate u_gate (
+            .clk    (clk),
+            .enable (load && out_write_q == 1'(e)),
+            .scan_en(scan_en),
+            .gclk   (out_clk[e])
+        );
+
+        always_ff @(posedge out_clk[e] or negedge rst_n) begin
+            if (!rst_n) begin
+                out_last_q[e] <= 1'b0;
+                out_user_q[e] <= 1'b0;
+            end else begin
+                out_last_q[e] <= out_next.last;
+                out_user_q[e] <= out_next.user;
             end
+        end
+
+        always_ff @(posedge out_clk[e]) begin
+            out_data_q[e] <= out_next.data;
         end
     end
 
-    // Keep the beats that the stage cannot take in a store of four
-    always_ff @(posedge clk) begin
-        for (int e = 0; e < STORE_DEPTH; e++) begin
-            if (push && store_write_q == 2'(e)) begin
-                store_q[e] <= arriving;
-            end
+    // Keep the beats that the stage cannot take in a store of four, each entry behind its own clock gate
+    for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_store
+        roa_clock_gate u_gate (
+            .clk    (clk),
+            .enable (push && store_write_q == 2'(e)),
+            .scan_en(scan_en),
+            .gclk   (store_clk[e])
+        );
+
+        always_ff @(posedge store_clk[e]) begin
+            store_q[e] <= arriving;
         end
     end
 

@@ -3,6 +3,7 @@
 module roa_write_xbar (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic [15:0]       pixel_valid,
     input  logic [15:0][15:0] pixel,
     input  logic              set_valid,
@@ -27,20 +28,26 @@ module roa_write_xbar (
     logic              final_group;
     logic              last_write_q;
     logic              last_write_half_q;
+    logic              hold_clk;
 
-    // Hold the pixels of one channel
-    always_ff @(posedge clk) begin
-        if (set_valid) begin
-            hold_q <= pixel;
-            channel_q <= channel;
-        end
+    // Hold the pixels of one channel, clocked only when a set arrives
+    roa_clock_gate u_hold_gate (
+        .clk    (clk),
+        .enable (set_valid),
+        .scan_en(scan_en),
+        .gclk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        hold_q <= pixel;
+        channel_q <= channel;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_valid_q <= '0;
             half_q <= 1'b0;
-        end else if (set_valid) begin
+        end else begin
             hold_valid_q <= pixel_valid;
             half_q <= half;
         end
