@@ -313,6 +313,7 @@ module roa #(
     roa_write_xbar u_xbar (
         .clk            (core_clk),
         .rst_n          (bank_rst_n),
+        .scan_en        (scan_en),
         .pixel_valid    (pixel_valid),
         .pixel          (pixel),
         .set_valid      (set_valid),
@@ -347,6 +348,7 @@ module roa #(
     roa_raster_reader u_reader (
         .clk            (core_clk),
         .rst_n          (reader_rst_n),
+        .scan_en        (scan_en),
         .read_start     (read_start),
         .read_start_half(read_start_half),
         .half_links     (half_links),
