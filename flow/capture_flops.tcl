@@ -48,19 +48,5 @@ proc place_capture_flops {rows} {
     error "capture flops: found $placed flops on dout1 pins, where 8 banks of 32 are expected"
   }
   puts "capture flops: $placed held at their dout1 pins"
-}
-
-# Let legalization and repair move the capture flops again; they are the only firm standard cells
-proc release_capture_flops {} {
-  set released 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-      incr released
-    }
-  }
-  if {$released != 256} {
-    error "capture flops: released $released firm cells, where 8 banks of 32 capture flops are held"
-  }
-  puts "capture flops: $released released after global placement"
+  return $placed
 }

@@ -20,11 +20,11 @@ check_constraints $::env(REPORTS_DIR)/2_1_check_setup.rpt
 # Fence the raster reader into the east region below the notch, in its western part next to the array's
 # east channel, between the heights of the two read channels. Left free, the placer pulls it to the
 # middle of the array's east side, and its registers and the read-data merge fill the middle write
-# channel under the east column. The whole region below the notch, as first fenced, let it spread to the
-# east pins, 1,000 um from the lower read channel. The output stage is left out: it goes to its pins.
-lassign $::env(ROA_MACRO_Y) row_0 row_1 row_2 row_3
+# channel under the east column. With the output stage outside the reader's region, the stage pulled the
+# reader to the east edge of any wider region, 400 um from the array. The stage goes to its pins.
+lassign $::env(ROA_MACRO_Y) row_0 row_1
 set reader_west [expr {$::env(ROA_NOTCH_X) - $::env(ROA_MARGIN_X)}]
-set reader_box [list $reader_west [expr {$row_1 - 120.0}] [expr {$reader_west + 420.0}] \
+set reader_box [list $reader_west [expr {$row_1 - 120.0}] [expr {$reader_west + 120.0}] \
   [expr {$::env(ROA_NOTCH_Y) - $::env(ROA_MARGIN_Y)}]]
 set region [odb::dbRegion_create $block reader]
 $region setRegionType INCLUSIVE
@@ -49,28 +49,6 @@ if {$members == 0} {
   error "no instance of the raster reader found"
 }
 puts "reader region: $members instances in ($reader_box) um"
-
-# Hold the line sequencer at mid-height of the west strip, beside links 7 and 8 and the mouth of the middle
-# write channel where the crossbar sits. Its pop decision goes to every link's FIFO and its head status
-# comes back from each, so from there the longest pop wire runs half the strip. Left free, the placer put
-# it north of the array beside the register file, and the pop wire to link 0 crossed the whole die.
-set sequencer_box [list $::env(ROA_MARGIN_X) [expr {$row_2 - 60.0}] [expr {[lindex $::env(ROA_MACRO_X) 0] - 4.0}] \
-  [expr {$row_2 + 200.0}]]
-set region [odb::dbRegion_create $block sequencer]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap value $sequencer_box {expr {round($value * $dbu)}}]
-set group [odb::dbGroup_create $region sequencer]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_line_seq.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-if {$members == 0} {
-  error "no instance of the line sequencer found"
-}
-puts "sequencer region: $members instances in ($sequencer_box) um"
 
 # Keep the global placer out of the column gap, which the buses between the columns and the read
 # channels must cross. Cells that spill there from the full west strip turn it into a vertical

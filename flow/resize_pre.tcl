@@ -94,6 +94,9 @@ puts "port cells: $moved placed beside their pins, farthest moved [format %.1f $
 source $::env(ROA_ROOT)/flow/sram_gates.tcl
 place_sram_gates $rows
 
-# Free the SRAM read capture flops, which were held at their macro pins through global placement
-source $::env(ROA_ROOT)/flow/capture_flops.tcl
-release_capture_flops
+# Free the SRAM read capture flops and the sequencer's registers, held through global placement
+release_held_cells
+
+# Core reset region flops at the centre of their regions
+source $::env(ROA_ROOT)/flow/reset_flops.tcl
+place_reset_flops $rows
