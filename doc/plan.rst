@@ -5,8 +5,10 @@ The readout aggregator and corner-turn unit (``roa``) takes the 16 serial links
 of the readout ICs of a 4,096-column flat panel, aligns and deskews them, forms
 one correlated double sample (CDS) pixel per channel, and turns the 16
 interleaved column streams into one raster line on a 64-bit AXI4-Stream master
-port. It is built on sky130hd at 75 MHz with eight 512x32 SRAMs, as one flat
-block in two outline revisions (A and B) made from one netlist.
+port. It is built on sky130hd at 100 MHz with eight 512x32 SRAMs, as one flat
+block in two outline revisions (A and B) made from one netlist. Release 2.0 is
+this 100 MHz grade. Release 1.3 is the 75 MHz grade of the same block, with the
+same ports, registers and behaviour at the ports.
 
 This document is the specification. The ports and registers, with their timing
 and the outcome wherever two requests meet, are in the interface
@@ -40,6 +42,73 @@ and sends four pixels per beat, 1,024 beats per line.
 
 The register port crosses from ``reg_clk`` into ``core_clk`` and gives access to
 the register file: link enables, lock status, offsets, errors and counts.
+
+Clocks and limits
+-----------------
+
+The three clocks are mutually asynchronous. Each has a setup uncertainty of 3%
+of its period and a hold uncertainty of 0.05 ns.
+
+.. list-table:: Clocks of the 100 MHz grade
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - 75 MHz grade (release 1.3)
+   * - ``core_clk``
+     - 100 MHz
+     - 10.000 ns
+     - 0.30 ns
+     - 13.333 ns, 0.40 ns
+   * - ``link_clk``
+     - 40 MHz
+     - 25.000 ns
+     - 0.75 ns
+     - 33.333 ns, 1.00 ns
+   * - ``reg_clk``
+     - 33.3 MHz
+     - 30.000 ns
+     - 0.90 ns
+     - 40.000 ns, 1.20 ns
+
+Every clock keeps the ratio that it had to the others in release 1.3, so every
+count of cycles in this document holds at both grades. Scan shift and capture
+run every clock at 40 ns, as before.
+
+The port budgets are the delays of the logic outside the block. They do not
+shrink with the block's clock, so they are the same in nanoseconds as in
+release 1.3:
+
+.. list-table:: Port budgets in functional operation
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+   * - ``link_data``
+     - ``link_clk``
+     - input 12.0 ns
+   * - ``m_axis_tready``
+     - ``core_clk``
+     - input 6.0 ns
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - ``core_clk``
+     - output 6.7 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input 16.0 ns
+   * - ``reg_rdata``, ``reg_ack``
+     - ``reg_clk``
+     - output 16.0 ns
+
+The deskew FIFO's pointer crossings are bounded at 3.75 ns (see Round trip).
+Power at the whole workload run, at the typical corner with 5 mW counted for
+each SRAM, must be at most 96 mW on both revisions. Every other limit is that
+of release 1.3: a line leaves in 1,024 consecutive beats, its first beat within
+six core edges of the line's last bank write, and the outline, pins and macro
+places are kept.
 
 Link word format
 ----------------
@@ -78,7 +147,7 @@ c, both unsigned 16-bit values. The framing word never equals itself at a
 non-zero bit offset of two framing words in a row, nor of a framing word next to
 any of the three markers, so a run of framing words shows it at one offset only.
 
-A line therefore takes at least 1,034 link cycles, which is 34.5 us or 2,585 core
+A line therefore takes at least 1,034 link cycles, which is 25.85 us or 2,585 core
 cycles. A frame is a SOF line followed by any number of SOL lines.
 
 Word aligner
@@ -166,7 +235,7 @@ word type). ``DESKEW_DEPTH`` is even, between 8 and 24. It is 14, the depth that
 brings the block nearest its planned 38,000 placed cells (the first synthesis
 record in runs/ gives the counts). The tolerated link-to-link skew is
 ``DESKEW_DEPTH - 4`` words, 10 words at a depth of 14. The routed block of
-the release run holds 39,257 placed cells at this depth in revision A and
+the release 1.0 run holds 39,257 placed cells at this depth in revision A and
 38,785 in revision B, about 450 of them spare cells, so its planned size is
 corrected to about 39,000.
 
