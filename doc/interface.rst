@@ -21,17 +21,17 @@ Ports
      - in
      - 1
      -
-     - core clock, 75 MHz (13.333 ns)
+     - core clock, 100 MHz (10.000 ns)
    * - ``link_clk``
      - in
      - 1
      -
-     - link word clock, 30 MHz (33.333 ns), one word per link per cycle
+     - link word clock, 40 MHz (25.000 ns), one word per link per cycle
    * - ``reg_clk``
      - in
      - 1
      -
-     - register clock, 25 MHz (40 ns)
+     - register clock, 33.3 MHz (30.000 ns)
    * - ``core_rst_n``, ``link_rst_n``, ``reg_rst_n``
      - in
      - 1
@@ -101,7 +101,8 @@ Ports
      - in
      - 1
      - static
-     - 0 in functional mode; 1 bypasses the reset synchronizers and deselects the SRAMs
+     - 0 in functional mode; 1 bypasses the reset synchronizers and the core
+       reset's release flops, and deselects the SRAMs
    * - ``scan_en``
      - in
      - 1
@@ -118,9 +119,49 @@ Ports
      - chain's clock
      - scan chain outputs; 0 in the RTL, which has no chains
 
+The clock frequencies are those of the 100 MHz grade (release 2.0). Release
+1.3 is the 75 MHz grade, with the same ports at 13.333, 33.333 and 40 ns. The
+three clocks are mutually asynchronous.
+
 In functional mode ``test_mode`` and ``scan_en`` must be held at 0. ``test_mode``
 may change only while all three reset pins are asserted (section Test mode).
 Scan test is described in section Scan shift and capture.
+
+The outside delays of the ports are the same in nanoseconds at both grades,
+because they are the delays of the logic outside the block. Each counts from the
+clock edge at the block's port registers.
+
+.. list-table:: Port timing in functional operation
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Left to the block at the 100 MHz grade
+   * - ``link_data``
+     - ``link_clk``
+     - input, at most 12.0 ns after the edge
+     - 13.0 ns
+   * - ``m_axis_tready``
+     - ``core_clk``
+     - input, at most 6.0 ns after the edge
+     - 4.0 ns
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - ``core_clk``
+     - output, needed 6.7 ns before the next edge
+     - 3.3 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input, at most 16.0 ns after the edge
+     - 14.0 ns
+   * - ``reg_rdata``, ``reg_ack``
+     - ``reg_clk``
+     - output, needed 16.0 ns before the next edge
+     - 14.0 ns
+
+Every input may change as early as the clock edge (a minimum delay of 0), and
+the block takes each clock's setup uncertainty (3% of its period) from its own
+share.
 
 Links
 -----
@@ -147,7 +188,14 @@ starts with a beat that has ``m_axis_tuser`` high.
 
 With ``m_axis_tready`` high, a line leaves in 1,024 consecutive beats, and the
 first beat transfers at most six core cycles after the last bank write of the
-line. While ``m_axis_tready`` is low, at most one line waits in the other half;
+line (five in the block as built).
+
+The port is driven from a two-entry output stage. Every output comes from a
+register of the stage through one multiplexer, and ``m_axis_tready`` loads
+exactly one flop, the stage's read pointer. The stage and the four-entry store
+behind it take the six beats that can be in flight, so every core cycle in
+which ``m_axis_tready`` is high carries a beat while a line is being sent. This
+is the behaviour of release 1.3, whose output register the stage replaces. While ``m_axis_tready`` is low, at most one line waits in the other half;
 a line that arrives while neither half is empty is dropped and counted.
 
 Register port
@@ -169,6 +217,11 @@ The register port is a four-phase request and acknowledge handshake in
 The block samples ``reg_req`` and the fields on the rising edge of ``reg_clk``.
 An access takes about three register cycles and three core cycles each way
 through the synchronizers. Its exact length is not specified.
+
+The core domain reads and writes the register of an access on one core edge,
+the same edge as in release 1.3. A read returns the value from before any write
+on that edge, whether the write comes from the access itself or from the
+hardware (see Requests that meet).
 
 While the register domain is in reset, ``reg_ack`` is low and no request is
 taken. While the core domain is in reset, a request waits and ``reg_ack`` stays
@@ -317,6 +370,17 @@ Requests that meet
    * - ``test_mode`` changes while a reset pin is released
      - not defined; see section Test mode
 
+Resets
+------
+
+Each reset pin is asserted asynchronously and must stay asserted for at least
+200 ns with all three clocks running. At the 100 MHz grade that is 8 link
+cycles, about 6.7 register cycles and 20 core cycles. The core domain leaves
+reset one core edge after its reset synchronizer, through a release flop in
+each of its regions, and every region leaves on the same edge. The effect of
+each reset is given in the specification (Resets) and its outcome in the middle
+of a transfer in Requests that meet.
+
 Test mode
 ---------
 
@@ -325,7 +389,7 @@ reset pin and that pin's synchronizer. You may change it only while
 ``core_rst_n``, ``link_rst_n`` and ``reg_rst_n`` are all asserted. Both inputs of
 every such choice are then in reset, so no reset inside the block moves and no
 register is disturbed. Keep the three resets asserted for at least their minimum
-lengths (*Integration notes*, section Resets) after the change, with the clocks
+lengths (section Resets) after the change, with the clocks
 running, and release them as in functional mode.
 
 A change of ``test_mode`` while any reset pin is released leaves the block in an
