@@ -43,22 +43,24 @@ Clocks
      - Setup uncertainty (``func``)
      - Hold uncertainty
    * - ``core_clk``
-     - 13.333 ns
+     - 10.000 ns
      - 40 ns
-     - 0.40 ns
+     - 0.30 ns
      - 0.05 ns
    * - ``link_clk``
-     - 33.333 ns
+     - 25.000 ns
      - 40 ns
-     - 1.00 ns
+     - 0.75 ns
      - 0.05 ns
    * - ``reg_clk``
+     - 30.000 ns
      - 40 ns
-     - 40 ns
-     - 1.20 ns
+     - 0.90 ns
      - 0.05 ns
 
-Setup uncertainty is 3% of each period. In ``shift`` and ``capture`` every clock
+The ``func`` periods are those of the 100 MHz grade (release 2.0). Release 1.3,
+the 75 MHz grade, has 13.333, 33.333 and 40 ns with 0.40, 1.00 and 1.20 ns of
+setup uncertainty. Setup uncertainty is 3% of each period. In ``shift`` and ``capture`` every clock
 gets 1.20 ns. No clock groups are declared in any mode, although the clocks are
 asynchronous in ``func``. A clock group would remove every check between the
 clocks, and each crossing must keep a bound (see Crossings). In ``shift`` the
@@ -164,7 +166,9 @@ clock tree synthesis, set ``clock_tree_built`` to 1 first.
      -
      - 16.0 ns, 0
 
-The figures are those of the requirements (Requirements, I/O budgets). The same
+The figures are those of the requirements (Requirements, I/O budgets). They are
+the delays of the logic outside the block, so they stay in nanoseconds at the
+100 MHz grade and leave the block a smaller share of each period. The same
 delays stand in ``shift``, but there the ports are idle and their registers take
 scan data, so each functional port is bound to one shift period (40 ns) with no
 hold check, in place of its budget.
@@ -177,10 +181,12 @@ in its own domain (see the specification, Resets). Its real constraint is a
 maximum delay of one period of its domain from the pin, ignoring clock latency,
 with the hold side cut by a false path. ``core_rst_n`` and ``link_rst_n`` get an
 input delay of 0 on their own clock, only so that every input has a clock; a
-larger one would shorten the bound, and at 40% of the core period the route from
-the south edge to the core reset synchronizer missed it by 0.29 ns.
+larger one would shorten the bound, and at 40% of the 75 MHz grade's core
+period the route from the south edge to the core reset synchronizer missed it
+by 0.29 ns.
 ``reg_rst_n`` is held to the register port's 16 ns, as the sign-off limits
-name every ``reg_*`` port. The removal and recovery checks behind the
+name every ``reg_*`` port. At the 100 MHz grade the bounds from the pins are
+10, 25 and 30 ns. The removal and recovery checks behind the
 synchronizers are untouched.
 
 Scan ports
@@ -188,8 +194,9 @@ Scan ports
 
 Each scan port is timed against the clock of the chain that it serves, found
 from the register that it feeds or that drives it, with 40% of that clock's
-period each way and a hold check: 16 ns in ``shift``, and 5.33, 13.33 or 16 ns
-in ``func``, where the last flop of a chain still drives its scan output. The
+period each way and a hold check: 16 ns in ``shift``, and 4.0, 10.0 or 12.0 ns
+in ``func`` at the 100 MHz grade (5.33, 13.33 or 16 ns at the 75 MHz grade),
+where the last flop of a chain still drives its scan output. The
 sign-off configuration holds these budgets in both modes. A chain that mixes
 clocks stops the read. Before the chains are stitched a scan port drives nothing
 or is tied low, and is timed against ``core_clk``.
@@ -215,13 +222,13 @@ bound.
    * - FIFO write pointer
      - ``*u_fifo.wr_gray_q*``
      - D of ``*u_wr_gray_sync.meta_q*``
-     - 5 ns
+     - 3.75 ns
      - the pointer round trip sets the tolerated skew of ``DESKEW_DEPTH - 4``
-       words (the specification, Deskew FIFO)
+       words (the specification, Deskew FIFO, Round trip)
    * - FIFO read pointer
      - ``*u_fifo.rd_gray_q*``
      - D of ``*u_rd_gray_sync.meta_q*``
-     - 5 ns
+     - 3.75 ns
      - as above
    * - FIFO storage
      - ``*u_fifo.entry_q*``
@@ -251,6 +258,13 @@ bound.
      - ``reg_clk``
      - one register period
      - read data is held while the acknowledge is up
+
+The pointer bounds were 5 ns at the 75 MHz grade. At the 100 MHz grade they are
+3.75 ns, the same share of the 25 ns link period as 5 ns was of 33.333 ns. With
+them the round trip from a write of the lagging link to the read pointer's
+arrival at its synchronizer takes at most 47.5 ns (3.75 ns, four core periods
+and 3.75 ns), within two link periods of 50 ns, so the tolerated skew stays at
+``DESKEW_DEPTH - 4`` words.
 
 The bounds on the synchronizers end at their D pins, so the reset pins of the
 same registers keep their recovery and removal checks. In ``shift`` the same
@@ -400,7 +414,8 @@ is the same as in the release 1.1 run, endpoint by endpoint.
      - 3.191 ns
      - 4.129 ns
      - 4.462 ns
-     - ``g_link[14].u_fifo.wr_gray_q[4]`` to its synchronizer (5 ns bound)
+     - ``g_link[14].u_fifo.wr_gray_q[4]`` to its synchronizer (the 5 ns bound
+       of the 75 MHz grade)
    * - hold
      - 0.464 ns
      - 0.175 ns
@@ -444,7 +459,11 @@ The constraints hold 30 path exceptions, 26 of them in ``func``, 30 in
 paths, minimum delays, clock groups or disabled arcs. The table lists each
 exception with the endpoints that it covers on the routed layout of revision A,
 routing run 9, which had the last whole sign-off (see the run record *Sign-off
-of revision A*). The ``capture`` column was counted on release 1.1's layout of
+of revision A*). These are layouts of the 75 MHz grade.
+Release 2.0 changes some of the registers that the rows reach (the register
+port fields end at the register file's select register, and each core reset
+region has a release flop), and its counts were not made again for this
+table. The ``capture`` column was counted on release 1.1's layout of
 revision A, which predates the mode. On that layout ``func`` gives the counts
 of the ``func`` column, except 3,981 for ``test_mode`` and 9,452 for
 ``scan_en``.
@@ -467,14 +486,15 @@ reaches.
      - ``shift``
      - ``capture``
      - Why the count is right
-   * - FIFO write pointer, 5 ns bound and hold cut (``roa_common.sdc``)
+   * - FIFO write pointer, 3.75 ns bound (5 ns when counted) and hold cut
+       (``roa_common.sdc``)
      - ``*u_fifo.wr_gray_q*`` to D of ``*u_wr_gray_sync.meta_q*``
      - 80
      - 80
      - 80
      - 16 links x 5 pointer bits. The pointer counts over 2 x 14 = 28 states,
        which take 5 bits.
-   * - FIFO read pointer, 5 ns bound and hold cut
+   * - FIFO read pointer, 3.75 ns bound and hold cut
      - ``*u_fifo.rd_gray_q*`` to D of ``*u_rd_gray_sync.meta_q*``
      - 80
      - 80
