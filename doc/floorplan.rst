@@ -5,16 +5,17 @@ The block is an L: a rectangle about 1.1 times as wide as it is tall, with the
 north-east corner (35% of the width by 40% of the height) left to the panel's
 gate-driver timing generator. The eight SRAMs stand in two columns of four west
 of that notch, on the south edge of the core. The 16 link slices fill the strip
-west of the array, beside their pins. The raster reader sits on the east edge
-below the notch, and the register port and sequencer north of the array.
+west of the array, beside their pins, with the line sequencer at mid-height of
+that strip. The raster reader sits east of the array below the notch, with its
+output stage at the east pins, and the register port north of the array.
 Revision B gives up a strip along the north edge west of the notch and keeps
 everything else in place.
 
 The figures below are those of the first placement run (see the run record
 *Placement of revision A*), on a netlist of 27,904 cells synthesized before RTL
-freeze. Until the freeze the outline follows the synthesized area, so you get
-new figures from every synthesis. The flow prints them, and they are written
-with the outline for the later steps.
+freeze. Until the freeze the outline followed the synthesized area. Since then
+it is kept, so that every later netlist, release 2.0's included, is placed in
+the released outline with the released pins and macro places (see Outline).
 
 Outline
 -------
@@ -28,10 +29,18 @@ and north. The core then has the area
 
     (W - 20.24) (H - 21.76) - 0.14 W H = A / 0.44
 
-which fixes H. The script ``flow/outline.py`` solves it from the netlist, rounds
+which fixes H. The script ``flow/outline.py`` solves it, rounds
 H and the notch height to whole rows (2.72 um) and W and the notch width to
 whole sites (0.46 um), so that every edge of the core lies on the placement
 grid. The margin gives the pins room and keeps the rails off the die edge.
+
+The standard-cell area in A is the synthesized area at RTL freeze, 335,016.3
+um2, which the script holds as a constant. A later netlist, such as release
+2.0's with the added registers and clock gates of the 100 MHz grade, therefore
+gets the same outline, and only its own fill of the core changes. The script
+prints that fill for both revisions beside the outline, and the floorplan check
+holds the starting utilization computed from the frozen area and prints the
+netlist's own.
 
 .. list-table:: Outline of the first placement run
    :header-rows: 1
@@ -148,14 +157,21 @@ notch corner is at y = 1,515.04 um.
 Placement guides
 ----------------
 
-Two guides are set in ``flow/floorplan.tcl`` and hold in both revisions.
+These guides hold in both revisions. The first two are set in
+``flow/floorplan.tcl``.
 
-* The raster reader (every instance under ``u_reader``) is held in a region
-  east of the array and below the notch, beside its AXI4-Stream pins, during
-  global placement. Left free, the placer draws it to the middle of the array's
-  east side, between the two read channels, and its registers and the merge of
-  the two read buses then fill the middle write channel under the east column.
-  ``flow/resize_pre.tcl`` releases the region after global placement: the
+* The raster reader (every instance under ``u_reader`` except the AXI4-Stream
+  output stage) is held during global placement in a region 120 um wide at the
+  west side of the area east of the array and below the notch, beside the
+  array's east channel, from 120 um below row 1 up to the notch. Left free, the
+  placer draws it to the middle of the array's east side, between the two read
+  channels, and its registers and the merge of the two read buses then fill the
+  middle write channel under the east column. The output stage's registers and
+  gates (``ROA_OUTPUT_STAGE`` in ``flow/common.mk``) stay out of the region, so
+  they are placed at their east pins, where ``m_axis_tready`` and the outputs
+  need them. In a region as wide as the whole east area, the stage pulled the
+  rest of the reader to the east edge, 400 um from the array, hence the narrow
+  region. ``flow/resize_pre.tcl`` releases the region after global placement: the
   reader's cells keep their places, and repair and clock buffers may then stay
   beside them. While the region stood to the end, every legalization moved each
   cell outside its group out of the region, so the reader's repair and clock
@@ -165,6 +181,25 @@ Two guides are set in ``flow/floorplan.tcl`` and hold in both revisions.
   and repair may still use it. Without it, link-slice cells, repair buffers and
   clock buffers that spill from the full west strip crowd the gap, and in
   revision B its vertical capacity ran out (see *Routing of revision B*).
+* The 256 SRAM read capture flops are put at the nearest row point to their
+  macro's ``dout1`` pins once the macros are placed, and held there through
+  global placement (``flow/capture_flops.tcl``), so that the bus logic is placed
+  around them. The read data leaves the macro half a cycle after its clock, and
+  the macro drives at most 27.6 fF. Left to the placer, the flops of a bank spread
+  along the read channel and repair put up to 11 buffers between a pin and its
+  flop.
+* The line sequencer's registers are held through global placement at
+  mid-height of the west strip, beside links 7 and 8 and the mouth of the
+  middle write channel where the crossbar sits, on every second row of a box at
+  the strip's east side (``flow/sequencer.tcl``). The sequencer sends each FIFO
+  its pop in the cycle in which it decides, so from there its longest pop wire
+  runs half the strip instead of the whole die (finding G3 of the review of
+  release 2.0, in *Design review*). Its logic is placed around the registers. A
+  region for the sequencer was tried first, and it kept the links' own logic
+  out of that part of the strip, which then crowded the channels.
+
+The capture flops and the sequencer's registers are released after global
+placement, before repair, together with the reader's region.
 
 Port cells
 ----------
@@ -179,6 +214,19 @@ timing model: its input pin is one capacitance, so a driver outside sees a long
 pin wire as a lumped load where flat timing sees its resistance shield it. With
 the placer's positions, up to 990 um of wire lay between a pin and its cell, and
 the model read hold up to 24.9 ps better than flat timing at the slow corner.
+A buffer-inverter (``bufinv``) that the placer put on a port net is accepted as
+its port cell.
+
+Core reset region flops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the six regions of the core domain leaves reset through a release flop
+of its own, whose net reaches every register of the region (see the
+specification, Resets). Before repair, ``flow/reset_flops.tcl`` puts each of
+these flops, and the test-mode bypass behind it, at the centre of its region's
+registers, and repair then builds the region's reset tree from there. The
+placer had put them between the reset synchronizer at the south edge and their
+loads, and the register file's reset then ran 2,000 um through 31 buffers.
 
 Rows are cut 4 um around each macro, and pieces of rows narrower or lower than
 14 um are dropped, because the tap cells leave such pieces without a tap. No such
@@ -279,7 +327,15 @@ Clocks
 
 Every clock enters on the south edge. Each has its own tree, built after
 placement with a skew bound of 0.15 ns and a slew aim of 0.2 ns at the slow
-corner. A bound of 0.25 ns left revision B's routed ``core_clk`` tree with
+corner. From release 2.0 the trees are built without the non-default rule on
+their trunks, and with leaves of up to 32 sinks within 120 um
+(``flow/layout.mk``). The router's extraction read the trunks that the rule drew
+at twice the spacing at 0.76 to 0.86 of sign-off's capacitance, so the flow
+sized and repaired a tree that sign-off then read slower. At the default
+spacing the two agree within 2%, and sign-off reads the same capacitance per
+micron either way. The larger leaves take one level out of the core tree,
+which must reach the far corner of the die within the own clock check's 3.0 ns
+insertion bound of the 100 MHz grade at the slow corner. A bound of 0.25 ns left revision B's routed ``core_clk`` tree with
 0.485 ns between its earliest SRAM clock pin and its latest register. The bound keeps the tree builder from spending skew on data paths, which
 would move the port registers away from the mean arrival that the port budgets
 count from. The trees are built from strong clock cells only (``clkbuf_8``,
@@ -288,7 +344,7 @@ count from. The trees are built from strong clock cells only (``clkbuf_8``,
 had used to balance a branch (``clkbuf_2``, ``clkbuf_4``) slowed by 0.33 ns once
 routed: revision A's ``core_clk`` tree then read 0.463 ns of skew and 4.02 ns of
 insertion at the slow corner in one build, over its 0.40 ns and 4.0 ns targets
-(run record *Closure*, Clock trees). Branches behind the FIFO entry clock gates
+of the 75 MHz grade (run record *Closure*, Clock trees). Branches behind the FIFO entry clock gates
 and the SRAM port gates are balanced against the rest of the tree: the tree
 builder counts the delay of each gate into the arrival at the pins behind it,
 so the SRAM clock pins, not the gate inputs, are balanced to the registers.
@@ -511,8 +567,9 @@ it to the floorplan and scan targets. It fails when:
      - the die is not the L of the settings, the box is outside 1.05 to 1.15 : 1,
        or the notch outside 34 to 36% of the width or 39 to 41% of the height
    * - utilization
-     - macros plus synthesized cells over the L core differ from 44% (A) or 48%
-       (B) by more than 0.5 percentage points
+     - macros plus the cell area at RTL freeze over the L core differ from 44%
+       (A) or 48% (B) by more than 0.5 percentage points (the netlist's own fill
+       is printed)
    * - keep-outs
      - a cell, pin, row or supply wire lies in the notch, a cell outside the die,
        or a blockage layer over the notch is missing
