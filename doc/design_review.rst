@@ -8,10 +8,12 @@ the first review of the plan, R1 and R2 from a second one, E1 to E6 from the
 review of change 1 of release 1.1 (``LOCK_LOST`` set only for enabled links), whose
 layout targets and checks ran in release 1.1 and are rebuilt from its commit, and
 P1 to P4 from the review of release 1.2 (SRAM port clock gates, the capture
-mode and metal fill), and V1 to V4 from the testbench gaps that release 1.2's
-verification plan listed. The last column
-names the bench run (``+test=NAME`` of the top-level testbench), own script or
-sign-off check, and says where it is still missing.
+mode and metal fill), V1 to V4 from the testbench gaps that release 1.2's
+verification plan listed, and G1 to G4 from the review of release 2.0 (the
+100 MHz grade). The last column names the bench run (``+test=NAME`` of the
+top-level testbench), own script or sign-off check, and says where it is still
+missing. For G1 to G4 it names the runs that cover each finding, and their
+results are given in the run record *Release 2.0: the 100 MHz grade*.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +58,7 @@ sign-off check, and says where it is still missing.
      - medium
      - Markers are not stored, the write pointer is registered with the data,
        the full flag uses the synchronized read pointer directly, and pointer
-       crossings are bounded at 5 ns.
+       crossings are bounded at 5 ns (3.75 ns at the 100 MHz grade, see G1).
      - bench ``skew`` (exactly ``DESKEW_DEPTH - 4`` at eight phases, then one
        word more): pass; the 5 ns bounds met in the first whole sign-off of
        revision A (slack check)
@@ -233,7 +235,8 @@ sign-off check, and says where it is still missing.
        pass four write-port gates stuck open (about 86 mW).
      - medium
      - The goal is 84 mW on both revisions, at the whole workload run at the
-       typical corner, with 5 mW counted for each SRAM.
+       typical corner, with 5 mW counted for each SRAM (96 mW at the 100 MHz
+       grade of release 2.0).
      - sign-off's ``power_mw`` on both revisions in the release run; run record
        *Power*: breakdown by unit and by kind before and after
    * - P3
@@ -301,3 +304,62 @@ sign-off check, and says where it is still missing.
        monitor's, and a failing run ends through ``$fatal``.
      - every bench run; the four-state run of ``gaps`` by hand still shows
        ``BENCH PASS`` with exit status 1 (see the verification plan)
+   * - G1
+     - At 100 MHz core and 40 MHz link clocks with 5 ns pointer bounds, the
+       pointer round trip already takes 50 ns, two link periods. A pop
+       registered in the sequencer adds a core edge (60 ns), so at a lead of
+       10 words the leading FIFO holds 14 words, overflows, and the line is
+       abandoned. With the bench's clock set 1 the skew run reads an overflow
+       at a lead of 10.
+     - high
+     - The sequencer decides from copies of each FIFO's head beside it, and
+       the pop moves the read pointer on the edge that ends the cycle in which
+       it is decided. The pointer crossings are bounded at 3.75 ns, the same
+       share of the link period as 5 ns at 30 MHz, so the loop takes at most
+       47.5 ns against 50 ns. The specification's round trip is worked again
+       at 100/40 MHz (*Specification*, Deskew FIFO, Round trip).
+     - bench ``skew`` at the grade's clocks (``+period_ns=10``) on the RTL and
+       on both netlists, in sign-off's bench and gate-level checks
+   * - G2
+     - With only the read select registered, the read of an access moves one
+       core edge later but its write does not, so a read no longer returns the
+       value from before a write on its edge. Three of the ten probes of
+       ``registers_meeting`` then fail.
+     - high
+     - The decoded address is loaded into a select register on every core edge
+       while no request is seen, and both the read multiplexer and the write
+       enables start from it. The held address is settled a core period before
+       the request synchronizer shows the request, so the read and the write
+       of an access stay on one core edge (*Specification*, Register file).
+     - bench ``registers_meeting`` at the grade's clocks on the RTL and on both
+       netlists, in sign-off's bench and gate-level checks
+   * - G3
+     - No RTL change removes the length of the sequencer's pop wire to a far
+       FIFO. The speed study's path from ``line_pop_q`` to ``pop_q[13]``
+       (class "sequencer to sequencer") fails on revision B at 10 ns by
+       0.583 ns with 10 logic stages and 16 repair buffers, all before the
+       flop. A copy beside the FIFO does not
+       shorten it, and a further register would allow a pop only every third
+       core cycle, slower than the link word rate.
+     - medium
+     - The sequencer's registers are held at mid-height of the west strip,
+       beside links 7 and 8 and the crossbar, through global placement, which
+       halves the longest pop wire (*Floorplan and clocking*, Placement
+       guides).
+     - worst slack of the paths between the FIFOs' core sides and the
+       sequencer (the speed study's class "FIFO core side to sequencer") at
+       placement and in sign-off on both revisions (run record *Release 2.0:
+       the 100 MHz grade*)
+   * - G4
+     - AXI4-Stream budgets scaled with the clock (5.025 ns out, 4.5 ns in)
+       would leave the chip 1.7 and 1.5 ns short, because the delay across the
+       die is wire, repeaters and setup. Kept at 6.0 ns, ``m_axis_tready``
+       still drives the output registers, and that path fails on revision B by
+       0.808 ns.
+     - medium
+     - Every port budget stays in nanoseconds as in release 1.3.
+       ``m_axis_tready`` loads one flop, the read pointer of a two-entry output
+       stage at the east pins, and the outputs are selected after the stage's
+       registers (*Specification*, Clocks and limits and Raster reader).
+     - sign-off's port budgets on both revisions (run record *Release 2.0: the
+       100 MHz grade*)
