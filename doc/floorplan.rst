@@ -327,16 +327,9 @@ Clocks
 
 Every clock enters on the south edge. Each has its own tree, built after
 placement with a skew bound of 0.15 ns and a slew aim of 0.2 ns at the slow
-corner. From release 2.0 the trees are built without the non-default rule on
-their trunks, and with leaves of up to 32 sinks within 120 um
-(``flow/layout.mk``). The router's extraction read the trunks that the rule drew
-at twice the spacing at 0.76 to 0.86 of sign-off's capacitance, so the flow
-sized and repaired a tree that sign-off then read slower. At the default
-spacing the two agree within 2%, and sign-off reads the same capacitance per
-micron either way. The larger leaves take one level out of the core tree,
-which must reach the far corner of the die within the own clock check's 3.0 ns
-insertion bound of the 100 MHz grade at the slow corner. A bound of 0.25 ns left revision B's routed ``core_clk`` tree with
-0.485 ns between its earliest SRAM clock pin and its latest register. The bound keeps the tree builder from spending skew on data paths, which
+corner. A bound of 0.25 ns left revision B's routed ``core_clk`` tree with
+0.485 ns between its earliest SRAM clock pin and its latest register. The
+bound keeps the tree builder from spending skew on data paths, which
 would move the port registers away from the mean arrival that the port budgets
 count from. The trees are built from strong clock cells only (``clkbuf_8``,
 ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16``). Routed clock wires carry up to
@@ -344,11 +337,21 @@ count from. The trees are built from strong clock cells only (``clkbuf_8``,
 had used to balance a branch (``clkbuf_2``, ``clkbuf_4``) slowed by 0.33 ns once
 routed: revision A's ``core_clk`` tree then read 0.463 ns of skew and 4.02 ns of
 insertion at the slow corner in one build, over its 0.40 ns and 4.0 ns targets
-of the 75 MHz grade (run record *Closure*, Clock trees). Branches behind the FIFO entry clock gates
-and the SRAM port gates are balanced against the rest of the tree: the tree
+of the 75 MHz grade (run record *Closure*, Clock trees). Branches behind the
+FIFO entry clock gates and the SRAM port gates are balanced against the rest of the tree: the tree
 builder counts the delay of each gate into the arrival at the pins behind it,
 so the SRAM clock pins, not the gate inputs, are balanced to the registers.
 Sign-off holds the port registers and macros to their skew limits.
+
+From release 2.0 the trees are built without the non-default rule on
+their trunks, and with leaves of up to 32 sinks within 120 um
+(``flow/layout.mk``). The router's extraction read the trunks that the rule drew
+at twice the spacing at 0.76 to 0.86 of sign-off's capacitance, so the flow
+sized and repaired a tree that sign-off then read slower. At the default
+spacing the two agree within 2%, and sign-off reads the same capacitance per
+micron either way. The larger leaves take one level out of the core tree,
+which must reach the far corner of the die within the own clock check's 3.0 ns
+insertion bound of the 100 MHz grade at the slow corner.
 
 After the tree the constraints are read again with the tree marked as built, so
 every port delay counts from the mean arrival at its registers. Setup and hold
