@@ -73,9 +73,10 @@ of its period and a hold uncertainty of 0.05 ns.
      - 0.90 ns
      - 40.000 ns, 1.20 ns
 
-Every clock keeps the ratio that it had to the others in release 1.3, so every
-count of cycles in this document holds at both grades. Scan shift and capture
-run every clock at 40 ns, as before.
+Every clock keeps the ratio that it had to the others in release 1.3, so the
+counts of one clock's cycles in another's, such as the core cycles of a line or
+the register cycles of a reset, are those of release 1.3. Scan shift and
+capture run every clock at 40 ns, as before.
 
 The port budgets are the delays of the logic outside the block. They do not
 shrink with the block's clock, so they are the same in nanoseconds as in
