@@ -74,8 +74,9 @@ of its period and a hold uncertainty of 0.05 ns.
      - 40.000 ns, 1.20 ns
 
 Every clock keeps the ratio that it had to the others in release 1.3, so the
-counts of one clock's cycles in another's, such as the core cycles of a line or
-the register cycles of a reset, are those of release 1.3. Scan shift and
+counts of one clock's cycles in another's, such as the 2,585 core cycles of the
+shortest line, are those of release 1.3. The reset lengths are given in
+nanoseconds and so take more cycles of each clock (see Resets). Scan shift and
 capture run every clock at 40 ns, as before.
 
 The port budgets are the delays of the logic outside the block. They do not
