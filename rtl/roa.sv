@@ -82,6 +82,10 @@ module roa #(
     logic [7:0]        read_word;
     logic [7:0][31:0]  bank_word0;
     logic [7:0][31:0]  bank_word1;
+    logic [7:0][31:0]  bank_word0_in;
+    logic [7:0][31:0]  bank_word1_in;
+    logic [1:0][31:0]  channel_word0;
+    logic [1:0][31:0]  channel_word1;
     logic              line_sent;
     logic              frame_sent;
     logic              overrun_event;
@@ -340,9 +344,29 @@ module roa #(
             .read_enable (read_enable[k]),
             .read_word   (read_word[k]),
             .read_addr   (read_addr),
+            .word0_in    (bank_word0_in[k]),
+            .word1_in    (bank_word1_in[k]),
             .word0       (bank_word0[k]),
             .word1       (bank_word1[k])
         );
+    end
+
+    // Pass each read channel's word buses from bank to bank, west to east
+    // Channel c lies between rows 2c and 2c+1. Its banks take the buses in the order of their columns along
+    // the channel, so that only the ORed buses run east and no bank's own word crosses the array.
+    always_comb begin
+        for (int c = 0; c < 2; c++) begin
+            bank_word0_in[4*c] = '0;
+            bank_word1_in[4*c] = '0;
+            bank_word0_in[4*c + 2] = bank_word0[4*c];
+            bank_word1_in[4*c + 2] = bank_word1[4*c];
+            bank_word0_in[4*c + 1] = bank_word0[4*c + 2];
+            bank_word1_in[4*c + 1] = bank_word1[4*c + 2];
+            bank_word0_in[4*c + 3] = bank_word0[4*c + 1];
+            bank_word1_in[4*c + 3] = bank_word1[4*c + 1];
+            channel_word0[c] = bank_word0[4*c + 3];
+            channel_word1[c] = bank_word1[4*c + 3];
+        end
     end
 
     roa_raster_reader u_reader (
@@ -360,8 +384,8 @@ module roa #(
         .read_addr      (read_addr),
         .read_enable    (read_enable),
         .read_word      (read_word),
-        .bank_word0     (bank_word0),
-        .bank_word1     (bank_word1),
+        .channel_word0  (channel_word0),
+        .channel_word1  (channel_word1),
         .m_axis_tdata   (m_axis_tdata),
         .m_axis_tvalid  (m_axis_tvalid),
         .m_axis_tlast   (m_axis_tlast),

@@ -12,6 +12,8 @@ module roa_bank (
     input  logic        read_enable,
     input  logic        read_word,
     input  logic [8:0]  read_addr,
+    input  logic [31:0] word0_in,
+    input  logic [31:0] word1_in,
     output logic [31:0] word0,
     output logic [31:0] word1
 );
@@ -92,11 +94,11 @@ module roa_bank (
         capture_q <= read_data;
     end
 
-    // Drive the word bus of this read, a byte at a time
+    // Drive the word bus of this read onto the buses from the banks before it, a byte at a time
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            word0[8*b +: 8] = word0_drive_q[b] ? capture_q[8*b +: 8] : '0;
-            word1[8*b +: 8] = word1_drive_q[b] ? capture_q[8*b +: 8] : '0;
+            word0[8*b +: 8] = word0_in[8*b +: 8] | (word0_drive_q[b] ? capture_q[8*b +: 8] : '0);
+            word1[8*b +: 8] = word1_in[8*b +: 8] | (word1_drive_q[b] ? capture_q[8*b +: 8] : '0);
         end
     end
 

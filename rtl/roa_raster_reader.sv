@@ -15,8 +15,8 @@ module roa_raster_reader (
     output logic [8:0]       read_addr,
     output logic [7:0]       read_enable,
     output logic [7:0]       read_word,
-    input  logic [7:0][31:0] bank_word0,
-    input  logic [7:0][31:0] bank_word1,
+    input  logic [1:0][31:0] channel_word0,
+    input  logic [1:0][31:0] channel_word1,
     output logic [63:0]      m_axis_tdata,
     output logic             m_axis_tvalid,
     output logic             m_axis_tlast,
@@ -153,15 +153,9 @@ module roa_raster_reader (
     assign read_done = stage_valid_q[1] && stage_last_q[1];
     assign read_done_half = stage_half_q[1];
 
-    // Combine the word buses of the eight banks
-    always_comb begin
-        word0 = '0;
-        word1 = '0;
-        for (int k = 0; k < 8; k++) begin
-            word0 = word0 | bank_word0[k];
-            word1 = word1 | bank_word1[k];
-        end
-    end
+    // Combine the word buses of the two read channels
+    assign word0 = channel_word0[0] | channel_word0[1];
+    assign word1 = channel_word1[0] | channel_word1[1];
 
     assign arriving = {stage_last_q[2], stage_user_q[2], word1, word0};
 
