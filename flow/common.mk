@@ -26,8 +26,6 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ROA_
 include $(ROA_OUTLINE)
 export FOOTPRINT_TCL = $(ROA_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(ROA_ROOT)/flow/floorplan.tcl
-# Registers of the AXI4-Stream output stage, which are placed at the east pins and not in the reader's region
-export ROA_OUTPUT_STAGE = u_reader.out_* u_reader.g_out*
 export MACRO_PLACEMENT_TCL = $(ROA_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO = 4 4
 export TAPCELL_TCL = $(ROA_ROOT)/flow/tapcell.tcl

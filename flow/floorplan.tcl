@@ -17,30 +17,18 @@ foreach layer_name {met1 met2 met3 met4 met5} {
 source $::env(ROA_ROOT)/flow/checks.tcl
 check_constraints $::env(REPORTS_DIR)/2_1_check_setup.rpt
 
-# Fence the raster reader into the east region below the notch, in its western part next to the array's
-# east channel, between the heights of the two read channels. Left free, the placer pulls it to the
-# middle of the array's east side, and its registers and the read-data merge fill the middle write
-# channel under the east column. With the output stage outside the reader's region, the stage pulled the
-# reader to the east edge of any wider region, 400 um from the array. The stage goes to its pins.
-lassign $::env(ROA_MACRO_Y) row_0 row_1
-set reader_west [expr {$::env(ROA_NOTCH_X) - $::env(ROA_MARGIN_X)}]
-set reader_box [list $reader_west [expr {$row_1 - 120.0}] [expr {$reader_west + 120.0}] \
-  [expr {$::env(ROA_NOTCH_Y) - $::env(ROA_MARGIN_Y)}]]
+# Fence the raster reader into the east region below the notch, beside its AXI4-Stream pins. Left free,
+# the placer pulls it to the middle of the array's east side, between the two read channels, and
+# its registers and the read-data merge fill the middle write channel under the east column.
+set reader_box [list [expr {$::env(ROA_NOTCH_X) - $::env(ROA_MARGIN_X)}] $::env(ROA_MARGIN_Y) \
+  [expr {$::env(ROA_DIE_WIDTH) - $::env(ROA_MARGIN_X)}] [expr {$::env(ROA_NOTCH_Y) - $::env(ROA_MARGIN_Y)}]]
 set region [odb::dbRegion_create $block reader]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $reader_box {expr {round($value * $dbu)}}]
 set group [odb::dbGroup_create $region reader]
 set members 0
-proc in_output_stage {name} {
-  foreach pattern $::env(ROA_OUTPUT_STAGE) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
 foreach inst [$block getInsts] {
-  if {[string match u_reader.* [$inst getName]] && ![in_output_stage [$inst getName]]} {
+  if {[string match u_reader.* [$inst getName]]} {
     $group addInst $inst
     incr members
   }

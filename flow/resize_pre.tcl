@@ -94,9 +94,5 @@ puts "port cells: $moved placed beside their pins, farthest moved [format %.1f $
 source $::env(ROA_ROOT)/flow/sram_gates.tcl
 place_sram_gates $rows
 
-# Free the SRAM read capture flops and the sequencer's registers, held through global placement
+# Free the SRAM read capture flops, held at their macro pins through global placement
 release_held_cells
-
-# Core reset region flops at the centre of their regions
-source $::env(ROA_ROOT)/flow/reset_flops.tcl
-place_reset_flops $rows

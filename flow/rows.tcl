@@ -29,14 +29,9 @@ proc nearest_row_point {rows x y width height} {
 }
 
 # Let legalization and repair move the cells held through global placement, the only firm standard cells:
-# the 256 SRAM read capture flops and the sequencer's registers
+# the 256 SRAM read capture flops
 proc release_held_cells {} {
   set expected 256
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match u_line_seq.* [$inst getName]]} {
-      incr expected
-    }
-  }
   set released 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {

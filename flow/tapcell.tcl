@@ -8,11 +8,7 @@ check_macro_places
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x 4 -halo_width_y 4 -row_min_width 14 -row_min_height 14
 
-# Hold the SRAM read capture flops at their macro pins and the sequencer's registers at mid-height of the
-# west strip through global placement
+# Hold the SRAM read capture flops at their macro pins through global placement
 source $::env(ROA_ROOT)/flow/rows.tcl
 source $::env(ROA_ROOT)/flow/capture_flops.tcl
-source $::env(ROA_ROOT)/flow/sequencer.tcl
-set rows [core_rows]
-place_capture_flops $rows
-hold_sequencer $rows
+place_capture_flops [core_rows]
