@@ -342,10 +342,12 @@ results are given in the run record *Release 2.0: the 100 MHz grade*.
        shorten it, and a further register would allow a pop only every third
        core cycle, slower than the link word rate.
      - medium
-     - The sequencer's registers are held at mid-height of the west strip,
-       beside links 7 and 8 and the crossbar, through global placement, which
-       halves the longest pop wire (*Floorplan and clocking*, Placement
-       guides).
+     - The sequencer decides from registered copies of the FIFO heads beside
+       it, and its pop moves each FIFO's read pointer on its own edge, so the
+       long wire lies between two registers with a whole cycle for it. Holding
+       the sequencer at mid-height of the west strip was tried as well and
+       taken out, because it stopped global routing of revision B
+       (*Floorplan and clocking*, Placement guides).
      - worst slack of the paths between the FIFOs' core sides and the
        sequencer (the speed study's class "FIFO core side to sequencer") at
        placement and in sign-off on both revisions (run record *Release 2.0:

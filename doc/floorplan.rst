@@ -5,9 +5,8 @@ The block is an L: a rectangle about 1.1 times as wide as it is tall, with the
 north-east corner (35% of the width by 40% of the height) left to the panel's
 gate-driver timing generator. The eight SRAMs stand in two columns of four west
 of that notch, on the south edge of the core. The 16 link slices fill the strip
-west of the array, beside their pins, with the line sequencer at mid-height of
-that strip. The raster reader sits east of the array below the notch, with its
-output stage at the east pins, and the register port north of the array.
+west of the array, beside their pins. The raster reader sits east of the array
+below the notch, and the register port north of the array.
 Revision B gives up a strip along the north edge west of the notch and keeps
 everything else in place.
 
@@ -160,18 +159,12 @@ Placement guides
 These guides hold in both revisions. The first two are set in
 ``flow/floorplan.tcl``.
 
-* The raster reader (every instance under ``u_reader`` except the AXI4-Stream
-  output stage) is held during global placement in a region 120 um wide at the
-  west side of the area east of the array and below the notch, beside the
-  array's east channel, from 120 um below row 1 up to the notch. Left free, the
-  placer draws it to the middle of the array's east side, between the two read
-  channels, and its registers and the merge of the two read buses then fill the
-  middle write channel under the east column. The output stage's registers and
-  gates (``ROA_OUTPUT_STAGE`` in ``flow/common.mk``) stay out of the region, so
-  they are placed at their east pins, where ``m_axis_tready`` and the outputs
-  need them. In a region as wide as the whole east area, the stage pulled the
-  rest of the reader to the east edge, 400 um from the array, hence the narrow
-  region. ``flow/resize_pre.tcl`` releases the region after global placement: the
+* The raster reader (every instance under ``u_reader``) is held in a region
+  east of the array and below the notch, beside its AXI4-Stream pins, during
+  global placement. Left free, the placer draws it to the middle of the array's
+  east side, between the two read channels, and its registers and the merge of
+  the two read buses then fill the middle write channel under the east column.
+  ``flow/resize_pre.tcl`` releases the region after global placement: the
   reader's cells keep their places, and repair and clock buffers may then stay
   beside them. While the region stood to the end, every legalization moved each
   cell outside its group out of the region, so the reader's repair and clock
@@ -188,18 +181,19 @@ These guides hold in both revisions. The first two are set in
   the macro drives at most 27.6 fF. Left to the placer, the flops of a bank spread
   along the read channel and repair put up to 11 buffers between a pin and its
   flop.
-* The line sequencer's registers are held through global placement at
-  mid-height of the west strip, beside links 7 and 8 and the mouth of the
-  middle write channel where the crossbar sits, on every second row of a box at
-  the strip's east side (``flow/sequencer.tcl``). The sequencer sends each FIFO
-  its pop in the cycle in which it decides, so from there its longest pop wire
-  runs half the strip instead of the whole die (finding G3 of the review of
-  release 2.0, in *Design review*). Its logic is placed around the registers. A
-  region for the sequencer was tried first, and it kept the links' own logic
-  out of that part of the strip, which then crowded the channels.
+The capture flops are released after global placement, before repair,
+together with the reader's region.
 
-The capture flops and the sequencer's registers are released after global
-placement, before repair, together with the reader's region.
+Release 2.0 tried three more guides, and took each out again because it made
+global routing worse; the run record *Release 2.0: the 100 MHz grade* gives the
+figures. Holding the line sequencer's registers at mid-height of the west
+strip, beside links 7 and 8 (finding G3 of the review of release 2.0), took
+the room of the crossbar at the mouth of the middle write channel or of the
+links' own logic, and global routing of revision B stopped on nets across the
+array's channels. Narrowing the reader's region to the array's side, and
+holding the register file north of the array, each raised the overflow of
+revision A. The pop path that finding G3 is about meets timing on both
+revisions with the sequencer where the placer puts it (see *Design review*).
 
 Port cells
 ----------
@@ -216,17 +210,6 @@ the placer's positions, up to 990 um of wire lay between a pin and its cell, and
 the model read hold up to 24.9 ps better than flat timing at the slow corner.
 A buffer-inverter (``bufinv``) that the placer put on a port net is accepted as
 its port cell.
-
-Core reset region flops
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Each of the six regions of the core domain leaves reset through a release flop
-of its own, whose net reaches every register of the region (see the
-specification, Resets). Before repair, ``flow/reset_flops.tcl`` puts each of
-these flops, and the test-mode bypass behind it, at the centre of its region's
-registers, and repair then builds the region's reset tree from there. The
-placer had put them between the reset synchronizer at the south edge and their
-loads, and the register file's reset then ran 2,000 um through 31 buffers.
 
 Rows are cut 4 um around each macro, and pieces of rows narrower or lower than
 14 um are dropped, because the tap cells leave such pieces without a tap. No such

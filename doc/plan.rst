@@ -520,8 +520,11 @@ set are sent as zeros.
 
 Each bank captures its read data in flops at the SRAM's ``dout1`` pins and, in
 the next cycle, drives it onto the word-0 or word-1 bus, which is zero while the
-bank is not selected. The buses of the eight banks are ORed along the read
-channels to the reader. Every byte of each bus has a drive flop of its own,
+bank is not selected. Each read channel has one pair of buses, which passes
+from bank to bank along the channel, west to east: banks 4c, 4c + 2, 4c + 1
+and 4c + 3 face channel c, and each ORs its word into the buses from the bank
+before it, so that only 64 bits a channel run east to the reader, which ORs the
+two channels. Every byte of each bus has a drive flop of its own,
 eight per bank, so that one flop enables 8 bits rather than 32. The capture
 flops are clocked through a gate that opens only at the edge after the SRAM
 samples a read of the bank, because the bus is not driven from them otherwise.

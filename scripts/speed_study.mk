@@ -89,3 +89,31 @@ speed-study-selftest: speed-constraints
 	@grep -q 'ends inside a path' $(SPEED_DIR)/selftest/tables.log \
 	  || { echo "speed self-test: the tables failed, but not on the cut report"; exit 1; }
 	@echo "speed self-test: every script fails on its bad input, as it must"
+
+# Classes of the speed study on this checkout's own layouts at the grade's constraints, with sign-off's
+# slow-corner parasitics: every endpoint within GRADE_WINDOW ns of failing, by class
+GRADE_DIR ?= build/grade
+GRADE_WINDOW ?= 1.0
+GRADE_SIGNOFF ?= build/signoff
+
+define GRADE_RUN
+$(GRADE_DIR)/$(1)/summary.rpt: constraints/roa_func.sdc scripts/speed_study/time_point.tcl
+	@echo "grade classes: revision $(1)"
+	mkdir -p $(GRADE_DIR)
+	SPEED_LEFS="$(SPEED_LEF_DIR)/sky130_fd_sc_hd.tlef $(SPEED_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	  build/flow_a/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	SPEED_LIBS="$(SPEED_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SPEED_SRAM_LIB)" \
+	SPEED_DEF=build/flow_$(1)/results/sky130hd/roa/base/6_final.def \
+	SPEED_SPEF=$(GRADE_SIGNOFF)/roa_$(1)/parasitics/ss_100C_1v60.spef \
+	SPEED_SDC=constraints/roa_func.sdc SPEED_SIDE=max SPEED_SLACK_MAX=$(GRADE_WINDOW) SPEED_OUT=$(GRADE_DIR)/$(1) \
+	  openroad -no_splash -threads $(SPEED_THREADS) -exit scripts/speed_study/time_point.tcl \
+	  > $(GRADE_DIR)/$(1).log 2>&1 \
+	  || { grep -v '^\[INFO' $(GRADE_DIR)/$(1).log | tail -5; exit 1; }
+endef
+$(eval $(call GRADE_RUN,a))
+$(eval $(call GRADE_RUN,b))
+
+.PHONY: grade-classes
+grade-classes: $(GRADE_DIR)/a/summary.rpt $(GRADE_DIR)/b/summary.rpt
+	python3 scripts/grade_classes.py --window $(GRADE_WINDOW) --out $(GRADE_DIR)/classes.rst \
+	  --title "Setup at ss by class on the grade's layouts, sign-off's parasitics" A=$(GRADE_DIR)/a B=$(GRADE_DIR)/b

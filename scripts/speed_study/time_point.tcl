@@ -86,7 +86,9 @@ foreach clock {core_clk link_clk reg_clk} {
 
 # Write every failing endpoint
 set paths [file join $out paths.rpt]
-report_checks -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0 \
+# SPEED_SLACK_MAX also writes the endpoints that pass by less, for the classes of a layout that meets timing
+set slack_max [expr {[info exists ::env(SPEED_SLACK_MAX)] ? $::env(SPEED_SLACK_MAX) : 0}]
+report_checks -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -slack_max $slack_max \
     -format full -fields {input_pin fanout cap} -digits 4 > $paths
 
 # Write the SRAM paths
