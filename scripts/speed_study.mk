@@ -117,3 +117,17 @@ $(eval $(call GRADE_RUN,b))
 grade-classes: $(GRADE_DIR)/a/summary.rpt $(GRADE_DIR)/b/summary.rpt
 	python3 scripts/grade_classes.py --window $(GRADE_WINDOW) --out $(GRADE_DIR)/classes.rst \
 	  --title "Setup at ss by class on the grade's layouts, sign-off's parasitics" A=$(GRADE_DIR)/a B=$(GRADE_DIR)/b
+
+# Worst paths between the FIFOs' core sides and the sequencer on each placed layout, on placement estimates
+.PHONY: grade-pop-placed
+grade-pop-placed:
+	mkdir -p $(GRADE_DIR)
+	for revision in a b; do \
+	  POP_DB=build/flow_$$revision/results/sky130hd/roa/base/3_place.odb \
+	  POP_SDC=build/flow_$$revision/results/sky130hd/roa/base/3_place.sdc \
+	  POP_SRAM_LIB=build/flow_a/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	  POP_OUT=$(GRADE_DIR)/pop_placed_$$revision.txt \
+	    $(PNR_EXE) -threads $(SPEED_THREADS) -exit scripts/pop_paths.tcl > $(GRADE_DIR)/pop_placed_$$revision.log 2>&1 \
+	    || { tail -5 $(GRADE_DIR)/pop_placed_$$revision.log; exit 1; }; \
+	  cat $(GRADE_DIR)/pop_placed_$$revision.txt; \
+	done
