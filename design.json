@@ -35,7 +35,7 @@
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
-      "+test=workload +period_ns=10",
+      "+test=workload",
       "+test=gaps +seed=2 +period_ns=10",
       "+test=skew +seed=3 +period_ns=10",
       "+test=lockloss_pauses +seed=4 +period_ns=10",
