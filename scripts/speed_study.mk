@@ -93,7 +93,7 @@ speed-study-selftest: speed-constraints
 # Classes of the speed study on this checkout's own layouts at the grade's constraints, with sign-off's
 # slow-corner parasitics: every endpoint within GRADE_WINDOW ns of failing, by class
 GRADE_DIR ?= build/grade
-GRADE_WINDOW ?= 1.0
+GRADE_WINDOW ?= 2.0
 GRADE_SIGNOFF ?= build/signoff
 
 define GRADE_RUN
