@@ -23,6 +23,16 @@ def unit(name, clock):
 
 tabulate.unit = unit
 
+# The grade bounds the pointer crossings at 3.75 ns, where the speed study's layouts had 5 ns
+study_bound_class = tabulate.bound_class
+
+
+def bound_class(path):
+    return study_bound_class(path).replace("pointer, 5 ns", "pointer, 3.75 ns")
+
+
+tabulate.bound_class = bound_class
+
 
 def read_revision(folder, window):
     summary = tabulate.read_summary(os.path.join(folder, "summary.rpt"))
