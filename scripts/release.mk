@@ -2,12 +2,14 @@
 
 # Releases by name and commit
 RELEASES := 1.0:cbf68c069f4d49229315c9b32a65027128198250 1.1:f6146742a890642e35bb092e1198398afbef422d \
-  1.2:8048dee21d0e4cad054c08b0aa49dbc9f5589e68 1.3:b020cd3173414c352fc06d06f0459ce695a5fb7c
+  1.2:8048dee21d0e4cad054c08b0aa49dbc9f5589e68 1.3:b020cd3173414c352fc06d06f0459ce695a5fb7c \
+  2.0:502176accd0000bbef3063f38adfacf0efd41800
 
 RELEASE_TARGET ?= layout
 # Releases 1.0 and 1.1 share release 1.0's layouts; release 1.2 laid both revisions out again, and
-# release 1.3 changed no RTL, constraint or layout file, so it keeps release 1.2's layouts
-RELEASE_CHECKSUMS ?= $(if $(filter 1.2 1.3,$(RELEASE)),eco/released_1_2.sha256,eco/released.sha256)
+# release 1.3 changed no RTL, constraint or layout file, so it keeps release 1.2's layouts; release 2.0,
+# the 100 MHz grade, has layouts of its own
+RELEASE_CHECKSUMS ?= $(if $(filter 1.2 1.3,$(RELEASE)),eco/released_1_2.sha256,$(if $(filter 2.0,$(RELEASE)),eco/released_2_0.sha256,eco/released.sha256))
 RELEASE_COMMIT = $(patsubst $(RELEASE):%,%,$(filter $(RELEASE):%,$(RELEASES)))
 RELEASE_DIR = build/release_$(RELEASE)
 RELEASE_SRC = $(RELEASE_DIR)/src
