@@ -319,7 +319,8 @@ results are given in the run record *Release 2.0: the 100 MHz grade*.
        47.5 ns against 50 ns. The specification's round trip is worked again
        at 100/40 MHz (*Specification*, Deskew FIFO, Round trip).
      - bench ``skew`` at the grade's clocks (``+period_ns=10``) on the RTL and
-       on both netlists, in sign-off's bench and gate-level checks
+       on both netlists, in sign-off's bench and gate-level checks: pass on
+       both revisions in the release run of release 2.0
    * - G2
      - With only the read select registered, the read of an access moves one
        core edge later but its write does not, so a read no longer returns the
@@ -332,7 +333,8 @@ results are given in the run record *Release 2.0: the 100 MHz grade*.
        the request synchronizer shows the request, so the read and the write
        of an access stay on one core edge (*Specification*, Register file).
      - bench ``registers_meeting`` at the grade's clocks on the RTL and on both
-       netlists, in sign-off's bench and gate-level checks
+       netlists, in sign-off's bench and gate-level checks: pass on both
+       revisions in the release run of release 2.0
    * - G3
      - No RTL change removes the length of the sequencer's pop wire to a far
        FIFO. The speed study's path from ``line_pop_q`` to ``pop_q[13]``
@@ -349,9 +351,14 @@ results are given in the run record *Release 2.0: the 100 MHz grade*.
        taken out, because it stopped global routing of revision B
        (*Floorplan and clocking*, Placement guides).
      - worst slack of the paths between the FIFOs' core sides and the
-       sequencer (the speed study's class "FIFO core side to sequencer") at
-       placement and in sign-off on both revisions (run record *Release 2.0:
-       the 100 MHz grade*)
+       sequencer at placement (``make grade-pop-placed``) and in sign-off
+       (``make grade-classes``) on both revisions, release run of release 2.0
+       (run record *Release 2.0: the 100 MHz grade*): at placement the pop
+       from the sequencer to a FIFO passes by 1.558 ns on A and 1.570 ns on B,
+       the head status by 4.208 and 3.989 ns; in sign-off the pop passes by
+       0.777 ns on B and by more than 2 ns on A, the head status by more than
+       2 ns on both, and the worst path inside the sequencer by 0.874 ns on A
+       and 0.370 ns on B, B's worst setup path
    * - G4
      - AXI4-Stream budgets scaled with the clock (5.025 ns out, 4.5 ns in)
        would leave the chip 1.7 and 1.5 ns short, because the delay across the
@@ -364,4 +371,6 @@ results are given in the run record *Release 2.0: the 100 MHz grade*.
        stage at the east pins, and the outputs are selected after the stage's
        registers (*Specification*, Clocks and limits and Raster reader).
      - sign-off's port budgets on both revisions (run record *Release 2.0: the
-       100 MHz grade*)
+       100 MHz grade*): met in the release run; the output stage to the
+       AXI4-Stream outputs passes by 0.646 ns on A and 0.575 ns on B, and
+       ``m_axis_tready`` to its flop by 1.000 ns on A and 0.970 ns on B

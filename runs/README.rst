@@ -341,3 +341,30 @@ have no figure.
      -
      -
      -
+   * - release 1.3 rebuilt from its commit (``make release-build RELEASE=1.3``)
+     - ``grade_100.rst``
+     - both layouts, equal to release 1.2's checksums
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 2.0, placement guides judged at global route
+     - ``grade_100.rst``
+     - global route of both revisions, eight sets of guides
+     - -0.42 to +0.29, flow's estimate
+     - 0
+     -
+     - 6,042 to 12,966 (A), 6,810 to 82,410 (B), or stopped
+     -
+     -
+   * - release 2.0 run: make signoff on commit 502176a
+     - ``grade_100.rst``
+     - whole sign-off of both revisions, SIGNOFF PASS on A, FAIL on B (slew, 3 pins); own clock check fails on both
+     - +0.541 (A), +0.370 (B), sign-off
+     - 0
+     - +0.108 (A), +0.098 (B), sign-off
+     - 8,750 (A), 7,592 (B)
+     - 0 (A), 0 (B)
+     - 40,347 (A), 40,465 (B)

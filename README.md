@@ -4,11 +4,12 @@
 detector controller. It takes the 16 serial links of the readout ICs of a
 4,096-column panel, aligns and deskews them, forms one correlated double sample
 per channel, and turns the 16 interleaved column streams into raster lines on a
-64-bit AXI4-Stream master port, 1,024 beats a line. It is built on sky130hd at
-75 MHz with eight 512x32 SRAMs, as one flat block in two outline revisions (A
-and B) made from one netlist.
+64-bit AXI4-Stream master port, 1,024 beats a line. It is built on sky130hd
+with eight 512x32 SRAMs, as one flat block in two outline revisions (A and B)
+made from one netlist, in two speed grades: release 2.0 runs the core clock at
+100 MHz, and release 1.3 is the 75 MHz grade of the same block.
 
-<img src="runs/route_a.png" width="320" alt="Revision A after detailed routing">
+<img src="runs/route_a.png" width="320" alt="Revision A of release 2.0 after detailed routing">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the floorplan and constraints in
@@ -21,60 +22,100 @@ cover them are in [doc/design_review.rst](doc/design_review.rst), the test plan 
 
 ## Status
 
-Release 1.3 is **signed off**: its release run ended `SIGNOFF PASS` for both
-revisions, A and B, with the testbench of this release on release 1.2's design.
-No RTL, constraint or layout file changed, and both layouts rebuilt byte for
-byte to release 1.2's checksums. The testbench now runs its clocks with
-frequency offsets and drift, uses test mode only as the integration notes tell
-a tester to, and watches every SRAM port through its own model of the macro.
-Every own check passed on both layouts (scan shift through all 11 chains, the
-four-state simulation, the SRAM port clock simulation, clock trees with the
-SRAM pins behind their gates, antenna ratios at the SRAM clock pins, latency,
-floorplan, pins and the routed outline), and `make views` built and checked the
-seven hand-off views of each, with pin tables equal to the released ones. The
-power at the workload is broken down by unit and kind in
-[runs/power.rst](runs/power.rst), and [runs/bank_a.png](runs/bank_a.png) shows
-bank 0 of revision A with its two port gates beside their macro pins.
+Release 2.0, the 100 MHz grade, is signed off on revision A and not on revision B: A's release run ended `SIGNOFF PASS`, and B's `SIGNOFF FAIL` on three pins of one net whose slew at the slow corner exceeds the 0.75 ns limit (0.843 ns), which the flow's own extraction had not shown. Both revisions were
+synthesized once for 10 ns from the RTL of release 2.0 and laid out in the
+released outlines with the released pins and macro places, and release 1.3's
+testbench passes on the RTL and on both netlists at the grade's clocks. The
+power at the workload run is 84.34 mW on A against the goal of 96 mW, since
+clock gates on the core register groups that seldom load save about 10 mW at
+100 MHz. Three targets of the release are missed and stand in `signoff/pending`:
+revision B's slew limit on three pins of one net, the core clock tree's insertion delay and skew (4.822 ns on A and 4.121 ns on B
+at ss against 3.0 ns, own clock check), and a global route without overflow
+(8,750 and 7,592 tracks). Release 1.3 stays the signed-off 75 MHz grade, and
+`make release-build RELEASE=1.3` rebuilds its layouts to their checksums.
 
-The layouts and every layout figure below are release 1.2's, which the
-release 1.3 run rebuilt and signed off again
-([runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)).
-The figures below come from the release 1.2 run: `make signoff` and `make views`
-on a clean checkout of commit 8048dee with an empty build folder, on
-2026-12-26 (run record [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)).
+| Target | Specification, release 2.0 (release 1.3) | 2.0 A | 2.0 B | 1.3 A | 1.3 B |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on electrical alone: 3 pins of one net over the slew limit at ss, worst 0.843 ns (pending) | SIGNOFF PASS | SIGNOFF PASS |
+| Core clock, setup | 100 MHz, 10.000 ns (75 MHz, 13.333 ns), ss 1.60 V 100 C; link 25 ns (33.333), register 30 ns (40) | WNS +0.541 ns (func), +1.699 ns (shift and capture), TNS 0 | WNS +0.370 ns (func), +1.689 ns (shift and capture), TNS 0 | WNS +0.843 ns (func), +3.250 ns (shift and capture), TNS 0 | +0.793 ns, +2.969 ns, TNS 0 |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.108 ns (func and capture, ff), +0.110 ns (shift) | worst +0.098 ns (func and capture, ff), +0.100 ns (shift) | +0.092 ns | +0.103 ns |
+| Port budgets | link 12.0 ns in, `m_axis_tready` 6.0 ns in, other `m_axis_*` 6.7 ns out, `reg_*` 16.0 ns, in ns at both grades | met (sign-off slack, port paths included) | met (sign-off slack) | met | met |
+| Power at the workload run | at most 96 mW at 100 MHz (84 mW at 75 MHz), typical corner, 5 mW counted per SRAM | 84.34 mW | 83.92 mW | 82.64 mW | 82.64 mW |
+| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over | 3 pins of one net over at ss, worst 0.843 ns (pending) | 0 pins over | 0 pins over |
+| Static IR drop | 3% per rail | 0.20% (3.61 mV) | 0.20% (3.64 mV) | 0.20% (3.56 mV) | 0.20% (3.61 mV) |
+| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| Register comparison and equivalence with the RTL | every register and output | 9,792 of 9,792 registers, 100 of 100 outputs; equivalence pass | the same | 9,218 of 9,218, 100 of 100; pass | the same |
+| Outline, pins, macro places | released (die at most 7,032,000 um2 on A, 6,260,000 um2 on B) | 2,782.5 x 2,526.9 um, 7,031,145 um2; pin table equal to release 1.3's | 2,782.5 x 2,249.4 um, 6,259,157 um2; pin table equal to release 1.3's | 7,031,145 um2 | 6,259,157 um2 |
+| Planned size | about 38,000 placed cells (estimate), corrected to about 39,000; at most 76,000 | 40,347 placed | 40,465 placed | 39,705 | 39,477 |
+| Line throughput | 1,024 core cycles a line | 1,024 (bench, workload run) | 1,024 | 1,024 | 1,024 |
+| Line latency | at most 6 core cycles | 5 (`make latency`) | 5 | 5 | 5 |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 99.7% lines, 99.6% branches; 26 of 30, 17 of 20 | 12 runs pass | 12 runs; 100%; 29 of 30, 19 of 20 | 12 runs |
+| Clock trees (own check) | core skew at most 3% of the period and insertion at most ten times its setup uncertainty: 0.30 and 3.0 ns (0.40 and 4.0 ns) | core insertion 4.822 ns and skew 1.013 ns at ss, both over (pending); link and register trees pass; SRAM pin edge 0.095 ns (tt) | core insertion 4.121 ns and skew 0.496 ns at ss, both over (pending); link and register trees pass; SRAM pin edge 0.095 ns (tt) | core insertion 3.165 ns, skew 0.219 ns | 3.541 ns, 0.305 ns |
+| Global route | no overflow (release 2.0) | 8,750 tracks | 7,592 tracks | 3,741 tracks | 8,270 tracks |
+| Scan (own check) | chains in one domain, at most 1,100 flops | 11 chains, all shift | all 11 shift | 11 chains, all shift | all 11 shift |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, pins, each checked | all seven, every check passes | every check passes | all seven pass | pass |
 
-| Target | Specification | A | B |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Core clock, setup | 75 MHz (13.333 ns), ss 1.60 V 100 C | WNS +0.843 ns (func), +3.250 ns (shift and capture), TNS 0 | WNS +0.793 ns, +2.969 ns, TNS 0 |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.092 ns (func, shift and capture, ff) | worst +0.103 ns (func, capture), +0.127 ns (shift) |
-| Power at the workload run | at most 84 mW (typical corner, 5 mW counted per SRAM) | release 1.1: 107.7 mW; release 1.2: 82.65 mW; release 1.3: 82.64 mW | release 1.1: 106.7 mW; release 1.2: 82.66 mW; release 1.3: 82.64 mW |
-| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over | 0 pins over |
-| Static IR drop | 3% per rail | 0.20% (3.56 mV) | 0.20% (3.61 mV) |
-| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | 0, pass, 0 |
-| Register comparison and equivalence with the RTL | every register and output | 9,218 of 9,218 registers, 100 of 100 outputs; equivalence pass | the same |
-| Outline | L-shaped, 1.1:1, notch 35% x 40%; die at most 7,032,000 um2 (A), 6,260,000 um2 (B) | 2,782.5 x 2,526.9 um, 7,031,145 um2 | 2,782.5 x 2,249.4 um, 6,259,157 um2 |
-| Pins | positions and order of release 1.1 | pin table equal to release 1.1's | equal |
-| Starting utilization | 44% (A), 48% (B) | 44.0% | 48.0% |
-| Planned size | about 38,000 placed cells (estimate), corrected to about 39,000 | 39,705 placed, 407 of them spare cells | 39,477 placed, 418 spare |
-| Line throughput | 1,024 core cycles a line | 1,024 (bench, workload run) | 1,024 |
-| Line latency | at most 6 core cycles | 5 (`make latency`) | 5 |
-| Clock trees (own check) | skew within 3% of each period; SRAM pin edge at most 0.15 ns (tt) | core 0.219 ns at ss (limit 0.40), on sign-off's parasitics; SRAM pins 0.104 ns | core 0.305 ns; SRAM pins 0.096 ns |
-| Scan (own check) | chains in one domain, at most 1,100 flops | 11 chains, all shift | all 11 shift |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, pins, each checked (models within 20 ps of flat timing) | all seven, every check passes; model arcs within 9.4 ps | within 7.5 ps |
+Release 2.0's figures come from its release run on commit 502176a
+(run record [runs/grade_100.rst](runs/grade_100.rst)); release 1.3's from its
+release run on commit b020cd3, whose layouts are release 1.2's (run records
+[runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst) and
+[runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)).
 
-Open ([doc/integration.rst](doc/integration.rst), Open items): the share of the
-3% static drop between the chip grid and the block is not agreed; the met5 straps
-above the notch end 1.6 um short of the notch edge; and metal density and fill
-are not checked, since fill is the chip's step on the merged GDS. The bench
-covers every line and branch of the RTL. Of the standard mutant draw it
-catches 29 of 30 (19 of 20 in control logic), and of a second draw (seed 7)
-28 of 30 (17 of 20). Of the seven survivors of both draws, five are argued in full as
-unobservable at the ports, one (the enable synchronizer's unreset first stage)
-stays open because the specification leaves its outcome open, and one of the
-second draw (the core reset bypass stuck on in functional mode) is a listed
-miss of this testbench. All are in [doc/verification.rst](doc/verification.rst),
-Surviving mutants.
+Open ([doc/integration.rst](doc/integration.rst), Open items, and
+`signoff/pending`): the core clock tree's insertion delay and skew, and a global route without overflow (Release 2.0, below); the share of the 3% static drop between the chip grid and the block is not agreed; the met5 straps above the notch end 1.6 um short of the notch edge; and metal density and fill are not checked, since fill is the chip's step on the merged GDS. The mutant survivors of both grades are in [doc/verification.rst](doc/verification.rst), Surviving mutants.
+
+## Release 2.0
+
+Release 2.0 is commit 502176a, on which its release run was made on
+2026-12-27 (run record [runs/grade_100.rst](runs/grade_100.rst)): `make signoff
+SIGNOFF_JOBS=14` on a clean checkout with an empty build folder. Verdicts:
+SIGNOFF PASS for `roa_a`; SIGNOFF FAIL for `roa_b` on its electrical check alone (three pins of one net over the slew limit at ss, worst 0.843 ns against 0.75 ns), now a pending row. Of the own checks, the clock check fails on both revisions on the core tree's insertion and skew, and scan shift through all 11 chains of both, the four-state simulation and the SRAM port clock simulation pass; the results of the later own checks are in the run record. The layouts equal those of a first run of the same flow on
+commit 24306f6, in whose folder `make -j4 views` and `make views-selftest`
+passed on both revisions, with pin tables equal to release 1.3's. That first
+run failed A's power check on the name of the workload run, which commit 502176a
+corrects without changing its stimulus. The layouts' checksums are in
+`eco/released_2_0.sha256`. The commits after 502176a add the records of the run,
+the documents that quote it, the release table's entry, the class table and pop
+path scripts of the run record, and the grade's uncertainty in a self-test case
+of the timing views; no RTL, constraint, layout or sign-off file changed after
+it.
+
+What changed from release 1.3 is in [CHANGES.rst](CHANGES.rst): nine RTL
+changes (each named after the speed study's class that it removes), the
+constraints of the grade, the capture flops held at their SRAM pins, and the
+clock trees built without the non-default rule. The review of the grade's plan
+(G1 to G4) is in [doc/design_review.rst](doc/design_review.rst) with the run
+that covers each finding, and what a chip team must change in
+[doc/integration.rst](doc/integration.rst), Release 2.0.
+
+Open, as listed in `signoff/pending` and the run record:
+
+- revision B fails sign-off's electrical check on three pins of one net,
+  `rebuffer14795/A` and the antenna diode on its net among them, at 0.843 ns
+  against the 0.75 ns slew limit at ss in every mode; the flow's repair after
+  routing read the net under its aim of 0.6 ns, and the diode that antenna
+  repair put on it loads it; a scripted ECO stage that resizes the net's
+  driver on the routed database, and B's sign-off again, are the next step;
+- the core clock tree's insertion delay misses its bound of 3.0 ns at ss on
+  both revisions (4.822 and 4.121 ns); its skew misses 0.30 ns as well (1.013 ns at ss on A), where sign-off's own check on the port registers passes; the clock gates of
+  the core register groups add a gate and a branch behind it to most of the
+  core registers, and a tree without them already took 2.9 to 3.0 ns in the
+  builder's estimate;
+- global routing ends with overflow (8,750 tracks on A, 7,592 on B), although
+  detailed routing closes without a violation; the middle write channel would
+  have to be widened, which moves released macro places;
+- finding G3's placement of the sequencer at mid-height of the west strip
+  stopped B's global route and is not in the layout; the pop path passes by
+  more than 1.5 ns at placement, and in sign-off by 0.777 ns on B and more than
+  2 ns on A, while the sequencer's own worst path, at +0.370 ns, is B's worst;
+- seven mutants of the standard draw survive (26 of 30 caught, 17 of 20 in
+  control logic, at the bars); the four new ones get tests once the testbench
+  can change after this release ([doc/verification.rst](doc/verification.rst),
+  Surviving mutants);
+- carried from release 1.3 and listed rather than changed: seed 7 mutant 3
+  (the core reset bypass stuck on in functional mode, survivor 9 of this draw),
+  the enable synchronizer's unreset first stage, and the four-state run that
+  ends `BENCH PASS` with exit status 1.
 
 ## Speed study
 
@@ -86,7 +127,10 @@ die: the FIFO to sequencer pop decision, the core reset, the register port and
 the reader. The study estimates about 90 MHz from a new synthesis and layout of
 the same RTL and about 100 MHz with RTL changes that keep the line latency, and
 finds that each of these grades would exceed the 84 mW power target without
-more clock gating. `make speed-study` repeats it on a release build.
+more clock gating. `make speed-study` repeats it on a release build, from a checkout of release
+1.3 (its constraint generator reads the 75 MHz grade's constraints and stops on
+any other). `make grade-classes` and `make grade-pop-placed` time this
+checkout's own layouts by the study's classes, at the grade's constraints.
 
 ## Release 1.3
 
@@ -160,6 +204,7 @@ clone lacks the release commits, and the target stops with a message saying so.
 | 1.1 | f614674 | A and B of release 1.0, unchanged (`make layout`), and both with change 1 (`make eco1-layout`) |
 | 1.2 | 8048dee | A and B (`make layout`), held to `eco/released_1_2.sha256` |
 | 1.3 | b020cd3 | A and B (`make layout`), release 1.2's layouts, held to `eco/released_1_2.sha256` |
+| 2.0 | 502176a | A and B of the 100 MHz grade (`make layout`), held to `eco/released_2_0.sha256` |
 
     make release-build RELEASE=1.1 PNR_THREADS=4 SYNTH_THREADS=4
     make release-check RELEASE=1.1
@@ -175,14 +220,18 @@ folder.
 
 `make release-check` compares the databases and DEFs of both rebuilt revisions
 with `eco/released.sha256`, the checksums of release 1.0's layouts, which
-release 1.1 kept (`eco/released_1_2.sha256` for release 1.2, from its release
-run), after checking that the release's own copy of that file
+release 1.1 kept (`eco/released_1_2.sha256` for releases 1.2 and 1.3, and
+`eco/released_2_0.sha256` for release 2.0, each from its release run), after checking that the release's own copy of that file
 equals yours. It prints each checksum and fails on any difference or missing
 file. The GDS is not compared because it carries its write time. `make
 release-check-selftest` shows the check failing on a wrong checksum. Release 1.1
 rebuilt on 4 threads gave the released checksums exactly, and its layouts with
 change 1 equal those of its release run byte for byte (run record
-[runs/release_rebuild.rst](runs/release_rebuild.rst)).
+[runs/release_rebuild.rst](runs/release_rebuild.rst)). Release 1.3, the 75 MHz
+grade, rebuilt on 4 threads on 2026-12-27 to release 1.2's checksums (run
+record [runs/grade_100.rst](runs/grade_100.rst), Release 1.3 rebuilt); it is
+the one to build for the 75 MHz grade, and release 2.0 (this checkout's `make
+layout`) for the 100 MHz grade.
 
 ## RTL freeze
 
@@ -210,9 +259,10 @@ The test command is `make ci` (`.ci/run` calls it). It runs, and counts:
 
 - `make function`: the testbench on the RTL for both revisions, with coverage
   and mutants for revision A, through the sign-off command,
-- `make unit-fifo`, `make latency`, `make resets`: the FIFO unit runs at depths 8,
-  20 and 24, the line latency measured from the last bank write, and the reset
-  cases from random start states,
+- `make unit-fifo`, `make unit-regs`, `make latency`, `make resets`: the FIFO unit
+  runs at depths 8, 20 and 24, the register file's counters across the wrap of
+  their lower halves, the line latency measured from the last bank write, and
+  the reset cases from random start states,
 - `make sram-clock`, `make sram-clock-selftest`: the SRAM port clocks through a
   drained half, an abandoned line, core resets and power-up, with a monitor of
   each macro's open rows, and copies of the RTL without the gates' trailing edge
