@@ -1,18 +1,18 @@
 name,figure,value
 roa_a,bench_line_cycles,1024
-roa_a,cell_area_um2,490975
+roa_a,cell_area_um2,515084
 roa_a,core_area_um2,6.91989e+06
 roa_a,die_area_um2,7.03114e+06
-roa_a,excepted_endpoints,17896
+roa_a,excepted_endpoints,18632
 roa_a,exceptions,36
-roa_a,hold_slack_ns,0.092142
-roa_a,max_delays_ns,91.666
-roa_a,period_ns,13.333
-roa_a,power_mw,82.6374
-roa_a,setup_slack_ns,0.842606
-roa_a,synth_cells,26904
-roa_a,timed_endpoints,71955
-roa_a,wire_length_um,2.80904e+06
+roa_a,hold_slack_ns,0.107677
+roa_a,max_delays_ns,108.75
+roa_a,period_ns,10
+roa_a,power_mw,84.3399
+roa_a,setup_slack_ns,0.541142
+roa_a,synth_cells,26283
+roa_a,timed_endpoints,75428
+roa_a,wire_length_um,2.86174e+06
 roa_a_eco1,bench_line_cycles,1024
 roa_a_eco1,cell_area_um2,489567
 roa_a_eco1,core_area_um2,6.91989e+06
@@ -28,19 +28,19 @@ roa_a_eco1,synth_cells,26961
 roa_a_eco1,timed_endpoints,47854
 roa_a_eco1,wire_length_um,2.88743e+06
 roa_b,bench_line_cycles,1024
-roa_b,cell_area_um2,487309
+roa_b,cell_area_um2,512545
 roa_b,core_area_um2,6.15352e+06
 roa_b,die_area_um2,6.25916e+06
-roa_b,excepted_endpoints,17866
+roa_b,excepted_endpoints,18616
 roa_b,exceptions,36
-roa_b,hold_slack_ns,0.102704
-roa_b,max_delays_ns,91.666
-roa_b,period_ns,13.333
-roa_b,power_mw,82.6434
-roa_b,setup_slack_ns,0.7933
-roa_b,synth_cells,26904
-roa_b,timed_endpoints,71940
-roa_b,wire_length_um,2.82689e+06
+roa_b,hold_slack_ns,0.097999
+roa_b,max_delays_ns,108.75
+roa_b,period_ns,10
+roa_b,power_mw,83.921
+roa_b,setup_slack_ns,0.370402
+roa_b,synth_cells,26283
+roa_b,timed_endpoints,75420
+roa_b,wire_length_um,2.8915e+06
 roa_b_eco1,bench_line_cycles,1024
 roa_b_eco1,cell_area_um2,481638
 roa_b_eco1,core_area_um2,6.15352e+06

@@ -62,7 +62,9 @@ release run on commit b020cd3, whose layouts are release 1.2's (run records
 [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)).
 
 Open ([doc/integration.rst](doc/integration.rst), Open items, and
-`signoff/pending`): the core clock tree's insertion delay and skew, and a global route without overflow (Release 2.0, below); the share of the 3% static drop between the chip grid and the block is not agreed; the met5 straps above the notch end 1.6 um short of the notch edge; and metal density and fill are not checked, since fill is the chip's step on the merged GDS. The mutant survivors of both grades are in [doc/verification.rst](doc/verification.rst), Surviving mutants.
+`signoff/pending`): revision B's slew limit on three pins of one net, the core
+clock tree's insertion delay and skew, and a global route without overflow
+(Release 2.0, below); the share of the 3% static drop between the chip grid and the block is not agreed; the met5 straps above the notch end 1.6 um short of the notch edge; and metal density and fill are not checked, since fill is the chip's step on the merged GDS. The mutant survivors of both grades are in [doc/verification.rst](doc/verification.rst), Surviving mutants.
 
 ## Release 2.0
 
@@ -77,8 +79,8 @@ corrects without changing its stimulus. The layouts' checksums are in
 `eco/released_2_0.sha256`. The commits after 502176a add the records of the run,
 the documents that quote it, the release table's entry, the class table and pop
 path scripts of the run record, and the grade's uncertainty in a self-test case
-of the timing views; no RTL, constraint, layout or sign-off file changed after
-it.
+of the timing views, and the run's misses to the pending list; no RTL,
+constraint, layout or sign-off configuration file changed after it.
 
 What changed from release 1.3 is in [CHANGES.rst](CHANGES.rst): nine RTL
 changes (each named after the speed study's class that it removes), the
