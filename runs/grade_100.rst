@@ -13,7 +13,7 @@ The release run
 
 Release 2.0 rests on one run of ``make signoff SIGNOFF_JOBS=14`` on a clean
 checkout of commit 502176a with an empty build folder, on 8 threads for the
-layouts, from 07:27:09 UTC on 2026-12-27. It synthesized the netlist,
+layouts, from 07:27:09 to 09:50:03 UTC on 2026-12-27. It synthesized the netlist,
 laid out both revisions from it, ran the whole sign-off of each in turn and then
 the own checks of both layouts::
 
@@ -27,7 +27,11 @@ the own checks of both layouts::
     check-clocks-a: 32 passed, 4 failed (core_clk insertion and skew)
     check-clocks-b: 34 passed, 2 failed (core_clk insertion and skew at ss)
 
-The steps after the clock checks (the clock check's self-test, the antenna ratios at the SRAM clock pins and their self-test, the latency, and the floorplan checks of the placed and routed layouts) were still running when this record was written; their results are not recorded here.
+    check-clocks-selftest: 7 passed, 0 failed
+    check-antennas-a, check-antennas-b, check-antennas-selftest, latency: pass
+    check-floorplan: 9 passed, 0 failed; check-floorplan-b, check-floorplan-routed: pass
+    check-floorplan-routed-selftest: 2 passed, 0 failed
+    15 passed, 3 failed     (make signoff, ended 09:50:03: signoff-b, check-clocks-a, check-clocks-b)
 
 An earlier run of the same command on commit 24306f6, from 06:17:24, built the
 same layouts (the DEFs of both revisions have the same checksums as the release

@@ -71,7 +71,7 @@ clock tree's insertion delay and skew, and a global route without overflow
 Release 2.0 is commit 502176a, on which its release run was made on
 2026-12-27 (run record [runs/grade_100.rst](runs/grade_100.rst)): `make signoff
 SIGNOFF_JOBS=14` on a clean checkout with an empty build folder. Verdicts:
-SIGNOFF PASS for `roa_a`; SIGNOFF FAIL for `roa_b` on its electrical check alone (three pins of one net over the slew limit at ss, worst 0.843 ns against 0.75 ns), now a pending row. Of the own checks, the clock check fails on both revisions on the core tree's insertion and skew, and scan shift through all 11 chains of both, the four-state simulation and the SRAM port clock simulation pass; the results of the later own checks are in the run record. The layouts equal those of a first run of the same flow on
+SIGNOFF PASS for `roa_a`; SIGNOFF FAIL for `roa_b` on its electrical check alone (three pins of one net over the slew limit at ss, worst 0.843 ns against 0.75 ns), now a pending row. Of the own checks, the clock check fails on both revisions on the core tree's insertion and skew, and scan shift through all 11 chains of both, the four-state simulation the SRAM port clock simulation, the clock check's self-test, the SRAM clock antennas, the latency (5 edges) and the floorplan checks of the placed and routed layouts pass: 15 of the 18 steps of `make signoff` passed. The layouts equal those of a first run of the same flow on
 commit 24306f6, in whose folder `make -j4 views` and `make views-selftest`
 passed on both revisions, with pin tables equal to release 1.3's. That first
 run failed A's power check on the name of the workload run, which commit 502176a
