@@ -343,6 +343,24 @@ for setup and hold. After detailed routing the flow extracts the layout with the
 kit's rules and repairs slew, setup and hold again on that extraction (see
 Repair margins in *Constraints*).
 
+From release 2.0 the finish starts with an ECO on the routed layout
+(``flow/eco.tcl``), where the flow would otherwise only copy it to the final
+report's input. It extracts the layout with the kit's rules as sign-off does,
+lists the pins over a slew aim 15% under the 0.75 ns limit at either corner,
+with the test controls' case analysis lifted, and sizes up the driver of each
+such net to the weakest cell of its kind that brings the net under the aim, on
+the same parasitics. Only the resized cells move, the others are held in place,
+and only the nets on their pins are routed again, incrementally; antenna
+repair, fillers and the supply connections follow, and the stage reports the
+misses and the slack table again. Clock nets are left to the tree, whose balance
+a resized tree cell would move. In release 2.0's release run the repair after
+routing had left one net of revision B at 0.80 ns on the kit's extraction and
+0.843 ns in sign-off (``roa_b``, electrical). On a copy of that routed layout
+the ECO sized its driver from ``buf_6`` to ``buf_12`` and routed two nets again
+in 17 seconds, with no routing violation; sign-off's timing and electrical
+checks then passed on B. On revision A it found no pin over the aim and left
+the layout as it was.
+
 The nets of ``scan_en`` and ``test_mode``, which are held constant by case
 analysis in both modes and so left alone by ordinary repair, get their own
 buffer trees before the clock tree is built.

@@ -42,5 +42,16 @@ export ROUTED_HOLD_MARGIN = 0.05
 export ROUTED_SLEW_MARGIN = 20
 export POST_FILLCELL_TCL = $(ROA_ROOT)/flow/fill_post.tcl
 
+# ECO on the routed layout, ahead of the final report, in the hook after the step that would fill it
+# (flow/eco.tcl). The step clears the flow's variables of other steps, so the ECO gets its own. Its slew aim
+# keeps 15% of the limit in hand: after the repair on the kit's extraction, sign-off read one net of
+# revision B at 0.843 ns where that extraction read 0.80, 1.05 times as much.
+export POST_DENSITY_FILL_TCL = $(ROA_ROOT)/flow/eco.tcl
+export ECO_SLEW_MARGIN = 15
+export ECO_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export ECO_CLOCK_ROUTING_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export ECO_ROUTE_END_ITERATION = 64
+export ECO_FILL_CELLS = $(FILL_CELLS)
+
 # Final report
 export POST_FINAL_REPORT_TCL = $(ROA_ROOT)/flow/final_post.tcl

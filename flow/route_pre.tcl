@@ -13,12 +13,8 @@ if {[info exists ::env(ROA_SRAM_CLOCK_LAYERS_TCL)]} {
   source $::env(ROA_SRAM_CLOCK_LAYERS_TCL)
 }
 
-# Hold back capacity by layer, most where the cells' pins crowd the lower layers. The placer must not
-# see these figures, or it spreads the cells out of the rows beside the macros.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# Hold back capacity by layer (timing.tcl); the placer must not see these figures
+set_route_capacity
 
 # Keep 40% of the slew limit and 15% of the load limits in hand in the repair on global-route parasitics.
 # Sign-off extracts with the kit's rules after detailed routing, and read 1.27 times the slew that the

@@ -115,6 +115,16 @@ proc buffer_bare_ports {} {
   puts "port buffers: $added added"
 }
 
+proc set_route_capacity {} {
+  # Hold back global-route capacity by layer, most where the cells' pins crowd the lower layers. The
+  # placer must not see these figures, or it spreads the cells out of the rows beside the macros, so the
+  # global route and the ECO set them.
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
+}
+
 proc read_kit_parasitics {prefix} {
   # Extract with the kit's rules and cut resistances, as sign-off does: the slow corner on the maximum
   # rules and the fast one on the minimum rules, one file each.
