@@ -76,7 +76,7 @@ $(RESULTS_A)/1_2_yosys.v: $(SWAPPED_NETLIST) $(ROA_SDC) $(wildcard constraints/*
 
 # Files of the stages after placement, which leave the floorplan and placement as they are
 LAYOUT_FILES = flow/layout.mk flow/timing.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/route_pre.tcl flow/route_post.tcl \
-  flow/detail_pre.tcl flow/detail_post.tcl flow/fill_post.tcl flow/final_post.tcl
+  flow/detail_pre.tcl flow/detail_post.tcl flow/fill_post.tcl flow/eco.tcl flow/final_post.tcl
 PLACE_FILES = $(filter-out $(LAYOUT_FILES) flow/picture%.tcl,$(wildcard flow/*.tcl flow/*.mk))
 
 $(RESULTS_A)/2_floorplan.odb: $(RESULTS_A)/1_2_yosys.v $(PLACE_FILES)
@@ -155,9 +155,11 @@ $$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb flow/detail_pre.tcl f
 	rm -f $$(RESULTS_$(1))/5_2_* $$(RESULTS_$(1))/5_3_* $$(RESULTS_$(1))/5_route* $$(RESULTS_$(1))/6_*
 	$$(ORFS_$(1)) route
 
-$$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/5_route.odb flow/final_post.tcl
+# The finish runs the ECO on the routed layout (flow/eco.tcl) and then the final report
+$$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/5_route.odb flow/eco.tcl flow/final_post.tcl
 	rm -f $$(RESULTS_$(1))/6_*
 	$$(ORFS_$(1)) finish
+	grep '^eco:' $$(LOGS_$(1))/6_1_fill.log
 
 # Copy the pin shapes to the pin datatype, which the sign-off decks read
 $$(FLOW_$(1))/roa_$(2).gds: $$(RESULTS_$(1))/6_final.gds flow/gds_pins.py
