@@ -368,3 +368,30 @@ have no figure.
      - 8,750 (A), 7,592 (B)
      - 0 (A), 0 (B)
      - 40,347 (A), 40,465 (B)
+   * - ECO on a copy of the 502176a run's routed B, and sign-off's timing and electrical checks on it
+     - ``grade_100.rst``
+     - one driver sized up, two nets routed again; timing and electrical pass but for the pending row then listed
+     - +0.371 (B), sign-off
+     - 0
+     - +0.098 (B), sign-off
+     -
+     - 0
+     -
+   * - tree evening on a copy of the 502176a run's routed A (probe, not taken up)
+     - ``grade_100.rst``
+     - core skew 0.938 to 0.755 ns by the tool's measure
+     - +0.32 to +0.17 (A), flow's extraction, core_clk
+     - 0
+     - +0.08 (A), flow's extraction, core_clk at ff
+     -
+     - 0 (router)
+     -
+   * - release 2.0 run: make signoff on commit 359d437
+     - ``grade_100.rst``
+     - whole sign-off of both revisions, SIGNOFF PASS on A and B; own clock check fails on both
+     - +0.541 (A), +0.371 (B), sign-off
+     - 0
+     - +0.108 (A), +0.098 (B), sign-off
+     - 8,750 (A), 7,592 (B)
+     - 0 (A), 0 (B)
+     - 40,347 (A), 40,465 (B)

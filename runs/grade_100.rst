@@ -12,41 +12,49 @@ The release run
 ---------------
 
 Release 2.0 rests on one run of ``make signoff SIGNOFF_JOBS=14`` on a clean
-checkout of commit 502176a with an empty build folder, on 8 threads for the
-layouts, from 07:27:09 to 09:50:03 UTC on 2026-12-27. It synthesized the netlist,
+checkout of commit 359d437 with an empty build folder, on 8 threads for the
+layouts, from 11:12:30 to 13:29:02 UTC on 2026-12-27. It synthesized the netlist,
 laid out both revisions from it, ran the whole sign-off of each in turn and then
 the own checks of both layouts::
 
     SIGNOFF PASS roa_a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL roa_b (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
-      fail slew/func/ss_100C_1v60: 3 pins over; worst rebuffer14795/A 0.8428 ns (at most 0.75), ANTENNA_110/DIODE 0.8421 ns (at most 0.75)
+    SIGNOFF PASS roa_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     scan-sim-a: 11 passed, 0 failed
     scan-sim-b: 11 passed, 0 failed
     xprop: 10 passed, 0 failed
     sram-clock: 3 passed, 0 failed
     check-clocks-a: 32 passed, 4 failed (core_clk insertion and skew)
     check-clocks-b: 34 passed, 2 failed (core_clk insertion and skew at ss)
-
     check-clocks-selftest: 7 passed, 0 failed
     check-antennas-a, check-antennas-b, check-antennas-selftest, latency: pass
     check-floorplan: 9 passed, 0 failed; check-floorplan-b, check-floorplan-routed: pass
     check-floorplan-routed-selftest: 2 passed, 0 failed
-    15 passed, 3 failed     (make signoff, ended 09:50:03: signoff-b, check-clocks-a, check-clocks-b)
+    16 passed, 2 failed     (make signoff, ended 13:29:02: check-clocks-a, check-clocks-b)
 
-An earlier run of the same command on commit 24306f6, from 06:17:24, built the
-same layouts (the DEFs of both revisions have the same checksums as the release
-run's) and failed revision A's power, IR and goals checks on a name: design.json
-listed the workload run as ``+test=workload +period_ns=10``, which sign-off
-names ``test=workload,period_ns=10``, while the power goal names the run
-``test=workload`` with ``+period_ns=10`` added. Every other check of A passed.
-Commit 502176a lists the run as ``+test=workload``; sign-off adds
-``+period_ns=10`` to every run, so the run's stimulus did not change. The run was
-stopped during revision B's sign-off and started again from an empty folder.
-``make -j4 views PNR_THREADS=1`` ran in the earlier run's folder beside its
-sign-off, from 06:53:11 to 07:18:27, on those same layouts: every view check
-passes on both revisions, and both pin tables equal the released ones. ``make
-views-selftest`` then passed once its uncertainty case named the grade's
-0.30 ns (commit 9e07f3b).
+Commit 359d437 differs from the first release run's commit 502176a (below) by
+the ECO on the routed layout at the start of the finish (``flow/eco.tcl``, see
+*Floorplan*), and by the pending list without B's slew row. The stages up to
+detailed routing are the same, and their layouts came out the same: A's final
+DEF and database have the checksums of the first run, since its ECO found no
+pin over the aim. On B the ECO printed::
+
+    eco: 6 pins over the slew aim of 0.6375 ns before the ECO
+    eco: clock net clknet_2_0_0_link_clk at 0.6526 ns on clkbuf_3_1_0_link_clk/A left to the tree
+    eco: clock net clknet_2_0_0_link_clk at 0.6504 ns on clkbuf_3_0__f_link_clk/A left to the tree
+    eco: clock net clknet_2_0_0_link_clk at 0.6480 ns on clkbuf_2_0_0_link_clk/Y left to the tree
+    eco: load_slew19014 sky130_fd_sc_hd__buf_6 -> sky130_fd_sc_hd__buf_12, net net18159 from 0.799 ns to under the aim
+    eco: 1 cells resized, 2 nets routed again: net14925, net18159
+    eco: 3 pins over the slew aim of 0.6375 ns after the ECO
+
+The three pins left over the aim are on one net of the link clock tree, under
+the 0.75 ns limit; sign-off's electrical check passed on B with its worst slew
+at an SRAM address pin (0.4505 ns at ss). On sign-off's slow parasitics the
+resized net now reads 0.312 ns at ``rebuffer14795/A`` (0.843 ns in the first
+run), read in a session of its own after the run. The same ECO, run first on a
+copy of the first run's routed B, gave the same DEF (checksum 049fb585...), and
+sign-off's timing and electrical checks on it passed but for the pending row
+that was still listed. B's cell area grew by 9 um2, and its figures moved by
+less than 0.1%.
 
 .. list-table:: Figures of the release run
    :header-rows: 1
@@ -56,7 +64,7 @@ views-selftest`` then passed once its uncertainty case named the grade's
      - B
    * - setup WNS, ``func`` at ss (ns)
      - +0.541
-     - +0.370
+     - +0.371
    * - setup WNS, ``shift`` and ``capture`` at ss (ns)
      - +1.699
      - +1.689
@@ -67,11 +75,14 @@ views-selftest`` then passed once its uncertainty case named the grade's
      - 84.34
      - 83.92
    * - static IR drop
-     - 0.20% (3.61 mV on VSS, 3.57 mV on VDD)
-     - 0.20% (3.64 mV on VSS, 3.61 mV on VDD)
+     - 0.20% (3.61 mV)
+     - 0.20% (3.64 mV)
+   * - slew, capacitance and fanout misses
+     - 0
+     - 0 (0.843 ns at three pins in the first run)
    * - placed cells, cell area
      - 40,347, 515,084 um2
-     - 40,465, 512,545 um2
+     - 40,465, 512,554 um2
    * - DRC, LVS, antennas
      - 0, pass, 0
      - 0, pass, 0
@@ -84,14 +95,53 @@ views-selftest`` then passed once its uncertainty case named the grade's
    * - bench runs, line cycles
      - 12 pass, 1,024
      - 12 pass, 1,024
-   * - coverage, mutants (A only)
+   * - coverage, mutants
      - 99.7% of lines, 99.6% of branches; 26 of 30, 17 of 20
-     -
+     - the same
+
+``make -j4 views PNR_THREADS=1`` and then ``make views-selftest`` ran in the
+release run's folder after it; see *Views* below.
+
+The first release runs
+----------------------
+
+Two runs of the same command came before, on the same day, without the ECO.
+The one on commit 502176a, from 07:27:09 to 09:50:03 UTC, built the same
+layouts up to detailed routing and ended::
+
+    SIGNOFF PASS roa_a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL roa_b (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+      fail slew/func/ss_100C_1v60: 3 pins over; worst rebuffer14795/A 0.8428 ns (at most 0.75), ANTENNA_110/DIODE 0.8421 ns (at most 0.75)
+    15 passed, 3 failed     (make signoff, ended 09:50:03: signoff-b, check-clocks-a, check-clocks-b)
+
+The flow's repair after routing had read that net at 0.80 ns on the kit's
+extraction and not brought it under its aim in its rounds; the net's driver,
+a ``buf_6`` that an earlier round had put in, drove 0.263 pF of wire. The own
+checks' results were those of the release run above, B's clock figures within
+5 ps.
+
+An earlier run on commit 24306f6, from 06:17:24, built the
+same layouts (the DEFs of both revisions have the same checksums as 502176a's
+run) and failed revision A's power, IR and goals checks on a name: design.json
+listed the workload run as ``+test=workload +period_ns=10``, which sign-off
+names ``test=workload,period_ns=10``, while the power goal names the run
+``test=workload`` with ``+period_ns=10`` added. Every other check of A passed.
+Commit 502176a lists the run as ``+test=workload``; sign-off adds
+``+period_ns=10`` to every run, so the run's stimulus did not change. The run was
+stopped during revision B's sign-off and started again from an empty folder.
+``make -j4 views PNR_THREADS=1`` ran in that run's folder beside its
+sign-off, from 06:53:11 to 07:18:27, on those same layouts: every view check
+passed on both revisions, and both pin tables equal the released ones. ``make
+views-selftest`` then passed once its uncertainty case named the grade's
+0.30 ns (commit 9e07f3b).
 
 The layout stage reached, on the flow's own extraction after detailed routing:
-setup +0.320 ns (A) and +0.300 ns (B) on ``core_clk`` at ss, hold +0.100 ns on
-both at ff, no slew, capacitance or fanout miss and no router violation. Sign-off
-reads +0.541 ns on A, so the flow's figure is the more pessimistic.
+setup +0.320 ns (A) and +0.300 ns (B) on ``core_clk`` at ss, hold +0.100 ns (A)
+and +0.120 ns (B) at ff, and no router violation. Its repair after routing left
+no slew, capacitance or fanout miss on A and three pins of the one net above on
+B (``electrical: 3 misses`` in ``5_2_route.log``); the final report after the
+ECO lists none on either. Sign-off reads +0.541 ns on A, so the flow's figure is
+the more pessimistic.
 
 Release 1.3 rebuilt
 -------------------
@@ -322,7 +372,7 @@ most ten times its setup uncertainty, 0.30 and 3.0 ns for ``core_clk``.
      - 2.946, 3.062, 3.165; 0.219
      - 3.235, 3.439, 3.541; 0.305
      - 3.809, 4.098, 4.822; 1.013
-     - 3.625, 3.893, 4.121; 0.496
+     - 3.625, 3.894, 4.125; 0.500
    * - ``link_clk``
      - 3.367, 3.478, 3.732; 0.366
      - 2.862, 2.909, 2.960; 0.098
@@ -336,7 +386,7 @@ most ten times its setup uncertainty, 0.30 and 3.0 ns for ``core_clk``.
 
 The core tree misses both bounds on A at every corner but insertion at the
 typical and fast ones (skew 0.553 ns at tt and 0.344 ns at ff, insertion 2.668
-and 1.726 ns) and on B at ss (insertion 4.121 ns, skew 0.496 ns), where B's skew at tt and ff passes (0.266 and 0.159 ns). The link and register trees meet theirs, and the
+and 1.726 ns) and on B at ss (insertion 4.125 ns, skew 0.500 ns), where B's skew at tt and ff passes (0.268 and 0.161 ns). The link and register trees meet theirs, and the
 SRAM clock pins keep their edge (0.095 ns at tt against 0.15 ns). Sign-off's own
 clock checks pass on both revisions: its bound on the registers of port paths
 is 3% of the period or 500 ps from the mean arrival, and setup and hold pass
@@ -359,6 +409,17 @@ read at 2.95 to 3.17 ns on A):
   against 4.01 ns, worse;
 * trees of inverters only, or a slew aim of 0.3 ns in place of 0.2 ns, on the
   netlist before the gates: 3.60 and 3.16 ns against 3.11 ns, worse.
+
+A fourth attempt evened out the routed tree after the release run on commit
+502176a: the flow's tree repair on a routed layout, with a skew aim of 0.25 ns,
+four rounds that it routes and extracts on the kit's rules and keeps only where
+they gain, run as the hook of the fill step on a copy of A's routed layout
+(``tools/clock_even_probe.tcl``, TRY_SKEW=0.25). By its own measure it took the
+core skew at ss from 0.938 to 0.755 ns, in two kept rounds of 139 and 68 clock
+cells and connections; the core tree's latency on the kit's extraction went from
+3.436 to 4.781 ns to 3.609 to 4.781 ns (with derates), and ``core_clk`` setup
+slack on that extraction from +0.32 to +0.17 ns. It comes nowhere near 0.30 ns
+and costs half the setup margin, so it was not taken up.
 
 A tree that meets 3.0 ns at ss would need the large gated groups split by
 their placement, one gate for each byte of a bank and each link's holding
@@ -444,12 +505,6 @@ What was not done
 
 * The channel widths were not changed and global routing does not end without
   overflow (above).
-* Revision B fails sign-off's slew limit on three pins of one net (0.843 ns at
-  ss against 0.75 ns, ``rebuffer14795/A`` and the antenna diode
-  ``ANTENNA_110`` among them). The flow's repair after routing read the net
-  under its aim of 0.6 ns on the kit's extraction, and antenna repair then put
-  the diode on it. No ECO stage was run in this release; one that resizes the
-  net's driver on the routed database, and B's sign-off again, are next.
 * The core clock tree misses its insertion and skew bounds (Clock trees,
   above).
 * Holding the sequencer at mid-height of the west strip (finding G3) is not in

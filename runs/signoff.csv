@@ -28,7 +28,7 @@ roa_a_eco1,synth_cells,26961
 roa_a_eco1,timed_endpoints,47854
 roa_a_eco1,wire_length_um,2.88743e+06
 roa_b,bench_line_cycles,1024
-roa_b,cell_area_um2,512545
+roa_b,cell_area_um2,512554
 roa_b,core_area_um2,6.15352e+06
 roa_b,die_area_um2,6.25916e+06
 roa_b,excepted_endpoints,18616
@@ -36,11 +36,11 @@ roa_b,exceptions,36
 roa_b,hold_slack_ns,0.097999
 roa_b,max_delays_ns,108.75
 roa_b,period_ns,10
-roa_b,power_mw,83.921
-roa_b,setup_slack_ns,0.370402
+roa_b,power_mw,83.9215
+roa_b,setup_slack_ns,0.370649
 roa_b,synth_cells,26283
 roa_b,timed_endpoints,75420
-roa_b,wire_length_um,2.8915e+06
+roa_b,wire_length_um,2.89108e+06
 roa_b_eco1,bench_line_cycles,1024
 roa_b_eco1,cell_area_um2,481638
 roa_b_eco1,core_area_um2,6.15352e+06

@@ -3,7 +3,7 @@
 # Releases by name and commit
 RELEASES := 1.0:cbf68c069f4d49229315c9b32a65027128198250 1.1:f6146742a890642e35bb092e1198398afbef422d \
   1.2:8048dee21d0e4cad054c08b0aa49dbc9f5589e68 1.3:b020cd3173414c352fc06d06f0459ce695a5fb7c \
-  2.0:502176accd0000bbef3063f38adfacf0efd41800
+  2.0:359d4374ed23520d48dec97f63c0a8efe807e39a
 
 RELEASE_TARGET ?= layout
 # Releases 1.0 and 1.1 share release 1.0's layouts; release 1.2 laid both revisions out again, and

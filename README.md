@@ -22,26 +22,26 @@ cover them are in [doc/design_review.rst](doc/design_review.rst), the test plan 
 
 ## Status
 
-Release 2.0, the 100 MHz grade, is signed off on revision A and not on revision B: A's release run ended `SIGNOFF PASS`, and B's `SIGNOFF FAIL` on three pins of one net whose slew at the slow corner exceeds the 0.75 ns limit (0.843 ns), which the flow's own extraction had not shown. Both revisions were
+Release 2.0, the 100 MHz grade, is signed off on both revisions: its release run ended `SIGNOFF PASS` on `roa_a` and `roa_b`. Both revisions were
 synthesized once for 10 ns from the RTL of release 2.0 and laid out in the
 released outlines with the released pins and macro places, and release 1.3's
 testbench passes on the RTL and on both netlists at the grade's clocks. The
 power at the workload run is 84.34 mW on A against the goal of 96 mW, since
 clock gates on the core register groups that seldom load save about 10 mW at
-100 MHz. Three targets of the release are missed and stand in `signoff/pending`:
-revision B's slew limit on three pins of one net, the core clock tree's insertion delay and skew (4.822 ns on A and 4.121 ns on B
+100 MHz. Two of the release's layout targets are missed and stand in `signoff/pending`:
+the core clock tree's insertion delay and skew (4.822 ns on A and 4.125 ns on B
 at ss against 3.0 ns, own clock check), and a global route without overflow
 (8,750 and 7,592 tracks). Release 1.3 stays the signed-off 75 MHz grade, and
 `make release-build RELEASE=1.3` rebuilds its layouts to their checksums.
 
 | Target | Specification, release 2.0 (release 1.3) | 2.0 A | 2.0 B | 1.3 A | 1.3 B |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on electrical alone: 3 pins of one net over the slew limit at ss, worst 0.843 ns (pending) | SIGNOFF PASS | SIGNOFF PASS |
-| Core clock, setup | 100 MHz, 10.000 ns (75 MHz, 13.333 ns), ss 1.60 V 100 C; link 25 ns (33.333), register 30 ns (40) | WNS +0.541 ns (func), +1.699 ns (shift and capture), TNS 0 | WNS +0.370 ns (func), +1.689 ns (shift and capture), TNS 0 | WNS +0.843 ns (func), +3.250 ns (shift and capture), TNS 0 | +0.793 ns, +2.969 ns, TNS 0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Core clock, setup | 100 MHz, 10.000 ns (75 MHz, 13.333 ns), ss 1.60 V 100 C; link 25 ns (33.333), register 30 ns (40) | WNS +0.541 ns (func), +1.699 ns (shift and capture), TNS 0 | WNS +0.371 ns (func), +1.689 ns (shift and capture), TNS 0 | WNS +0.843 ns (func), +3.250 ns (shift and capture), TNS 0 | +0.793 ns, +2.969 ns, TNS 0 |
 | Hold | 50 ps uncertainty, every corner and mode | worst +0.108 ns (func and capture, ff), +0.110 ns (shift) | worst +0.098 ns (func and capture, ff), +0.100 ns (shift) | +0.092 ns | +0.103 ns |
 | Port budgets | link 12.0 ns in, `m_axis_tready` 6.0 ns in, other `m_axis_*` 6.7 ns out, `reg_*` 16.0 ns, in ns at both grades | met (sign-off slack, port paths included) | met (sign-off slack) | met | met |
 | Power at the workload run | at most 96 mW at 100 MHz (84 mW at 75 MHz), typical corner, 5 mW counted per SRAM | 84.34 mW | 83.92 mW | 82.64 mW | 82.64 mW |
-| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over | 3 pins of one net over at ss, worst 0.843 ns (pending) | 0 pins over | 0 pins over |
+| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over | 0 pins over, after the ECO on the routed layout | 0 pins over | 0 pins over |
 | Static IR drop | 3% per rail | 0.20% (3.61 mV) | 0.20% (3.64 mV) | 0.20% (3.56 mV) | 0.20% (3.61 mV) |
 | DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | Register comparison and equivalence with the RTL | every register and output | 9,792 of 9,792 registers, 100 of 100 outputs; equivalence pass | the same | 9,218 of 9,218, 100 of 100; pass | the same |
@@ -50,37 +50,48 @@ at ss against 3.0 ns, own clock check), and a global route without overflow
 | Line throughput | 1,024 core cycles a line | 1,024 (bench, workload run) | 1,024 | 1,024 | 1,024 |
 | Line latency | at most 6 core cycles | 5 (`make latency`) | 5 | 5 | 5 |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 99.7% lines, 99.6% branches; 26 of 30, 17 of 20 | 12 runs pass | 12 runs; 100%; 29 of 30, 19 of 20 | 12 runs |
-| Clock trees (own check) | core skew at most 3% of the period and insertion at most ten times its setup uncertainty: 0.30 and 3.0 ns (0.40 and 4.0 ns) | core insertion 4.822 ns and skew 1.013 ns at ss, both over (pending); link and register trees pass; SRAM pin edge 0.095 ns (tt) | core insertion 4.121 ns and skew 0.496 ns at ss, both over (pending); link and register trees pass; SRAM pin edge 0.095 ns (tt) | core insertion 3.165 ns, skew 0.219 ns | 3.541 ns, 0.305 ns |
+| Clock trees (own check) | core skew at most 3% of the period and insertion at most ten times its setup uncertainty: 0.30 and 3.0 ns (0.40 and 4.0 ns) | core insertion 4.822 ns and skew 1.013 ns at ss, both over (pending); link and register trees pass; SRAM pin edge 0.095 ns (tt) | core insertion 4.125 ns and skew 0.500 ns at ss, both over (pending); link and register trees pass; SRAM pin edge 0.095 ns (tt) | core insertion 3.165 ns, skew 0.219 ns | 3.541 ns, 0.305 ns |
 | Global route | no overflow (release 2.0) | 8,750 tracks | 7,592 tracks | 3,741 tracks | 8,270 tracks |
 | Scan (own check) | chains in one domain, at most 1,100 flops | 11 chains, all shift | all 11 shift | 11 chains, all shift | all 11 shift |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, pins, each checked | all seven, every check passes | every check passes | all seven pass | pass |
 
-Release 2.0's figures come from its release run on commit 502176a
+Release 2.0's figures come from its release run on commit 359d437
 (run record [runs/grade_100.rst](runs/grade_100.rst)); release 1.3's from its
 release run on commit b020cd3, whose layouts are release 1.2's (run records
 [runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst) and
 [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)).
 
 Open ([doc/integration.rst](doc/integration.rst), Open items, and
-`signoff/pending`): revision B's slew limit on three pins of one net, the core
+`signoff/pending`): the core
 clock tree's insertion delay and skew, and a global route without overflow
 (Release 2.0, below); the share of the 3% static drop between the chip grid and the block is not agreed; the met5 straps above the notch end 1.6 um short of the notch edge; and metal density and fill are not checked, since fill is the chip's step on the merged GDS. The mutant survivors of both grades are in [doc/verification.rst](doc/verification.rst), Surviving mutants.
 
 ## Release 2.0
 
-Release 2.0 is commit 502176a, on which its release run was made on
-2026-12-27 (run record [runs/grade_100.rst](runs/grade_100.rst)): `make signoff
-SIGNOFF_JOBS=14` on a clean checkout with an empty build folder. Verdicts:
-SIGNOFF PASS for `roa_a`; SIGNOFF FAIL for `roa_b` on its electrical check alone (three pins of one net over the slew limit at ss, worst 0.843 ns against 0.75 ns), now a pending row. Of the own checks, the clock check fails on both revisions on the core tree's insertion and skew, and scan shift through all 11 chains of both, the four-state simulation the SRAM port clock simulation, the clock check's self-test, the SRAM clock antennas, the latency (5 edges) and the floorplan checks of the placed and routed layouts pass: 15 of the 18 steps of `make signoff` passed. The layouts equal those of a first run of the same flow on
-commit 24306f6, in whose folder `make -j4 views` and `make views-selftest`
-passed on both revisions, with pin tables equal to release 1.3's. That first
-run failed A's power check on the name of the workload run, which commit 502176a
-corrects without changing its stimulus. The layouts' checksums are in
-`eco/released_2_0.sha256`. The commits after 502176a add the records of the run,
-the documents that quote it, the release table's entry, the class table and pop
-path scripts of the run record, and the grade's uncertainty in a self-test case
-of the timing views, and the run's misses to the pending list; no RTL,
-constraint, layout or sign-off configuration file changed after it.
+Release 2.0 is commit 359d437, on which its release run was made on
+2026-12-27, from 11:12 to 13:29 UTC (run record
+[runs/grade_100.rst](runs/grade_100.rst)): `make signoff SIGNOFF_JOBS=14` on a
+clean checkout with an empty build folder. Verdicts: SIGNOFF PASS for `roa_a`
+and SIGNOFF PASS for `roa_b`. Of the own checks, the clock check fails on both
+revisions on the core tree's insertion and skew (pending, below), and scan shift
+through all 11 chains of both, the four-state simulation, the SRAM port clock
+simulation, the clock check's self-test, the SRAM clock antennas, the latency
+(5 edges) and the floorplan checks of the placed and routed layouts pass: 16 of
+the 18 steps of `make signoff` passed. The layouts' checksums are in
+`eco/released_2_0.sha256`; `make -j4 views` and `make views-selftest` ran in
+the release run's folder after it (run record, Views).
+
+An earlier release run, on commit 502176a, signed off A and failed B's
+electrical check on three pins of one net (0.843 ns at ss against the 0.75 ns
+slew limit). Commit 359d437 adds an ECO on the routed layout at the start of the
+finish (`flow/eco.tcl`): it sizes up the driver of each net with a pin over a
+slew aim 15% under the limit on the kit's extraction, and routes only the
+touched nets again. On B it changed that net's `buf_6` driver to a `buf_12`,
+and sign-off read the net at 0.312 ns; on A it found nothing to mend, and A's
+layout is that of the earlier run byte for byte. The commits after 359d437 add
+the records of the run, the documents that quote it, the release table's
+entry and the pending list's figures from this run; no RTL, constraint, layout or sign-off configuration file changed after
+it.
 
 What changed from release 1.3 is in [CHANGES.rst](CHANGES.rst): nine RTL
 changes (each named after the speed study's class that it removes), the
@@ -92,17 +103,13 @@ that covers each finding, and what a chip team must change in
 
 Open, as listed in `signoff/pending` and the run record:
 
-- revision B fails sign-off's electrical check on three pins of one net,
-  `rebuffer14795/A` and the antenna diode on its net among them, at 0.843 ns
-  against the 0.75 ns slew limit at ss in every mode; the flow's repair after
-  routing read the net under its aim of 0.6 ns, and the diode that antenna
-  repair put on it loads it; a scripted ECO stage that resizes the net's
-  driver on the routed database, and B's sign-off again, are the next step;
 - the core clock tree's insertion delay misses its bound of 3.0 ns at ss on
-  both revisions (4.822 and 4.121 ns); its skew misses 0.30 ns as well (1.013 ns at ss on A), where sign-off's own check on the port registers passes; the clock gates of
+  both revisions (4.822 and 4.125 ns); its skew misses 0.30 ns as well (1.013 ns at ss on A), where sign-off's own check on the port registers passes; the clock gates of
   the core register groups add a gate and a branch behind it to most of the
   core registers, and a tree without them already took 2.9 to 3.0 ns in the
-  builder's estimate;
+  builder's estimate; four attempts are in the run record, the last evening
+  out A's routed tree (skew 0.938 to 0.755 ns by the tool's measure, for half
+  the setup margin, not taken up);
 - global routing ends with overflow (8,750 tracks on A, 7,592 on B), although
   detailed routing closes without a violation; the middle write channel would
   have to be widened, which moves released macro places;
@@ -206,7 +213,7 @@ clone lacks the release commits, and the target stops with a message saying so.
 | 1.1 | f614674 | A and B of release 1.0, unchanged (`make layout`), and both with change 1 (`make eco1-layout`) |
 | 1.2 | 8048dee | A and B (`make layout`), held to `eco/released_1_2.sha256` |
 | 1.3 | b020cd3 | A and B (`make layout`), release 1.2's layouts, held to `eco/released_1_2.sha256` |
-| 2.0 | 502176a | A and B of the 100 MHz grade (`make layout`), held to `eco/released_2_0.sha256` |
+| 2.0 | 359d437 | A and B of the 100 MHz grade (`make layout`), held to `eco/released_2_0.sha256` |
 
     make release-build RELEASE=1.1 PNR_THREADS=4 SYNTH_THREADS=4
     make release-check RELEASE=1.1
