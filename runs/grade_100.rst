@@ -143,6 +143,25 @@ B (``electrical: 3 misses`` in ``5_2_route.log``); the final report after the
 ECO lists none on either. Sign-off reads +0.541 ns on A, so the flow's figure is
 the more pessimistic.
 
+Views
+-----
+
+After the release run, ``make -j4 views PNR_THREADS=1`` ran in its folder from
+13:29:13 to 13:53:03 UTC, and ``make views-selftest`` after it; both ended with
+exit status 0::
+
+    views: pin table of revision A equals the released one, doc/pins_a.rst
+    views of revision A: all checks pass
+    views: pin table of revision B equals the released one, doc/pins_b.rst
+    views of revision B: all checks pass
+    timing views of revision A: all checks pass
+    timing views of revision B: all checks pass
+    timing_wns: self-test: 3 of 3 cases caught
+    timing views self-test: every check fails on its cases
+
+Each corner's timing model is written in a session of its own. The LEF
+abstracts have 429 signal pins each, and the pin tables equal release 1.3's.
+
 Release 1.3 rebuilt
 -------------------
 
