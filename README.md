@@ -28,10 +28,12 @@ released outlines with the released pins and macro places, and release 1.3's
 testbench passes on the RTL and on both netlists at the grade's clocks. The
 power at the workload run is 84.34 mW on A against the goal of 96 mW, since
 clock gates on the core register groups that seldom load save about 10 mW at
-100 MHz. Two of the release's layout targets are missed and stand in `signoff/pending`:
-the core clock tree's insertion delay and skew (4.822 ns on A and 4.125 ns on B
-at ss against 3.0 ns, own clock check), and a global route without overflow
-(8,750 and 7,592 tracks). Release 1.3 stays the signed-off 75 MHz grade, and
+100 MHz. Three layout targets of the release are missed and stand in `signoff/pending`:
+the core clock tree's insertion delay and skew (insertion 4.822 ns on A and 4.125 ns on B
+at ss against 3.0 ns, skew 1.013 and 0.500 ns against 0.30 ns, own clock check),
+and a global route without overflow (8,750 and 7,592 tracks). `make signoff`
+therefore ends with 16 of its 18 steps passed, the own clock check failing on
+both revisions. Release 1.3 stays the signed-off 75 MHz grade, and
 `make release-build RELEASE=1.3` rebuilds its layouts to their checksums.
 
 | Target | Specification, release 2.0 (release 1.3) | 2.0 A | 2.0 B | 1.3 A | 1.3 B |
