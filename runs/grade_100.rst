@@ -100,7 +100,9 @@ less than 0.1%.
      - the same
 
 ``make -j4 views PNR_THREADS=1`` and then ``make views-selftest`` ran in the
-release run's folder after it; see *Views* below.
+release run's folder after it; see *Views* below.  ``make ci``, through ``.ci/run`` with HOME unset,
+ran as a whole on a clean checkout of commit 359d437 after the release run,
+from 13:30:04 to 14:26:04 UTC: 12 steps passed, none failed.
 
 The first release runs
 ----------------------
@@ -534,7 +536,3 @@ What was not done
   by running the mutants.
 * No own run timed the grade's layouts in the shift and capture modes beyond
   sign-off's own checks.
-* ``make ci`` was not run on the release commit as a whole: its steps ran one
-  by one on the commits before it (the unit runs, the SRAM clock and monitor
-  self-tests, the floorplan check, equivalence and the early sign-off), and
-  sign-off's bench, coverage and mutants ran in the release run.
