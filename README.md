@@ -81,7 +81,9 @@ simulation, the clock check's self-test, the SRAM clock antennas, the latency
 (5 edges) and the floorplan checks of the placed and routed layouts pass: 16 of
 the 18 steps of `make signoff` passed. The layouts' checksums are in
 `eco/released_2_0.sha256`; `make -j4 views` and `make views-selftest` ran in
-the release run's folder after it (run record, Views).
+the release run's folder after it and passed on both revisions, with pin tables
+equal to release 1.3's, and `make ci` passed on the same commit (run record,
+Views and The release run).
 
 An earlier release run, on commit 502176a, signed off A and failed B's
 electrical check on three pins of one net (0.843 ns at ss against the 0.75 ns
