@@ -14,7 +14,8 @@ include scripts/speed_study.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci signoff function bench coverage mutants unit-fifo unit-regs latency resets flow equivalence check early picture
+.PHONY: ci signoff function bench coverage mutants unit-fifo unit-regs latency resets fifo-resets flow equivalence check \
+  early picture
 
 # Run the testbench on the RTL for both revisions
 bench:
@@ -50,6 +51,10 @@ latency:
 resets:
 	tests/reset/run.sh
 
+# Hold each deskew FIFO side's reset to its own clock's edges through link and core resets
+fifo-resets:
+	tests/fifo_reset/run.sh
+
 # Place revision A and floorplan revision B
 flow: flow-a-place flow-b-floorplan
 
@@ -81,7 +86,7 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function unit-fifo unit-regs latency resets sram-clock sram-clock-selftest bench-monitor-selftest flow equivalence check early
+CI_STEPS := function unit-fifo unit-regs latency resets fifo-resets sram-clock sram-clock-selftest bench-monitor-selftest flow equivalence check early
 
 ci:
 	$(call run_steps,$(CI_STEPS))

@@ -276,6 +276,8 @@ The test command is `make ci` (`.ci/run` calls it). It runs, and counts:
   runs at depths 8, 20 and 24, the register file's counters across the wrap of
   their lower halves, the line latency measured from the last bank write, and
   the reset cases from random start states,
+- `make fifo-resets`: each deskew FIFO side's reset held to the edges of its own
+  clock through link and core resets,
 - `make sram-clock`, `make sram-clock-selftest`: the SRAM port clocks through a
   drained half, an abandoned line, core resets and power-up, with a monitor of
   each macro's open rows, and copies of the RTL without the gates' trailing edge
