@@ -65,9 +65,9 @@ set_max_delay $core_period -ignore_clock_latency -from $entries -to [get_clocks 
 set_false_path -hold -from $entries -to [get_clocks core_clk]
 
 # Synchronizers
-# Lock and status bits, link enables, reset states and the register handshake enter each domain through a
-# two-flop synchronizer. Each first stage is bound to one period of its own clock from the other clocks;
-# a first stage fed from its own clock, as the sequencer's link-reset flag is, keeps its ordinary checks.
+# Lock and status bits, link enables, the link reset flag and the register handshake enter each domain
+# through a two-flop synchronizer. Each first stage is bound to one period of its own clock from the other
+# clocks.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks {link_clk reg_clk}] -to [roa_data_pins [roa_first_stages core_clk]]
 set_false_path -hold -from [get_clocks {link_clk reg_clk}] -to [roa_data_pins [roa_first_stages core_clk]]
 set_max_delay $link_period -ignore_clock_latency -from [get_clocks {core_clk reg_clk}] -to [roa_data_pins [roa_first_stages link_clk]]
@@ -75,14 +75,11 @@ set_false_path -hold -from [get_clocks {core_clk reg_clk}] -to [roa_data_pins [r
 set_max_delay $reg_period -ignore_clock_latency -from [get_clocks {core_clk link_clk}] -to [roa_data_pins [roa_first_stages reg_clk]]
 set_false_path -hold -from [get_clocks {core_clk link_clk}] -to [roa_data_pins [roa_first_stages reg_clk]]
 
-# Reset of the other domain
-# The core and link reset synchronizers also reset the other domain's side of the FIFOs and a reset
-# synchronizer there, at once, and that domain releases them in its own clock. Bound each such path to one
-# period of the receiving clock.
-set_max_delay $link_period -ignore_clock_latency -from [roa_registers u_core_reset_sync.* core_clk] -to [get_clocks link_clk]
-set_false_path -hold -from [roa_registers u_core_reset_sync.* core_clk] -to [get_clocks link_clk]
-set_max_delay $core_period -ignore_clock_latency -from [roa_registers u_link_reset_sync.* link_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [roa_registers u_link_reset_sync.* link_clk] -to [get_clocks core_clk]
+# Reset of the FIFO write sides
+# The reset of the FIFO read sides also clears the write sides and their reset synchronizer at once, and
+# the link domain releases them in its own clock. Bound that path to one link period.
+set_max_delay $link_period -ignore_clock_latency -from [roa_registers u_fifo_read_reset.* core_clk] -to [get_clocks link_clk]
+set_false_path -hold -from [roa_registers u_fifo_read_reset.* core_clk] -to [get_clocks link_clk]
 
 # Register port fields
 # Address, write data and write enable are held in the register domain while the request is up, and read

@@ -30,8 +30,9 @@ module roa #(
     logic              core_rst_sync_n;
     logic              link_rst_sync_n;
     logic              reg_rst_sync_n;
-    logic              core_running;
-    logic              link_running;
+    logic              link_ok_q;
+    logic              link_down;
+    logic              fifo_pointer_rst_n;
     logic              fifo_write_rst_n;
     logic              fifo_read_rst_n;
     logic              line_seq_rst_n;
@@ -126,40 +127,53 @@ module roa #(
         .rst_out_n(reg_rst_sync_n)
     );
 
-    // Show each of the core and link domains whether the other is in reset
-    roa_reset_sync u_core_running_sync (
+    // Reset the FIFO write sides while their read sides are in reset
+    // The pointers of both sides are cleared together, and each side leaves reset in its own clock, so
+    // neither side ever sees the other's pointer jump.
+    roa_reset_sync u_read_running_sync (
         .clk      (link_clk),
-        .rst_in_n (core_rst_sync_n),
+        .rst_in_n (fifo_read_rst_n),
         .d        (1'b1),
         .test_mode(test_mode),
-        .rst_out_n(core_running)
+        .rst_out_n(fifo_pointer_rst_n)
     );
 
-    roa_reset_sync u_link_running_sync (
-        .clk      (core_clk),
-        .rst_in_n (link_rst_sync_n),
-        .d        (1'b1),
-        .test_mode(test_mode),
-        .rst_out_n(link_running)
+    // Hold the link reset until the read sides have been reset
+    // A link reset reaches the core domain only through u_link_down_sync, so that the read sides are reset
+    // on one core edge and the sequencer never sees some links of a link reset and not others. The write
+    // sides stay in reset until the read sides have been reset and released, however short the link reset.
+    // In test mode the pins reset both sides, and the flag returns at the first link edge after the reset.
+    always_ff @(posedge link_clk or negedge link_rst_sync_n) begin
+        if (!link_rst_sync_n) begin
+            link_ok_q <= 1'b0;
+        end else begin
+            link_ok_q <= link_ok_q || !fifo_pointer_rst_n || test_mode;
+        end
+    end
+
+    roa_sync u_link_down_sync (
+        .clk  (core_clk),
+        .rst_n(line_seq_rst_n),
+        .d    (!link_ok_q),
+        .q    (link_down)
     );
 
-    // Reset each side of the FIFOs with either domain's reset
-    // Either reset moves both FIFO pointers to zero, so each side is reset,
-    // not cleared, by the other domain's reset: the reset asserts at once and
-    // is released in the side's own clock, and no pointer jump is ever seen.
-    assign fifo_write_rst_n = link_rst_sync_n & core_running;
+    // Reset the write sides by either domain
+    // In test mode the reset comes from the pins alone, so that scan never drives it.
+    assign fifo_write_rst_n = link_rst_sync_n & fifo_pointer_rst_n & (link_ok_q | test_mode);
 
     // Core reset regions
     // Each region has a last synchronizer stage of its own, cleared by the pin with the shared stages and
     // released one edge after them, so that every region leaves reset on the same core edge and no reset
-    // net has to cross the die within a cycle. The FIFO read sides also stay in reset while the link domain
-    // is in reset.
+    // net has to cross the die within a cycle. A link reset resets the FIFO read sides on the core edge
+    // after link_down rises, and releases them on the edge after it falls. In test mode both reset pins
+    // reach the read sides directly, so that a capture cycle resets both sides of the FIFOs.
     roa_reset_sync #(
         .STAGES(1)
     ) u_fifo_read_reset (
         .clk      (core_clk),
-        .rst_in_n (core_rst_n & link_running),
-        .d        (core_rst_sync_n),
+        .rst_in_n (core_rst_n && (link_rst_n || !test_mode)),
+        .d        (core_rst_sync_n && !link_down),
         .test_mode(test_mode),
         .rst_out_n(fifo_read_rst_n)
     );
@@ -215,12 +229,7 @@ module roa #(
     );
 
     // Tell the sequencer that the link domain is in reset
-    roa_sync u_link_reset_seen_sync (
-        .clk  (core_clk),
-        .rst_n(line_seq_rst_n),
-        .d    (!link_running),
-        .q    (link_reset_seen)
-    );
+    assign link_reset_seen = link_down;
 
     // Link slices
     for (genvar i = 0; i < 16; i++) begin : g_link
@@ -244,6 +253,7 @@ module roa #(
         ) u_fifo (
             .link_clk       (link_clk),
             .link_rst_n     (fifo_write_rst_n),
+            .pointer_rst_n  (fifo_pointer_rst_n),
             .enable_async   (link_enable[i]),
             .locked         (locked),
             .word_valid     (word_valid),
@@ -252,6 +262,7 @@ module roa #(
             .scan_en        (scan_en),
             .core_clk       (core_clk),
             .core_rst_n     (fifo_read_rst_n),
+            .test_mode      (test_mode),
             .pop            (fifo_pop[i]),
             .head_valid     (head_valid[i]),
             .head_data      (head_data[i]),
@@ -265,7 +276,7 @@ module roa #(
 
         // Check that the sequencer never pops a FIFO on a stale head
         always @(posedge core_clk) begin
-            if (fifo_read_rst_n && fifo_pop[i]) begin
+            if (fifo_read_rst_n && !test_mode && fifo_pop[i]) begin
                 assert (head_valid[i]);
             end
         end
@@ -288,6 +299,7 @@ module roa #(
     roa_line_seq u_line_seq (
         .clk            (core_clk),
         .rst_n          (line_seq_rst_n),
+        .test_mode      (test_mode),
         .link_reset_seen(link_reset_seen),
         .head_valid     (head_valid),
         .head_type      (head_type),
@@ -317,6 +329,7 @@ module roa #(
     roa_write_xbar u_xbar (
         .clk            (core_clk),
         .rst_n          (bank_rst_n),
+        .test_mode      (test_mode),
         .scan_en        (scan_en),
         .pixel_valid    (pixel_valid),
         .pixel          (pixel),
@@ -372,6 +385,7 @@ module roa #(
     roa_raster_reader u_reader (
         .clk            (core_clk),
         .rst_n          (reader_rst_n),
+        .test_mode      (test_mode),
         .scan_en        (scan_en),
         .read_start     (read_start),
         .read_start_half(read_start_half),
@@ -420,6 +434,7 @@ module roa #(
     ) u_regs (
         .clk           (core_clk),
         .rst_n         (regs_rst_n),
+        .test_mode     (test_mode),
         .scan_en       (scan_en),
         .request_seen  (request_seen),
         .access        (access),
@@ -460,7 +475,9 @@ module roa #(
             end else if (latency_watch_q) begin
                 latency_edges_q <= latency_edges_q + 3'd1;
             end
-            assert (!(latency_watch_q && latency_edges_q == 3'd5 && m_axis_tready && !m_axis_tvalid));
+            if (!test_mode) begin
+                assert (!(latency_watch_q && latency_edges_q == 3'd5 && m_axis_tready && !m_axis_tvalid));
+            end
         end
     end
 

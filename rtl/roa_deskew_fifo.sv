@@ -5,6 +5,7 @@ module roa_deskew_fifo #(
 ) (
     input  logic        link_clk,
     input  logic        link_rst_n,
+    input  logic        pointer_rst_n,
     input  logic        enable_async,
     input  logic        locked,
     input  logic        word_valid,
@@ -13,6 +14,7 @@ module roa_deskew_fifo #(
     input  logic        scan_en,
     input  logic        core_clk,
     input  logic        core_rst_n,
+    input  logic        test_mode,
     input  logic        pop,
     output logic        head_valid,
     output logic [15:0] head_data,
@@ -71,6 +73,7 @@ module roa_deskew_fifo #(
     logic                     flush_wait_q;
     logic                     flush_cause_q;
     logic                     active_q;
+    logic                     between_q;
     logic                     idle;
     logic                     take;
     logic                     write;
@@ -80,6 +83,7 @@ module roa_deskew_fifo #(
     logic                     flush_req_next;
     logic                     flush_wait_next;
     logic                     idle_next;
+    logic                     between_next;
 
     // Storage
     logic [17:0]              entry_q [DEPTH];
@@ -113,7 +117,7 @@ module roa_deskew_fifo #(
         .RESET_VALUE(ZERO_CODE)
     ) u_rd_gray_sync (
         .clk  (link_clk),
-        .rst_n(link_rst_n),
+        .rst_n(pointer_rst_n),
         .d    (rd_gray_q),
         .q    (rd_gray_sync)
     );
@@ -150,9 +154,15 @@ module roa_deskew_fifo #(
     assign flush_wait_next = flush_ack_sync && (flush_req_q || flush_wait_q);
     assign idle_next = !writing_next && !start_flush && !flush_req_next && !flush_wait_next;
 
+    // Note whether the link is between lines
+    // A link that is enabled, or ends a flush, after its own first word has passed must not arm for that
+    // line, or the release would wait for a word that never comes. Lock is only found in the framing gap.
+    assign between_next = !locked || (word_valid && word_type == 2'b01) ||
+                          (between_q && !(word_valid && word_type[1]));
+
     // Advance the write pointer
-    always_ff @(posedge link_clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always_ff @(posedge link_clk or negedge pointer_rst_n) begin
+        if (!pointer_rst_n) begin
             wr_address_q <= '0;
             wr_gray_q <= ZERO_CODE;
         end else if (write) begin
@@ -172,6 +182,7 @@ module roa_deskew_fifo #(
             flush_wait_q <= 1'b0;
             flush_cause_q <= 1'b0;
             active_q <= 1'b0;
+            between_q <= 1'b1;
         end else begin
             writing_q <= writing_next;
             flush_stop_q <= start_flush;
@@ -180,7 +191,8 @@ module roa_deskew_fifo #(
             if (start_flush) begin
                 flush_cause_q <= overflow;
             end
-            active_q <= locked && (writing_next || (idle_next && enable_sync));
+            between_q <= between_next;
+            active_q <= locked && (writing_next || (idle_next && enable_sync && between_next));
         end
     end
 
@@ -280,15 +292,16 @@ module roa_deskew_fifo #(
 
     // Check that every pointer step changes exactly one bit
     // The checks are off in reset, because a reset held from power-up takes effect only at the first
-    // clock edge in simulation, where the pointers still hold their power-up values.
+    // clock edge in simulation, where the pointers still hold their power-up values. They are off in test
+    // mode, where scan loads the pointers.
     always @(posedge link_clk) begin
-        if (link_rst_n && write) begin
+        if (pointer_rst_n && !test_mode && write) begin
             assert (single_bit(wr_gray_q ^ wr_gray_next));
         end
     end
 
     always @(posedge core_clk) begin
-        if (core_rst_n && advance) begin
+        if (core_rst_n && !test_mode && advance) begin
             assert (single_bit(rd_gray_q ^ rd_gray_next));
         end
     end

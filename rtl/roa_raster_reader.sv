@@ -3,6 +3,7 @@
 module roa_raster_reader (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic             scan_en,
     input  logic             read_start,
     input  logic             read_start_half,
@@ -271,7 +272,9 @@ module roa_raster_reader (
                 store_write_q <= store_write_q + 2'd1;
             end
             store_count_q <= store_count_q + 3'(push) - 3'(pop);
-            assert (!(push && !pop && store_count_q == 3'(STORE_DEPTH)));
+            if (!test_mode) begin
+                assert (!(push && !pop && store_count_q == 3'(STORE_DEPTH)));
+            end
         end
     end
 
@@ -283,7 +286,9 @@ module roa_raster_reader (
             credit_q <= CREDITS;
         end else begin
             credit_q <= credit_q + 3'(sent) - 3'(issue);
-            assert (credit_q <= CREDITS);
+            if (!test_mode) begin
+                assert (credit_q <= CREDITS);
+            end
         end
     end
 

@@ -5,6 +5,7 @@ module roa_regs #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              test_mode,
     input  logic              scan_en,
     input  logic              request_seen,
     input  logic              access,
@@ -262,13 +263,16 @@ module roa_regs #(
     end
 
     // Check every counter against a whole 32-bit count
-    // Only the assertion reads the reference, so synthesis removes it.
+    // Only the assertion reads the reference, so synthesis removes it. The check is off in test mode, where
+    // scan shift and capture load the counters with anything.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reference_q <= '0;
         end else begin
             for (int n = 0; n < 5; n++) begin
-                assert (count_value[n] == reference_q[n]);
+                if (!test_mode) begin
+                    assert (count_value[n] == reference_q[n]);
+                end
                 if (count_clear[n]) begin
                     reference_q[n] <= 32'(count_event[n]);
                 end else if (count_event[n]) begin

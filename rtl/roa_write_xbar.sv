@@ -3,6 +3,7 @@
 module roa_write_xbar (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              test_mode,
     input  logic              scan_en,
     input  logic [15:0]       pixel_valid,
     input  logic [15:0][15:0] pixel,
@@ -93,8 +94,10 @@ module roa_write_xbar (
         end else begin
             last_write_q <= final_group && channel_q == 8'd255;
             last_write_half_q <= half_q;
-            assert (!(set_valid && writing));
-            assert (!(set_valid && pixel_valid == '0));
+            if (!test_mode) begin
+                assert (!(set_valid && writing));
+                assert (!(set_valid && pixel_valid == '0));
+            end
         end
     end
 

@@ -200,8 +200,8 @@ sources.VSS = [
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_link[*].u_aligner.locked_q", "g_link[*].u_fifo.active_q", "g_link[*].u_fifo.flush_ack_q", "g_link[*].u_fifo.flush_cause_q", "g_link[*].u_fifo.flush_req_q", "g_link[*].u_fifo.rd_gray_q", "g_link[*].u_fifo.wr_gray_q", "u_reg_port.ack_q", "u_reg_port.req_q", "u_regs.link_enable_q"]
-reason = "lock, link activity, the flush handshake and its cause, the Gray pointers, the register request and acknowledge and the link enables each cross through a two-flop synchronizer; the pointers change one bit a step"
+from = ["g_link[*].u_aligner.locked_q", "g_link[*].u_fifo.active_q", "g_link[*].u_fifo.flush_ack_q", "g_link[*].u_fifo.flush_cause_q", "g_link[*].u_fifo.flush_req_q", "g_link[*].u_fifo.rd_gray_q", "g_link[*].u_fifo.wr_gray_q", "u_reg_port.ack_q", "u_reg_port.req_q", "u_regs.link_enable_q", "link_ok_q"]
+reason = "lock, link activity, the flush handshake and its cause, the Gray pointers, the register request and acknowledge, the link enables and the link reset flag each cross through a two-flop synchronizer; the pointers change one bit a step"
 
 [[crossing]]
 scheme = "reset"
@@ -212,14 +212,14 @@ reason = "each reset input is asserted asynchronously and released through the r
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_core_reset_sync.g_sync.u_sync.sync_q", "u_link_reset_sync.g_sync.u_sync.sync_q"]
-reason = "the core and link resets also reset the other domain's side of the FIFOs through a reset synchronizer in that domain's clock"
+from = ["u_fifo_read_reset.g_stage.released_q"]
+reason = "the reset of the FIFO read sides, asserted by the core reset or on a core edge after the link reset flag has crossed, also resets the write sides through a reset synchronizer in the link clock, so both pointers are cleared together and each side leaves reset in its own clock"
 
 [[crossing]]
 scheme = "other"
 modes = ["capture"]
 from = ["core_rst_n", "link_rst_n"]
-reason = "in capture test_mode bypasses the reset synchronizers, so the core and link resets reach both sides of the FIFOs, and the link reset the core domain's synchronizer of it, straight from the pin; the tester changes a reset only with the other inputs, and the constraints time its recovery and removal against every clock that it reaches"
+reason = "in capture test_mode bypasses the reset synchronizers, so the core and link resets reach both sides of the FIFOs straight from the pin; the tester changes a reset only with the other inputs, and the constraints time its recovery and removal against every clock that it reaches"
 
 [[crossing]]
 scheme = "qualified"

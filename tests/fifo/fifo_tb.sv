@@ -148,6 +148,7 @@ module fifo_tb;
     ) dut (
         .link_clk       (link_clk),
         .link_rst_n     (write_rst_n),
+        .pointer_rst_n  (write_rst_n),
         .enable_async   (enable_async),
         .locked         (locked),
         .word_valid     (word_valid),
@@ -156,6 +157,7 @@ module fifo_tb;
         .scan_en        (1'b0),
         .core_clk       (core_clk),
         .core_rst_n     (read_rst_n),
+        .test_mode      (1'b0),
         .pop            (pop),
         .head_valid     (head_valid),
         .head_data      (head_data),
@@ -208,6 +210,7 @@ module fifo_tb;
     ) lag (
         .link_clk       (link_clk),
         .link_rst_n     (write_rst_n),
+        .pointer_rst_n  (write_rst_n),
         .enable_async   (1'b1),
         .locked         (1'b1),
         .word_valid     (lag_word_valid),
@@ -216,6 +219,7 @@ module fifo_tb;
         .scan_en        (1'b0),
         .core_clk       (core_clk),
         .core_rst_n     (read_rst_n),
+        .test_mode      (1'b0),
         .pop            (pop),
         .head_valid     (lag_head_valid),
         .head_data      (lag_head_data),

@@ -35,6 +35,7 @@ module regs_tb;
     ) dut (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_mode     (1'b0),
         .scan_en       (1'b0),
         .request_seen  (request_seen),
         .access        (access),

@@ -75,9 +75,9 @@ module xprop_tb;
   );
 
   // Reset nets that test_mode switches between the pins and the synchronizers
-  localparam int RESET_NETS = 12;
+  localparam int RESET_NETS = 11;
   wire [RESET_NETS-1:0] reset_nets = {dut.core_rst_sync_n, dut.link_rst_sync_n, dut.reg_rst_sync_n,
-                                      dut.core_running, dut.link_running, dut.fifo_write_rst_n,
+                                      dut.fifo_pointer_rst_n, dut.fifo_write_rst_n,
                                       dut.fifo_read_rst_n, dut.line_seq_rst_n, dut.cds_rst_n,
                                       dut.bank_rst_n, dut.reader_rst_n, dut.regs_rst_n};
   bit counting_moves = 1'b0;
