@@ -5,8 +5,9 @@ The block is verified against its specification by a self-checking top-level
 testbench (``tb/roa_tb.sv``, module ``roa_tb``) and a reference model
 (``tb/roa_model.sv``, package ``roa_model``). Both were written from the
 specification and the interface specification alone, and the testbench sees
-``roa`` only at its ports. Two own simulations cover what the ports cannot
-show: the line latency, measured at the SRAM pins, and the reset cases from a
+``roa`` only at its ports. Own simulations cover what the ports cannot
+show: the line latency, measured at the SRAM pins, the clock edges on which
+each side of a deskew FIFO enters and leaves reset, and the reset cases from a
 random start state.
 
 How the testbench checks
@@ -29,10 +30,15 @@ every register.
 
 The model places each event at its nominal time. Where a shift of five link
 cycles could change an outcome, for example a link locking next to a release,
-an enable or offset write next to a start marker, or a half emptying next to a
+an offset write next to a start marker, or a half emptying next to a
 release, the model does not guess. It fails the run with "the scenario leaves
 the outcome open", so that every run tests one outcome that the specification
 fixes.
+
+One such case is followed both ways instead. An enable write that reaches a
+link next to its own start marker may or may not make the link take that line.
+The model then keeps the link in the line as an open member, and its columns
+must carry the link's pixels in every beat of the line or zeros in every beat.
 
 A run fails on any of the following:
 
@@ -156,8 +162,12 @@ You run the twelve runs as the sign-off bench check::
 The runs are listed in the ``bench`` entry of ``design.json``. Sign-off takes
 at most twelve runs, so the list runs ``lockloss`` and ``overrun`` only as the
 first parts of ``lockloss_pauses`` and ``overrun_stall``, and ``tags`` only as
-the first part of ``tags_testmode``. Each of them can still be run alone by
-hand. To build one by hand, pass the RTL files of ``design.json``, the SRAM
+the first part of ``tags_testmode``. Five runs end with a step that keeps the
+run's name: ``skew`` runs ``leadsweep``, ``packet`` runs ``mixedkinds``,
+``enable_masked`` runs ``enablesweep``, ``linkreset_masked`` runs
+``linkpending`` and ``tags_testmode`` runs ``scanshift``. Each of these steps
+starts from a power-up reset. Every part can still be run alone by hand, as
+``+test=NAME``. To build one by hand, pass the RTL files of ``design.json``, the SRAM
 model ``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv``, whose port monitor
 the testbench reads, and ``tb/models/sky130_fd_sc_hd__sdlclkp_1.v`` to
 Verilator::
@@ -287,12 +297,21 @@ specification (I) or a design review finding.
      - No overflow, no abandon, every beat
      - S Deskew FIFO; I Links; L4, B5
    * -
-     - Links 0 to 7 lead by ``DESKEW_DEPTH - 3`` words in an SOF line, then
+     - Links 0 to 7 lead by ``DESKEW_DEPTH - 2`` words in an SOF line, then
        links 8 to 15 in the next frame
      - ``OVERFLOW`` shows exactly the leading links, the line is abandoned,
        the frame is dropped, the next frame is clean; W1C behaviour of
        ``OVERFLOW``
      - S Deskew FIFO, Release; L4
+   * - ``leadsweep``
+     - Link 2 leads the other fifteen links by ``DESKEW_DEPTH - 4`` words in
+       eight SOF lines. Before each line the link clock is moved so that the
+       other links' first words reach their FIFOs 0.004, 0.012, 0.03, 0.1,
+       0.3, 0.5, 0.7 or 0.9 core periods after a core edge. The phases next
+       to the edge give the longest round trip.
+     - Every line whole, ``OVERFLOW`` 0, ``ABANDON_COUNT`` 0,
+       ``LINE_COUNT`` and ``FRAME_COUNT`` 8
+     - S Deskew FIFO, Round trip; I Links
    * - ``lockloss``
      - One link's bit offset slips in the middle of line 1
      - Line abandoned (``ABANDON_COUNT``), ``LOCK_LOST`` of that link,
@@ -327,14 +346,30 @@ specification (I) or a design review finding.
    * -
      - One link sends SOF in an SOL line; then sixteen SOF lines in which link
        0, 1, ... 15 in turn sends SOL
-     - None of these lines is released, every FIFO overflows (``OVERFLOW``
-       0xFFFF), the frames go on with their next lines
+     - Each of these lines is popped and thrown away with the SOL lines after
+       it, ``OVERFLOW`` 0, nothing counted, the next SOF line leaves
      - S Release
    * -
      - Words added on even and removed on odd links, eight links a line
      - Every link loses lock and flushes, each line abandoned, next frame
        clean
      - S Write side; L1
+   * - ``mixedkinds``
+     - In the middle of a frame one link sends SOF ahead of fifteen SOL links,
+       which trail it by up to ``DESKEW_DEPTH - 5`` words, and an SOL line
+       follows. Then SOF on link 4 and SOL on the other links in the first
+       line of a frame, all aligned, and an SOL line.
+     - Neither line leaves, nor the SOL line after it, and the next SOF line
+       starts with TUSER; ``OVERFLOW``, ``ABANDON_COUNT`` and
+       ``OVERRUN_COUNT`` 0, ``LINE_COUNT`` 4, ``FRAME_COUNT`` 3
+     - S Release
+   * -
+     - One link sends SOF ``DESKEW_DEPTH + 6`` words ahead of fifteen SOL
+       links in the middle of a frame, so that it overflows and flushes before
+       their first words reach the FIFO heads, and an SOL line follows
+     - The line and the SOL line after it are dropped, ``OVERFLOW`` shows the
+       SOF link alone, nothing counted, the next SOF line leaves
+     - S Release
    * - ``tags``
      - Channel bit of link 15's signal tag of channel 255; header bit of link
        3's reset tag of channel 0; reset/signal bit on link 9 and channel bit
@@ -393,6 +428,17 @@ specification (I) or a design review finding.
        ``FRAME_COUNT`` 2, every register
      - I Test mode, Scan shift and capture; integration notes Test mode and
        Scan capture
+   * - ``scanshift``
+     - Test mode entered as above, then two patterns of 1,100 shift cycles
+       (the longest chain) with all three clock pins pulsed, ``scan_en`` at 1
+       and random bits on ``scan_in``, each followed by capture cycles that
+       start a line and pulse the core and register clocks. The links send
+       framing words during the first pattern and random words during the
+       second. Test mode is left through the reset sequence, and a frame of
+       two lines follows.
+     - No assertion of the RTL fires in test mode; after the exit every beat,
+       ``LINE_COUNT`` 2, ``FRAME_COUNT`` 1, every register
+     - I Scan shift and capture, Test mode
    * - ``overrun``
      - ``m_axis_tready`` low so that SOL line 2 arrives with both halves in
        use, then again so that SOF line 4 does
@@ -522,11 +568,32 @@ specification (I) or a design review finding.
        wrong reset tag at channel 110, loses lock at position 600
      - ``ABANDON_COUNT`` 1, ``TAG_ERROR`` of that link, ``LOCK_LOST`` 0
      - I Requests that meet; E3
+   * - ``enablesweep``
+     - ``LINK_ENABLE`` 0xFBFF, link 10 leading the last link by six words. In
+       eleven lines bit 10 is set, with its request edge on the register edge
+       nearest to an offset from the link edge that drives link 10's start
+       marker (200 ns before it to 300 ns after it, 50 ns apart), and cleared
+       400 ns after that link edge.
+     - Each line leaves, with link 10 or with zeros in its columns;
+       ``OVERFLOW`` 0 in every line, ``ABANDON_COUNT`` 0; link 10 joins the
+       line after the last set
+     - I Requests that meet; S Write side
    * - ``linkreset_masked``
      - Release 1.1 only. The ``linkreset`` run, then a link reset in a line
        with one link masked, and one between lines with every link enabled
      - ``LOCK_LOST`` of every link but the masked one, then 0xFFFF
      - I Requests that meet; E4
+   * - ``linkpending``
+     - Link 15 trails the other links by ``DESKEW_DEPTH - 4`` words in an SOL
+       line, then in an SOF line. A link reset of 200 ns starts nine and a
+       half link cycles after the other links' first payload word, before
+       link 15's, while the release waits for link 15. Then a link reset
+       50 link cycles before an SOL line.
+     - The pending SOL line is lost and the next SOL line leaves; the pending
+       SOF line is lost with the SOL line after it; the reset between lines
+       loses nothing; ``ABANDON_COUNT`` 0, ``OVERFLOW`` 0, ``LINE_COUNT`` 4,
+       ``FRAME_COUNT`` 2
+     - S Resets, Release; I Requests that meet
    * - ``resets_masked``
      - Release 1.1 only. The ``resets`` run, then a masked link loses lock,
        a core reset follows, and the link loses lock again
@@ -561,6 +628,21 @@ lines on aligned links with ``m_axis_tready`` high, watches ``csb0`` and
 ``web0`` of every bank on each rising edge of ``core_clk``, and counts the core
 edges after the last bank write up to the edge at which the line's first beat
 transfers. It prints ``FIGURE line_latency N`` and fails above 6.
+
+``tests/fifo_reset/run.sh`` (``make fifo-resets``) builds its own bench in
+Verilator, which watches the reset of each side of every deskew FIFO: the
+``core_rst_n`` port of the read side and the ``link_rst_n`` port of the write
+side of ``g_link[i].u_fifo``. It runs 32 link resets, 8 core resets, 8 of both
+and 8 in which one overlaps the other, each asserted and released at another
+phase of the core clock, with framing words on every link. A read side's reset
+may change only within 1 ns after a core edge, or as the ``core_rst_n`` pin
+asserts. A write side's reset may change only within 1 ns after a link edge, or
+as either pin asserts. The bench prints the link edges from the release of each
+link reset to the release of the write sides (``FIGURE
+write_side_release_link_edges``, least and most) and to the lock of link 0
+(``FIGURE lock_link_edges``), and ends with ``FIFO RESET PASS`` or ``FIFO RESET
+FAIL``. It reaches inside the block, which the testbench must not, since
+sign-off also runs the testbench on the netlists.
 
 ``tests/reset/run.sh`` runs ``resets``, ``resetsweep`` and ``linkreset`` of the
 testbench from three random start states of the block's own flip-flops. The
@@ -687,20 +769,34 @@ Readings of the specification
 -----------------------------
 
 Where the specification leaves a case open, the model follows the reading
-below, or refuses the case as open and no run uses it.
+below, or refuses the case as open and no run uses it. The RTL of commit
+07e44e8 changes some outcomes that the specification's sections Write side,
+Round trip and Detailed rules still give as in release 2.0: a link armed in the
+idle state, a skew of ``DESKEW_DEPTH - 3`` words, and start markers of both
+kinds. The model follows the repaired RTL's rules, as below.
 
 - A link whose enable is set in the middle of a line joins at its own next
   start marker, so it is in the next line's release set.
-- A skew of ``DESKEW_DEPTH - 3`` words overflows the leading FIFO after the
-  release, so the line is abandoned rather than released without that link.
-- An SOL line in which one link sends SOF is never released. Every FIFO
-  overflows, and the frame goes on with its next line.
+- A lead of ``DESKEW_DEPTH - 4`` words loses nothing. A lead of
+  ``DESKEW_DEPTH - 3`` words may overflow the leading FIFO or not, depending on
+  the phase of the clocks, so the model refuses it. A lead of
+  ``DESKEW_DEPTH - 2`` words overflows the leading FIFO after the release, and
+  the line is abandoned. A longer lead may overflow before the release or after
+  it, and the model refuses it too.
+- A line whose candidates show first words of both kinds is popped and thrown
+  away without a count, and the SOL lines after it are dropped up to the next
+  SOF line. A first word counts even when its link has flushed since.
 - SOL lines dropped because an SOF line before them was dropped do not count in
   ``OVERRUN_COUNT``. The overrun run keeps a half empty when they arrive.
 - Whether a dropped line that is abandoned counts in ``ABANDON_COUNT``, and
   whether tags of a dropped line set ``TAG_ERROR``, is left open.
-- A link reset outside a line is followed by an SOF line in every run, since
-  the specification says only that output resumes at the next SOF line.
+- A link reset between lines loses nothing. A link reset while a line is
+  pending (some candidates show its first word and the release waits for
+  others) loses that line without a count. If a candidate showed an SOF first
+  word, the SOL lines after it are dropped up to the next SOF line, and
+  otherwise the frame goes on with its next line. The model refuses a link
+  reset within 1.5 link cycles of a first word reaching a FIFO head, or of a
+  release.
 - A link reset sets ``LOCK_LOST`` for every link that was locked and is
   enabled (in release 1.0, for every link that was locked).
 - ``reg_ack`` may still rise in the first three register cycles of a core
@@ -710,16 +806,212 @@ below, or refuses the case as open and no run uses it.
 - The trailing links of the ``enable`` run trail by 16 words, not 12, so that
   each locks at least five link cycles after the release whatever the
   pipeline depth of the aligner.
+- A link is a candidate while it writes a line, or while it is locked,
+  enabled, idle and between lines as its own words show: from its lock, or
+  from the last payload word of a line, to the next first payload word. A
+  flush takes it out until a line's last word passes or it locks again. After
+  a core reset, whether a write side counts as between lines is open until its
+  link passes a first or last word, so the model refuses a release that such a
+  link could hold back.
 - A link that became active two link cycles before the first word of any
   member of a line is in that line's release set. Its active flag and the
   first words cross into the core domain through synchronizers of the same
-  depth, so the flag is seen first.
+  depth, so the flag is seen first. A link that becomes active only by taking
+  its own line crosses with that line's first word, so it is in the release
+  set exactly when its first word is no later than the other members'.
+- An enable change that reaches a link next to its own start marker may or may
+  not make the link take the line. The model follows the line with the link as
+  an open member, as long as its first word is not the last of the line.
 - A reset is left on the second edge of the domain's clock after its release
   (none in ``test_mode``), and the aligner counts framing words from the word
-  sampled on the next edge.
+  sampled on the next edge. After a link reset the write sides leave reset on
+  the fifth or sixth link edge after the release and the aligners lock on the
+  seventh (``make fifo-resets``), so the first line that a link takes after the
+  reset is still set by its lock.
 
 Results
 -------
+
+Repairs of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Five faults were found in the RTL of release 2.0 (commit f3d4395), and the RTL
+of commit 07e44e8 repairs them. Each fault has a case that fails on the first
+RTL and passes on the second, and the model follows the repaired rules (see
+Readings of the specification). The failures below come from the testbench of
+commit a0dae42 built by hand in Verilator 5.046 on the RTL of release 2.0, each
+case run alone as ``+test=NAME +seed=N +period_ns=10`` with the seed of its run
+in ``design.json``. Verilator stops at the first error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 40 22
+
+   * - Fault
+     - Case
+     - Release 2.0: first failure
+     - Commit 07e44e8
+   * - The first pop of a line came one core edge after the release, so a lead
+       of ``DESKEW_DEPTH - 4`` words could overflow
+     - ``leadsweep``
+     - 82.8 us: ``line 0 beat 0 (link 0, channels 0..3): expected
+       0x3e8700006a352931, seen 0x36352239574126c1``. The lines at 0.004 and
+       0.012 core periods overflow link 2 and are lost, and the next line
+       leaves in their place.
+     - pass, 8 lines whole
+   * - A link armed after its own start marker held the line's release
+     - ``enablesweep``
+     - 188.4 us: ``OVERFLOW reads 0x00007aef, expected 0x00000000``, in the
+       line whose enable set came 99 ns after link 10's marker
+     - pass; the first six lines leave with link 10, the last five without
+   * - Start markers of both kinds: the line was released once the other
+       kind had flushed, or the SOL lines after it left without TUSER
+     - ``mixedkinds``
+     - 120.9 us: ``OVERFLOW reads 0x00002e28, expected 0x00000000``
+       (``ABANDON_COUNT`` reads 1 after it). In the simulator, which goes on,
+       the aligned case then fails at 201.2 us: ``TVALID high with no line
+       due``.
+     - pass
+   * - A link reset reached the FIFO read sides asynchronously, and a pending
+       SOF line did not drop its frame
+     - ``make fifo-resets``, ``linkpending``
+     - ``FIFO RESET FAIL: 528 changes off their clock``, the first at
+       4,936 ns, where the read side of each link enters reset 1.094 ns after
+       a core edge. ``linkpending``, 137.9 us: ``TVALID high with no line
+       due``, the SOL line after the pending SOF line.
+     - pass
+   * - Functional assertions fired in scan shift
+     - ``scanshift``
+     - 1,017 ns, in the first shift cycle: the register file's counter
+       assertion (``roa_regs.sv`` line 271)
+     - pass
+
+The runs of ``design.json`` that hold these cases fail in the same places on
+release 2.0's RTL (``skew`` at 530.8 us, ``packet`` at 320.1 us,
+``enable_masked`` at 901.3 us, ``linkreset_masked`` at 698.9 us and
+``tags_testmode`` at 515.3 us). ``packet`` fails first in its own SOL line
+after a line of both kinds, since the model now drops it. The other seven runs
+pass on both RTLs.
+
+On the RTL of commit 07e44e8, after the merge into the testbench's branch, the
+bench check of both revisions was run on commit a0dae42::
+
+    signoff run signoff/roa_a.toml --only lock,design,bench -j 3 --out build/bench_a
+    signoff run signoff/roa_b.toml --only lock,design,bench -j 3 --out build/bench_b
+
+Both ended ``PASS  bench  17 of 17 items passed`` with ``bench_line_cycles``
+1,024, and every clock at its stated period in some run. The runs took 66.8 s
+(A) and 64.0 s (B) together (``rtl_simulation_s``) while other jobs shared the
+machine, over the 40 s that sign-off aims at, which it noted. The added cases
+raise the simulated time of the twelve runs from 6.04 ms (testbench of release
+2.0 on its RTL) to 7.36 ms at ``+period_ns=10``, both summed from runs in the
+simulator. The build took most of each check's 41 minutes: Verilator
+builds every case into one function of the main process, and the added cases
+grow that function from 15.4 to 17.9 MB of C++ in Verilator's output.
+
+.. list-table:: Bench check of the repaired RTL, commit a0dae42
+   :header-rows: 1
+   :widths: 30 12 10 10 38
+
+   * - Run
+     - Simulated
+     - Wall, A
+     - Wall, B
+     - Outcome
+   * - ``+test=workload``
+     - 333 us
+     - 3.2 s
+     - 2.6 s
+     - pass; 12 lines sent, ``FIGURE line_cycles 1024``
+   * - ``+test=gaps +seed=2``
+     - 187 us
+     - 2.1 s
+     - 1.6 s
+     - pass; 6 sent
+   * - ``+test=skew +seed=3``
+     - 676 us
+     - 6.8 s
+     - 6.5 s
+     - pass; 19 sent, 2 dropped, 2 abandoned
+   * - ``+test=lockloss_pauses +seed=4``
+     - 572 us
+     - 5.1 s
+     - 4.9 s
+     - pass; 10 sent, 3 dropped, 3 abandoned
+   * - ``+test=packet +seed=5``
+     - 1,318 us
+     - 10.6 s
+     - 11.3 s
+     - pass; 17 sent, 26 dropped, 4 abandoned
+   * - ``+test=tags_testmode +seed=6``
+     - 683 us
+     - 5.6 s
+     - 5.4 s
+     - pass; 17 sent
+   * - ``+test=overrun_stall +seed=7``
+     - 363 us
+     - 3.0 s
+     - 3.0 s
+     - pass; 8 sent, 4 dropped, 2 overruns
+   * - ``+test=enable_masked +seed=8``
+     - 1,095 us
+     - 10.6 s
+     - 10.2 s
+     - pass; 37 sent, 1 dropped, 1 abandoned
+   * - ``+test=linkreset_masked +seed=9``
+     - 769 us
+     - 6.3 s
+     - 7.3 s
+     - pass; 17 sent, 2 dropped, 3 abandoned
+   * - ``+test=resets_masked +seed=10``
+     - 563 us
+     - 5.8 s
+     - 5.2 s
+     - pass; 11 sent, 1 dropped, 1 abandoned
+   * - ``+test=resetsweep +seed=11``
+     - 433 us
+     - 4.2 s
+     - 2.9 s
+     - pass; 8 sent, 4 abandoned
+   * - ``+test=registers_meeting +seed=12``
+     - 370 us
+     - 3.9 s
+     - 3.1 s
+     - pass; 9 sent
+
+``make fifo-resets`` passed on commit 07e44e8, with no reset change off its
+clock in 2,176 read side and 1,792 write side changes. The write sides leave a
+link reset on the fifth or sixth link edge after ``link_rst_n`` rises
+(``FIGURE write_side_release_link_edges 5 6``), against the second on release
+2.0's RTL, and the aligners lock on the seventh in both (``FIGURE
+lock_link_edges 7 7``). So the write sides are out of reset before a link can
+take a line, the first line that a link takes after a link reset is the same
+as in release 2.0, and the model holds the write sides for three link cycles
+after the release. ``make resets`` passed all nine cases on the merged RTL
+(``9 passed, 0 failed``).
+
+The lead of ``DESKEW_DEPTH - 3`` words was measured on the RTL of commit
+07e44e8 with a copy of ``leadsweep`` built by hand in the simulator, which took
+23 phases (0.004 to 0.99 core periods after a core edge) and the lead from a
+plusarg, in each of the five clock sets with seed 3. Link 2 overflowed in every
+line at a lead of ``DESKEW_DEPTH - 3`` words (115 of 115 lines) and of
+``DESKEW_DEPTH - 2``, and in none at ``DESKEW_DEPTH - 4``. The simulation has no
+wire or synchronizer delay, so the phase never decides the outcome at
+``DESKEW_DEPTH - 3`` there, and the model refuses that lead as open. The same
+copy on release 2.0's RTL lost lines at a lead of ``DESKEW_DEPTH - 4`` words in
+clock set 1 (the 4 phases from 0.004 to 0.05 core periods) and set 4 (0.004 and
+0.012), where the link period is less than 2.5 core periods, and none in sets
+0, 2 and 3.
+
+A case built by hand on the RTL of commit 07e44e8 shows an outcome that the
+rules leave open. The write sides leave a core reset as between lines, so a link
+whose first payload word passes while its write side is still in reset is armed
+for that line without a first word. With link 0 leading the other links by 9
+words and the core reset released 25 ns before link 0's first word, link 0
+became a candidate, the release waited for it, link 3 overflowed 594 ns after
+the release of the reset, and the line was lost. The model refuses start
+markers this close to the end of a core reset, so no run of the testbench meets
+this.
 
 Asynchronous clocks and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1282,11 +1574,11 @@ What is not checked
 -------------------
 
 The counters are not run up to their wrap from 0xFFFFFFFF, which takes 2^32
-events. ``scan_en`` stays at 0 in every run, so no shift cycle is simulated, and
-the RTL has no scan chains to shift. The capture cycles of ``tags`` and
-``tags_testmode`` keep it at 0 too. A run built by hand raised it in test mode
-with the links sending (see Surviving mutants, the FIFO entry gate of link
-15). The testbench changes ``test_mode`` only
+events. ``scan_en`` is raised only in the shift cycles of the ``scanshift``
+step. The RTL has no scan chains to shift, so in the RTL those cycles open every
+clock gate and clock the functional logic, and the random ``scan_in`` bits
+reach the flops only in a netlist with its chains. No output is checked in
+test mode after a shift. The testbench changes ``test_mode`` only
 while all three resets are asserted. The pulse that a change with a reset
 released can give the FIFO resets depends on the netlist's delays, and no run
 simulates it, in the testbench or elsewhere, since a simulation without delays
