@@ -242,12 +242,13 @@ bound.
      - one period of that clock
      - two-flop synchronizers of lock and status bits, enables, reset states and
        the register handshake
-   * - reset of the other domain
-     - ``u_core_reset_sync.*``, ``u_link_reset_sync.*``
-     - the other of ``link_clk`` and ``core_clk``
-     - one period of the receiving clock
-     - each reset synchronizer resets the other domain's side of the FIFOs at
-       once, and that domain releases it in its own clock
+   * - reset of the FIFO write sides
+     - ``u_fifo_read_reset.*`` on ``core_clk``
+     - ``link_clk``
+     - one link period
+     - the read sides' reset also clears the write pointers and a reset
+       synchronizer in the link domain at once, and the link domain releases
+       them in its own clock
    * - register port fields
      - ``u_reg_port.*`` on ``reg_clk``
      - ``core_clk``
@@ -463,8 +464,13 @@ of revision A*). These are layouts of the 75 MHz grade.
 Release 2.0 changes some of the registers that the rows reach (the register
 port fields end at the register file's select register, and each core reset
 region has a release flop), and its counts were not made again for this
-table. The ``capture`` column was counted on release 1.1's layout of
-revision A, which predates the mode. On that layout ``func`` gives the counts
+table. Release 2.1 takes the link reset into the core domain through the
+synchronizer ``u_link_down_sync`` of the link-domain flag ``link_ok_q``, which
+adds one first stage on ``core_clk`` fed from ``link_clk``, and removes
+``u_core_running_sync``, ``u_link_running_sync`` and ``u_link_reset_seen_sync``.
+The rows of the synchronizers into ``core_clk`` and of ``link_rst_n`` still name
+them, with the counts of the layouts named. The ``capture`` column was counted on
+release 1.1's layout of revision A, which predates the mode. On that layout ``func`` gives the counts
 of the ``func`` column, except 3,981 for ``test_mode`` and 9,452 for
 ``scan_en``.
 
@@ -533,20 +539,16 @@ reaches.
      - 1
      - 1
      - The register acknowledge.
-   * - Core reset into the link domain
-     - ``u_core_reset_sync.*`` to ``link_clk``
+   * - Reset of the FIFO write sides
+     - ``u_fifo_read_reset.*`` to ``link_clk``
      - 2
      - 0
      - 0
-     - The reset pins of the two flops of ``u_core_running_sync``. In ``shift``
-       and ``capture`` the bypass feeds them from ``core_rst_n`` directly, so no
-       path starts at the synchronizer.
-   * - Link reset into the core domain
-     - ``u_link_reset_sync.*`` to ``core_clk``
-     - 2
-     - 0
-     - 0
-     - The reset pins of the two flops of ``u_link_running_sync``, as above.
+     - The reset pins of the two flops of ``u_read_running_sync``. In ``shift``
+       and ``capture`` the bypass feeds them from the reset pins directly, so no
+       path starts at the release flop. Counted from the structure of release
+       2.1, which replaced the two rows of the core and link reset
+       synchronizers.
    * - Register port fields
      - ``u_reg_port.*`` on ``reg_clk`` to ``core_clk``
      - 513

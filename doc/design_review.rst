@@ -317,10 +317,15 @@ results are given in the run record *Release 2.0: the 100 MHz grade*.
        it is decided. The pointer crossings are bounded at 3.75 ns, the same
        share of the link period as 5 ns at 30 MHz, so the loop takes at most
        47.5 ns against 50 ns. The specification's round trip is worked again
-       at 100/40 MHz (*Specification*, Deskew FIFO, Round trip).
+       at 100/40 MHz (*Specification*, Deskew FIFO, Round trip). Release 2.0
+       still popped a line's first words one core edge after its release, so a
+       lead of exactly ``DESKEW_DEPTH - 4`` words at some core clock phases
+       overflowed; release 2.1 pops them on the release edge.
      - bench ``skew`` at the grade's clocks (``+period_ns=10``) on the RTL and
        on both netlists, in sign-off's bench and gate-level checks: pass on
-       both revisions in the release run of release 2.0
+       both revisions in the release run of release 2.0; that run's leads did
+       not reach the first pop's case, which the ``leadsweep`` step of the
+       ``skew`` run (release 2.1) holds at eight core clock phases
    * - G2
      - With only the read select registered, the read of an access moves one
        core edge later but its write does not, so a read no longer returns the

@@ -188,7 +188,13 @@ starts with a beat that has ``m_axis_tuser`` high.
 
 With ``m_axis_tready`` high, a line leaves in 1,024 consecutive beats, and the
 first beat transfers at most six core cycles after the last bank write of the
-line (five in the block as built).
+line (five in the block as built). At the ports, with the reader idle and
+``m_axis_tready`` high, the first beat transfers at most two link cycles plus 15
+core cycles, and the pointer crossing of up to 3.75 ns, after the link edge that
+samples the last bit of the last payload word of the line's latest link. The
+count runs through the aligner and the FIFO write (two link edges), the write
+pointer's synchronizer, the sequencer's copy and pop, the subtractor and
+crossbar stages to the last bank write, and the reader's five edges.
 
 The port is driven from a two-entry output stage. Every output comes from a
 register of the stage through one multiplexer, and ``m_axis_tready`` loads
@@ -214,7 +220,11 @@ The register port is a four-phase request and acknowledge handshake in
 4. The block lowers ``reg_ack``. The next request may be raised in the cycle after
    the requester sees ``reg_ack`` low.
 
-The block samples ``reg_req`` and the fields on the rising edge of ``reg_clk``.
+The block samples ``reg_req`` and the fields on the rising edge of ``reg_clk``,
+and takes a request whenever it sees ``reg_req`` high while idle, not only when
+it rises. A request still high when the register domain leaves reset is
+therefore taken as a new request once the core domain's acknowledge has fallen,
+so an access already carried out before the reset is carried out again.
 An access takes about three register cycles and three core cycles each way
 through the synchronizers. Its exact length is not specified.
 
@@ -326,7 +336,10 @@ Requests that meet
      - the read returns the value before the increment
    * - ``LINK_ENABLE`` write in the middle of a line
      - the current line is unchanged; link i joins or leaves at its next start
-       marker after the bit reaches the link domain (three link cycles)
+       marker after the bit reaches the link domain (three link cycles). A start
+       marker is judged on the third link edge after the edge that samples its
+       last bit at ``link_data``, with the enable that has reached the link
+       domain by then; a link enabled later joins at the following marker
    * - ``LINK_ENABLE`` write and a fall of link i's lock status in one core cycle
      - the value of ``LINK_ENABLE`` bit i before the write decides: if it was 1,
        ``LOCK_LOST`` bit i is set; if it was 0, it is not (release 1.1)
@@ -353,6 +366,14 @@ Requests that meet
        half is sent; output resumes at the next SOF line; ``LOCK_LOST`` is set
        for every link that was locked and is enabled, not for a disabled one
        (release 1.1)
+   * - ``link_rst_n`` while a line is pending (its start markers have reached
+       some links, and it is not released)
+     - the line is lost without a count; if it had shown an SOF first word, the
+       SOL lines after it are dropped up to the next SOF line, otherwise the
+       frame goes on with its next line
+   * - start markers of both kinds in one line
+     - the line is never sent and never counted; the SOL lines after it are
+       dropped up to the next SOF line
    * - ``core_rst_n`` in the middle of a transfer
      - ``m_axis_tvalid`` falls at once; the line being sent is lost; output resumes
        at the next SOF line; a register access whose acknowledge has not yet

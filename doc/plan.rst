@@ -79,6 +79,12 @@ shortest line, are those of release 1.3. The reset lengths are given in
 nanoseconds and so take more cycles of each clock (see Resets). Scan shift and
 capture run every clock at 40 ns, as before.
 
+Every figure and rule of this specification holds for clocks within these
+tolerances of their nominal periods, which are the clock sets of the testbench:
+``core_clk`` within 0.5%, ``link_clk`` and ``reg_clk`` within 1%, each drifting by
+at most 0.1%. The tolerated link skew needs the core clock to be fast enough
+against the link clock (see Round trip). The clocks' phases are free.
+
 The port budgets are the delays of the logic outside the block. They do not
 shrink with the block's clock, so they are the same in nanoseconds as in
 release 1.3:
@@ -257,11 +263,19 @@ Write side
 
 The write side of a link takes a line only when its link is locked and
 enabled. The enable bit comes from the register file through a synchronizer in
-the link domain and takes effect at a start marker, so a change of enable in the
-middle of a line never cuts that line. A locked and enabled link writes the 1,024
-payload words of every line that starts after it was armed. It is armed in the
-idle state, so a link that locks in the middle of another link's line joins at
-its own next start marker.
+the link domain and is judged at the line's first payload word, so a change of
+enable in the middle of a line never cuts that line. A locked and enabled link
+writes the 1,024 payload words of every line whose first word finds it idle.
+
+A link is armed, and shows itself active to the sequencer, while it is locked,
+enabled and idle between lines as its own words show: from its lock, which the
+aligner finds only in the gap between packets, or from the moment the last
+payload word of a line passes its write side, taken or not, until the next first
+word passes. While it writes a line it stays active until the line's last word.
+A link that is enabled after its own start marker has passed, or whose flush
+ends in the middle of a line, is therefore not armed until that line has passed
+it, and the line in progress leaves without it. It joins at its next start
+marker.
 
 The write side flushes its FIFO, first words included, in two cases:
 
@@ -276,9 +290,9 @@ flush request at least one link cycle after its last write, so that the
 synchronized write pointer has arrived in the core domain first. The read side
 discards every word until the FIFO is empty and raises its acknowledge. The write
 side then drops its request, the read side drops its acknowledge, and the write
-side returns to idle and waits for the next start marker. Any words of the
-current line that arrive meanwhile are dropped. A flush request carries its cause
-(overflow or not), held stable for the whole handshake.
+side returns to idle and waits for the end of the line before it arms again. Any
+words of the current line that arrive meanwhile are dropped. A flush request
+carries its cause (overflow or not), held stable for the whole handshake.
 
 Round trip
 ~~~~~~~~~~
@@ -305,7 +319,8 @@ takes at most:
      - C3, the sequencer's copy of the head takes it
    * - 43.75
      - C4, the pop, decided from the copies in the cycle after C3, moves
-       ``rd_gray_q``
+       ``rd_gray_q``; for a line's first words this is the edge that
+       registers the release
    * - 47.5
      - ``rd_gray_q`` reaches the first stage of ``u_rd_gray_sync`` (crossing
        bound)
@@ -321,10 +336,13 @@ The loop has 2.5 ns of slack at the nominal clocks, and 1.8 ns with the
 testbench's clock set 1 (core 10.05 ns, link 24.75 ns, so 47.7 ns against
 49.5 ns). One more core edge in it would cost a word of skew, so the pop moves
 the read pointer on the edge that ends the cycle in which it is decided (see
-Popping), and each pointer crossing is bounded at 3.75 ns. The loop also needs
-the pop at C4 not to be held back by the rule of at most one line pop every
-second cycle. The lagging link's words come every 2.5 core cycles, so the
-previous pop was at least two cycles earlier.
+Popping), and each pointer crossing is bounded at 3.75 ns. The same holds for
+the first words of a line: the release is decided in the cycle after C3 from the
+same copies, and the first words are popped on the edge that registers it, so the
+line's first pop is not a cycle later than the others. The loop also needs the
+pop at C4 not to be held back by the rule of at most one line pop every second
+cycle. The lagging link's words come every 2.5 core cycles, so the previous pop
+was at least two cycles earlier.
 
 Line sequencer
 --------------
@@ -332,31 +350,41 @@ Line sequencer
 Release
 ~~~~~~~
 
-A link is a candidate when its write side reports it locked and enabled (the
+A link is a candidate when its write side reports it armed or writing (the
 link's active flag, synchronized into the core domain) and no flush is under way.
-While no line is in progress the sequencer:
+While no line is in progress and no link reset is seen the sequencer:
 
 - discards, one word per cycle, the head of every candidate FIFO whose head is
   not a first word,
-- releases a line when there is at least one candidate, and every candidate has a
-  first word at its head, all of the same kind (SOF or SOL).
+- releases a line when there is at least one candidate and every candidate has a
+  first word at its head.
 
 The candidates at the release form the release set, which is stored with the
-line and its half. Links outside the release set are not popped during the line.
-A link that joins after the release stores its own copy of the line, overflows
-and is flushed, and so joins at the next line.
+line and its half. Their first words are popped on the edge that registers the
+release. Links outside the release set are not popped during the line.
+
+The sequencer remembers the kinds (SOF or SOL) of the first words that
+candidates have shown since the last release, those of links that have flushed
+since included. If both kinds were shown, the line is released only to be
+dropped: it is popped and nothing is written, it is counted nowhere, and the SOL
+lines after it are dropped up to the next SOF line, since the block cannot tell
+whether it was the first line of a frame.
 
 Popping
 ~~~~~~~
 
-After the release the sequencer pops all FIFOs of the release set together, one
-word per cycle, whenever every one of them holds a word. The 1,024 pops of a line
-carry the payload position 0 to 1,023 to the CDS subtractors.
+The release pops the first words. After it the sequencer pops all FIFOs of the
+release set together, one word per cycle, whenever every one of them holds a
+word, at most every second cycle. The 1,024 pops of a line carry the payload
+position 0 to 1,023 to the CDS subtractors. The position is 0 whenever no line is
+in progress, so the pop of the release needs no other value.
 
 The sequencer decides from copies of each FIFO's head status, registered beside
 it, so that the wires from the 16 FIFOs end in registers. The copies of the head
 valid flag, the word type and the active flag show each FIFO as it was one cycle
-earlier. The flushing copy is loaded from the FIFO's flush request synchronizer,
+earlier. The valid and candidate flags, and a flag for each link that does not
+hold back a release, are formed before those registers, to keep the path from
+the copies through the pops to the read pointers short. The flushing copy is loaded from the FIFO's flush request synchronizer,
 as the FIFO's own flushing flag is, so it is never late. A pop leaves the
 sequencer without a register. The FIFO's read pointer moves, and the CDS
 subtractor takes the popped word, on the edge that ends the cycle in which the
@@ -368,15 +396,22 @@ The line is abandoned when any of these occurs:
 
 - a link of the release set starts a flush (an overflow, or lock lost in the
   middle of its line),
-- a popped word type differs from the expected one (first of the released kind
-  at position 0, payload at positions 1 to 1,022, last at position 1,023), on
+- a popped word type differs from the expected one (payload at positions 1 to
+  1,022, last at position 1,023; the release has checked the first words), on
   any link of the set,
+- a link reset is seen,
 - no word is popped for 4,096 core cycles.
 
 An abandoned line is counted in ``ABANDON_COUNT``. Its half returns to empty,
 and output resumes at the next SOF line. The sequencer returns to the release
 state, where the discard rule clears the rest of the line from every FIFO, so
 the links realign at the next start marker.
+
+``link_clk`` may stop in functional operation, for example while the link
+receivers retrain. A line in progress is then abandoned after 4,096 core cycles
+without a pop, and output resumes at the next SOF line once the clock runs
+again. A line that had not been released waits in the FIFOs while the clock is
+stopped.
 
 Ping-pong halves
 ~~~~~~~~~~~~~~~~
@@ -386,8 +421,10 @@ empty half (the one not filled last, if both are empty). If neither half is
 empty, the line is dropped whole: it is still popped, nothing is written, and
 ``OVERRUN_COUNT`` is incremented. If the dropped line is an SOF line, every
 following SOL line of that frame is dropped too, so that every frame that leaves
-starts with TUSER. After any reset of the core domain and after an abandoned
-line, lines are dropped in the same way, without a count, up to the next SOF line.
+starts with TUSER. After any reset of the core domain, after an abandoned line,
+after a line of mixed start markers, and after a link reset while a line that
+had shown an SOF first word was pending, lines are dropped in the same way,
+without a count, up to the next SOF line.
 
 A filling half becomes full when the bank writes of the last channel of the line
 have been taken by the SRAMs. The raster reader starts on a full half at once if
@@ -687,11 +724,12 @@ core period to reach its flops.
      - Resets
    * - FIFO read sides
      - ``u_fifo_read_reset``
-     - the core side of every deskew FIFO; the flop is also cleared while the
-       link domain is in reset (``u_link_running_sync``)
+     - the core side of every deskew FIFO; the flop also takes a link reset
+       from ``u_link_down_sync`` (below)
    * - sequencer
      - ``u_line_seq_reset``
      - the line sequencer and the synchronizer that shows it a link reset
+       (``u_link_down_sync``)
    * - CDS
      - ``u_cds_reset``
      - the 16 CDS subtractors
@@ -705,11 +743,29 @@ core period to reach its flops.
      - ``u_regs_reset``
      - the register file and the core side of the register port
 
-The link domain's copy of the core reset (``u_core_running_sync``) stays on the
-synchronizer's output. It is released in the link clock, at least one link
-period after the synchronizer, so the FIFO write sides still leave reset after
-the read sides. In ``test_mode`` the reset synchronizers and the release flops
-are bypassed to the reset ports, so scan controls every reset.
+The FIFO write pointers, and the write sides' synchronizers of the read
+pointers, are cleared by the reset of the read sides through a reset
+synchronizer in the link clock (``u_read_running_sync``). The pointers of both
+sides are therefore cleared together, and each side leaves reset in its own
+clock, the write sides at least one link period after the read sides. The rest
+of each write side is reset by the link reset, by the read sides' reset, and by
+the link reset flag below.
+
+A link reset reaches the core domain only through the two-flop synchronizer
+``u_link_down_sync``, which samples the flag ``link_ok_q``. The link reset clears
+the flag at once, and the flag returns at a link edge after the link domain has
+left reset and seen the read sides in reset. While the synchronized flag
+(``link_down``) is high the sequencer releases and discards nothing and abandons
+a line in progress, and ``u_fifo_read_reset`` holds the read sides in reset from
+the core edge after it rises to the edge after it falls. The read sides are so
+reset on one core edge, and the sequencer never sees some links of a link reset
+and not others. The write sides stay in reset until the read sides have been
+reset and released again, however short the link reset.
+
+In ``test_mode`` the reset synchronizers and the release flops are bypassed to
+the reset ports, so scan controls every reset. The core and link reset pins then
+reset both sides of the FIFOs directly, and the link reset flag returns at the
+first link edge after the link reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -718,10 +774,12 @@ are bypassed to the reset ports, so scan controls every reset.
      - Effect
      - Minimum length
    * - ``link_rst_n``
-     - aligners unlock, write sides return to idle with their pointers at zero;
-       the FIFO read sides are reset at once and released in the core clock, and
-       the sequencer sees the link domain in reset through a synchronizer and
-       abandons a line in progress
+     - aligners unlock and write sides return to idle; the sequencer sees the
+       link reset through a synchronizer, abandons a line in progress and
+       releases nothing; the FIFO read sides are reset on the next core edge,
+       and both FIFO pointers are cleared; the write sides leave reset on the
+       fifth or sixth link edge after the reset ends (``make fifo-resets``),
+       before the aligners can lock again
      - 200 ns (8 link cycles)
    * - ``core_rst_n``
      - read sides, sequencer, CDS, crossbar, reader (``m_axis_tvalid`` low),
@@ -734,12 +792,10 @@ are bypassed to the reset ports, so scan controls every reset.
        address, data and write enable are not reset
      - 200 ns (about 6.7 register cycles)
 
-Each side of a deskew FIFO is reset by the reset of either domain, because
-either reset moves both pointers to zero. The other domain's reset reaches it
-through a reset synchronizer in the side's own clock, so it asserts at once and
-is released on that side's clock, and neither side ever sees the other's pointer
-jump. Both FIFO pointers must be zero in both domains before either side leaves
-reset.
+Both FIFO pointers are cleared only together, by the reset of the read sides,
+and the write sides leave reset after the read sides, so neither side ever sees
+the other's pointer jump. Both FIFO pointers are zero in both domains before
+either side leaves reset.
 
 The minimum lengths cover the slowest synchronizer that must see each reset. A
 two-flop synchronizer needs up to three cycles of its clock to show a level:
@@ -787,20 +843,38 @@ Deskew FIFO and write side:
 
 - A first word that meets a full FIFO is an overflow like any other word.
 - A link is active while its write side is armed or writing. It is not active
-  during a flush or while either domain is in reset.
-- A flush takes about 20 to 23 link cycles, longer than the shortest gap between
-  lines. A flush that starts within about the last dozen words of a line
-  therefore also costs that link the next line.
-- A skew of ``DESKEW_DEPTH - 3`` words or more overflows after the release, so
-  the line is abandoned rather than sent without that link.
-- A line in which the links show start markers of different kinds is never
-  released. Every FIFO then overflows and is flushed, and the frame continues
-  with its next line.
+  during a flush or while either domain is in reset, and it is armed only
+  between lines (see Write side).
+- The write side takes or leaves a line on the third link edge after the edge
+  that samples the last bit of its start marker at ``link_data``, with the
+  enable that has reached the link domain by then. The link is armed or not for
+  that line at the same edge.
+- A flush lasts, from the link edge that starts it to the write side's return to
+  idle, about eight link cycles for the four synchronizer crossings of its
+  handshake, plus one core cycle for each word that the read side discards: about
+  9 link cycles after a lock loss with few words in the FIFO, and about 14 after
+  an overflow at a depth of 14. A flush costs the link the next line only when it
+  starts less than that length before the link's next start marker, because the
+  next first word then passes while the flush is under way.
+- A link that leads the others by ``DESKEW_DEPTH - 3`` to ``DESKEW_DEPTH - 1``
+  words can overflow after the release, and the line is then abandoned. A lead
+  of ``DESKEW_DEPTH - 3`` words passes or not depending on the clock phases.
+- A link that leads the others by ``DESKEW_DEPTH`` words or more overflows
+  before their first words arrive. Its flush is under way at the release, or has
+  ended within the line so that the link is not armed, so it is no candidate, and
+  every line leaves without it, its columns zero and its ``OVERFLOW`` bit set.
+- A link that lags the others by ``DESKEW_DEPTH`` words or more makes each of
+  them overflow in the same way, and every line leaves with that link alone.
+- A line whose candidates have shown first words of both kinds is never sent and
+  never counted. Once every candidate left shows a first word it is popped as a
+  dropped line, and the SOL lines after it are dropped, without a count, up to
+  the next SOF line.
 
 Line sequencer:
 
 - A pop is decided from the copies of the heads and moves the read pointer at
-  the end of the same cycle. Each FIFO is popped at most every second core
+  the end of the same cycle. The first words of a line are popped on the edge
+  that registers its release. Each FIFO is popped at most every second core
   cycle, which is faster than the link word rate and keeps the three-word round
   trip.
 - A line is abandoned at the end of the 4,096th consecutive cycle without a pop.
@@ -811,7 +885,13 @@ Line sequencer:
   SOL lines dropped by the frame rule, or while waiting for an SOF line after a
   reset or an abandoned line, are not counted. A dropped line that is later
   abandoned counts in both ``OVERRUN_COUNT`` and ``ABANDON_COUNT``.
-- A link reset abandons and counts a line in progress. Between lines it drops
+- A link reset abandons and counts a line in progress, and output resumes at the
+  next SOF line.
+- A line whose start markers have reached some links, but which is not released
+  when the link reset is seen, is lost without a count. If a candidate had shown
+  an SOF first word of it, the SOL lines after it are dropped up to the next SOF
+  line; otherwise the frame goes on with its next line.
+- A link reset before any start marker of the next line has reached a link drops
   nothing, since it resets no core state.
 - Tag errors are set and counted for every completed channel of a released
   line, whether the line is written or dropped, but not for channels still in
@@ -854,8 +934,11 @@ Raster reader and AXI4-Stream:
 
 Register port:
 
-- The requester's request is taken when it rises. ``reg_ack`` falls one register
-  cycle after ``reg_req`` falls.
+- The port takes ``reg_req`` whenever it sees it high while idle, not only when
+  it rises. A request still high when the register domain leaves reset is
+  therefore taken as a new request once the core domain's acknowledge has
+  fallen, so an access already carried out before the reset is carried out
+  again. ``reg_ack`` falls one register cycle after ``reg_req`` falls.
 - ``reg_rdata`` is loaded at every access. After a write it shows the register's
   value from before the write.
 - Only ``reg_wdata[15:0]`` is held, since no register has writable bits above
