@@ -76,10 +76,12 @@ set_max_delay $reg_period -ignore_clock_latency -from [get_clocks {core_clk link
 set_false_path -hold -from [get_clocks {core_clk link_clk}] -to [roa_data_pins [roa_first_stages reg_clk]]
 
 # Reset of the FIFO write sides
-# The reset of the FIFO read sides also clears the write sides and their reset synchronizer at once, and
-# the link domain releases them in its own clock. Bound that path to one link period.
-set_max_delay $link_period -ignore_clock_latency -from [roa_registers u_fifo_read_reset.* core_clk] -to [get_clocks link_clk]
-set_false_path -hold -from [roa_registers u_fifo_read_reset.* core_clk] -to [get_clocks link_clk]
+# The reset of the FIFO read sides, from their region flop and the link reset hold, also clears the write
+# sides and their reset synchronizer at once, and the link domain releases them in its own clock. Bound
+# those paths to one link period.
+set read_resets [concat [roa_registers u_fifo_read_reset.* core_clk] [roa_registers link_hold_q* core_clk]]
+set_max_delay $link_period -ignore_clock_latency -from $read_resets -to [get_clocks link_clk]
+set_false_path -hold -from $read_resets -to [get_clocks link_clk]
 
 # Register port fields
 # Address, write data and write enable are held in the register domain while the request is up, and read

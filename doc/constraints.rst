@@ -243,7 +243,7 @@ bound.
      - two-flop synchronizers of lock and status bits, enables, reset states and
        the register handshake
    * - reset of the FIFO write sides
-     - ``u_fifo_read_reset.*`` on ``core_clk``
+     - ``u_fifo_read_reset.*`` and ``link_hold_q`` on ``core_clk``
      - ``link_clk``
      - one link period
      - the read sides' reset also clears the write pointers and a reset
@@ -540,13 +540,13 @@ reaches.
      - 1
      - The register acknowledge.
    * - Reset of the FIFO write sides
-     - ``u_fifo_read_reset.*`` to ``link_clk``
+     - ``u_fifo_read_reset.*`` and ``link_hold_q`` to ``link_clk``
      - 2
      - 0
      - 0
      - The reset pins of the two flops of ``u_read_running_sync``. In ``shift``
        and ``capture`` the bypass feeds them from the reset pins directly, so no
-       path starts at the release flop. Counted from the structure of release
+       path starts at the two flops. Counted from the structure of release
        2.1, which replaced the two rows of the core and link reset
        synchronizers.
    * - Register port fields

@@ -724,8 +724,8 @@ core period to reach its flops.
      - Resets
    * - FIFO read sides
      - ``u_fifo_read_reset``
-     - the core side of every deskew FIFO; the flop also takes a link reset
-       from ``u_link_down_sync`` (below)
+     - the core side of every deskew FIFO, which a link reset also holds in
+       reset through ``link_hold_q`` (below)
    * - sequencer
      - ``u_line_seq_reset``
      - the line sequencer and the synchronizer that shows it a link reset
@@ -756,8 +756,8 @@ A link reset reaches the core domain only through the two-flop synchronizer
 the flag at once, and the flag returns at a link edge after the link domain has
 left reset and seen the read sides in reset. While the synchronized flag
 (``link_down``) is high the sequencer releases and discards nothing and abandons
-a line in progress, and ``u_fifo_read_reset`` holds the read sides in reset from
-the core edge after it rises to the edge after it falls. The read sides are so
+a line in progress, and the flop ``link_hold_q`` holds the read sides in reset
+from the core edge after it rises to the edge after it falls. The read sides are so
 reset on one core edge, and the sequencer never sees some links of a link reset
 and not others. The write sides stay in reset until the read sides have been
 reset and released again, however short the link reset.

@@ -35,6 +35,8 @@ module roa #(
     logic              fifo_pointer_rst_n;
     logic              fifo_write_rst_n;
     logic              fifo_read_rst_n;
+    logic              fifo_region_rst_n;
+    logic              link_hold_q;
     logic              line_seq_rst_n;
     logic              cds_rst_n;
     logic              bank_rst_n;
@@ -173,10 +175,21 @@ module roa #(
     ) u_fifo_read_reset (
         .clk      (core_clk),
         .rst_in_n (core_rst_n && (link_rst_n || !test_mode)),
-        .d        (core_rst_sync_n && !link_down),
+        .d        (core_rst_sync_n),
         .test_mode(test_mode),
-        .rst_out_n(fifo_read_rst_n)
+        .rst_out_n(fifo_region_rst_n)
     );
+
+    // Hold the read sides in reset from the core edge after link_down rises to the edge after it falls
+    always_ff @(posedge core_clk or negedge line_seq_rst_n) begin
+        if (!line_seq_rst_n) begin
+            link_hold_q <= 1'b0;
+        end else begin
+            link_hold_q <= link_down;
+        end
+    end
+
+    assign fifo_read_rst_n = fifo_region_rst_n && (!link_hold_q || test_mode);
 
     roa_reset_sync #(
         .STAGES(1)

@@ -222,7 +222,7 @@ reason = "each reset input is asserted asynchronously and released through the r
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_fifo_read_reset.g_stage.released_q"]
+from = ["u_fifo_read_reset.g_stage.released_q", "link_hold_q"]
 reason = "the reset of the FIFO read sides, asserted by the core reset or on a core edge after the link reset flag has crossed, also resets the write sides through a reset synchronizer in the link clock, so both pointers are cleared together and each side leaves reset in its own clock"
 
 [[crossing]]
