@@ -1,0 +1,126 @@
+Release 2.1: five RTL repairs and one new layout
+================================================
+
+Release 2.1 repairs five defects of release 2.0's RTL and lays both revisions
+out once more from one netlist, in the released outlines with the released pins
+and macro places. This record gives the cause and the fix of each, the runs that
+judged the fixes at placement and after a first layout, and the release run.
+The specification states the repaired rules, and the testbench cases that fail
+on release 2.0's RTL and pass on release 2.1's are listed in *Verification*.
+
+The repairs
+-----------
+
+First pop of a line. The sequencer registered a release on C4 of the round trip
+and popped the first words only on C5, because the line pop needs ``line_q``.
+One core edge more in the loop costs a word of skew, so a lead of exactly
+``DESKEW_DEPTH - 4`` words overflowed the leading FIFO at some phases of the core
+clock, and the line was lost. The release set's first words are now popped on
+the edge that registers the release. The position is held at 0 between lines,
+so the pop needs no position of its own, and the type check is off in that
+cycle, since the release has already checked the first words.
+
+Link armed after its own start marker. The write side armed an idle, enabled
+link at once, so a link enabled just after its own start marker had passed, or
+whose flush ended in the middle of a line, became a candidate without a first
+word, and the release waited for it until the other FIFOs overflowed. A link now
+arms only between lines as its own words show: from its lock, or from a passing
+last word until the next first word (``between_q`` in the write side).
+
+Start markers of both kinds. The release rule was evaluated afresh in every
+cycle, so when FIFOs overflowed one by one the links left over could all show
+SOL and release the line; and a line that was never released left no trace, so
+the SOL lines after an SOF line that was never released left without TUSER. The
+sequencer now remembers the kinds of the first words shown for the pending line,
+drops a line of both kinds uncounted once every candidate shows a first word,
+and drops the SOL lines after it up to the next SOF line.
+
+FIFO read sides and the link reset. The link reset cleared the 16 FIFO read
+sides asynchronously to ``core_clk``, so in a layout a core edge could see some
+read sides reset and others not, and the sequencer could release part of a
+pending line and then abandon it. The link reset now reaches the core domain
+only through the two-flop synchronizer ``u_link_down_sync`` of the link-domain
+flag ``link_ok_q``. The read sides are held in reset by ``link_hold_q`` from the
+core edge after the synchronized flag rises, the sequencer neither releases nor
+discards while it is high, and the write pointers are cleared by the read sides'
+reset through the link-domain reset synchronizer ``u_read_running_sync``. The
+write sides stay in reset until the read sides have been reset and released, so
+neither side sees the other's pointer jump.
+
+Assertions in test mode. Scan shift loads every counter and state machine, so
+the register file's counter assertion failed in the first shift cycles. Every
+functional assertion is now off while ``test_mode`` is 1.
+
+The pop path at placement
+-------------------------
+
+Popping the first words with the release puts the release logic in front of
+the FIFO read pointers. The first version formed the release from the copies of
+the heads in the same cycle and cut the pop's margin at placement of A to a
+quarter. Forming the valid, candidate and not-holding-back flags, and the stall
+limit, before their registers brought it back. Each figure is the slack of the
+sequencer-to-FIFO class by ``scripts/pop_paths.tcl`` on A's placed design
+(``make flow-a-place``, placement estimates), for versions of the RTL before
+commit 07e44e8 that were not committed, the last being that commit's.
+
+.. list-table:: Sequencer to FIFO read side at placement of A (slow corner)
+   :header-rows: 1
+
+   * - RTL
+     - Slack (ns)
+     - Worst path starts at
+   * - release 2.0 (``make grade-pop-placed``, its run record)
+     - 1.558
+     -
+   * - first pop with the release, flags formed after the copies
+     - 0.431
+     - ``link_flushing_q``
+   * - candidate and not-holding-back flags formed before the copies
+     - 1.111
+     - ``link_flushing_q``
+   * - valid flag formed before the copies
+     - 1.089
+     - ``idle_count_q``
+   * - stall limit from a register (commit 07e44e8)
+     - 1.579
+     - ``links_q``
+
+The first layout
+----------------
+
+``make layout PNR_THREADS=8 SYNTH_THREADS=8`` on commit 07e44e8 laid both
+revisions out in 18 minutes 45 seconds, and ``signoff run --only
+slack,electrical`` passed on both:
+
+.. list-table:: Sign-off's timing and electrical checks on the layouts of commit 07e44e8
+   :header-rows: 1
+
+   * - Revision
+     - Setup, func at ss (ns)
+     - Hold (ns)
+     - Electrical
+   * - A
+     - +0.161, ``core_rst_n`` to the test-mode bypass of ``u_fifo_read_reset``
+     - +0.090
+     - 28 of 28
+   * - B
+     - +0.384
+     - +0.098
+     - 28 of 28
+
+The ECO on the routed layout found no pin over its slew aim on B and ten on A,
+all on one clock net that it leaves to the tree, so it changed nothing.
+
+Sign-off's crossing check then failed on A::
+
+    FAIL  crossings    9 of 10 items passed, 213 s
+            fail reset/core_rst_n: core_rst_n to u_fifo_read_reset.g_stage.released_q: stage 1 of 2
+            (u_fifo_read_reset.g_stage.released_q) must feed one flip-flop of its own clock and nothing
+            else, and feeds g_link[0].u_fifo.flush_ack_q, g_link[0].u_fifo.flushing_q, ... and 463 more
+
+The region flop of the read sides took ``core_rst_sync_n && !link_down`` as its
+input, so the check no longer saw it as the last stage of the core reset's
+synchronizer but as the first stage of one of its own. The region flop takes the
+synchronizer's output alone again, as the other five regions' flops do, and the
+link reset's hold is a separate flop, ``link_hold_q``, whose output gates the
+region's reset. The read sides are reset on the same core edge as before.
