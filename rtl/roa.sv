@@ -247,6 +247,7 @@ module roa #(
     // Link slices
     for (genvar i = 0; i < 16; i++) begin : g_link
         logic        locked;
+        logic        gap;
         logic        word_valid;
         logic [15:0] word_data;
         logic [1:0]  word_type;
@@ -256,6 +257,7 @@ module roa #(
             .rst_n     (link_rst_sync_n),
             .link_word (link_data[16*i +: 16]),
             .locked    (locked),
+            .gap       (gap),
             .word_valid(word_valid),
             .word_data (word_data),
             .word_type (word_type)
@@ -269,6 +271,7 @@ module roa #(
             .pointer_rst_n  (fifo_pointer_rst_n),
             .enable_async   (link_enable[i]),
             .locked         (locked),
+            .gap            (gap),
             .word_valid     (word_valid),
             .word_data      (word_data),
             .word_type      (word_type),

@@ -8,6 +8,7 @@ module roa_deskew_fifo #(
     input  logic        pointer_rst_n,
     input  logic        enable_async,
     input  logic        locked,
+    input  logic        gap,
     input  logic        word_valid,
     input  logic [15:0] word_data,
     input  logic [1:0]  word_type,
@@ -155,9 +156,10 @@ module roa_deskew_fifo #(
     assign idle_next = !writing_next && !start_flush && !flush_req_next && !flush_wait_next;
 
     // Note whether the link is between lines
-    // A link that is enabled, or ends a flush, after its own first word has passed must not arm for that
-    // line, or the release would wait for a word that never comes. Lock is only found in the framing gap.
-    assign between_next = !locked || (word_valid && word_type == 2'b01) ||
+    // A link that is enabled, leaves reset or ends a flush after its own first word has passed must not arm
+    // for that line, or the release would wait for a word that never comes. Lock is only found in the
+    // framing gap, and the aligner's gap flag ends before the line's first word reaches this side.
+    assign between_next = !locked || gap || (word_valid && word_type == 2'b01) ||
                           (between_q && !(word_valid && word_type[1]));
 
     // Advance the write pointer
@@ -182,7 +184,7 @@ module roa_deskew_fifo #(
             flush_wait_q <= 1'b0;
             flush_cause_q <= 1'b0;
             active_q <= 1'b0;
-            between_q <= 1'b1;
+            between_q <= 1'b0;
         end else begin
             writing_q <= writing_next;
             flush_stop_q <= start_flush;

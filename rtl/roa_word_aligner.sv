@@ -5,6 +5,7 @@ module roa_word_aligner (
     input  logic        rst_n,
     input  logic [15:0] link_word,
     output logic        locked,
+    output logic        gap,
     output logic        word_valid,
     output logic [15:0] word_data,
     output logic [1:0]  word_type
@@ -180,6 +181,7 @@ module roa_word_aligner (
     end
 
     assign locked = locked_q;
+    assign gap = state_q == IDLE;
     assign word_valid = word_valid_q;
     assign word_data = word_data_q;
     assign word_type = word_type_q;

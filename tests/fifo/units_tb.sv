@@ -44,6 +44,7 @@ module units_tb;
         .rst_n     (rst_n),
         .link_word (link_word),
         .locked    (locked),
+        .gap       (),
         .word_valid(word_valid),
         .word_data (word_data),
         .word_type (word_type)
