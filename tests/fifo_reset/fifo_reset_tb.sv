@@ -65,8 +65,27 @@ module fifo_reset_tb;
     forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
-  // Framing words on every link, so that the aligners lock between resets
-  always @(posedge link_clk) link_data <= {LINKS{FRAMING_WORD}};
+  // Framing words on every link, so that the aligners lock between resets, or packets of 1,024 words
+  localparam int PACKET_CYCLE = 1060;
+  bit packets = 0;
+  int packet_step = 0;
+  logic [15:0] packet_word;
+
+  always_comb begin
+    if (packet_step < 32) packet_word = FRAMING_WORD;
+    else if (packet_step == 32) packet_word = 16'hA5F1;
+    else if (packet_step < 32 + 1 + 1024) begin
+      int position;
+      position = packet_step - 33;
+      packet_word = position[0] ? 16'h1234 : {7'b1100101, position[1], position[9:2]};
+    end else if (packet_step == 32 + 1 + 1024) packet_word = 16'hA5F4;
+    else packet_word = FRAMING_WORD;
+  end
+
+  always @(posedge link_clk) begin
+    link_data <= packets ? {LINKS{packet_word}} : {LINKS{FRAMING_WORD}};
+    packet_step <= packets && packet_step < PACKET_CYCLE - 1 ? packet_step + 1 : 0;
+  end
 
   // Last clock edges and reset pin events
   real core_rise = -1.0e9;
@@ -139,6 +158,23 @@ module fifo_reset_tb;
     end
   end
 
+  // A write side is armed only between lines: never while its aligner is well inside a packet that it does
+  // not write, as after a core reset released in the middle of a line
+  bit watching_arms = 0;
+  int arm_faults = 0;
+  for (genvar i = 0; i < LINKS; i++) begin : g_arm
+    always @(posedge link_clk) begin
+      if (watching_arms && dut.g_link[i].u_fifo.active_q && !dut.g_link[i].u_fifo.writing_q &&
+          dut.g_link[i].u_aligner.state_q == 2'd1 && dut.g_link[i].u_aligner.position_q >= 10'd4 &&
+          dut.g_link[i].u_aligner.position_q <= 10'd1000) begin
+        arm_faults++;
+        if (arm_faults <= 4)
+          fail($sformatf("link %0d armed at payload position %0d of a line that it does not write", i,
+                         dut.g_link[i].u_aligner.position_q));
+      end
+    end
+  end
+
   // Assert a reset at a phase of the core clock, and release it after its length plus a sweep step
   task automatic pulse(bit core, bit link, real phase, real extra);
     @(posedge core_clk);
@@ -204,12 +240,27 @@ module fifo_reset_tb;
     end
     $display("fifo reset: %0d resets of both domains, 8 overlapping", BOTH_RESETS);
 
+    // core resets released in the middle of a line, then two whole lines
+    packets = 1;
+    for (int k = 0; k < 4; k++) begin
+      wait (packet_step == 33 + 100 + 150 * k);
+      #((k + 0.4) * CORE_PERIOD / 4.0);
+      core_rst_n = 1'b0;
+      #(RESET_LENGTH);
+      core_rst_n = 1'b1;
+      watching_arms = 1;
+      repeat (2 * PACKET_CYCLE) @(posedge link_clk);
+      watching_arms = 0;
+    end
+    packets = 0;
+    $display("fifo reset: 4 core resets released within a line, %0d arms within a line", arm_faults);
+
     $display("fifo reset: %0d read side and %0d write side changes", read_changes, write_changes);
     $display("FIGURE write_side_release_link_edges %0d %0d", release_edges_min, release_edges_max);
     $display("FIGURE lock_link_edges %0d %0d", lock_edges_min, lock_edges_max);
     if (read_changes == 0 || write_changes == 0) fail("no reset change was seen");
     if (failures == 0) $display("FIFO RESET PASS");
-    else $display("FIFO RESET FAIL: %0d changes off their clock", failures);
+    else $display("FIFO RESET FAIL: %0d faults (resets off their clock, or arms within a line)", failures);
     $finish;
   end
 
