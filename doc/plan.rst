@@ -269,9 +269,11 @@ writes the 1,024 payload words of every line whose first word finds it idle.
 
 A link is armed, and shows itself active to the sequencer, while it is locked,
 enabled and idle between lines as its own words show: from its lock, which the
-aligner finds only in the gap between packets, or from the moment the last
-payload word of a line passes its write side, taken or not, until the next first
-word passes. While it writes a line it stays active until the line's last word.
+aligner finds only in the gap between packets, while its aligner is in that gap,
+or from the moment the last payload word of a line passes its write side, taken
+or not, until the next first word passes. A write side leaves reset unarmed, so
+a link whose line started while a core reset held its write side joins at its
+next line. While it writes a line it stays active until the line's last word.
 A link that is enabled after its own start marker has passed, or whose flush
 ends in the middle of a line, is therefore not armed until that line has passed
 it, and the line in progress leaves without it. It joins at its next start

@@ -1003,15 +1003,21 @@ clock set 1 (the 4 phases from 0.004 to 0.05 core periods) and set 4 (0.004 and
 0.012), where the link period is less than 2.5 core periods, and none in sets
 0, 2 and 3.
 
-A case built by hand on the RTL of commit 07e44e8 shows an outcome that the
-rules leave open. The write sides leave a core reset as between lines, so a link
-whose first payload word passes while its write side is still in reset is armed
-for that line without a first word. With link 0 leading the other links by 9
-words and the core reset released 25 ns before link 0's first word, link 0
-became a candidate, the release waited for it, link 3 overflowed 594 ns after
-the release of the reset, and the line was lost. The model refuses start
-markers this close to the end of a core reset, so no run of the testbench meets
-this.
+A case built by hand on the RTL of commit 07e44e8 lost a line after a core
+reset. The write sides left a core reset as between lines, so a link whose first
+payload word passed while its write side was still in reset was armed for that
+line without a first word. With link 0 leading the other links by 9 words and
+the core reset released 25 ns before link 0's first word, link 0 became a
+candidate, the release waited for it, link 3 overflowed 594 ns after the release
+of the reset, and the line was lost. Commit b117b08 mends it: a write side
+leaves reset unarmed and arms once its aligner shows the gap between packets or
+a last word passes. The model refuses start markers this close to the end of a
+core reset, so no run of the testbench meets the case. ``make fifo-resets``
+holds the cause instead: it releases four core resets within a line of packets
+and fails on every link edge at which a write side is armed while its aligner is
+inside a line that the side does not write. With the write side of commit
+07e44e8 it failed on 42,496 such edges; with that of commit b117b08 it passes.
+The hand-built case was not run again on commit b117b08.
 
 Asynchronous clocks and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
