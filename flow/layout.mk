@@ -29,6 +29,10 @@ export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
+# The reserved capacity leaves the global route with overflow in the middle write channel, which detailed
+# routing closes without a violation; where the router also finds a channel edge short of tracks it stops
+# unless congestion is allowed, as on B's placement of commit b117b08 (739 nets against 621 tracks).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(ROA_ROOT)/flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROA_ROOT)/flow/route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
