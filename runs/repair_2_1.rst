@@ -124,3 +124,35 @@ synchronizer but as the first stage of one of its own. The region flop takes the
 synchronizer's output alone again, as the other five regions' flops do, and the
 link reset's hold is a separate flop, ``link_hold_q``, whose output gates the
 region's reset. The read sides are reset on the same core edge as before.
+
+A write side leaving reset
+--------------------------
+
+A case built by hand on the testbench showed that the write side's
+between-lines flag, reset to 1, armed a link whose line had started while a
+core reset held its write side: with link 0 leading by 9 words and the core
+reset released 25 ns before its first word, the release waited for link 0 until
+link 3 overflowed, and the line was lost. Commit b117b08 resets the flag to 0
+and sets it from the aligner's gap flag (its state between packets), a passing
+last word or a lost lock. ``make fifo-resets`` now releases four core resets
+within a line of packets and counts the link edges at which a write side is
+armed inside a line that it does not write: 42,496 with the write side of commit
+07e44e8, none with that of commit b117b08.
+
+B's global route
+----------------
+
+The first release run, on commit b117b08, stopped at B's global route::
+
+    [WARNING GRT-1285] 739 nets must cross the edge of the area from (317.4, 545.1) to (1214.4, 1345.5) um,
+    but at these settings the router counts 621 tracks across it, so the route can't finish.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The aligner's gap flag changed the netlist by 16 nets, and B's placement moved
+enough to crowd the mouth of the middle write channel (11,511 tracks of overflow
+against 7,049 for commit 659abf4's B in the same flow). Earlier layouts carried
+several thousand tracks of overflow into detailed routing, which closed them, but
+the router stops when it also finds an edge short of tracks. The same layout with
+``-allow_congestion`` routed in detail with no violation, so commit 57d5094
+allows congestion in the global route. A global route without overflow stays a
+pending target.
