@@ -769,20 +769,20 @@ Readings of the specification
 -----------------------------
 
 Where the specification leaves a case open, the model follows the reading
-below, or refuses the case as open and no run uses it. The RTL of commit
-07e44e8 changes some outcomes that the specification's sections Write side,
-Round trip and Detailed rules still give as in release 2.0: a link armed in the
-idle state, a skew of ``DESKEW_DEPTH - 3`` words, and start markers of both
-kinds. The model follows the repaired RTL's rules, as below.
+below, or refuses the case as open and no run uses it. The rules of the
+repaired RTL (arming between lines, the first pop with the release, start
+markers of both kinds and the link reset through a synchronizer) are the
+specification's, and the readings give how the model applies them.
 
 - A link whose enable is set in the middle of a line joins at its own next
   start marker, so it is in the next line's release set.
 - A lead of ``DESKEW_DEPTH - 4`` words loses nothing. A lead of
   ``DESKEW_DEPTH - 3`` words may overflow the leading FIFO or not, depending on
   the phase of the clocks, so the model refuses it. A lead of
-  ``DESKEW_DEPTH - 2`` words overflows the leading FIFO after the release, and
-  the line is abandoned. A longer lead may overflow before the release or after
-  it, and the model refuses it too.
+  ``DESKEW_DEPTH - 2`` or ``DESKEW_DEPTH - 1`` words overflows the leading FIFO
+  after the release, and the line is abandoned. A link that leads by
+  ``DESKEW_DEPTH`` words or more has overflowed before the release and is left
+  out of the line.
 - A line whose candidates show first words of both kinds is popped and thrown
   away without a count, and the SOL lines after it are dropped up to the next
   SOF line. A first word counts even when its link has flushed since.
@@ -835,13 +835,14 @@ Results
 Repairs of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Five faults were found in the RTL of release 2.0 (commit f3d4395), and the RTL
-of commit 07e44e8 repairs them. Each fault has a case that fails on the first
-RTL and passes on the second, and the model follows the repaired rules (see
-Readings of the specification). The failures below come from the testbench of
-commit a0dae42 built by hand in Verilator 5.046 on the RTL of release 2.0, each
-case run alone as ``+test=NAME +seed=N +period_ns=10`` with the seed of its run
-in ``design.json``. Verilator stops at the first error.
+Five faults were found in the RTL of release 2.0 (commit f3d4395). The RTL of
+commit 07e44e8 repairs them, and commit 659abf4 moves the hold of the FIFO read
+sides for a link reset into a flop of its own. Each fault has a case that fails
+on release 2.0's RTL and passes on the repaired RTL, and the model follows the
+repaired rules (see Readings of the specification). The failures below come
+from the testbench of commit 2843d85 built by hand in Verilator 5.046 on the RTL
+of release 2.0, each case run alone as ``+test=NAME +seed=N +period_ns=10`` with
+the seed of its run in ``design.json``. Verilator stops at the first error.
 
 .. list-table::
    :header-rows: 1
@@ -850,7 +851,7 @@ in ``design.json``. Verilator stops at the first error.
    * - Fault
      - Case
      - Release 2.0: first failure
-     - Commit 07e44e8
+     - Repaired RTL
    * - The first pop of a line came one core edge after the release, so a lead
        of ``DESKEW_DEPTH - 4`` words could overflow
      - ``leadsweep``
@@ -889,27 +890,28 @@ in ``design.json``. Verilator stops at the first error.
 The runs of ``design.json`` that hold these cases fail in the same places on
 release 2.0's RTL (``skew`` at 530.8 us, ``packet`` at 320.1 us,
 ``enable_masked`` at 901.3 us, ``linkreset_masked`` at 698.9 us and
-``tags_testmode`` at 515.3 us). ``packet`` fails first in its own SOL line
-after a line of both kinds, since the model now drops it. The other seven runs
-pass on both RTLs.
+``tags_testmode`` at 515.3 us). ``packet`` fails before its new step, in the
+older case of a line of both kinds, whose next SOL line must now be dropped.
+The other seven runs pass on both RTLs.
 
-On the RTL of commit 07e44e8, after the merge into the testbench's branch, the
-bench check of both revisions was run on commit a0dae42::
+The bench check of both revisions was run on the repaired RTL with the
+testbench and model of commit 2843d85::
 
-    signoff run signoff/roa_a.toml --only lock,design,bench -j 3 --out build/bench_a
-    signoff run signoff/roa_b.toml --only lock,design,bench -j 3 --out build/bench_b
+    signoff run signoff/roa_a.toml --only lock,design,bench -j 2 --out build/bench_a
+    signoff run signoff/roa_b.toml --only lock,design,bench -j 2 --out build/bench_b
 
 Both ended ``PASS  bench  17 of 17 items passed`` with ``bench_line_cycles``
-1,024, and every clock at its stated period in some run. The runs took 66.8 s
-(A) and 64.0 s (B) together (``rtl_simulation_s``) while other jobs shared the
+1,024, and every clock at its stated period in some run. The runs took 44.4 s
+(A) and 43.9 s (B) together (``rtl_simulation_s``) while other jobs shared the
 machine, over the 40 s that sign-off aims at, which it noted. The added cases
 raise the simulated time of the twelve runs from 6.04 ms (testbench of release
 2.0 on its RTL) to 7.36 ms at ``+period_ns=10``, both summed from runs in the
-simulator. The build took most of each check's 41 minutes: Verilator
-builds every case into one function of the main process, and the added cases
-grow that function from 15.4 to 17.9 MB of C++ in Verilator's output.
+simulator. The build took most of each check's 41 minutes. Verilator builds
+every case into one function of the main process, and the added cases grow that
+function from 15.4 to 17.9 MB of C++. The testbench of release 2.0, built the
+same way on the same machine at the time, took 29.5 minutes.
 
-.. list-table:: Bench check of the repaired RTL, commit a0dae42
+.. list-table:: Bench check of the repaired RTL, commit 2843d85
    :header-rows: 1
    :widths: 30 12 10 10 38
 
@@ -920,98 +922,104 @@ grow that function from 15.4 to 17.9 MB of C++ in Verilator's output.
      - Outcome
    * - ``+test=workload``
      - 333 us
-     - 3.2 s
-     - 2.6 s
+     - 2.0 s
+     - 2.3 s
      - pass; 12 lines sent, ``FIGURE line_cycles 1024``
    * - ``+test=gaps +seed=2``
      - 187 us
-     - 2.1 s
-     - 1.6 s
+     - 1.3 s
+     - 1.4 s
      - pass; 6 sent
    * - ``+test=skew +seed=3``
      - 676 us
-     - 6.8 s
-     - 6.5 s
+     - 5.0 s
+     - 4.2 s
      - pass; 19 sent, 2 dropped, 2 abandoned
    * - ``+test=lockloss_pauses +seed=4``
      - 572 us
-     - 5.1 s
-     - 4.9 s
+     - 3.2 s
+     - 3.1 s
      - pass; 10 sent, 3 dropped, 3 abandoned
    * - ``+test=packet +seed=5``
      - 1,318 us
-     - 10.6 s
-     - 11.3 s
+     - 7.5 s
+     - 7.2 s
      - pass; 17 sent, 26 dropped, 4 abandoned
    * - ``+test=tags_testmode +seed=6``
      - 683 us
-     - 5.6 s
-     - 5.4 s
+     - 3.6 s
+     - 3.5 s
      - pass; 17 sent
    * - ``+test=overrun_stall +seed=7``
      - 363 us
-     - 3.0 s
-     - 3.0 s
+     - 2.2 s
+     - 2.3 s
      - pass; 8 sent, 4 dropped, 2 overruns
    * - ``+test=enable_masked +seed=8``
      - 1,095 us
-     - 10.6 s
-     - 10.2 s
+     - 6.8 s
+     - 7.0 s
      - pass; 37 sent, 1 dropped, 1 abandoned
    * - ``+test=linkreset_masked +seed=9``
      - 769 us
-     - 6.3 s
-     - 7.3 s
+     - 4.5 s
+     - 4.7 s
      - pass; 17 sent, 2 dropped, 3 abandoned
    * - ``+test=resets_masked +seed=10``
      - 563 us
-     - 5.8 s
-     - 5.2 s
+     - 3.5 s
+     - 3.3 s
      - pass; 11 sent, 1 dropped, 1 abandoned
    * - ``+test=resetsweep +seed=11``
      - 433 us
-     - 4.2 s
-     - 2.9 s
+     - 2.4 s
+     - 2.8 s
      - pass; 8 sent, 4 abandoned
    * - ``+test=registers_meeting +seed=12``
      - 370 us
-     - 3.9 s
-     - 3.1 s
+     - 2.3 s
+     - 2.0 s
      - pass; 9 sent
 
-``make fifo-resets`` passed on commit 07e44e8, with no reset change off its
-clock in 2,176 read side and 1,792 write side changes. The write sides leave a
-link reset on the fifth or sixth link edge after ``link_rst_n`` rises
-(``FIGURE write_side_release_link_edges 5 6``), against the second on release
-2.0's RTL, and the aligners lock on the seventh in both (``FIGURE
-lock_link_edges 7 7``). So the write sides are out of reset before a link can
-take a line, the first line that a link takes after a link reset is the same
-as in release 2.0, and the model holds the write sides for three link cycles
-after the release. ``make resets`` passed all nine cases on the merged RTL
-(``9 passed, 0 failed``).
+The twelve runs of ``design.json`` also passed in every clock set (``+clocks=0``
+to ``4``), 60 runs in the simulator on commit 2843d85.
 
-The lead of ``DESKEW_DEPTH - 3`` words was measured on the RTL of commit
-07e44e8 with a copy of ``leadsweep`` built by hand in the simulator, which took
-23 phases (0.004 to 0.99 core periods after a core edge) and the lead from a
-plusarg, in each of the five clock sets with seed 3. Link 2 overflowed in every
-line at a lead of ``DESKEW_DEPTH - 3`` words (115 of 115 lines) and of
-``DESKEW_DEPTH - 2``, and in none at ``DESKEW_DEPTH - 4``. The simulation has no
-wire or synchronizer delay, so the phase never decides the outcome at
-``DESKEW_DEPTH - 3`` there, and the model refuses that lead as open. The same
-copy on release 2.0's RTL lost lines at a lead of ``DESKEW_DEPTH - 4`` words in
-clock set 1 (the 4 phases from 0.004 to 0.05 core periods) and set 4 (0.004 and
-0.012), where the link period is less than 2.5 core periods, and none in sets
-0, 2 and 3.
+``make fifo-resets`` passed on the repaired RTL (commits 07e44e8 and 659abf4
+alike), with no reset change off its clock in 2,176 read side and 1,792 write
+side changes. The write sides leave a link reset on the fifth or sixth link edge
+after ``link_rst_n`` rises (``FIGURE write_side_release_link_edges 5 6``),
+against the second on release 2.0's RTL, and the aligners lock on the seventh in
+both (``FIGURE lock_link_edges 7 7``). So the write sides are out of reset
+before a link can take a line, the first line that a link takes after a link
+reset is the same as in release 2.0, and the model holds the write sides for
+three link cycles after the release. ``make resets`` passed all nine cases on
+commit 2843d85 (``9 passed, 0 failed``).
 
-A case built by hand on the RTL of commit 07e44e8 shows an outcome that the
-rules leave open. The write sides leave a core reset as between lines, so a link
-whose first payload word passes while its write side is still in reset is armed
-for that line without a first word. With link 0 leading the other links by 9
-words and the core reset released 25 ns before link 0's first word, link 0
-became a candidate, the release waited for it, link 3 overflowed 594 ns after
-the release of the reset, and the line was lost. The model refuses start
-markers this close to the end of a core reset, so no run of the testbench meets
-this.
+The leads were measured on the repaired RTL with a copy of ``leadsweep`` built
+by hand in the simulator, which took 23 phases (0.004 to 0.99 core periods after
+a core edge) and the lead from a plusarg, with seed 3. In each of the five clock
+sets link 2 overflowed in none of the 23 lines at a lead of ``DESKEW_DEPTH - 4``
+words, and in every line at ``DESKEW_DEPTH - 3`` words (115 of 115 lines, on
+commit 07e44e8 and again on 659abf4), where each line was released with link 2
+and abandoned. At ``DESKEW_DEPTH - 2`` and ``DESKEW_DEPTH - 1`` words (clock
+sets 1, 4 and 0) every line was released with link 2 and abandoned, and at
+``DESKEW_DEPTH`` words every line left without link 2, as the model predicts.
+The simulation has no wire or synchronizer delay, so the phase never decides the
+outcome at ``DESKEW_DEPTH - 3`` there, and the model refuses that lead as open.
+The same copy on release 2.0's RTL lost lines at a lead of ``DESKEW_DEPTH - 4``
+words in clock set 1 (the 4 phases from 0.004 to 0.05 core periods) and set 4
+(0.004 and 0.012), where the link period is less than 2.5 core periods, and none
+in sets 0, 2 and 3.
+
+A case built by hand on the repaired RTL (commits 07e44e8 and 659abf4 alike)
+shows an outcome that the rules leave open. The write sides leave a core reset
+as between lines, so a link whose first payload word passes while its write side
+is still in reset is armed for that line without a first word. With link 0
+leading the other links by 9 words and the core reset released 25 ns before link
+0's first word, link 0 became a candidate, the release waited for it, link 3
+overflowed 594 ns after the release of the reset, and the line was lost. The
+model refuses start markers this close to the end of a core reset, so no run of
+the testbench meets this.
 
 Asynchronous clocks and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
