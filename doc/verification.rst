@@ -982,7 +982,10 @@ same way on the same machine at the time, took 29.5 minutes.
      - pass; 9 sent
 
 The twelve runs of ``design.json`` also passed in every clock set (``+clocks=0``
-to ``4``), 60 runs in the simulator on commit 2843d85.
+to ``4``), 60 runs in the simulator on commit 2843d85. The coverage check of the
+same commit (``signoff run signoff/roa_a.toml --only coverage -j 2 --out
+build/coverage_a``) passed with 727 of 727 lines and 260 of 260 branches of the
+repaired RTL (100%). The mutant check was not run.
 
 ``make fifo-resets`` passed on the repaired RTL (commits 07e44e8 and 659abf4
 alike), with no reset change off its clock in 2,176 read side and 1,792 write
