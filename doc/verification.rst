@@ -807,12 +807,13 @@ specification's, and the readings give how the model applies them.
   each locks at least five link cycles after the release whatever the
   pipeline depth of the aligner.
 - A link is a candidate while it writes a line, or while it is locked,
-  enabled, idle and between lines as its own words show: from its lock, or
-  from the last payload word of a line, to the next first payload word. A
-  flush takes it out until a line's last word passes or it locks again. After
-  a core reset, whether a write side counts as between lines is open until its
-  link passes a first or last word, so the model refuses a release that such a
-  link could hold back.
+  enabled, idle and between lines as its own words show: while its aligner is
+  in the gap between packets, and from the last payload word of a line to the
+  next first payload word. A flush takes it out until a line's last word passes
+  or it locks again. A write side leaves a reset unarmed, and the model leaves
+  its arming open next to the end of the reset (five link cycles either side of
+  a core reset's, one of a link reset's), refusing a release that such a link
+  could hold back.
 - A link that became active two link cycles before the first word of any
   member of a line is in that line's release set. Its active flag and the
   first words cross into the core domain through synchronizers of the same
