@@ -837,11 +837,12 @@ Repairs of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Five faults were found in the RTL of release 2.0 (commit f3d4395). The RTL of
-commit 07e44e8 repairs them, and commit 659abf4 moves the hold of the FIFO read
-sides for a link reset into a flop of its own. Each fault has a case that fails
+commit 07e44e8 repairs them, commit 659abf4 moves the hold of the FIFO read
+sides for a link reset into a flop of its own, and commit b117b08 lets a write
+side leave reset unarmed. Each fault has a case that fails
 on release 2.0's RTL and passes on the repaired RTL, and the model follows the
 repaired rules (see Readings of the specification). The failures below come
-from the testbench of commit 2843d85 built by hand in Verilator 5.046 on the RTL
+from the testbench of commit a40e8e3 built by hand in Verilator 5.046 on the RTL
 of release 2.0, each case run alone as ``+test=NAME +seed=N +period_ns=10`` with
 the seed of its run in ``design.json``. Verilator stops at the first error.
 
@@ -895,15 +896,15 @@ release 2.0's RTL (``skew`` at 530.8 us, ``packet`` at 320.1 us,
 older case of a line of both kinds, whose next SOL line must now be dropped.
 The other seven runs pass on both RTLs.
 
-The bench check of both revisions was run on the repaired RTL with the
-testbench and model of commit 2843d85::
+The bench check of both revisions was run on commit a40e8e3, which holds the
+repaired RTL of commit b117b08::
 
     signoff run signoff/roa_a.toml --only lock,design,bench -j 2 --out build/bench_a
     signoff run signoff/roa_b.toml --only lock,design,bench -j 2 --out build/bench_b
 
 Both ended ``PASS  bench  17 of 17 items passed`` with ``bench_line_cycles``
-1,024, and every clock at its stated period in some run. The runs took 44.4 s
-(A) and 43.9 s (B) together (``rtl_simulation_s``) while other jobs shared the
+1,024, and every clock at its stated period in some run. The runs took 45.5 s
+(A) and 46.2 s (B) together (``rtl_simulation_s``) while other jobs shared the
 machine, over the 40 s that sign-off aims at, which it noted. The added cases
 raise the simulated time of the twelve runs from 6.04 ms (testbench of release
 2.0 on its RTL) to 7.36 ms at ``+period_ns=10``, both summed from runs in the
@@ -912,7 +913,7 @@ every case into one function of the main process, and the added cases grow that
 function from 15.4 to 17.9 MB of C++. The testbench of release 2.0, built the
 same way on the same machine at the time, took 29.5 minutes.
 
-.. list-table:: Bench check of the repaired RTL, commit 2843d85
+.. list-table:: Bench check of the repaired RTL, commit a40e8e3
    :header-rows: 1
    :widths: 30 12 10 10 38
 
@@ -923,17 +924,17 @@ same way on the same machine at the time, took 29.5 minutes.
      - Outcome
    * - ``+test=workload``
      - 333 us
+     - 2.1 s
      - 2.0 s
-     - 2.3 s
      - pass; 12 lines sent, ``FIGURE line_cycles 1024``
    * - ``+test=gaps +seed=2``
      - 187 us
-     - 1.3 s
-     - 1.4 s
+     - 1.2 s
+     - 1.2 s
      - pass; 6 sent
    * - ``+test=skew +seed=3``
      - 676 us
-     - 5.0 s
+     - 4.7 s
      - 4.2 s
      - pass; 19 sent, 2 dropped, 2 abandoned
    * - ``+test=lockloss_pauses +seed=4``
@@ -943,61 +944,61 @@ same way on the same machine at the time, took 29.5 minutes.
      - pass; 10 sent, 3 dropped, 3 abandoned
    * - ``+test=packet +seed=5``
      - 1,318 us
-     - 7.5 s
-     - 7.2 s
+     - 8.1 s
+     - 7.7 s
      - pass; 17 sent, 26 dropped, 4 abandoned
    * - ``+test=tags_testmode +seed=6``
      - 683 us
      - 3.6 s
-     - 3.5 s
+     - 4.1 s
      - pass; 17 sent
    * - ``+test=overrun_stall +seed=7``
      - 363 us
      - 2.2 s
-     - 2.3 s
+     - 2.7 s
      - pass; 8 sent, 4 dropped, 2 overruns
    * - ``+test=enable_masked +seed=8``
      - 1,095 us
-     - 6.8 s
-     - 7.0 s
+     - 7.7 s
+     - 7.1 s
      - pass; 37 sent, 1 dropped, 1 abandoned
    * - ``+test=linkreset_masked +seed=9``
      - 769 us
-     - 4.5 s
-     - 4.7 s
+     - 4.8 s
+     - 5.6 s
      - pass; 17 sent, 2 dropped, 3 abandoned
    * - ``+test=resets_masked +seed=10``
      - 563 us
-     - 3.5 s
      - 3.3 s
+     - 3.4 s
      - pass; 11 sent, 1 dropped, 1 abandoned
    * - ``+test=resetsweep +seed=11``
      - 433 us
      - 2.4 s
-     - 2.8 s
+     - 2.5 s
      - pass; 8 sent, 4 abandoned
    * - ``+test=registers_meeting +seed=12``
      - 370 us
-     - 2.3 s
      - 2.0 s
+     - 2.5 s
      - pass; 9 sent
 
 The twelve runs of ``design.json`` also passed in every clock set (``+clocks=0``
-to ``4``), 60 runs in the simulator on commit 2843d85. The coverage check of the
+to ``4``), 60 runs in the simulator on commit a40e8e3. The coverage check of the
 same commit (``signoff run signoff/roa_a.toml --only coverage -j 2 --out
 build/coverage_a``) passed with 727 of 727 lines and 260 of 260 branches of the
 repaired RTL (100%). The mutant check was not run.
 
-``make fifo-resets`` passed on the repaired RTL (commits 07e44e8 and 659abf4
-alike), with no reset change off its clock in 2,176 read side and 1,792 write
-side changes. The write sides leave a link reset on the fifth or sixth link edge
+``make fifo-resets`` passed on the repaired RTL (commits 07e44e8, 659abf4 and
+b117b08 alike), with no reset change off its clock, in 2,304 read side and 1,920
+write side changes on commit a40e8e3. The write sides leave a link reset on the fifth or sixth link edge
 after ``link_rst_n`` rises (``FIGURE write_side_release_link_edges 5 6``),
 against the second on release 2.0's RTL, and the aligners lock on the seventh in
 both (``FIGURE lock_link_edges 7 7``). So the write sides are out of reset
 before a link can take a line, the first line that a link takes after a link
 reset is the same as in release 2.0, and the model holds the write sides for
 three link cycles after the release. ``make resets`` passed all nine cases on
-commit 2843d85 (``9 passed, 0 failed``).
+commit a40e8e3 (``9 passed, 0 failed``).
 
 The leads were measured on the repaired RTL with a copy of ``leadsweep`` built
 by hand in the simulator, which took 23 phases (0.004 to 0.99 core periods after
