@@ -94,6 +94,7 @@ dict for {name slew} $misses {
 
 # Size each driver up to the weakest cell that brings its net under the aim, on the same parasitics
 set resized {}
+set clones {}
 dict for {instance net_name} $drivers {
   set cell [get_cells $instance]
   set original [get_property $cell ref_name]
@@ -108,6 +109,11 @@ dict for {instance net_name} $drivers {
       break
     }
   }
+  if {$chosen eq "" && [sta::is_clock [get_pins -of_objects $net -filter "direction == output"]]} {
+    puts "eco: $instance ($original) has no stronger cell; net $net_name at [format %.3f $before] ns is split"
+    lappend clones $instance $net_name
+    continue
+  }
   if {$chosen eq ""} {
     puts "eco: $instance ($original) has no stronger cell; net $net_name left at [format %.3f $before] ns"
     continue
@@ -121,7 +127,7 @@ dict for {instance net_name} $drivers {
   lappend resized $instance
 }
 
-if {![llength $resized]} {
+if {![llength $resized] && ![llength $clones]} {
   puts "eco: nothing to mend; the final stage reads the routed layout as it is"
   return
 }
@@ -134,6 +140,45 @@ if {[info exists ::env(ROA_SRAM_CLOCK_LAYERS_TCL)]} {
   source $::env(ROA_SRAM_CLOCK_LAYERS_TCL)
 }
 global_route -start_incremental
+
+# Split a tree net whose driver has no stronger cell: a copy of the driver, on the same input, takes the
+# sink farthest from it, so that each drives about half the load and the branch keeps its depth
+foreach {instance net_name} $clones {
+  set inst [$block findInst $instance]
+  set out_net [$block findNet $net_name]
+  set in_net [[$inst findITerm A] getNet]
+  set origin [$inst getLocation]
+  set far ""
+  set far_distance -1
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set location [[$iterm getInst] getLocation]
+    set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
+    if {$distance > $far_distance} {
+      set far $iterm
+      set far_distance $distance
+    }
+  }
+  if {$far eq ""} {
+    error "eco: net $net_name has no sink to move"
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] "${instance}_eco"]
+  $copy setOrient [$inst getOrient]
+  $copy setLocation {*}$origin
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block "${net_name}_eco"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $in_net
+  [$copy findITerm Y] connect $copy_net
+  set sink_name "[[$far getInst] getName]/[[$far getMTerm] getName]"
+  $far disconnect
+  $far connect $copy_net
+  puts "eco: ${instance}_eco drives $sink_name on the new net ${net_name}_eco"
+  lappend resized $instance "${instance}_eco"
+}
+
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
