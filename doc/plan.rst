@@ -859,8 +859,9 @@ Deskew FIFO and write side:
   starts less than that length before the link's next start marker, because the
   next first word then passes while the flush is under way.
 - A link that leads the others by ``DESKEW_DEPTH - 3`` to ``DESKEW_DEPTH - 1``
-  words can overflow after the release, and the line is then abandoned. A lead
-  of ``DESKEW_DEPTH - 3`` words passes or not depending on the clock phases.
+  words overflows after the release, and the line is abandoned. The round trip
+  leaves no margin at ``DESKEW_DEPTH - 3`` words, so that lead is not promised
+  either way, although every line tried at it overflowed (*Verification*).
 - A link that leads the others by ``DESKEW_DEPTH`` words or more overflows
   before their first words arrive. Its flush is under way at the release, or has
   ended within the line so that the link is not armed, so it is no candidate, and
