@@ -156,3 +156,40 @@ the router stops when it also finds an edge short of tracks. The same layout wit
 ``-allow_congestion`` routed in detail with no violation, so commit 57d5094
 allows congestion in the global route. A global route without overflow stays a
 pending target.
+
+B's clock tree net
+------------------
+
+With congestion allowed, B's layout of commit 57d5094 passed sign-off's
+timing, but its electrical check failed on two pins of one core_clk tree net::
+
+    FAIL  electrical   25 of 28 items passed, 963 s
+            fail slew/func/ss_100C_1v60: 2 pins over; worst clkbuf_4_2_0_core_clk/A 0.8197 ns (at most 0.75),
+            clkbuf_4_1_0_core_clk/A 0.8178 ns (at most 0.75)
+
+The net ``clknet_3_1_0_core_clk`` runs 1,204 um, round the crowded channel, from
+a ``clkinv_16`` to two ``clkinv_16`` sinks 318 and 451 um away. The ECO on the
+routed layout had read it at 0.745 ns on the kit's extraction and left it to the
+tree, and the driver has no stronger cell. Commit 7e48fa8 lets the ECO give a
+copy of the driver, on the same input net, the farther sink. On a copy of that
+layout sign-off's timing and electrical checks then passed:
+
+.. list-table:: Sign-off's timing and electrical checks on B, before and after the split
+   :header-rows: 1
+
+   * - Layout of B
+     - Setup, func at ss (ns)
+     - Hold (ns)
+     - Electrical
+   * - commit 57d5094, ECO leaves the net
+     - +0.278
+     - +0.093
+     - 25 of 28 (slew, 2 pins)
+   * - commit 7e48fa8, ECO splits the net
+     - +0.100
+     - +0.068
+     - 28 of 28
+
+The split speeds up both branches of the net, which moved 0.18 ns of setup
+margin onto the paths that end under it; the flow's own extraction read the
+whole core clock at -0.060 ns after the ECO, 0.34 ns under its reading before.
