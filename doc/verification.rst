@@ -1312,56 +1312,66 @@ reset, are held off while their FIFO side is in reset since the RTL freeze
 Surviving mutants
 -----------------
 
-Release 2.0's RTL was drawn once, in revision A's sign-off of its release run
-(run record *Release 2.0: the 100 MHz grade*): the testbench, release 1.3's
-and unchanged, caught 26 of 30 mutants of the standard draw and 17 of 20 in
-control logic, against bars of 26 and 14. The seven survivors are listed below.
-Four are new with the RTL of release 2.0, and each gets its test once the
-testbench can change again after this release. None of the reasons below was
-checked by a run of the mutant unless the row says so.
+Release 2.1's RTL was drawn once, in revision A's sign-off of its release run
+on commit 7e48fa8 (run record *Release 2.1*): the testbench caught 24 of 30
+mutants of the standard draw and 17 of 20 in control logic, against bars of 26
+(85%) and 14, so the mutant check failed and stands in the pending list. The
+nine survivors are listed below. Two are new with the RTL of release 2.1 and
+get tests next, and the others survived release 2.0's draw as well. None of
+the reasons below was checked by a run of the mutant unless the row says so.
 
-.. list-table:: Survivors of release 2.0's draw
+.. list-table:: Survivors of release 2.1's draw
    :header-rows: 1
    :widths: 34 66
 
    * - Mutant
      - Reason
-   * - 0: ``g_link[11].u_fifo.u_enable_sync.meta_q`` never reset
+   * - 0: ``test_mode`` stuck at 0 in ``link_ok_q | test_mode``, the write
+       sides' reset
+     - New. ``test_mode`` is 0 in functional operation, so the mutant differs
+       only in test mode, where ``link_ok_q``, loaded by scan, would then hold
+       the write sides in reset. The testbench's capture cycles write link
+       words only after a link reset, which returns ``link_ok_q`` to 1 at the
+       first link edge. A test must shift 0 into ``link_ok_q`` and then write a
+       line in capture cycles without a link reset.
+   * - 1: ``g_link[11].u_fifo.u_enable_sync.meta_q`` never reset
      - Open as in release 1.3: it changes only whether a start marker in the
        first two link cycles after the write side leaves reset is taken, which
        the specification leaves open.
-   * - 1: ``u_regs.carry_q[0]`` stuck at 0 into the upper half of counter 0
-     - New. The testbench never counts a lower half past 65,535, so the carry
-       into an upper half never rises in a bench run. The register file's
-       assertion compares every counter with a plain 32-bit count on every
-       edge, and ``make unit-regs`` counts across the wrap, so that unit run is
-       expected to stop on this mutant; it was not run on it.
-   * - 9: ``test_mode`` select of ``u_core_reset_sync`` inverted
+   * - 2: ``u_regs.carry_q[0]`` stuck at 0 into the upper half of counter 0
+     - The testbench never counts a lower half past 65,535, so the carry into an
+       upper half never rises in a bench run. ``make unit-regs`` counts across
+       the wrap and is expected to stop on this mutant; it was not run on it.
+   * - 10: ``test_mode`` select of ``u_core_reset_sync`` inverted
      - The bypass stuck on in functional mode, carried from release 1.3 (seed 7
        mutant 3): no run of this testbench releases the core reset in
        functional mode at a phase that shows the two edges of the synchronizer.
    * - 24: ``g_link[15].u_cds.base_low_taken_q`` inverted
-     - New. The upper half of the CDS base is then loaded on every cycle but
-       the right one. Its inputs, the offset, the reset sample and the low
-       half's carry, stay unchanged from the cycle after the reset sample is
-       taken until the signal sample comes two pops later, so every extra
-       load writes the value that the right one would. A test needs a reset
-       sample and an offset change in the same cycle, which a pop every second
-       cycle does not give.
-   * - 93: ``u_reg_port.start`` stuck at 1 in the load of ``addr_q``
-     - New. The held address then follows ``reg_addr`` on every register edge.
-       The testbench holds ``reg_addr`` through each handshake, as the
-       interface requires, so the held value never differs. A test must change
-       ``reg_addr`` while the request is up and check that the access keeps
-       its address.
-   * - 102: CDS ``position[1:0] == 3`` stuck at 1 in ``signal_taken_q``
-     - New. The sum and pixel registers of link 11 then load after every pop,
-       not only after the signal sample. The crossbar takes the pixel only with
-       the sequencer's set, which comes after the fourth word, when the last
-       load is the right one, so the pixels are the same. A CDS unit test that
-       counts pixel loads per channel would catch it.
+     - The upper half of the CDS base is then loaded on every cycle but the
+       right one. Its inputs stay unchanged from the cycle after the reset
+       sample is taken until the signal sample comes two pops later, so every
+       extra load writes the value that the right one would.
+   * - 25: the write side's ``idle_next`` without its flush wait term
+     - New. The write side then shows itself idle in the last phase of a flush,
+       after the read side's acknowledge, so a link that is between lines is
+       armed up to about three link cycles before its flush ends. The
+       sequencer's candidate rule takes the flush request, which is already low
+       then, so the link joins the candidates early only when its next start
+       marker falls in those cycles. A test needs a flush that ends as the
+       link's next line starts.
+   * - 94: ``u_reg_port.start`` stuck at 1 in the load of ``addr_q``
+     - The held address then follows ``reg_addr`` on every register edge. The
+       testbench holds ``reg_addr`` through each handshake, as the interface
+       requires, so the held value never differs.
+   * - 104: CDS ``position[1:0] == 3`` stuck at 1 in ``signal_taken_q``
+     - The sum and pixel registers of link 11 then load after every pop. The
+       crossbar takes the pixel only with the sequencer's set, after the fourth
+       word, when the last load is the right one.
    * - 108: ``g_link[10].u_aligner.state_q`` never reset
      - Argued unobservable in full in release 1.3 (below), unchanged.
+
+Release 2.0's draw left seven survivors (26 of 30, 17 of 20), the seven rows
+above that are not new.
 
 The mutant draw of ``signoff run signoff/roa_a.toml --only mutants --out
 build/mut/run1`` left six survivors, and later draws the last two below. The

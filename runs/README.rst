@@ -395,3 +395,21 @@ have no figure.
      - 8,750 (A), 7,592 (B)
      - 0 (A), 0 (B)
      - 40,347 (A), 40,465 (B)
+   * - release 2.1, first layout on commit 07e44e8, sign-off's timing and electrical checks
+     - ``repair_2_1.rst``
+     - both revisions routed; crossing check fails on A (reset/core_rst_n)
+     - +0.161 (A), +0.384 (B), sign-off
+     - 0
+     - +0.090 (A), +0.098 (B), sign-off
+     -
+     - 0 (router)
+     -
+   * - release 2.1 run: make signoff on commit 7e48fa8
+     - ``repair_2_1.rst``
+     - sign-off of A, SIGNOFF FAIL on mutants alone (24 of 30); B's sign-off unfinished, its timing and electrical checks pass on the same layout in a working folder; own clock check fails on both
+     - +0.323 (A), +0.100 (B), sign-off
+     - 0
+     - +0.102 (A), +0.068 (B), sign-off
+     - 6,627 (A), 11,511 (B)
+     - 0 (A), 0 (B)
+     - 40,749 (A), 41,893 (B)

@@ -193,3 +193,69 @@ layout sign-off's timing and electrical checks then passed:
 The split speeds up both branches of the net, which moved 0.18 ns of setup
 margin onto the paths that end under it; the flow's own extraction read the
 whole core clock at -0.060 ns after the ECO, 0.34 ns under its reading before.
+
+The release run
+---------------
+
+Release 2.1 rests on ``make signoff SIGNOFF_JOBS=14`` on a clean checkout of
+commit 7e48fa8, on 8 threads for the layouts, started at 01:56:12 UTC on
+2026-12-28 in the build folder of a start on commit de13cbc at 01:41:20, which
+was empty then. Commit 7e48fa8 differs from de13cbc only by the ECO's split of a
+clock tree net (above), so the second start redid A's finish stage and B from
+its detailed route, and everything after. Four earlier starts were stopped: on
+762372c and a368407 to take the model's reading of leads and the write side's
+reset value, on b117b08 at B's global route, and on 57d5094 after B's slew
+miss. Sign-off of revision A::
+
+    PASS  design, size, structure, equiv, drc, antenna, crossings, lvs, placement, grid, coverage,
+          macros, bench, parasitics, electrical, corners, slack, routing, clocks, constrained,
+          exceptions, sdc, rtl, gatesim, power, ir, goals
+    FAIL  mutants      1 of 2 items passed, 4905 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    figures: power_mw=84.807 period_ns=10 setup_slack_ns=0.32283 hold_slack_ns=0.10187
+    SIGNOFF FAIL roa_a (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen,
+          rebuilt, levels, faults, record
+
+The survivors and their reasons are in *Verification*, Surviving mutants, and
+the mutant bar stands in the pending list. Revision B's sign-off started at
+03:38 and had not finished when these records were written. Its layout is the
+one that the ECO's test above judged, byte for byte (the same checksums of
+``6_final.def``, ``6_final.odb`` and ``6_final.v``), and on it sign-off's
+slack, electrical, routing, antenna, placement, grid, macros, crossings,
+equivalence and register comparison checks passed in a working folder; DRC,
+LVS, the bench, gate-level runs, power and IR were not run on it.
+
+The own checks ran by hand from the release run's folder, one after another,
+while ``make signoff`` went on with B: scan shift through every chain of both
+revisions, the four-state simulation, the SRAM port clock simulation, the SRAM
+clock antennas and their self-test, the latency and the four floorplan checks
+with their self-tests passed. The clock check, run again once A's sign-off
+record existed, fails on the core tree of both revisions, B's run against the
+working-folder sign-off of the same layout:
+
+.. list-table:: Core clock tree on sign-off's parasitics (own clock check, func mode)
+   :header-rows: 1
+
+   * - Revision
+     - Insertion max at ss (ns)
+     - Skew at ss, tt, ff (ns)
+   * - A, release 2.1
+     - 4.463
+     - 0.507, 0.263, 0.167
+   * - B, release 2.1
+     - 5.000
+     - 0.661, 0.339, 0.192
+   * - A, release 2.0
+     - 4.822
+     - 1.013, 0.553, 0.344
+   * - B, release 2.0
+     - 4.125
+     - 0.500, 0.268, 0.161
+
+The global route ended with 6,627 tracks of overflow on A and 11,511 on B, and
+detailed routing closed both with no violation. Revision A has 40,749 placed
+cells and B 41,893.
+
+``runs/signoff.csv`` holds revision A's figures of this run, which sign-off's
+record wrote; its rows of B are still release 2.0's. The pictures
+``runs/route_a.png`` and ``runs/route_b.png`` are of this run's routed layouts.

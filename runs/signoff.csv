@@ -1,18 +1,18 @@
 name,figure,value
 roa_a,bench_line_cycles,1024
-roa_a,cell_area_um2,515084
+roa_a,cell_area_um2,517709
 roa_a,core_area_um2,6.91989e+06
 roa_a,die_area_um2,7.03114e+06
-roa_a,excepted_endpoints,18632
-roa_a,exceptions,36
-roa_a,hold_slack_ns,0.107677
+roa_a,excepted_endpoints,18880
+roa_a,exceptions,34
+roa_a,hold_slack_ns,0.101872
 roa_a,max_delays_ns,108.75
 roa_a,period_ns,10
-roa_a,power_mw,84.3399
-roa_a,setup_slack_ns,0.541142
-roa_a,synth_cells,26283
-roa_a,timed_endpoints,75428
-roa_a,wire_length_um,2.86174e+06
+roa_a,power_mw,84.8067
+roa_a,setup_slack_ns,0.322831
+roa_a,synth_cells,26473
+roa_a,timed_endpoints,75769
+roa_a,wire_length_um,3.02182e+06
 roa_a_eco1,bench_line_cycles,1024
 roa_a_eco1,cell_area_um2,489567
 roa_a_eco1,core_area_um2,6.91989e+06

@@ -6,10 +6,10 @@ detector controller. It takes the 16 serial links of the readout ICs of a
 per channel, and turns the 16 interleaved column streams into raster lines on a
 64-bit AXI4-Stream master port, 1,024 beats a line. It is built on sky130hd
 with eight 512x32 SRAMs, as one flat block in two outline revisions (A and B)
-made from one netlist, in two speed grades: release 2.0 runs the core clock at
+made from one netlist, in two speed grades: release 2.1 runs the core clock at
 100 MHz, and release 1.3 is the 75 MHz grade of the same block.
 
-<img src="runs/route_a.png" width="320" alt="Revision A of release 2.0 after detailed routing">
+<img src="runs/route_a.png" width="320" alt="Revision A of release 2.1 after detailed routing">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the floorplan and constraints in
@@ -22,55 +22,131 @@ cover them are in [doc/design_review.rst](doc/design_review.rst), the test plan 
 
 ## Status
 
-Release 2.0, the 100 MHz grade, is signed off on both revisions: its release run ended `SIGNOFF PASS` on `roa_a` and `roa_b`. Both revisions were
-synthesized once for 10 ns from the RTL of release 2.0 and laid out in the
-released outlines with the released pins and macro places, and release 1.3's
-testbench passes on the RTL and on both netlists at the grade's clocks. The
-power at the workload run is 84.34 mW on A against the goal of 96 mW, since
-clock gates on the core register groups that seldom load save about 10 mW at
-100 MHz. Three layout targets of the release are missed and stand in `signoff/pending`:
-the core clock tree's insertion delay and skew (insertion 4.822 ns on A and 4.125 ns on B
-at ss against 3.0 ns, skew 1.013 and 0.500 ns against 0.30 ns, own clock check),
-and a global route without overflow (8,750 and 7,592 tracks). `make signoff`
-therefore ends with 16 of its 18 steps passed, the own clock check failing on
-both revisions. Release 1.3 stays the signed-off 75 MHz grade, and
-`make release-build RELEASE=1.3` rebuilds its layouts to their checksums.
+Release 2.1, the 100 MHz grade with five RTL repairs, is not signed off. In
+its release run sign-off gave SIGNOFF FAIL on `roa_a` on the mutant check alone
+(24 of 30 mutants caught against a bar of 26; the 27 other checks passed), and
+the sign-off of `roa_b` had not finished when these records were written. The
+own clock check fails on both revisions, since the core clock tree misses its
+insertion and skew bounds. Release 2.0, the first build of the grade, is not
+signed off either: its release run gave SIGNOFF PASS on both revisions, but
+`make signoff` failed the own clock check of both (16 of 18 steps), and its RTL
+has the five defects that release 2.1 repairs. Release 1.3 stays the signed-off
+75 MHz grade, and `make release-build RELEASE=1.3` rebuilds its layouts to their
+checksums.
 
-| Target | Specification, release 2.0 (release 1.3) | 2.0 A | 2.0 B | 1.3 A | 1.3 B |
+Both revisions of release 2.1 were synthesized once for 10 ns and laid out in
+the released outlines with the released pins and macro places. The testbench,
+with a case for each repair, passes on the RTL and on revision A's synthesized
+and routed netlists at the grade's clocks. The power at the workload run is 84.81 mW on A against the
+goal of 96 mW. Four targets are missed and stand in `signoff/pending`:
+the core clock tree's insertion delay and skew (insertion 4.463 ns on A and
+5.000 ns on B at ss against 3.0 ns, skew 0.507 and 0.661 ns against 0.30 ns,
+own clock check), a global route without overflow (6,627 and 11,511 tracks),
+and the mutant bar (24 of 30).
+
+| Target | Specification, release 2.1 (release 1.3) | 2.1 A | 2.1 B | 1.3 A | 1.3 B |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Core clock, setup | 100 MHz, 10.000 ns (75 MHz, 13.333 ns), ss 1.60 V 100 C; link 25 ns (33.333), register 30 ns (40) | WNS +0.541 ns (func), +1.699 ns (shift and capture), TNS 0 | WNS +0.371 ns (func), +1.689 ns (shift and capture), TNS 0 | WNS +0.843 ns (func), +3.250 ns (shift and capture), TNS 0 | +0.793 ns, +2.969 ns, TNS 0 |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.108 ns (func and capture, ff), +0.110 ns (shift) | worst +0.098 ns (func and capture, ff), +0.100 ns (shift) | +0.092 ns | +0.103 ns |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, on the mutant check alone (24 of 30); 27 checks pass | not complete in the release run (see Release 2.1) | SIGNOFF PASS | SIGNOFF PASS |
+| Core clock, setup | 100 MHz, 10.000 ns (75 MHz, 13.333 ns), ss 1.60 V 100 C; link 25 ns (33.333), register 30 ns (40) | WNS +0.323 ns (func), +1.707 ns (shift and capture), TNS 0 | +0.100 ns (func), +1.666 ns (shift and capture), TNS 0 (same layout, see Release 2.1) | WNS +0.843 ns (func), +3.250 ns (shift and capture), TNS 0 | +0.793 ns, +2.969 ns, TNS 0 |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.102 ns (ff, every mode) | +0.068 ns (ff) | +0.092 ns | +0.103 ns |
 | Port budgets | link 12.0 ns in, `m_axis_tready` 6.0 ns in, other `m_axis_*` 6.7 ns out, `reg_*` 16.0 ns, in ns at both grades | met (sign-off slack, port paths included) | met (sign-off slack) | met | met |
-| Power at the workload run | at most 96 mW at 100 MHz (84 mW at 75 MHz), typical corner, 5 mW counted per SRAM | 84.34 mW | 83.92 mW | 82.64 mW | 82.64 mW |
-| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over | 0 pins over, after the ECO on the routed layout | 0 pins over | 0 pins over |
-| Static IR drop | 3% per rail | 0.20% (3.61 mV) | 0.20% (3.64 mV) | 0.20% (3.56 mV) | 0.20% (3.61 mV) |
-| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Register comparison and equivalence with the RTL | every register and output | 9,792 of 9,792 registers, 100 of 100 outputs; equivalence pass | the same | 9,218 of 9,218, 100 of 100; pass | the same |
-| Outline, pins, macro places | released (die at most 7,032,000 um2 on A, 6,260,000 um2 on B) | 2,782.5 x 2,526.9 um, 7,031,145 um2; pin table equal to release 1.3's | 2,782.5 x 2,249.4 um, 6,259,157 um2; pin table equal to release 1.3's | 7,031,145 um2 | 6,259,157 um2 |
-| Planned size | about 38,000 placed cells (estimate), corrected to about 39,000; at most 76,000 | 40,347 placed | 40,465 placed | 39,705 | 39,477 |
+| Power at the workload run | at most 96 mW at 100 MHz (84 mW at 75 MHz), typical corner, 5 mW counted per SRAM | 84.81 mW | not measured | 82.64 mW | 82.64 mW |
+| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over | 0 pins over, after the ECO split a clock tree net | 0 pins over | 0 pins over |
+| Static IR drop | 3% per rail | 0.20% (3.62 mV) | not measured | 0.20% (3.56 mV) | 0.20% (3.61 mV) |
+| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | DRC and LVS not judged; 0 antenna nets, 0 router violations | 0, pass, 0 | 0, pass, 0 |
+| Register comparison and equivalence with the RTL | every register and output | 9,827 of 9,827 registers, 100 of 100 outputs; equivalence pass | the same | 9,218 of 9,218, 100 of 100; pass | the same |
+| Outline, pins, macro places | released (die at most 7,032,000 um2 on A, 6,260,000 um2 on B) | 2,782.5 x 2,526.9 um, 7,031,145 um2; pins and macro places held by the floorplan checks | 2,782.5 x 2,249.4 um, 6,259,157 um2; the same checks | 7,031,145 um2 | 6,259,157 um2 |
+| Planned size | about 38,000 placed cells (estimate), corrected to about 39,000; at most 76,000 | 40,749 placed | 41,893 placed | 39,705 | 39,477 |
 | Line throughput | 1,024 core cycles a line | 1,024 (bench, workload run) | 1,024 | 1,024 | 1,024 |
 | Line latency | at most 6 core cycles | 5 (`make latency`) | 5 | 5 | 5 |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 99.7% lines, 99.6% branches; 26 of 30, 17 of 20 | 12 runs pass | 12 runs; 100%; 29 of 30, 19 of 20 | 12 runs |
-| Clock trees (own check) | core skew at most 3% of the period and insertion at most ten times its setup uncertainty: 0.30 and 3.0 ns (0.40 and 4.0 ns) | core insertion 4.822 ns and skew 1.013 ns at ss, both over (pending); link and register trees pass; SRAM pin edge 0.095 ns (tt) | core insertion 4.125 ns and skew 0.500 ns at ss, both over (pending); link and register trees pass; SRAM pin edge 0.095 ns (tt) | core insertion 3.165 ns, skew 0.219 ns | 3.541 ns, 0.305 ns |
-| Global route | no overflow (release 2.0) | 8,750 tracks | 7,592 tracks | 3,741 tracks | 8,270 tracks |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 100% of lines and branches; 24 of 30 (under the bar, pending) and 17 of 20 | 12 runs pass (bench check of the RTL, see Release 2.1) | 12 runs; 100%; 29 of 30, 19 of 20 | 12 runs |
+| Clock trees (own check) | core skew at most 3% of the period and insertion at most ten times its setup uncertainty: 0.30 and 3.0 ns (0.40 and 4.0 ns) | core insertion 4.463 ns and skew 0.507 ns at ss, both over (pending); tt and ff pass; link and register trees pass | core insertion 5.000 ns and skew 0.661 ns at ss and skew 0.339 ns at tt, over (pending); ff passes; link and register trees pass (same layout, see Release 2.1) | core insertion 3.165 ns, skew 0.219 ns | 3.541 ns, 0.305 ns |
+| Global route | no overflow (release 2.0) | 6,627 tracks | 11,511 tracks | 3,741 tracks | 8,270 tracks |
 | Scan (own check) | chains in one domain, at most 1,100 flops | 11 chains, all shift | all 11 shift | 11 chains, all shift | all 11 shift |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, pins, each checked | all seven, every check passes | every check passes | all seven pass | pass |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, pins, each checked | not made for release 2.1 | not made | all seven pass | pass |
 
-Release 2.0's figures come from its release run on commit 359d437
-(run record [runs/grade_100.rst](runs/grade_100.rst)); release 1.3's from its
+Release 2.1's figures come from its release run on commit 57d5094 (run record
+[runs/repair_2_1.rst](runs/repair_2_1.rst)), release 2.0's are in
+[runs/grade_100.rst](runs/grade_100.rst), and release 1.3's come from its
 release run on commit b020cd3, whose layouts are release 1.2's (run records
 [runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst) and
 [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)).
 
 Open ([doc/integration.rst](doc/integration.rst), Open items, and
-`signoff/pending`): the core
-clock tree's insertion delay and skew, and a global route without overflow
-(Release 2.0, below); the share of the 3% static drop between the chip grid and the block is not agreed; the met5 straps above the notch end 1.6 um short of the notch edge; and metal density and fill are not checked, since fill is the chip's step on the merged GDS. The mutant survivors of both grades are in [doc/verification.rst](doc/verification.rst), Surviving mutants.
+`signoff/pending`): the core clock tree's insertion delay and skew, and a global
+route without overflow (Release 2.1, below); the share of the 3% static drop
+between the chip grid and the block is not agreed; the met5 straps above the
+notch end 1.6 um short of the notch edge; and metal density and fill are not
+checked, since fill is the chip's step on the merged GDS. The mutant survivors
+are in [doc/verification.rst](doc/verification.rst), Surviving mutants.
+
+## Release 2.1
+
+Release 2.1 is commit 7e48fa8, on which its release run was made on
+2026-12-28 (run record [runs/repair_2_1.rst](runs/repair_2_1.rst), The release
+run): `make signoff SIGNOFF_JOBS=14` on a clean checkout, in a build folder that
+was empty when the same run started on commit de13cbc 15 minutes earlier. That
+start was stopped to take the ECO's split of a clock tree net (commit 7e48fa8,
+the only change between the two); the second start redid A's finish stage and
+B from its detailed route, and everything after the layouts. Verdicts:
+SIGNOFF FAIL for `roa_a`, on the mutant check alone (24 of 30
+caught, at least 26; 17 of 20 in control logic pass), with every other check
+passed: timing in every mode and corner (setup +0.323 ns, hold +0.102 ns),
+electrical, power (84.81 mW), IR drop (0.20%), DRC, LVS, antennas, register
+comparison and equivalence, crossings, coverage (100%), the bench and the
+gate-level runs. Revision B's sign-off (`signoff-b`) was still running when
+these records were written, so it has no verdict here. On the same layout of B,
+byte for byte, built from the same inputs in a working folder, sign-off's slack,
+electrical, routing, antenna, placement, grid, macros, crossings, equivalence
+and register comparison checks passed (setup +0.100 ns, hold +0.068 ns); its
+DRC, LVS, bench, gate-level, power and IR checks were not run. The own checks ran
+from the release run's folder while B's sign-off ran: scan shift through all 11
+chains of both revisions, the four-state simulation, the SRAM port clock
+simulation, the SRAM clock antennas of both, the latency (5 edges) and the four
+floorplan checks with their self-tests pass; the clock check fails on A (core
+insertion 4.463 ns and skew 0.507 ns at ss), and on B, run against the
+working-folder sign-off of the same layout, it fails as well (5.000 ns, 0.661
+ns at ss and 0.339 ns at tt). The clock check's self-test was not run again
+after A's sign-off record was written, and its first run, before that record
+existed, failed on the record.
+
+It repairs five defects of release 2.0's RTL, each with a testbench case that
+fails on release 2.0's RTL and passes on this one
+([doc/verification.rst](doc/verification.rst)): the first pop of a line came
+one core edge late and lost lines at a skew of `DESKEW_DEPTH - 4` words; a link
+armed after its own start marker, or on leaving reset within a line, held that
+line's release; start markers of both kinds could release a line on the links
+left over, or let SOL lines leave without TUSER; a link reset reset the FIFO
+read sides off the core clock; and functional assertions fired in scan shift.
+The layout allows the global route to end with congestion, and the ECO on the
+routed layout splits a clock tree net whose driver is already the strongest;
+both serve B's new placement. The changes are in [CHANGES.rst](CHANGES.rst).
+The hand-off views (`make views`) were not made for this release.
+
+Open, as listed in `signoff/pending` and the run record:
+
+- the core clock tree's insertion delay misses its bound of 3.0 ns at ss on
+  both revisions (4.463 and 5.000 ns), and its skew misses 0.30 ns
+  (0.507 ns on A and 0.661 ns on B at ss), where sign-off's own check on
+  the port registers passes; the clock gates of the core register groups add a
+  gate and a branch behind it to most of the core registers;
+- global routing ends with overflow (6,627 tracks on A, 11,511 on B), which
+  detailed routing closes without a violation; the middle write channel would
+  have to be widened, which moves released macro places;
+- finding G3's placement of the sequencer at mid-height of the west strip is
+  not in the layout;
+- the mutant bar: 24 of 30 mutants caught against 26; two survivors are new
+  with this RTL and get tests next ([doc/verification.rst](doc/verification.rst),
+  Surviving mutants);
+- carried from release 1.3 and listed rather than changed: seed 7 mutant 3
+  (the core reset bypass stuck on in functional mode), the enable
+  synchronizer's unreset first stage, and the four-state run that ends
+  `BENCH PASS` with exit status 1.
 
 ## Release 2.0
 
-Release 2.0 is commit 359d437, on which its release run was made on
+Release 2.0 is not signed off, since `make signoff` failed two of its 18 steps,
+and its RTL has the five defects that release 2.1 repairs. It is commit 359d437, on which its release run was made on
 2026-12-27, from 11:12 to 13:29 UTC (run record
 [runs/grade_100.rst](runs/grade_100.rst)): `make signoff SIGNOFF_JOBS=14` on a
 clean checkout with an empty build folder. Verdicts: SIGNOFF PASS for `roa_a`
@@ -218,6 +294,7 @@ clone lacks the release commits, and the target stops with a message saying so.
 | 1.2 | 8048dee | A and B (`make layout`), held to `eco/released_1_2.sha256` |
 | 1.3 | b020cd3 | A and B (`make layout`), release 1.2's layouts, held to `eco/released_1_2.sha256` |
 | 2.0 | 359d437 | A and B of the 100 MHz grade (`make layout`), held to `eco/released_2_0.sha256` |
+| 2.1 | 7e48fa8 | A and B of the repaired 100 MHz grade (`make layout`), held to `eco/released_2_1.sha256` |
 
     make release-build RELEASE=1.1 PNR_THREADS=4 SYNTH_THREADS=4
     make release-check RELEASE=1.1
@@ -234,7 +311,7 @@ folder.
 `make release-check` compares the databases and DEFs of both rebuilt revisions
 with `eco/released.sha256`, the checksums of release 1.0's layouts, which
 release 1.1 kept (`eco/released_1_2.sha256` for releases 1.2 and 1.3, and
-`eco/released_2_0.sha256` for release 2.0, each from its release run), after checking that the release's own copy of that file
+`eco/released_2_0.sha256` for release 2.0 and `eco/released_2_1.sha256` for release 2.1, each from its release run), after checking that the release's own copy of that file
 equals yours. It prints each checksum and fails on any difference or missing
 file. The GDS is not compared because it carries its write time. `make
 release-check-selftest` shows the check failing on a wrong checksum. Release 1.1
@@ -243,8 +320,9 @@ change 1 equal those of its release run byte for byte (run record
 [runs/release_rebuild.rst](runs/release_rebuild.rst)). Release 1.3, the 75 MHz
 grade, rebuilt on 4 threads on 2026-12-27 to release 1.2's checksums (run
 record [runs/grade_100.rst](runs/grade_100.rst), Release 1.3 rebuilt); it is
-the one to build for the 75 MHz grade, and release 2.0 (this checkout's `make
-layout`) for the 100 MHz grade.
+the one to build for the 75 MHz grade, and release 2.1 (this checkout's `make
+layout`) for the 100 MHz grade. Release 2.1 was not rebuilt from its commit in
+this session.
 
 ## RTL freeze
 
