@@ -142,11 +142,11 @@ armed inside a line that it does not write: 42,496 with the write side of commit
 B's global route
 ----------------
 
-The first release run, on commit b117b08, stopped at B's global route::
-
-    [WARNING GRT-1285] 739 nets must cross the edge of the area from (317.4, 545.1) to (1214.4, 1345.5) um,
-    but at these settings the router counts 621 tracks across it, so the route can't finish.
-    [ERROR GRT-0116] Global routing finished with congestion.
+The release run on commit b117b08 stopped at B's global route with an error:
+the router found 739 nets that must cross the edge of the area from (317.4,
+545.1) to (1214.4, 1345.5) um, between the macros of banks 2 to 4, against 621
+tracks, and ended with congestion (11,511 tracks of overflow in its first
+report).
 
 The aligner's gap flag changed the netlist by 16 nets, and B's placement moved
 enough to crowd the mouth of the middle write channel (11,511 tracks of overflow
