@@ -229,8 +229,9 @@ The own checks ran by hand from the release run's folder, one after another,
 while ``make signoff`` went on with B: scan shift through every chain of both
 revisions, the four-state simulation, the SRAM port clock simulation, the SRAM
 clock antennas and their self-test, the latency and the four floorplan checks
-with their self-tests passed. The clock check, run again once A's sign-off
-record existed, fails on the core tree of both revisions, B's run against the
+with their self-tests passed. The clock check and its self-test (7 of 7 pass)
+were run again once A's sign-off record existed. The clock check fails on the
+core tree of both revisions, B's run against the
 working-folder sign-off of the same layout:
 
 .. list-table:: Core clock tree on sign-off's parasitics (own clock check, func mode)

@@ -106,9 +106,9 @@ simulation, the SRAM clock antennas of both, the latency (5 edges) and the four
 floorplan checks with their self-tests pass; the clock check fails on A (core
 insertion 4.463 ns and skew 0.507 ns at ss), and on B, run against the
 working-folder sign-off of the same layout, it fails as well (5.000 ns, 0.661
-ns at ss and 0.339 ns at tt). The clock check's self-test was not run again
-after A's sign-off record was written, and its first run, before that record
-existed, failed on the record.
+ns at ss and 0.339 ns at tt). The clock check's self-test passes (7 of 7), run
+again once A's sign-off record existed; its first run, before that record was
+written, failed on the record.
 
 It repairs five defects of release 2.0's RTL, each with a testbench case that
 fails on release 2.0's RTL and passes on this one
