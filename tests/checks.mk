@@ -13,7 +13,7 @@ SIGNOFF_RUN_A ?= build/signoff/roa_a
 SIGNOFF_RUN_B ?= build/signoff/roa_b
 
 .PHONY: checks checks-selftest scan-sim-a scan-sim-b scan-sim-selftest xprop xprop-selftest \
-  sram-clock sram-clock-selftest bench-monitor-selftest \
+  sram-clock sram-clock-selftest bench-monitor-selftest lag-join \
   check-clocks-a check-clocks-b check-clocks-selftest \
   check-antennas-a check-antennas-b check-antennas-selftest
 
@@ -46,6 +46,10 @@ sram-clock:
 # Each wrapper copy leaves out one term of the gate enables, and must be caught by the checks that it names
 sram-clock-selftest:
 	tests/sram_clock/selftest.sh $(SRAM_CLOCK_DIR)/selftest
+
+# Run the lagging link case in four states at deskew depths 14, 16 and 24
+lag-join:
+	tests/lag_join/run.sh build/bench/lag_join
 
 # The testbench's SRAM port monitor must fail the bench on the wrapper without the trailing write cycle
 bench-monitor-selftest:
