@@ -1,0 +1,43 @@
+#!/bin/bash
+# Lagging link rejoining the lines at three deskew depths: [BUILD_DIR] [FIRST_SEED]
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+build=${1:-build/bench/lag_join}
+seed=${2:-1}
+mkdir -p "$build"
+start=$SECONDS
+
+passed=0
+failed=0
+for depth in 14 16 24; do
+  # Write the file list, with the own SRAM model and the depth set on the design
+  files="$build/files_$depth.f"
+  {
+    echo tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+    echo tb/models/sky130_fd_sc_hd__sdlclkp_1.v
+    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"
+    echo tb/roa_model.sv
+    echo tb/roa_tb.sv
+    echo +define+FUNCTIONAL
+    echo "+define+ROA_DESKEW_DEPTH=$depth"
+  } > "$files"
+
+  # Run the case in four states, one seed and clock set per depth
+  log="$build/depth_$depth.log"
+  echo "lag-join: DESKEW_DEPTH $depth, seed $seed"
+  timeout 600 tools/sim_four_state.sh "$files" roa_tb "$seed" +test=lagjoin "+seed=$seed" +period_ns=10 > "$log" 2>&1
+  status=$?
+  grep -E '^\[[0-9.]+ us\] lagjoin: |BENCH FAIL' "$log" | grep -v 'Scope:' | sed "s/^/lag-join: $depth: /"
+  verdict=$(grep '^BENCH ' "$log" | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && grep -q "DESKEW_DEPTH $depth\$" "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "lag-join: DESKEW_DEPTH $depth failed (exit $status, ${verdict:-no verdict}), see $log"
+  fi
+  seed=$((seed + 1))
+done
+echo "lag-join: took $((SECONDS - start)) s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
