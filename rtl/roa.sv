@@ -248,19 +248,21 @@ module roa #(
     for (genvar i = 0; i < 16; i++) begin : g_link
         logic        locked;
         logic        gap;
+        logic        past_middle;
         logic        word_valid;
         logic [15:0] word_data;
         logic [1:0]  word_type;
 
         roa_word_aligner u_aligner (
-            .clk       (link_clk),
-            .rst_n     (link_rst_sync_n),
-            .link_word (link_data[16*i +: 16]),
-            .locked    (locked),
-            .gap       (gap),
-            .word_valid(word_valid),
-            .word_data (word_data),
-            .word_type (word_type)
+            .clk        (link_clk),
+            .rst_n      (link_rst_sync_n),
+            .link_word  (link_data[16*i +: 16]),
+            .locked     (locked),
+            .gap        (gap),
+            .past_middle(past_middle),
+            .word_valid (word_valid),
+            .word_data  (word_data),
+            .word_type  (word_type)
         );
 
         roa_deskew_fifo #(
@@ -272,6 +274,7 @@ module roa #(
             .enable_async   (link_enable[i]),
             .locked         (locked),
             .gap            (gap),
+            .past_middle    (past_middle),
             .word_valid     (word_valid),
             .word_data      (word_data),
             .word_type      (word_type),

@@ -9,6 +9,7 @@ module roa_deskew_fifo #(
     input  logic        enable_async,
     input  logic        locked,
     input  logic        gap,
+    input  logic        past_middle,
     input  logic        word_valid,
     input  logic [15:0] word_data,
     input  logic [1:0]  word_type,
@@ -85,6 +86,7 @@ module roa_deskew_fifo #(
     logic                     flush_wait_next;
     logic                     idle_next;
     logic                     between_next;
+    logic                     armable;
 
     // Storage
     logic [17:0]              entry_q [DEPTH];
@@ -155,12 +157,16 @@ module roa_deskew_fifo #(
     assign flush_wait_next = flush_ack_sync && (flush_req_q || flush_wait_q);
     assign idle_next = !writing_next && !start_flush && !flush_req_next && !flush_wait_next;
 
-    // Note whether the link is between lines
+    // Decide whether the write side may arm
     // A link that is enabled, leaves reset or ends a flush after its own first word has passed must not arm
-    // for that line, or the release would wait for a word that never comes. Lock is only found in the
-    // framing gap, and the aligner's gap flag ends before the line's first word reaches this side.
+    // for that line, or the release would wait for a word that never comes. It may arm between lines, or
+    // once its aligner is past the middle of the line: every other link is then within the tolerated skew
+    // of it and has shown that line's first word, and a link that lags by more than the framing gap is
+    // still a candidate of its next line. Lock is only found in the framing gap, and the aligner's gap
+    // flag ends before the line's first word reaches this side.
     assign between_next = !locked || gap || (word_valid && word_type == 2'b01) ||
                           (between_q && !(word_valid && word_type[1]));
+    assign armable = between_next || past_middle;
 
     // Advance the write pointer
     always_ff @(posedge link_clk or negedge pointer_rst_n) begin
@@ -194,7 +200,7 @@ module roa_deskew_fifo #(
                 flush_cause_q <= overflow;
             end
             between_q <= between_next;
-            active_q <= locked && (writing_next || (idle_next && enable_sync && between_next));
+            active_q <= locked && (writing_next || (idle_next && enable_sync && armable));
         end
     end
 

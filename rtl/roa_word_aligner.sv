@@ -6,6 +6,7 @@ module roa_word_aligner (
     input  logic [15:0] link_word,
     output logic        locked,
     output logic        gap,
+    output logic        past_middle,
     output logic        word_valid,
     output logic [15:0] word_data,
     output logic [1:0]  word_type
@@ -182,6 +183,7 @@ module roa_word_aligner (
 
     assign locked = locked_q;
     assign gap = state_q == IDLE;
+    assign past_middle = state_q == PAYLOAD && position_q[9];
     assign word_valid = word_valid_q;
     assign word_data = word_data_q;
     assign word_type = word_type_q;

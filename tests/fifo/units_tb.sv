@@ -40,14 +40,15 @@ module units_tb;
     logic        locked_before = 1'b0;
 
     roa_word_aligner u_aligner (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .link_word (link_word),
-        .locked    (locked),
-        .gap       (),
-        .word_valid(word_valid),
-        .word_data (word_data),
-        .word_type (word_type)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .link_word  (link_word),
+        .locked     (locked),
+        .gap        (),
+        .past_middle(),
+        .word_valid (word_valid),
+        .word_data  (word_data),
+        .word_type  (word_type)
     );
 
     task automatic put_word(logic [15:0] word);

@@ -158,18 +158,18 @@ module fifo_reset_tb;
     end
   end
 
-  // A write side is armed only between lines: never while its aligner is well inside a packet that it does
-  // not write, as after a core reset released in the middle of a line
+  // A write side arms only between lines or past the middle of a line: never while its aligner is in the
+  // first half of a packet that it does not write, as after a core reset released in the middle of a line
   bit watching_arms = 0;
   int arm_faults = 0;
   for (genvar i = 0; i < LINKS; i++) begin : g_arm
     always @(posedge link_clk) begin
       if (watching_arms && dut.g_link[i].u_fifo.active_q && !dut.g_link[i].u_fifo.writing_q &&
           dut.g_link[i].u_aligner.state_q == 2'd1 && dut.g_link[i].u_aligner.position_q >= 10'd4 &&
-          dut.g_link[i].u_aligner.position_q <= 10'd1000) begin
+          dut.g_link[i].u_aligner.position_q <= 10'd511) begin
         arm_faults++;
         if (arm_faults <= 4)
-          fail($sformatf("link %0d armed at payload position %0d of a line that it does not write", i,
+          fail($sformatf("link %0d armed at payload position %0d, in the first half of a line that it does not write", i,
                          dut.g_link[i].u_aligner.position_q));
       end
     end
@@ -253,14 +253,14 @@ module fifo_reset_tb;
       watching_arms = 0;
     end
     packets = 0;
-    $display("fifo reset: 4 core resets released within a line, %0d arms within a line", arm_faults);
+    $display("fifo reset: 4 core resets released within a line, %0d arms in a first half", arm_faults);
 
     $display("fifo reset: %0d read side and %0d write side changes", read_changes, write_changes);
     $display("FIGURE write_side_release_link_edges %0d %0d", release_edges_min, release_edges_max);
     $display("FIGURE lock_link_edges %0d %0d", lock_edges_min, lock_edges_max);
     if (read_changes == 0 || write_changes == 0) fail("no reset change was seen");
     if (failures == 0) $display("FIFO RESET PASS");
-    else $display("FIFO RESET FAIL: %0d faults (resets off their clock, or arms within a line)", failures);
+    else $display("FIFO RESET FAIL: %0d faults (resets off their clock, or arms in a first half)", failures);
     $finish;
   end
 
