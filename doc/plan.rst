@@ -268,16 +268,27 @@ enable in the middle of a line never cuts that line. A locked and enabled link
 writes the 1,024 payload words of every line whose first word finds it idle.
 
 A link is armed, and shows itself active to the sequencer, while it is locked,
-enabled and idle between lines as its own words show: from its lock, which the
-aligner finds only in the gap between packets, while its aligner is in that gap,
-or from the moment the last payload word of a line passes its write side, taken
-or not, until the next first word passes. A write side leaves reset unarmed, so
-a link whose line started while a core reset held its write side joins at its
-next line. While it writes a line it stays active until the line's last word.
-A link that is enabled after its own start marker has passed, or whose flush
-ends in the middle of a line, is therefore not armed until that line has passed
-it, and the line in progress leaves without it. It joins at its next start
-marker.
+enabled and idle, and either between lines or past the middle of a line as its
+own words show. It is between lines from its lock, which the aligner finds only
+in the gap between packets, while its aligner is in that gap, and from the
+moment the last payload word of a line passes its write side, taken or not,
+until the next first word passes. It is past the middle of a line once its
+aligner has passed 512 of the line's payload words. While it writes a line it
+stays active until the line's last word. A write side leaves reset unarmed.
+
+A link that is enabled, leaves reset or ends a flush after its own start
+marker has passed therefore arms at the middle of that line, or at once if it
+is already past it, and joins at its next start marker. At the middle of a line
+every other link within the tolerated skew has shown its first word of that
+line, so the link never holds that line's release. The next line's first words
+are still about half a line away, so a link that lags the others by up to
+``DESKEW_DEPTH - 4`` words, more than the framing gap, is a candidate of the next
+line before they are shown. A link misses its next line only when it arms
+after the others' first words of that line have been shown. That happens when
+it lags the others by more than its framing gap and finds lock in that gap, or
+is enabled or ends a flush in the last words of its line, after those first
+words. It then writes the line on its own, nobody pops it, so it overflows and
+flushes, and it joins the line after.
 
 The write side flushes its FIFO, first words included, in two cases:
 
@@ -292,8 +303,8 @@ flush request at least one link cycle after its last write, so that the
 synchronized write pointer has arrived in the core domain first. The read side
 discards every word until the FIFO is empty and raises its acknowledge. The write
 side then drops its request, the read side drops its acknowledge, and the write
-side returns to idle and waits for the end of the line before it arms again. Any
-words of the current line that arrive meanwhile are dropped. A flush request
+side returns to idle and arms again as described above. Any words of the current
+line that arrive meanwhile are dropped. A flush request
 carries its cause (overflow or not), held stable for the whole handshake.
 
 Round trip
@@ -846,7 +857,7 @@ Deskew FIFO and write side:
 - A first word that meets a full FIFO is an overflow like any other word.
 - A link is active while its write side is armed or writing. It is not active
   during a flush or while either domain is in reset, and it is armed only
-  between lines (see Write side).
+  between lines or past the middle of a line (see Write side).
 - The write side takes or leaves a line on the third link edge after the edge
   that samples the last bit of its start marker at ``link_data``, with the
   enable that has reached the link domain by then. The link is armed or not for
@@ -862,10 +873,11 @@ Deskew FIFO and write side:
   words overflows after the release, and the line is abandoned. The round trip
   leaves no margin at ``DESKEW_DEPTH - 3`` words, so that lead is not promised
   either way, although every line tried at it overflowed (*Verification*).
-- A link that leads the others by ``DESKEW_DEPTH`` words or more overflows
-  before their first words arrive. Its flush is under way at the release, or has
-  ended within the line so that the link is not armed, so it is no candidate, and
-  every line leaves without it, its columns zero and its ``OVERFLOW`` bit set.
+- A link that leads the others by ``DESKEW_DEPTH`` words or more, and by less
+  than half a line, overflows before their first words arrive. Its flush is
+  under way at the release, or has ended in the first half of the line so that
+  the link is not armed, so it is no candidate, and every line leaves without
+  it, its columns zero and its ``OVERFLOW`` bit set.
 - A link that lags the others by ``DESKEW_DEPTH`` words or more makes each of
   them overflow in the same way, and every line leaves with that link alone.
 - A line whose candidates have shown first words of both kinds is never sent and
