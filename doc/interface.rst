@@ -339,7 +339,10 @@ Requests that meet
        marker after the bit reaches the link domain (three link cycles). A start
        marker is judged on the third link edge after the edge that samples its
        last bit at ``link_data``, with the enable that has reached the link
-       domain by then; a link enabled later joins at the following marker
+       domain by then; a link enabled later joins at the following marker.
+       A link that lags the others by more than its framing gap joins at the
+       following marker too when the bit reaches it after the others' first
+       words of its next line have reached their FIFOs (Write side)
    * - ``LINK_ENABLE`` write and a fall of link i's lock status in one core cycle
      - the value of ``LINK_ENABLE`` bit i before the write decides: if it was 1,
        ``LOCK_LOST`` bit i is set; if it was 0, it is not (release 1.1)
@@ -353,7 +356,9 @@ Requests that meet
      - the current line keeps the old offset; the next line uses the new one if the
        write came before its position 0 was popped
    * - link locks after the release of a line
-     - the link is not in that line; it joins at the next line
+     - the link is not in that line; it joins at the next line. A link that
+       locks in its own framing gap after the others' first words have been
+       shown writes that line alone and overflows first (Write side)
    * - link loses lock in the middle of a line of its release set
      - the line is abandoned and counted; output resumes at the next SOF line
    * - line released while neither half is empty
