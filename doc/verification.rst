@@ -162,8 +162,8 @@ You run the twelve runs as the sign-off bench check::
 The runs are listed in the ``bench`` entry of ``design.json``. Sign-off takes
 at most twelve runs, so the list runs ``lockloss`` and ``overrun`` only as the
 first parts of ``lockloss_pauses`` and ``overrun_stall``, and ``tags`` only as
-the first part of ``tags_testmode``. Five runs end with a step that keeps the
-run's name: ``skew`` runs ``leadsweep``, ``packet`` runs ``mixedkinds``,
+the first part of ``tags_testmode``. Five runs end with steps that keep the
+run's name: ``skew`` runs ``leadsweep`` and then ``lagjoin``, ``packet`` runs ``mixedkinds``,
 ``enable_masked`` runs ``enablesweep``, ``linkreset_masked`` runs
 ``linkpending`` and ``tags_testmode`` runs ``scanshift``. Each of these steps
 starts from a power-up reset. Every part can still be run alone by hand, as
@@ -807,13 +807,18 @@ specification's, and the readings give how the model applies them.
   each locks at least five link cycles after the release whatever the
   pipeline depth of the aligner.
 - A link is a candidate while it writes a line, or while it is locked,
-  enabled, idle and between lines as its own words show: while its aligner is
-  in the gap between packets, and from the last payload word of a line to the
-  next first payload word. A flush takes it out until a line's last word passes
-  or it locks again. A write side leaves a reset unarmed, and the model leaves
-  its arming open next to the end of the reset (five link cycles either side of
-  a core reset's, one of a link reset's), refusing a release that such a link
-  could hold back.
+  enabled, idle, and either between lines or past the middle of a line as its
+  own words show: while its aligner is in the gap between packets, from the
+  last payload word of a line to the next first payload word, and once its
+  aligner has passed 512 payload words of a line. A flush takes it out until it
+  is between lines or past the middle again. A write side leaves a reset
+  unarmed, and the model leaves its arming open next to the end of the reset
+  (five link cycles either side of a core reset's, one of a link reset's),
+  refusing a release that such a link could hold back.
+- When a member of a line stops within it (lock loss), the pops stop, and a
+  member that leads it by ``DESKEW_DEPTH - 7`` words or more may fill its FIFO
+  before the abandon reaches it. The model leaves that member's ``OVERFLOW``
+  bit open.
 - A link that became active two link cycles before the first word of any
   member of a line is in that line's release set. Its active flag and the
   first words cross into the core domain through synchronizers of the same
@@ -1033,6 +1038,44 @@ side of commit 07e44e8 it failed on 42,496 such edges; with that of commit
 b117b08 it passes. Run again on commit b117b08, the hand-built case released the
 line without link 0 (links 0xFFFE) 278 ns after the reset's release, with no
 overflow, and link 0 armed in the gap before the next line.
+
+Repair of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 armed a write side only between lines, so a link that lagged the
+others by more than its framing gap, and was enabled, ended a flush or left a
+core reset within a line, armed as its own last word passed, after the others'
+first words of the next line had been shown. That line left without it, the
+link wrote it alone and overflowed, and the same followed at every line. Commit
+cb0754d lets a write side arm past the middle of its line as well.
+
+The case ``lagjoin`` holds it. Link 6 lags the other fifteen by
+``DESKEW_DEPTH - 4`` words, every link sends exactly eight framing words
+between lines, and four lines make a frame. ``LINK_ENABLE`` is written
+``0xFFBF`` in line 0 and ``0xFFFF`` when link 6's payload word 500 of line 2 is
+at its pins. Four bad tags then make link 6 lose lock in the middle of lines 7
+and 15, a core reset of 200 ns is released at word 478 of line 11, and before
+line 16 four noise words take the place of the first four framing words of
+link 6's gap, so that it finds lock on the gap's last framing word. Below a
+depth of 18 the gap before line 8 carries the same noise, because a lock on
+the fourth framing word lies within the model's margin of the release there.
+The case checks the links that each line carries, from its columns, and the
+status registers. Link 6 must be in line 3 and every later line, except the
+lines that its lock losses abandon (7 and 15) and the lines whose first words
+were shown before it found lock again (8 and 16), which it writes alone with
+its ``OVERFLOW`` bit set. The line that the core reset cuts (11) does not
+leave.
+
+``make lag-join`` runs the case in four states at depths 14, 16 and 24, and
+the ``skew`` run of the bench check runs it at the design's depth of 14. At 16
+and 24, on the RTL of release 2.1 (commit d9b8af3) with this testbench, the
+case failed at line 3 (``line 3 left with links 0xffbf, expected 0xffff``, and
+``BENCH FAIL`` with 1,866 and 1,984 failures). At 14 the lag of 10 words is
+only two words over the gap, release 2.1 armed link 6 about one link cycle
+before the others' first words, and the case passed on both RTLs. On commit
+cb0754d it passes at all three depths, for seeds 1 to 18. Depths 10 and 12 are
+not run, since the relock falls within the model's margin even on the gap's
+last word.
 
 Asynchronous clocks and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
