@@ -1073,7 +1073,8 @@ case failed at line 3 (``line 3 left with links 0xffbf, expected 0xffff``, and
 ``BENCH FAIL`` with 1,866 and 1,984 failures). At 14 the lag of 10 words is
 only two words over the gap, release 2.1 armed link 6 about one link cycle
 before the others' first words, and the case passed on both RTLs. On commit
-cb0754d it passes at all three depths, for seeds 1 to 18. Depths 10 and 12 are
+cb0754d, with the testbench of commit 60fc584, it passes at all three depths
+and in 15 more runs with other seeds and clock sets. Depths 10 and 12 are
 not run, since the relock falls within the model's margin even on the gap's
 last word.
 
