@@ -355,7 +355,11 @@ The test command is `make ci` (`.ci/run` calls it). It runs, and counts:
   their lower halves, the line latency measured from the last bank write, and
   the reset cases from random start states,
 - `make fifo-resets`: each deskew FIFO side's reset held to the edges of its own
-  clock through link and core resets,
+  clock through link and core resets, and write sides that never arm in the
+  first half of a line after a core reset,
+- `make lag-join`: a link that lags the others by `DESKEW_DEPTH - 4` words
+  rejoins every line after an enable, lock losses and a core reset, in four
+  states at depths 14, 16 and 24,
 - `make sram-clock`, `make sram-clock-selftest`: the SRAM port clocks through a
   drained half, an abandoned line, core resets and power-up, with a monitor of
   each macro's open rows, and copies of the RTL without the gates' trailing edge
@@ -403,6 +407,18 @@ flow/         floorplan, macro, pin, grid, scan, placement, routing and view scr
 scripts/      floorplan, antenna and view checks, measurements
 signoff/      sign-off configurations and the locked limits
 tools/        tool-specific scripts and make rules
+eco/          release checksums, and change 1's metal-only ECO of release 1.1
 doc/          specification and chapters
 runs/         run table and records
 ```
+
+Scripts of changes that the current layouts no longer need stay in the tree,
+outside the build and CI, and run at the commit of their release: change 1's
+metal-only ECO of release 1.1 (`eco/eco.mk`, `eco/eco1.tcl`, its patches and
+`eco/roa_eco1.json`, with `signoff/roa_a_eco1.toml`, `signoff/roa_b_eco1.toml`
+and `tools/eco1.mk`) runs at commit f614674, through `make release-build
+RELEASE=1.1 RELEASE_TARGET=eco1-layout`, and the probe that evened out A's
+routed clock tree (`tools/clock_even_probe.tcl`) was run on a copy of A's
+routed layout of release 2.0 (commit 359d437). The ECO on the routed layout
+(`flow/eco.tcl`) is a stage of the current flow: in release 2.2 it split one
+core clock tree net of A and found nothing to mend on B.
