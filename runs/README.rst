@@ -413,3 +413,12 @@ have no figure.
      - 6,627 (A), 11,511 (B)
      - 0 (A), 0 (B)
      - 40,749 (A), 41,893 (B)
+   * - release 2.2 run: make signoff on commit a23fe59
+     - ``repair_2_2.rst``
+     - sign-off of both revisions, SIGNOFF OPEN on A and SIGNOFF FAIL on B, each on mutants alone (24 of 30); own clock check fails on both
+     - +0.389 (A), +0.467 (B), sign-off
+     - 0
+     - +0.056 (A), +0.086 (B), sign-off
+     - 8,680 (A), 9,737 (B)
+     - 0 (A), 0 (B)
+     - 40,011 (A), 40,290 (B)
