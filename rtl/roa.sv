@@ -56,6 +56,7 @@ module roa #(
     logic [15:0]       locked_sync;
     logic [15:0]       flushing;
     logic [15:0]       flush_request;
+    logic [15:0]       stopping;
     logic [15:0]       flush_overflow;
     logic [15:0]       pixel_valid;
     logic [15:0][15:0] pixel;
@@ -247,6 +248,7 @@ module roa #(
     // Link slices
     for (genvar i = 0; i < 16; i++) begin : g_link
         logic        locked;
+        logic        losing_lock;
         logic        gap;
         logic        past_middle;
         logic        word_valid;
@@ -258,6 +260,7 @@ module roa #(
             .rst_n      (link_rst_sync_n),
             .link_word  (link_data[16*i +: 16]),
             .locked     (locked),
+            .losing_lock(losing_lock),
             .gap        (gap),
             .past_middle(past_middle),
             .word_valid (word_valid),
@@ -273,6 +276,7 @@ module roa #(
             .pointer_rst_n  (fifo_pointer_rst_n),
             .enable_async   (link_enable[i]),
             .locked         (locked),
+            .losing_lock    (losing_lock),
             .gap            (gap),
             .past_middle    (past_middle),
             .word_valid     (word_valid),
@@ -290,6 +294,7 @@ module roa #(
             .locked_sync    (locked_sync[i]),
             .flushing       (flushing[i]),
             .flush_request  (flush_request[i]),
+            .stopping       (stopping[i]),
             .flush_overflow (flush_overflow[i])
         );
 
@@ -324,6 +329,7 @@ module roa #(
         .head_type      (head_type),
         .active         (active),
         .flush_request  (flush_request),
+        .stopping       (stopping),
         .fifo_pop       (fifo_pop),
         .cds_pop        (cds_pop),
         .position       (position),

@@ -8,6 +8,7 @@ module roa_deskew_fifo #(
     input  logic        pointer_rst_n,
     input  logic        enable_async,
     input  logic        locked,
+    input  logic        losing_lock,
     input  logic        gap,
     input  logic        past_middle,
     input  logic        word_valid,
@@ -25,6 +26,7 @@ module roa_deskew_fifo #(
     output logic        locked_sync,
     output logic        flushing,
     output logic        flush_request,
+    output logic        stopping,
     output logic        flush_overflow
 );
 
@@ -74,6 +76,7 @@ module roa_deskew_fifo #(
     logic                     flush_req_q;
     logic                     flush_wait_q;
     logic                     flush_cause_q;
+    logic                     stopping_q;
     logic                     active_q;
     logic                     between_q;
     logic                     idle;
@@ -84,6 +87,7 @@ module roa_deskew_fifo #(
     logic                     writing_next;
     logic                     flush_req_next;
     logic                     flush_wait_next;
+    logic                     stopping_next;
     logic                     idle_next;
     logic                     between_next;
     logic                     armable;
@@ -95,6 +99,7 @@ module roa_deskew_fifo #(
     // Read side state
     logic [POINTER_WIDTH-1:0] wr_gray_sync;
     logic                     flush_req_sync;
+    logic                     stopping_sync;
     logic                     flush_cause_sync;
     logic [ADDRESS_WIDTH-1:0] rd_address_q;
     logic [POINTER_WIDTH-1:0] rd_gray_q;
@@ -157,6 +162,12 @@ module roa_deskew_fifo #(
     assign flush_wait_next = flush_ack_sync && (flush_req_q || flush_wait_q);
     assign idle_next = !writing_next && !start_flush && !flush_req_next && !flush_wait_next;
 
+    // Flag a lock loss within a line
+    // The flag rises with the last write, a link cycle ahead of the flush that the lost lock starts, and holds
+    // until the flush request is up. The sequencer abandons the line on it, because the pops stop with this
+    // link's writes and a link that leads by the tolerated skew fills within a link cycle of that.
+    assign stopping_next = (losing_lock && writing_next) || (stopping_q && !flush_req_q);
+
     // Decide whether the write side may arm
     // A link that is enabled, leaves reset or ends a flush after its own first word has passed must not arm
     // for that line, or the release would wait for a word that never comes. It may arm between lines, or
@@ -189,6 +200,7 @@ module roa_deskew_fifo #(
             flush_req_q <= 1'b0;
             flush_wait_q <= 1'b0;
             flush_cause_q <= 1'b0;
+            stopping_q <= 1'b0;
             active_q <= 1'b0;
             between_q <= 1'b0;
         end else begin
@@ -199,6 +211,7 @@ module roa_deskew_fifo #(
             if (start_flush) begin
                 flush_cause_q <= overflow;
             end
+            stopping_q <= stopping_next;
             between_q <= between_next;
             active_q <= locked && (writing_next || (idle_next && enable_sync && armable));
         end
@@ -237,6 +250,13 @@ module roa_deskew_fifo #(
         .rst_n(core_rst_n),
         .d    (flush_req_q),
         .q    (flush_req_sync)
+    );
+
+    roa_sync u_stopping_sync (
+        .clk  (core_clk),
+        .rst_n(core_rst_n),
+        .d    (stopping_q),
+        .q    (stopping_sync)
     );
 
     roa_sync u_flush_cause_sync (
@@ -296,6 +316,7 @@ module roa_deskew_fifo #(
     assign {head_type, head_data} = entry_q[rd_address_q];
     assign flushing = flushing_q;
     assign flush_request = flush_req_sync;
+    assign stopping = stopping_sync;
     assign flush_overflow = flush_cause_sync;
 
     // Check that every pointer step changes exactly one bit

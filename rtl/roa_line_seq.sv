@@ -9,6 +9,7 @@ module roa_line_seq (
     input  logic [15:0][1:0] head_type,
     input  logic [15:0]      active,
     input  logic [15:0]      flush_request,
+    input  logic [15:0]      stopping,
     output logic [15:0]      fifo_pop,
     output logic [15:0]      cds_pop,
     output logic [9:0]       position,
@@ -44,6 +45,7 @@ module roa_line_seq (
     logic [15:0]       candidate_q;
     logic [15:0]       ready_q;
     logic [15:0]       link_flushing_q;
+    logic [15:0]       link_stopping_q;
     logic [15:0]       valid;
     logic [15:0]       candidate;
     logic [15:0]       first_word;
@@ -112,6 +114,7 @@ module roa_line_seq (
             candidate_q <= '0;
             ready_q <= '1;
             link_flushing_q <= '0;
+            link_stopping_q <= '0;
         end else begin
             valid_q <= head_valid & ~flush_request;
             head_type_q <= head_type;
@@ -120,6 +123,7 @@ module roa_line_seq (
                 ready_q[i] <= !active[i] || flush_request[i] || (head_valid[i] && head_type[i][1]);
             end
             link_flushing_q <= flush_request;
+            link_stopping_q <= stopping;
         end
     end
 
@@ -204,9 +208,11 @@ module roa_line_seq (
         end
     end
 
-    // Abandon the line on a flush, a link reset, a wrong word type or a stall
+    // Abandon the line on a lock loss, a flush, a link reset, a wrong word type or a stall
+    // A member that loses lock is acted on from its stopping flag, which arrives with its last word, because
+    // the pops stop with that word and the flush request comes two link cycles later.
     assign abandon = mismatch_q
-        || (line_q && (link_flushing_q & links_q) != '0)
+        || (line_q && ((link_stopping_q | link_flushing_q) & links_q) != '0)
         || (line_q && link_reset_seen)
         || (line_q && !line_pop_q && idle_expired_q);
 

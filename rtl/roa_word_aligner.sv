@@ -5,6 +5,7 @@ module roa_word_aligner (
     input  logic        rst_n,
     input  logic [15:0] link_word,
     output logic        locked,
+    output logic        losing_lock,
     output logic        gap,
     output logic        past_middle,
     output logic        word_valid,
@@ -182,6 +183,7 @@ module roa_word_aligner (
     end
 
     assign locked = locked_q;
+    assign losing_lock = lose_lock;
     assign gap = state_q == IDLE;
     assign past_middle = state_q == PAYLOAD && position_q[9];
     assign word_valid = word_valid_q;

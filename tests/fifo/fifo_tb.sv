@@ -153,6 +153,7 @@ module fifo_tb;
         .locked         (locked),
         .gap            (1'b0),
         .past_middle    (1'b0),
+        .losing_lock    (1'b0),
         .word_valid     (word_valid),
         .word_data      (word_data),
         .word_type      (word_type),
@@ -168,6 +169,7 @@ module fifo_tb;
         .locked_sync    (locked_sync),
         .flushing       (flushing),
         .flush_request  (flush_request),
+        .stopping       (),
         .flush_overflow (flush_overflow)
     );
 
@@ -217,6 +219,7 @@ module fifo_tb;
         .locked         (1'b1),
         .gap            (1'b0),
         .past_middle    (1'b0),
+        .losing_lock    (1'b0),
         .word_valid     (lag_word_valid),
         .word_data      (lag_word_data),
         .word_type      (lag_word_type),
@@ -232,6 +235,7 @@ module fifo_tb;
         .locked_sync    (),
         .flushing       (),
         .flush_request  (lag_flush_request),
+        .stopping       (),
         .flush_overflow ()
     );
 

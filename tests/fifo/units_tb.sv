@@ -46,6 +46,7 @@ module units_tb;
         .locked     (locked),
         .gap        (),
         .past_middle(),
+        .losing_lock(),
         .word_valid (word_valid),
         .word_data  (word_data),
         .word_type  (word_type)
