@@ -182,8 +182,9 @@ module roa_line_seq (
 
     // Discard heads that are not first words while no line is in progress
     // The copy of a FIFO popped at the last edge still shows the popped word, so that FIFO is skipped for a
-    // cycle.
-    assign discard = {16{!line_q && !link_reset_seen}} & candidate & valid & ~first_word & ~popped_q;
+    // cycle. The edge that abandons a line discards too, in place of the line pop that the abandon holds
+    // back, so the links that lead a member that lost lock are popped no later than the line would have.
+    assign discard = {16{(!line_q || abandon) && !link_reset_seen}} & candidate & valid & ~first_word & ~popped_q;
 
     // Pop the first words on the release edge, then the release set together when every link holds a word
     // The pops leave undelayed, and each FIFO's read pointer and its subtractor take them on the next edge.
