@@ -11,12 +11,13 @@ proc roa_registers {pattern {clock ""}} {
     return $found
 }
 
-# First stages of the synchronizers on one clock, other than the pointer and reset synchronizers
+# First stages of the synchronizers on one clock, other than the pointer, stopping flag and reset synchronizers
 proc roa_first_stages {clock} {
     set found {}
     foreach cell [roa_registers *meta_q* $clock] {
         set name [get_full_name $cell]
-        if {![string match *_gray_sync.* $name] && ![string match *_reset_sync.* $name]} { lappend found $cell }
+        if {![string match *_gray_sync.* $name] && ![string match *u_stopping_sync.* $name]
+            && ![string match *_reset_sync.* $name]} { lappend found $cell }
     }
     if {![llength $found]} { error "roa constraints: no synchronizer on $clock" }
     return $found
@@ -56,6 +57,15 @@ set_max_delay 3.75 -ignore_clock_latency -from $wr_gray -to [roa_data_pins $wr_g
 set_false_path -hold -from $wr_gray -to [roa_data_pins $wr_gray_meta]
 set_max_delay 3.75 -ignore_clock_latency -from $rd_gray -to [roa_data_pins $rd_gray_meta]
 set_false_path -hold -from $rd_gray -to [roa_data_pins $rd_gray_meta]
+
+# Stopping flags
+# A write side that loses lock within a line sets its stopping flag on the edge of its last write, and the
+# sequencer abandons the line on it before the leading links fill. Bound the flag as the write pointer is,
+# so that it reaches the core domain with that last write.
+set stopping [roa_registers *u_fifo.stopping_q*]
+set stopping_meta [roa_registers *u_stopping_sync.meta_q*]
+set_max_delay 3.75 -ignore_clock_latency -from $stopping -to [roa_data_pins $stopping_meta]
+set_false_path -hold -from $stopping -to [roa_data_pins $stopping_meta]
 
 # Deskew FIFO storage
 # Entries are written in the link domain and read in the core domain only after the synchronized write
