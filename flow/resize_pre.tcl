@@ -58,7 +58,7 @@ foreach bterm [$block getBTerms] {
   # Once the scan enable also fed the SRAM port gates, the placer split its port buffer in two, and took the
   # port buffer of one scan input out. One buffer at the pin then drives what they drove.
   if {$direction eq "INPUT" && ([llength $iterms] > 1
-      || ![regexp {__(buf|clkbuf|inv|clkinv|bufinv)_\d+$} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+      || ![regexp {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv)_\d+$} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
       -buffer_name port_buffer -net_name port_net
     puts "port cells: $name met [llength $iterms] cell pins, now one port buffer ahead of them"
@@ -70,7 +70,7 @@ foreach bterm [$block getBTerms] {
   }
   set inst [[lindex $iterms 0] getInst]
   set master [[$inst getMaster] getName]
-  if {![regexp {__(buf|clkbuf|inv|clkinv|bufinv)_\d+$} $master]} {
+  if {![regexp {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv)_\d+$} $master]} {
     error "port cells: $name meets $master, not a buffer or inverter"
   }
   set box [$bterm getBBox]
