@@ -86,7 +86,7 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function unit-fifo unit-regs latency resets fifo-resets lag-join sram-clock sram-clock-selftest bench-monitor-selftest flow equivalence check early
+CI_STEPS := function unit-fifo unit-regs latency resets fifo-resets lag-join lag-loss sram-clock sram-clock-selftest bench-monitor-selftest flow equivalence check early
 
 ci:
 	$(call run_steps,$(CI_STEPS))

@@ -13,7 +13,7 @@ SIGNOFF_RUN_A ?= build/signoff/roa_a
 SIGNOFF_RUN_B ?= build/signoff/roa_b
 
 .PHONY: checks checks-selftest scan-sim-a scan-sim-b scan-sim-selftest xprop xprop-selftest \
-  sram-clock sram-clock-selftest bench-monitor-selftest lag-join \
+  sram-clock sram-clock-selftest bench-monitor-selftest lag-join lag-loss \
   check-clocks-a check-clocks-b check-clocks-selftest \
   check-antennas-a check-antennas-b check-antennas-selftest
 
@@ -50,6 +50,10 @@ sram-clock-selftest:
 # Run the lagging link case in four states at deskew depths 14, 16 and 24
 lag-join:
 	tests/lag_join/run.sh build/bench/lag_join
+
+# Run the lagging link's lock losses, late and early in a line, in four states at deskew depths 14, 16 and 24
+lag-loss:
+	tests/lag_loss/run.sh build/bench/lag_loss
 
 # The testbench's SRAM port monitor must fail the bench on the wrapper without the trailing write cycle
 bench-monitor-selftest:
