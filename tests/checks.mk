@@ -52,6 +52,7 @@ lag-join:
 	tests/lag_join/run.sh build/bench/lag_join
 
 # Run the lagging link's lock losses, late and early in a line, in four states at deskew depths 14, 16 and 24
+# and in clock sets 1 to 4
 lag-loss:
 	tests/lag_loss/run.sh build/bench/lag_loss
 
