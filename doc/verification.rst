@@ -163,7 +163,7 @@ The runs are listed in the ``bench`` entry of ``design.json``. Sign-off takes
 at most twelve runs, so the list runs ``lockloss`` and ``overrun`` only as the
 first parts of ``lockloss_pauses`` and ``overrun_stall``, and ``tags`` only as
 the first part of ``tags_testmode``. Five runs end with steps that keep the
-run's name: ``skew`` runs ``leadsweep`` and then ``lagjoin``, ``packet`` runs ``mixedkinds``,
+run's name: ``skew`` runs ``leadsweep``, ``lagjoin`` and ``lagloss``, ``packet`` runs ``mixedkinds``,
 ``enable_masked`` runs ``enablesweep``, ``linkreset_masked`` runs
 ``linkpending`` and ``tags_testmode`` runs ``scanshift``. Each of these steps
 starts from a power-up reset. Every part can still be run alone by hand, as
@@ -815,10 +815,15 @@ specification's, and the readings give how the model applies them.
   unarmed, and the model leaves its arming open next to the end of the reset
   (five link cycles either side of a core reset's, one of a link reset's),
   refusing a release that such a link could hold back.
-- When a member of a line stops within it (lock loss), the pops stop, and a
-  member that leads it by ``DESKEW_DEPTH - 7`` words or more may fill its FIFO
-  before the abandon reaches it. The model leaves that member's ``OVERFLOW``
-  bit open.
+- When a member of a line loses lock within it, the line is abandoned, and no
+  other member within the tolerated skew overflows, however far it leads.
+  Their ``OVERFLOW`` bits must stay 0.
+- A flush ends at most 13 link cycles after it starts, plus one core cycle for
+  each word that the read side discards. The model adds its margin of five
+  link cycles and takes the FIFO as full, so a flush may end up to
+  ``18 + 0.4 * DESKEW_DEPTH`` link cycles after it starts. A start marker in
+  the first 10 link cycles of a flush is not taken, and one between those
+  bounds is refused as open.
 - A link that became active two link cycles before the first word of any
   member of a line is in that line's release set. Its active flag and the
   first words cross into the core domain through synchronizers of the same
@@ -1077,6 +1082,65 @@ cb0754d, with the testbench of commit 60fc584, it passes at all three depths
 and in 15 more runs with other seeds and clock sets. Depths 10 and 12 are
 not run, since the relock falls within the model's margin even on the gap's
 last word.
+
+Lock loss of a lagging link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.0 to 2.2 abandoned a line on a member's lock loss only when the
+member's flush request reached the core domain. The pops stopped with the
+member's last word, so a link that led it by ``DESKEW_DEPTH - 4`` words filled
+its FIFO and overflowed. A loss in the last dozen words of a line also kept
+those links in their flush as their next first word passed, and the next SOF
+line could leave with the link that lost lock as its only member. Commit
+0886452 abandons the line from a flag that crosses with the member's last word.
+
+The case ``lagloss`` holds it. Link 6 lags the other fifteen by
+``DESKEW_DEPTH - 4`` words, every link sends exactly eight framing words
+between lines, and two lines make a frame. Four wrong tag headers make link 6
+lose lock on word ``1022 - DESKEW_DEPTH`` of SOL line 3, where the other links
+are at word 1018, and on word 306 of SOL line 5. Below a depth of 18 noise
+takes the place of the first four framing words of link 6's gap before lines
+4 and 6, as in ``lagjoin``. The case checks that ``OVERFLOW`` stays 0 for the
+other fifteen links, that ``ABANDON_COUNT`` rises by one at each loss, that
+lines 4 and 6 leave with the fifteen links and link 6 as the model decides
+(it relocks after their first words are shown, so it writes those lines alone
+and sets its own ``OVERFLOW`` bit), and that lines 0 to 2 and 7 leave whole.
+
+``make lag-loss`` runs the case in four states at depths 14, 16 and 24, each in
+clock sets 1 to 4, and the ``skew`` run of the bench check runs it at the
+design's depth of 14. The same testbench, with the model that no longer lets
+the leading links overflow, gave these results in the simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - RTL of release 2.2, as at commit 5dac1ae
+     - RTL of commit 0886452
+   * - ``make lag-loss``
+     - 0 of 12 pass. Every run reads ``OVERFLOW`` ``0x0000ffbf`` after the loss
+       in line 3 and ``0x0000ffff`` after the loss in line 5, and line 4 leaves
+       with links ``0x0040``
+     - 11 of 12 pass. Depth 14 in clock set 4 reads ``OVERFLOW``
+       ``0x0000ffff`` after the loss in line 5
+   * - ``make lag-join``
+     - 0 of 3 pass, ``OVERFLOW`` ``0x0000ffff`` after each loss
+     - 2 of 3 pass. Depth 24 (clock set 4) reads ``0x0000ffff`` after the
+       loss in line 7
+   * - the twelve runs of ``design.json``, depth 14
+     - ``skew`` fails in its ``lagjoin`` and ``lagloss`` steps, the other
+       eleven pass
+     - all twelve pass
+
+The late loss of line 3 is therefore mended at every depth and clock set that
+was run. A loss in the middle of a line still overflows the leading links in
+some phases where the link period is shorter than 2.5 core periods (clock
+sets 1 and 4). Run by hand with seeds 1 to 8 at each depth on commit 0886452,
+``lagjoin`` failed at depth 14 in clock set 1 and at depth 24 in clock set 4,
+and ``lagloss`` at depth 14 in clock set 4, each time after a loss in the
+middle of a line. Every run at depth 16 passed. Neither the bench check through
+sign-off nor the mutant check was run on these commits.
 
 Asynchronous clocks and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -420,6 +420,9 @@ The test command is `make ci` (`.ci/run` calls it). It runs, and counts:
 - `make lag-join`: a link that lags the others by `DESKEW_DEPTH - 4` words
   rejoins every line after an enable, lock losses and a core reset, in four
   states at depths 14, 16 and 24,
+- `make lag-loss`: that link loses lock late and early in a line, and the other
+  links must neither overflow nor miss the next SOF line, in four states at
+  depths 14, 16 and 24 in four clock sets,
 - `make sram-clock`, `make sram-clock-selftest`: the SRAM port clocks through a
   drained half, an abandoned line, core resets and power-up, with a monitor of
   each macro's open rows, and copies of the RTL without the gates' trailing edge
