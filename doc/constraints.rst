@@ -230,6 +230,13 @@ bound.
      - D of ``*u_rd_gray_sync.meta_q*``
      - 3.75 ns
      - as above
+   * - FIFO stopping flag
+     - ``*u_fifo.stopping_q*``
+     - D of ``*u_stopping_sync.meta_q*``
+     - 3.75 ns
+     - the flag of a link that loses lock within a line must reach the core
+       domain with its last write pointer, so that the line is abandoned
+       before the links that lead it fill (the specification, Round trip)
    * - FIFO storage
      - ``*u_fifo.entry_q*``
      - ``core_clk``
@@ -238,7 +245,7 @@ bound.
    * - synchronizers
      - any
      - D of every other ``*meta_q*`` on a clock, from the other clocks, reset
-       synchronizers aside
+       synchronizers and the stopping flag aside
      - one period of that clock
      - two-flop synchronizers of lock and status bits, enables, reset states and
        the register handshake
@@ -454,8 +461,8 @@ and every recovery check of the mode has more than 7 ns to spare.
 Exceptions
 ----------
 
-The constraints hold 30 path exceptions, 26 of them in ``func``, 30 in
-``shift`` and 20 in ``capture``, and two case analysis settings in each mode.
+The constraints hold 32 path exceptions, 28 of them in ``func``, 32 in
+``shift`` and 22 in ``capture``, and two case analysis settings in each mode.
 ``roa_capture.sdc`` adds no exception of its own. There are no multicycle
 paths, minimum delays, clock groups or disabled arcs. The table lists each
 exception with the endpoints that it covers on the routed layout of revision A,
@@ -506,6 +513,13 @@ reaches.
      - 80
      - 80
      - 16 links x 5 pointer bits.
+   * - FIFO stopping flag, 3.75 ns bound and hold cut
+     - ``*u_fifo.stopping_q*`` to D of ``*u_stopping_sync.meta_q*``
+     - 16
+     - 16
+     - 16
+     - 16 links x 1 flag. Release 2.3 adds the flag, so the count is the
+       expected one and was not made on a layout.
    * - FIFO storage, one core period and hold cut
      - ``*u_fifo.entry_q*`` to ``core_clk``
      - 360

@@ -295,6 +295,11 @@ The write side flushes its FIFO, first words included, in two cases:
 - the FIFO is full when a word must be written (overflow error),
 - the aligner loses lock in the middle of a line.
 
+When the aligner loses lock in the middle of a line, the write side also sets
+its stopping flag on the edge of its last write, and holds it until its flush
+request is up. The flag tells the sequencer that this link's line has ended
+early (see Round trip).
+
 A cleared enable bit takes effect at the next start marker. The FIFO then holds at
 most the tail of the line in progress, which the sequencer pops with that line.
 
@@ -357,6 +362,22 @@ pop at C4 not to be held back by the rule of at most one line pop every second
 cycle. The lagging link's words come every 2.5 core cycles, so the previous pop
 was at least two cycles earlier.
 
+The loop holds only while the lagging link writes. When a member of a line
+loses lock, its writes stop, the pops stop with them, and a link that leads it
+by ``DESKEW_DEPTH - 4`` words fills one link cycle later. Its flush request rises
+two link cycles after its last write, too late for the leading links. The
+member's stopping flag is therefore set on the edge W of its last write and
+crosses into the core domain under the same 3.75 ns bound as the write pointer,
+so the sequencer's copy of it takes it at C3, with the copy of the last word's
+head. The line is abandoned in the cycle after C3, and the edge that ends that
+cycle, C4, discards the heads of the leading links in place of the line pop
+that the abandon holds back. When the flag's first stage resolves a cycle late,
+the last word is popped at C4 as usual, and the discard follows two cycles
+later, no later than the pop of the member's next word, 25 ns on, would have
+come. The leading links' read pointers therefore move as if the member had
+kept writing, and the discard pops, one every second cycle, then stay ahead of
+their writes.
+
 Line sequencer
 --------------
 
@@ -398,7 +419,8 @@ valid flag, the word type and the active flag show each FIFO as it was one cycle
 earlier. The valid and candidate flags, and a flag for each link that does not
 hold back a release, are formed before those registers, to keep the path from
 the copies through the pops to the read pointers short. The flushing copy is loaded from the FIFO's flush request synchronizer,
-as the FIFO's own flushing flag is, so it is never late. A pop leaves the
+as the FIFO's own flushing flag is, so it is never late. The stopping copy is
+loaded from the FIFO's stopping flag synchronizer. A pop leaves the
 sequencer without a register. The FIFO's read pointer moves, and the CDS
 subtractor takes the popped word, on the edge that ends the cycle in which the
 pop is decided. In the next cycle the copy of that FIFO still shows the popped
@@ -407,13 +429,16 @@ the RTL checks that no FIFO is popped while its head is not valid.
 
 The line is abandoned when any of these occurs:
 
-- a link of the release set starts a flush (an overflow, or lock lost in the
-  middle of its line),
+- a link of the release set shows its stopping flag (lock lost in the middle
+  of its line) or starts a flush (an overflow, or the lock loss),
 - a popped word type differs from the expected one (payload at positions 1 to
   1,022, last at position 1,023; the release has checked the first words), on
   any link of the set,
 - a link reset is seen,
 - no word is popped for 4,096 core cycles.
+
+The edge that registers the abandon also discards, as if no line were in
+progress, so no FIFO waits a cycle for the discard rule.
 
 An abandoned line is counted in ``ABANDON_COUNT``. Its half returns to empty,
 and output resumes at the next SOF line. The sequencer returns to the release

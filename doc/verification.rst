@@ -1086,61 +1086,30 @@ last word.
 Lock loss of a lagging link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 2.0 to 2.2 abandoned a line on a member's lock loss only when the
-member's flush request reached the core domain. The pops stopped with the
-member's last word, so a link that led it by ``DESKEW_DEPTH - 4`` words filled
-its FIFO and overflowed. A loss in the last dozen words of a line also kept
-those links in their flush as their next first word passed, and the next SOF
-line could leave with the link that lost lock as its only member. Commit
-0886452 abandons the line from a flag that crosses with the member's last word.
-
-The case ``lagloss`` holds it. Link 6 lags the other fifteen by
+When a member of a line loses lock, the pops stop with its last word, and a
+link that leads it by ``DESKEW_DEPTH - 4`` words has one free entry left. The
+case ``lagloss`` checks that the abandon comes in time for those links (the
+specification, Round trip). Link 6 lags the other fifteen by
 ``DESKEW_DEPTH - 4`` words, every link sends exactly eight framing words
 between lines, and two lines make a frame. Four wrong tag headers make link 6
 lose lock on word ``1022 - DESKEW_DEPTH`` of SOL line 3, where the other links
 are at word 1018, and on word 306 of SOL line 5. Below a depth of 18 noise
 takes the place of the first four framing words of link 6's gap before lines
-4 and 6, as in ``lagjoin``. The case checks that ``OVERFLOW`` stays 0 for the
-other fifteen links, that ``ABANDON_COUNT`` rises by one at each loss, that
-lines 4 and 6 leave with the fifteen links and link 6 as the model decides
-(it relocks after their first words are shown, so it writes those lines alone
-and sets its own ``OVERFLOW`` bit), and that lines 0 to 2 and 7 leave whole.
+4 and 6, as in ``lagjoin``, so that its relock falls outside the model's margin.
+The case checks that ``OVERFLOW`` stays 0 for the other fifteen links, that
+``ABANDON_COUNT`` rises by one at each loss, that lines 4 and 6 leave with the
+fifteen links and link 6 as the model decides (it relocks after their first
+words are shown, so it writes those lines alone and sets its own ``OVERFLOW``
+bit), and that lines 0 to 2 and 7 leave whole.
 
 ``make lag-loss`` runs the case in four states at depths 14, 16 and 24, each in
 clock sets 1 to 4, and the ``skew`` run of the bench check runs it at the
-design's depth of 14. The same testbench, with the model that no longer lets
-the leading links overflow, gave these results in the simulator:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Target
-     - RTL of release 2.2, as at commit 5dac1ae
-     - RTL of commit 0886452
-   * - ``make lag-loss``
-     - 0 of 12 pass. Every run reads ``OVERFLOW`` ``0x0000ffbf`` after the loss
-       in line 3 and ``0x0000ffff`` after the loss in line 5, and line 4 leaves
-       with links ``0x0040``
-     - 11 of 12 pass. Depth 14 in clock set 4 reads ``OVERFLOW``
-       ``0x0000ffff`` after the loss in line 5
-   * - ``make lag-join``
-     - 0 of 3 pass, ``OVERFLOW`` ``0x0000ffff`` after each loss
-     - 2 of 3 pass. Depth 24 (clock set 4) reads ``0x0000ffff`` after the
-       loss in line 7
-   * - the twelve runs of ``design.json``, depth 14
-     - ``skew`` fails in its ``lagjoin`` and ``lagloss`` steps, the other
-       eleven pass
-     - all twelve pass
-
-The late loss of line 3 is therefore mended at every depth and clock set that
-was run. A loss in the middle of a line still overflows the leading links in
-some phases where the link period is shorter than 2.5 core periods (clock
-sets 1 and 4). Run by hand with seeds 1 to 8 at each depth on commit 0886452,
-``lagjoin`` failed at depth 14 in clock set 1 and at depth 24 in clock set 4,
-and ``lagloss`` at depth 14 in clock set 4, each time after a loss in the
-middle of a line. Every run at depth 16 passed. Neither the bench check through
-sign-off nor the mutant check was run on these commits.
+design's depth of 14. A loss in the middle of a line is the harder one: with a
+link period shorter than 2.5 core periods (clock sets 1 and 4) a discard one
+core cycle late already overflows the leading links, which is why the target
+runs every clock set. On the RTL of release 2.2 every run of the target fails,
+and ``lagjoin`` fails at every depth, both on ``OVERFLOW`` of the leading
+links. The run record of release 2.3 has the runs and their results.
 
 Asynchronous clocks and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
