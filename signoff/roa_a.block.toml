@@ -210,8 +210,8 @@ sources.VSS = [
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_link[*].u_aligner.locked_q", "g_link[*].u_fifo.active_q", "g_link[*].u_fifo.flush_ack_q", "g_link[*].u_fifo.flush_cause_q", "g_link[*].u_fifo.flush_req_q", "g_link[*].u_fifo.rd_gray_q", "g_link[*].u_fifo.wr_gray_q", "u_reg_port.ack_q", "u_reg_port.req_q", "u_regs.link_enable_q", "link_ok_q"]
-reason = "lock, link activity, the flush handshake and its cause, the Gray pointers, the register request and acknowledge, the link enables and the link reset flag each cross through a two-flop synchronizer; the pointers change one bit a step"
+from = ["g_link[*].u_aligner.locked_q", "g_link[*].u_fifo.active_q", "g_link[*].u_fifo.flush_ack_q", "g_link[*].u_fifo.flush_cause_q", "g_link[*].u_fifo.flush_req_q", "g_link[*].u_fifo.stopping_q", "g_link[*].u_fifo.rd_gray_q", "g_link[*].u_fifo.wr_gray_q", "u_reg_port.ack_q", "u_reg_port.req_q", "u_regs.link_enable_q", "link_ok_q"]
+reason = "lock, link activity, the stopping flag, the flush handshake and its cause, the Gray pointers, the register request and acknowledge, the link enables and the link reset flag each cross through a two-flop synchronizer; the pointers change one bit a step"
 
 [[crossing]]
 scheme = "reset"
