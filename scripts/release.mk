@@ -4,13 +4,13 @@
 RELEASES := 1.0:cbf68c069f4d49229315c9b32a65027128198250 1.1:f6146742a890642e35bb092e1198398afbef422d \
   1.2:8048dee21d0e4cad054c08b0aa49dbc9f5589e68 1.3:b020cd3173414c352fc06d06f0459ce695a5fb7c \
   2.0:359d4374ed23520d48dec97f63c0a8efe807e39a 2.1:7e48fa843ad6bc7643229f2f989ca97da5dfd78f \
-  2.2:a23fe59b4639673a3ce4af869f281f299f2a0d0a
+  2.2:a23fe59b4639673a3ce4af869f281f299f2a0d0a 2.3:20336c0985ecffa5a2c5ddc6bea91334f7864f06
 
 RELEASE_TARGET ?= layout
 # Releases 1.0 and 1.1 share release 1.0's layouts; release 1.2 laid both revisions out again, and
 # release 1.3 changed no RTL, constraint or layout file, so it keeps release 1.2's layouts; releases 2.0,
-# 2.1 and 2.2 of the 100 MHz grade have layouts of their own
-RELEASE_CHECKSUMS ?= $(if $(filter 1.2 1.3,$(RELEASE)),eco/released_1_2.sha256,$(if $(filter 2.0,$(RELEASE)),eco/released_2_0.sha256,$(if $(filter 2.1,$(RELEASE)),eco/released_2_1.sha256,$(if $(filter 2.2,$(RELEASE)),eco/released_2_2.sha256,eco/released.sha256))))
+# 2.1, 2.2 and 2.3 of the 100 MHz grade have layouts of their own
+RELEASE_CHECKSUMS ?= $(if $(filter 1.2 1.3,$(RELEASE)),eco/released_1_2.sha256,$(if $(filter 2.0,$(RELEASE)),eco/released_2_0.sha256,$(if $(filter 2.1,$(RELEASE)),eco/released_2_1.sha256,$(if $(filter 2.2,$(RELEASE)),eco/released_2_2.sha256,$(if $(filter 2.3,$(RELEASE)),eco/released_2_3.sha256,eco/released.sha256)))))
 RELEASE_COMMIT = $(patsubst $(RELEASE):%,%,$(filter $(RELEASE):%,$(RELEASES)))
 RELEASE_DIR = build/release_$(RELEASE)
 RELEASE_SRC = $(RELEASE_DIR)/src
