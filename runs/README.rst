@@ -422,3 +422,12 @@ have no figure.
      - 8,680 (A), 9,737 (B)
      - 0 (A), 0 (B)
      - 40,011 (A), 40,290 (B)
+   * - release 2.3 run: make signoff on commit b5bd952, B's sign-off on 20336c0
+     - ``repair_2_3.rst``
+     - sign-off of both revisions, SIGNOFF FAIL on A on the crossing check (an entry missing in the configuration; the check alone passes once added) with mutants open, SIGNOFF OPEN on B on mutants alone (24 of 30); own clock check fails on both
+     - +0.505 (A), +0.446 (B), sign-off
+     - 0
+     - +0.096 (A), +0.092 (B), sign-off
+     - 7,480 (A), 10,347 (B)
+     - 0 (A), 0 (B)
+     - 40,826 (A), 41,078 (B)
