@@ -6,10 +6,10 @@ detector controller. It takes the 16 serial links of the readout ICs of a
 per channel, and turns the 16 interleaved column streams into raster lines on a
 64-bit AXI4-Stream master port, 1,024 beats a line. It is built on sky130hd
 with eight 512x32 SRAMs, as one flat block in two outline revisions (A and B)
-made from one netlist, in two speed grades: release 2.2 runs the core clock at
+made from one netlist, in two speed grades: release 2.3 runs the core clock at
 100 MHz, and release 1.3 is the 75 MHz grade of the same block.
 
-<img src="runs/route_a.png" width="320" alt="Revision A of release 2.2 after detailed routing">
+<img src="runs/route_a.png" width="320" alt="Revision A of release 2.3 after detailed routing">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the floorplan and constraints in
@@ -22,46 +22,49 @@ cover them are in [doc/design_review.rst](doc/design_review.rst), the test plan 
 
 ## Status
 
-Release 2.2, the 100 MHz grade, is not signed off. In its release run sign-off
-gave SIGNOFF OPEN on `roa_a` and SIGNOFF FAIL on `roa_b`, each on the mutant
-check alone (24 of 30 mutants caught against a bar of 26; the 28 other checks
-passed on each). The row of A's mutant bar stands in `signoff/pending`, which
-makes A's verdict OPEN; B's row was added after the run. The own clock check
-fails on both revisions, since the core clock tree misses its insertion and skew
-bounds; the other 15 own steps pass. Releases 2.1 and 2.0 are not signed off
-either, and their RTL has the defects that releases 2.2 and 2.1 repair. Release
-1.3 stays the signed-off 75 MHz grade, and `make release-build RELEASE=1.3`
-rebuilds its layouts to their checksums.
+Release 2.3, the 100 MHz grade, is not signed off. In its release run sign-off
+gave SIGNOFF FAIL on `roa_a`, on the crossing check, which found the new
+stopping flag crossings without a crossing entry, with the mutant bar open
+(24 of 30 mutants caught against a bar of 26) and the 27 other checks passed.
+The entry was added before B's sign-off started, and A's crossing check alone
+then passed. B's sign-off gave SIGNOFF OPEN on `roa_b`, on the mutant bar alone
+(24 of 30, listed in `signoff/pending`), with the 28 other checks passed. The
+own clock check fails on both revisions, since the core clock tree misses its
+insertion and skew bounds; the other 13 own checks pass. Releases 2.2, 2.1 and
+2.0 are not signed off either, and their RTL has the defects that releases 2.3,
+2.2 and 2.1 repair. Release 1.3 stays the signed-off 75 MHz grade, and `make
+release-build RELEASE=1.3` rebuilds its layouts to their checksums.
 
-Both revisions of release 2.2 were synthesized once for 10 ns and laid out in
+Both revisions of release 2.3 were synthesized once for 10 ns and laid out in
 the released outlines with the released pins and macro places. Five targets are
 missed and stand in `signoff/pending`: the core clock tree's insertion delay
 and skew (own clock check), a global route without overflow, and the mutant bar
 of each revision.
 
-| Target | Specification, release 2.2 (release 1.3) | 2.2 A | 2.2 B | 1.3 A | 1.3 B |
+| Target | Specification, release 2.3 (release 1.3) | 2.3 A | 2.3 B | 1.3 A | 1.3 B |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, on the mutant check alone (24 of 30, pending); 28 checks pass | SIGNOFF FAIL, on the mutant check alone (24 of 30, pending); 28 checks pass | SIGNOFF PASS | SIGNOFF PASS |
-| Core clock, setup | 100 MHz, 10.000 ns (75 MHz, 13.333 ns), ss 1.60 V 100 C; link 25 ns (33.333), register 30 ns (40) | WNS +0.389 ns (func), +1.668 ns (shift and capture), TNS 0 | +0.467 ns (func), +1.709 ns (shift and capture), TNS 0 | WNS +0.843 ns (func), +3.250 ns (shift and capture), TNS 0 | +0.793 ns, +2.969 ns, TNS 0 |
-| Hold | 50 ps uncertainty, every corner and mode | worst +0.056 ns (ff, every mode) | +0.086 ns (ff) | +0.092 ns | +0.103 ns |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, on the crossing check (entry added after A's run; the check alone then passes) with the mutant check open (24 of 30, pending); 27 checks pass | SIGNOFF OPEN, on the mutant check alone (24 of 30, pending); 28 checks pass | SIGNOFF PASS | SIGNOFF PASS |
+| Core clock, setup | 100 MHz, 10.000 ns (75 MHz, 13.333 ns), ss 1.60 V 100 C; link 25 ns (33.333), register 30 ns (40) | WNS +0.505 ns (func), +1.530 ns (shift and capture), TNS 0 | +0.446 ns (func), +1.658 ns (shift and capture), TNS 0 | WNS +0.843 ns (func), +3.250 ns (shift and capture), TNS 0 | +0.793 ns, +2.969 ns, TNS 0 |
+| Hold | 50 ps uncertainty, every corner and mode | worst +0.096 ns (ff, every mode) | +0.092 ns (ff) | +0.092 ns | +0.103 ns |
 | Port budgets | link 12.0 ns in, `m_axis_tready` 6.0 ns in, other `m_axis_*` 6.7 ns out, `reg_*` 16.0 ns, in ns at both grades | met (sign-off slack, port paths included) | met | met | met |
-| Power at the workload run | at most 96 mW at 100 MHz (84 mW at 75 MHz), typical corner, 5 mW counted per SRAM | 83.72 mW | 83.94 mW | 82.64 mW | 82.64 mW |
-| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over, after the ECO split a clock tree net | 0 pins over | 0 pins over | 0 pins over |
-| Static IR drop | 3% per rail | 0.20% (3.62 mV) | 0.20% (3.66 mV) | 0.20% (3.56 mV) | 0.20% (3.61 mV) |
+| Power at the workload run | at most 96 mW at 100 MHz (84 mW at 75 MHz), typical corner, 5 mW counted per SRAM | 86.49 mW | 86.51 mW | 82.64 mW | 82.64 mW |
+| Slew, capacitance, fanout | kit limits and the 0.75 ns design limit | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
+| Static IR drop | 3% per rail | 0.20% (3.69 mV) | 0.20% (3.66 mV) | 0.20% (3.56 mV) | 0.20% (3.61 mV) |
 | DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Register comparison and equivalence with the RTL | every register and output | 9,827 of 9,827 registers; equivalence pass | the same | 9,218 of 9,218, 100 of 100; pass | the same |
+| Register comparison and equivalence with the RTL | every register and output | 9,891 of 9,891 registers; equivalence pass | the same | 9,218 of 9,218, 100 of 100; pass | the same |
 | Outline, pins, macro places | released (die at most 7,032,000 um2 on A, 6,260,000 um2 on B) | 2,782.5 x 2,526.9 um, 7,031,145 um2; pins and macro places held by the floorplan checks | 2,782.5 x 2,249.4 um, 6,259,157 um2; the same checks | 7,031,145 um2 | 6,259,157 um2 |
-| Planned size | about 38,000 placed cells (estimate), corrected to about 39,000; at most 76,000 | 40,011 placed | 40,290 placed | 39,705 | 39,477 |
+| Planned size | about 38,000 placed cells (estimate), corrected to about 39,000; at most 76,000 | 40,826 placed | 41,078 placed | 39,705 | 39,477 |
 | Line throughput | 1,024 core cycles a line | 1,024 (bench, workload run) | 1,024 | 1,024 | 1,024 |
 | Line latency | at most 6 core cycles | 5 (`make latency`) | 5 | 5 | 5 |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 100% of lines and branches; 24 of 30 (under the bar, pending) and 17 of 20 | 12 runs pass; 100%; 24 of 30 (pending) and 17 of 20 | 12 runs; 100%; 29 of 30, 19 of 20 | 12 runs |
-| Clock trees (own check) | core skew at most 3% of the period and insertion at most ten times its setup uncertainty: 0.30 and 3.0 ns (0.40 and 4.0 ns) | core insertion 4.396 ns and skew 0.586 ns at ss, skew 0.316 ns at tt, over (pending); ff passes; link and register trees pass | core insertion 4.232 ns and skew 0.511 ns at ss, over (pending); tt and ff pass; link and register trees pass | core insertion 3.165 ns, skew 0.219 ns | 3.541 ns, 0.305 ns |
-| Global route | no overflow (release 2.0) | 8,680 tracks | 9,737 tracks | 3,741 tracks | 8,270 tracks |
+| Clock trees (own check) | core skew at most 3% of the period and insertion at most ten times its setup uncertainty: 0.30 and 3.0 ns (0.40 and 4.0 ns) | core insertion 4.245 ns and skew 0.633 ns at ss, skew 0.324 ns at tt, over (pending); ff passes; link and register trees pass | core insertion 5.064 ns and skew 0.484 ns at ss, over (pending); tt and ff pass; link and register trees pass | core insertion 3.165 ns, skew 0.219 ns | 3.541 ns, 0.305 ns |
+| Global route | no overflow (release 2.0) | 7,480 tracks | 10,347 tracks | 3,741 tracks | 8,270 tracks |
 | Scan (own check) | chains in one domain, at most 1,100 flops | 11 chains, all shift | all 11 shift | 11 chains, all shift | all 11 shift |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, pins, each checked | not made for release 2.2 | not made | all seven pass | pass |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, pins, each checked | not made for release 2.3 | not made | all seven pass | pass |
 
-Release 2.2's figures come from its release run on commit a23fe59 (run record
-[runs/repair_2_2.rst](runs/repair_2_2.rst)), release 2.1's are in
+Release 2.3's figures come from its release run (run record
+[runs/repair_2_3.rst](runs/repair_2_3.rst)), release 2.2's are in
+[runs/repair_2_2.rst](runs/repair_2_2.rst), release 2.1's are in
 [runs/repair_2_1.rst](runs/repair_2_1.rst), release 2.0's in
 [runs/grade_100.rst](runs/grade_100.rst), and release 1.3's come from its
 release run on commit b020cd3, whose layouts are release 1.2's (run records
@@ -70,16 +73,83 @@ release run on commit b020cd3, whose layouts are release 1.2's (run records
 
 Open ([doc/integration.rst](doc/integration.rst), Open items, and
 `signoff/pending`): the core clock tree's insertion delay and skew, a global
-route without overflow, and the mutant bar (Release 2.2, below); the share of
+route without overflow, and the mutant bar (Release 2.3, below); the share of
 the 3% static drop between the chip grid and the block is not agreed; the met5
 straps above the notch end 1.6 um short of the notch edge; and metal density and
 fill are not checked, since fill is the chip's step on the merged GDS. The
 mutant survivors are in [doc/verification.rst](doc/verification.rst),
 Surviving mutants.
 
+## Release 2.3
+
+Release 2.3 is commit 20336c0. Its release run was made on 2026-12-28 (run
+record [runs/repair_2_3.rst](runs/repair_2_3.rst)): `make signoff
+SIGNOFF_JOBS=14` in the clean working checkout of commit b5bd952, from 18:29 to
+22:37 UTC, in a build folder whose layouts `make layout` had built from the
+same RTL, constraint and layout files just before. Revision A's sign-off gave
+SIGNOFF FAIL on the crossing check, which found the 16 new stopping flag
+crossings without a crossing entry, and listed the mutant bar as open (24 of 30
+caught, at least 26; 17 of 20 in control logic pass); the 27 other checks
+passed. Commit 20336c0 adds the entry to both revisions' sign-off
+configurations and changes nothing that the build reads. It was committed
+before revision B's sign-off started in the same run, and B gave SIGNOFF OPEN
+on the mutant bar alone, with the 28 other checks passed: timing in every mode
+and corner, electrical, power, IR drop, DRC, LVS, antennas, register
+comparison and equivalence, crossings, coverage (100%), the bench and the
+gate-level runs. A's crossing check alone (`signoff run signoff/roa_a.toml
+--only crossings`, SIGNOFF PARTIAL) then passed on the same layout; A's whole
+sign-off was not run again on commit 20336c0. Of the own checks, scan shift through all 11 chains of both revisions, the four-state simulation, the SRAM port clock simulation, the clock check's self-test, the SRAM clock antennas and their self-test, the latency (5 edges) and the four floorplan checks with their self-test pass; the clock check fails on the core tree of both revisions: 15 of the 18 steps of `make signoff` passed, the failed ones being A's sign-off and the two clock checks. The layouts'
+checksums are in `eco/released_2_3.sha256`. Release 2.3 was not rebuilt from
+its commit, the hand-off views were not made, and `make ci` was not run on it
+before it landed.
+
+It repairs one defect of release 2.2's RTL, which releases 2.0 and 2.1 have
+too. When a member of a line lost lock within it, the line was abandoned only
+on the member's flush request, two link cycles after the pops had stopped, so
+every link that led it by `DESKEW_DEPTH - 4` words filled, overflowed and
+flushed, and after a loss in the last words of a line the next SOF line could
+leave with the member that lost lock as its only link. The write side now sets
+a stopping flag on the edge of its last write, the sequencer abandons the line
+on it, and the edge that abandons a line also discards (specification, Round
+trip). No link within the tolerated skew now overflows or misses a line
+because another member lost lock. The testbench case `lagloss` fails on release
+2.2's RTL in every run of `make lag-loss` (depths 14, 16 and 24 in clock sets 1
+to 4) and passes on this one, and `lagjoin` now holds `OVERFLOW` to the lagging
+link's own bit ([doc/verification.rst](doc/verification.rst), Lock loss of a
+lagging link; both in CI). The ECO on the routed layout found nothing to mend
+on either revision.
+
+Open, as listed in `signoff/pending` and the run record:
+
+- the core clock tree's insertion delay misses its bound of 3.0 ns at ss on
+  both revisions (4.245 ns on A, 5.064 ns on B), and its skew misses 0.30 ns
+  (0.633 ns on A and 0.484 ns on B at ss, and 0.324 ns on A at tt), where sign-off's own
+  check on the port registers passes; the clock gates of the core register
+  groups add a gate and a branch behind it to most of the core registers;
+- global routing ends with overflow (7,480 tracks on A, 10,347 on B), which
+  detailed routing closes without a violation; the middle write channel would
+  have to be widened, which moves released macro places;
+- finding G3's placement of the sequencer at mid-height of the west strip is
+  not in the layout;
+- the mutant bar on both revisions: 24 of 30 caught against 26, the same draw
+  and survivors as releases 2.1 and 2.2; two came with release 2.1's RTL and
+  still have no test ([doc/verification.rst](doc/verification.rst), Surviving
+  mutants);
+- a link that lags the others by more than its framing gap and finds lock in
+  that gap after the others' first words are shown writes that line alone and
+  sets its `OVERFLOW` bit before it joins the next line, as the specification
+  states;
+- the bench's twelve runs take 66 s on A and 62 s on B, over the 40 s that
+  sign-off aims at;
+- carried from release 1.3 and listed rather than changed: seed 7 mutant 3
+  (the core reset bypass stuck on in functional mode), the enable
+  synchronizer's unreset first stage, and the four-state run that ends
+  `BENCH PASS` with exit status 1.
+
 ## Release 2.2
 
-Release 2.2 is commit a23fe59, on which its release run was made on
+Release 2.2 is not signed off, and its RTL has the lock loss defect that
+release 2.3 repairs. It is commit a23fe59, on which its release run was made on
 2026-12-28 (run record [runs/repair_2_2.rst](runs/repair_2_2.rst)): `make
 signoff SIGNOFF_JOBS=14` in the clean working checkout of that commit, from
 06:34 to 10:23 UTC, in a build folder whose layouts `make layout` had built
@@ -131,8 +201,7 @@ Open, as listed in `signoff/pending` and the run record:
 - a link that lags the others by more than its framing gap and finds lock in
   that gap after the others' first words are shown writes that line alone and
   sets its `OVERFLOW` bit before it joins the next line, as the specification
-  states; every link that leads it by about `DESKEW_DEPTH - 7` words or more
-  may overflow when a member loses lock within a line, which the model allows;
+  states;
 - carried from release 1.3 and listed rather than changed: seed 7 mutant 3
   (the core reset bypass stuck on in functional mode), the enable
   synchronizer's unreset first stage, and the four-state run that ends
@@ -355,6 +424,7 @@ clone lacks the release commits, and the target stops with a message saying so.
 | 2.0 | 359d437 | A and B of the 100 MHz grade (`make layout`), held to `eco/released_2_0.sha256` |
 | 2.1 | 7e48fa8 | A and B of the repaired 100 MHz grade (`make layout`), held to `eco/released_2_1.sha256` |
 | 2.2 | a23fe59 | A and B of the 100 MHz grade with the arming repair (`make layout`), held to `eco/released_2_2.sha256` |
+| 2.3 | 20336c0 | A and B of the 100 MHz grade with the lock loss repair (`make layout`), held to `eco/released_2_3.sha256` |
 
     make release-build RELEASE=1.1 PNR_THREADS=4 SYNTH_THREADS=4
     make release-check RELEASE=1.1
@@ -371,7 +441,7 @@ folder.
 `make release-check` compares the databases and DEFs of both rebuilt revisions
 with `eco/released.sha256`, the checksums of release 1.0's layouts, which
 release 1.1 kept (`eco/released_1_2.sha256` for releases 1.2 and 1.3, and
-`eco/released_2_0.sha256` for release 2.0 and `eco/released_2_1.sha256` for release 2.1 and `eco/released_2_2.sha256` for release 2.2, each from its release run), after checking that the release's own copy of that file
+`eco/released_2_0.sha256` for release 2.0 and `eco/released_2_1.sha256` for release 2.1 and `eco/released_2_2.sha256` for release 2.2 and `eco/released_2_3.sha256` for release 2.3, each from its release run), after checking that the release's own copy of that file
 equals yours. It prints each checksum and fails on any difference or missing
 file. The GDS is not compared because it carries its write time. `make
 release-check-selftest` shows the check failing on a wrong checksum. Release 1.1
@@ -380,9 +450,9 @@ change 1 equal those of its release run byte for byte (run record
 [runs/release_rebuild.rst](runs/release_rebuild.rst)). Release 1.3, the 75 MHz
 grade, rebuilt on 4 threads on 2026-12-27 to release 1.2's checksums (run
 record [runs/grade_100.rst](runs/grade_100.rst), Release 1.3 rebuilt); it is
-the one to build for the 75 MHz grade, and release 2.2 (this checkout's `make
-layout`) for the 100 MHz grade. Releases 2.1 and 2.2 have not been rebuilt from
-their commits.
+the one to build for the 75 MHz grade, and release 2.3 (this checkout's `make
+layout`) for the 100 MHz grade. Releases 2.1, 2.2 and 2.3 have not been rebuilt
+from their commits.
 
 ## RTL freeze
 
@@ -483,5 +553,7 @@ and `tools/eco1.mk`) runs at commit f614674, through `make release-build
 RELEASE=1.1 RELEASE_TARGET=eco1-layout`, and the probe that evened out A's
 routed clock tree (`tools/clock_even_probe.tcl`) was run on a copy of A's
 routed layout of release 2.0 (commit 359d437). The ECO on the routed layout
-(`flow/eco.tcl`) is a stage of the current flow: in release 2.2 it split one
-core clock tree net of A and found nothing to mend on B.
+(`flow/eco.tcl`) is a stage of the current flow, which mends pins over the slew
+aim when the routed layout has any: in release 2.3 it found nothing to mend on
+either revision, and in release 2.2 (commit a23fe59) it split one core clock
+tree net of A.
